@@ -1,0 +1,24 @@
+module xc_reset_sync (
+    input  wire clk,
+    input  wire rst_in_n,
+    input  wire scan_mode,
+    output wire rst_out_n
+);
+
+    reg stage1_q;
+    reg stage2_q;
+
+    always @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            stage1_q <= 1'b0;
+            stage2_q <= 1'b0;
+        end else begin
+            stage1_q <= 1'b1;
+            stage2_q <= stage1_q;
+        end
+    end
+
+    // scan takes the reset straight from the pin, so the tester controls it
+    assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+
+endmodule
