@@ -1,0 +1,167 @@
+=========================
+Halmstad-XC design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each finding below was shown
+with a concrete failing case, and the plan was changed before the RTL was
+written. R1 to R9 come from the first review. S1 to S6 come from a second
+reading of the revised plan. The tests named are runs of the top-level
+testbench and the project's own flow checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Port 3 slot 0 goes to output 5 slot 0, read one grid late. A remap
+       moves it to output slot 63, where only the current grid can be read, so
+       its phase changes and one input grid is lost (or repeated on the way
+       back).
+     - serious
+     - The read phase belongs to the source port and slot, is derived from the
+       port's offset and is written alike in every table, so a remap never
+       changes a word's delay. The plan lists the pairs of source slot and
+       output slot that keep under two slot times of margin, and software must
+       not use them.
+     - remap (source slot moved between output slots 0 and 63 both ways), the
+       margin table of the plan
+   * - R2
+     - With the FIFO written six cycles after the table read and a registered
+       empty flag, one entry takes 16 or 17 core cycles to return its credit,
+       against 16 covered by eight entries. At some phases the core stalls a
+       slot time per grid and falls behind.
+     - serious
+     - The crossbar writes straight into the FIFO rows, idle fill and CRC move
+       to the clk_rad side, credits are taken at issue, a slot may issue on any
+       cycle, and the loop is derived over every phase. The depth stays at 8.
+       The read sides start each grid together and never read past the write
+       pointer.
+     - workload (throughput_pct of 100), phase (sweep of at least eight steps
+       of a clk_rad period), drift (clk_core 100 ppm fast)
+   * - R3
+     - clk_core 100 ppm below twice clk_rad. A core that only follows the
+       room flags falls a slot behind the timer every 20 us and reads
+       overwritten halves after about 2.6 ms.
+     - serious
+     - Each output grid starts at its synchronized tick or at the end of the
+       previous grid, whichever is later. A lag beyond LAG_MAX costs one
+       grid, counted as a slip. Slip-free operation needs clk_core at or above
+       twice clk_rad.
+     - drift (clk_core slightly slow, slips counted, no word from a wrong
+       grid)
+   * - R4
+     - rst_core_n alone with write pointer 13 and read pointer 5 clears only
+       one side, and the Gray code jumps by three bits. A one-cycle rst_rad_n
+       lets slots still in the core pipeline land after the reset, so every
+       later eg_start is early.
+     - serious
+     - One flush sequence for either reset clears each pointer only while the
+       other side is known to be in the flush. Every FIFO entry carries a
+       start bit, and a grid starts only on a marked entry.
+     - resets (rst_core_n at every read-pointer value, one-cycle rst_rad_n,
+       rst_ahb_n, each in mid-traffic, and an access in the first cycle after
+       each reset)
+   * - R5
+     - A standby capacity written while a swap is pending can be sampled
+       half-changed at the boundary, and a table write can land in the table
+       that has just become active. A core reset during a pending swap leaves
+       the two sides disagreeing.
+     - serious
+     - The core owns the pending swap. Both domains hold the active index and
+       capacities and reload them after a reset. Standby writes end in ERROR
+       while a swap is pending or a reload runs, a reset cancels the swap on
+       both sides, and a swap for a past grid is refused.
+     - swap (standby write during a pending swap, past grid, next boundary),
+       resets (core reset with a swap pending)
+   * - R6
+     - Port 1 steps down from capacity 64 to 48 under an unchanged table that
+       sends its slot 55 to output 7. The bank keeps no validity, so the word
+       leaves as valid with a correct CRC.
+     - moderate
+     - The bank keeps one valid bit per word, and a word that was not valid
+       leaves as an idle word.
+     - capacity (step-down under an unchanged table, capacities 0, 64 and
+       above 64)
+   * - R7
+     - A balanced latency of 280 ps with a 60 ps late offset gives 357 ps
+       after the 5% derate, over the 350 ps insertion limit before the 15 ps
+       tolerance.
+     - serious
+     - The balanced latency at SS is held to 250 ps, a late offset is limited
+       to 318 ps minus the balanced latency, and larger corrections are made
+       early on the launching sink.
+     - insertion-delay and skew-schedule checks on the routed database at SS
+   * - R8
+     - About 72 unbalanced clock gates, each adding 68 to 118 ps at SS, push
+       the skew among unscheduled flops to 84 ps.
+     - moderate
+     - Every gate output net is listed for tree synthesis and balanced
+       against the ungated branches. Skew is measured before offsets are
+       added and on the routed database.
+     - skew check after tree synthesis and after routing
+   * - R9
+     - A core sized from 6,400 um2 of synthesized cells and 2,810 um2 of
+       macros at 52% lands at 59 to 66% once scan, tree and repair are added.
+     - moderate
+     - The outline is fixed at RTL freeze from a routed run of the frozen
+       RTL, both sides rounded up.
+     - utilization of the first routed run, floorplan check on the routed
+       database
+   * - S1
+     - A port at offset 32 drops its capacity from 64 to 36. With one
+       capacity per bank half, the new grid's capacity is applied to words of
+       the previous grid that output slot 50 still reads, so a valid word is
+       lost (or, on a rise, an invalid one leaves as valid).
+     - serious
+     - Validity is one bit per word, written with the word at its own slot
+       time. The per-half capacity is not used.
+     - capacity (step-down and step-up at a nonzero offset)
+   * - S2
+     - clk_core slightly slow. After one slip the next grid still starts at
+       the end of the idle one, so it is just as late, and every later grid is
+       sent idle.
+     - serious
+     - A slip issues nothing until the next tick and restarts there with that
+       tick's grid number, so one slip costs exactly one grid.
+     - drift (traffic resumes in the grid after each slip)
+   * - S3
+     - rst_rad_n restarts the timer while the modems run on, so a port's
+       offset moves from 0 to 50. The old table now reads source slot 20 just
+       as it is written, and a corrupt word can leave as valid.
+     - serious
+     - After a rad reset, or when a port's offset changes, the port is
+       quarantined and its words are written as not valid until a swap
+       completes. The QUARANTINE interrupt bit is set.
+     - resets (rad reset with new offsets, then a swap)
+   * - S4
+     - Port 3's link fails and ig_start and ig_valid stop. Nothing updates the
+       validity of its two bank halves, so the last two grids are sent again
+       and again as valid traffic.
+     - serious
+     - The port keeps counting slots in virtual grids and writes every slot
+       position as not valid.
+     - errors (a port stops sending grids)
+   * - S5
+     - After a short rst_rad_n the core sees the rad side in the flush,
+       clears its pointers and leaves one cycle after raising its own flag.
+       clk_rad can miss the 1 ns flag, and the egress stays idle until the
+       next reset.
+     - serious
+     - The flush is a four-phase handshake with the core as master. Every
+       level is held until it is acknowledged.
+     - resets (one-cycle rst_rad_n, clock phase varied)
+   * - S6
+     - At grid 60,000 a swap is pending for grid 60,010 when rst_rad_n
+       restarts the grid number. The swap then takes effect at a grid that
+       software did not choose, and every standby write is refused until it
+       does.
+     - serious
+     - A rad reset cancels a pending swap on both sides and reports it as
+       SWAP_REFUSED.
+     - swap, resets (rad reset with a swap pending)

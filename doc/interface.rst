@@ -1,0 +1,637 @@
+===============================
+Halmstad-XC ports and registers
+===============================
+
+The block takes eight streams of slot words on clk_rad, switches them slot by
+slot under a table held in the block, and sends eight streams out on clk_rad.
+Software loads tables and output capacities through an AHB-Lite slave on hclk
+and reads status, offsets and counters there. This document states what is
+seen at the ports and registers. The reasons and the derivations of the
+timing figures are in the plan (Halmstad-XC plan).
+
+Ports
+=====
+
+Buses are packed port-major. Port p of ig_data is bits 64p+63 to 64p, port p
+of ig_cap is bits 7p+6 to 7p and port p of ig_crc is bits 32p+31 to 32p, and
+the eg\_ buses follow the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 40 19
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+     - Value in reset
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+     -
+   * - clk_rad
+     - in
+     - 1
+     -
+     - port clock, 500 MHz
+     -
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB clock, 250 MHz
+     -
+   * - rst_core_n, rst_rad_n, rst_ahb_n
+     - in
+     - 1 each
+     - async
+     - active-low resets of the three domains
+     -
+   * - ig_data
+     - in
+     - 512
+     - clk_rad
+     - slot word of each port
+     - ignored
+   * - ig_valid
+     - in
+     - 8
+     - clk_rad
+     - the word is valid
+     - ignored
+   * - ig_start
+     - in
+     - 8
+     - clk_rad
+     - the word is slot 0 of a grid
+     - ignored
+   * - ig_cap
+     - in
+     - 56
+     - clk_rad
+     - capacity of the grid, sampled with ig_start
+     - ignored
+   * - ig_crc
+     - in
+     - 256
+     - clk_rad
+     - CRC-32 of the previous grid's valid words, sampled with ig_start
+     - ignored
+   * - eg_data
+     - out
+     - 512
+     - clk_rad
+     - slot word, zero when idle
+     - 0
+   * - eg_valid
+     - out
+     - 8
+     - clk_rad
+     - the word is valid
+     - 0
+   * - eg_start
+     - out
+     - 8
+     - clk_rad
+     - the word is slot 0 of an output grid
+     - 0
+   * - eg_cap
+     - out
+     - 56
+     - clk_rad
+     - capacity of the output grid, loaded with eg_start and held
+     - 0
+   * - eg_crc
+     - out
+     - 256
+     - clk_rad
+     - CRC-32 of the previous output grid's valid words, loaded with eg_start
+       and held
+     - 0
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite,
+       ahb_hsize[2:0], ahb_hburst[2:0], ahb_hprot[3:0], ahb_hwdata[31:0],
+       ahb_hready
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs (hburst and hprot are ignored)
+     - ignored
+   * - ahb_hreadyout
+     - out
+     - 1
+     - hclk
+     - transfer done
+     - 1
+   * - ahb_hresp
+     - out
+     - 1
+     - hclk
+     - 0 OKAY, 1 ERROR
+     - 0
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - read data
+     - 0
+   * - ahb_irq
+     - out
+     - 1
+     - hclk
+     - interrupt, active high, level
+     - 0
+   * - scan_en, scan_mode
+     - in
+     - 1 each
+     -
+     - shift enable and test mode, 0 in functional use
+     -
+   * - scan_in
+     - in
+     - 16
+     - shift clock
+     - chain inputs
+     -
+   * - scan_out
+     - out
+     - 16
+     - shift clock
+     - chain outputs
+     -
+
+Every ig\_ and ahb\_ input is registered next to its pin, and every eg\_ and
+ahb\_ output comes from a register. "Value in reset" applies while the domain
+of the port is in reset.
+
+Ingress
+=======
+
+A port delivers one word per clk_rad cycle. The cycle in which ig_start is high
+is slot 0 of a grid, and the slot number counts every cycle after it, whether
+ig_valid is high or not. ig_cap and ig_crc are sampled only with ig_start.
+A word at slot s is a valid word when ig_valid is high and s is below the
+grid's capacity (ig_cap, with values above 64 taken as 64), the port is locked
+and the port is not quarantined. Only valid words can leave the block as valid
+traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Outcome
+   * - ig_start
+     - Slot 0 of a new grid. The port becomes locked, and its offset is the
+       timer slot at which the start word was registered.
+   * - ig_start exactly 64 slots after the previous one
+     - Normal. If the previous grid was complete and locked, the sampled
+       ig_crc is compared with the CRC of that grid's words that had ig_valid
+       high below the capacity, and a mismatch increments CRC_ERR_COUNT[p].
+   * - ig_start earlier than 64 slots, port locked
+     - ALIGN_ERR_COUNT[p] increments and a new grid starts.
+   * - no ig_start after slot 63
+     - ALIGN_ERR_COUNT[p] increments and the port becomes unlocked. It keeps
+       counting slots in virtual grids of 64, and every word is written as not
+       valid until the next start word.
+   * - first start word after a rad reset, a start word at an offset that
+       differs from the previous grid's, or locking again at an offset other
+       than the last locked one
+     - The port becomes quarantined (QUARANTINE interrupt bit).
+   * - swap completed
+     - The quarantine of every port is cleared. A port that has not locked
+       since a rad reset is quarantined again by its first start word.
+
+The CRC comparison uses the words that the sender counted, whatever the lock
+and quarantine state. A grid with a CRC error has already been forwarded when
+the error is found, so the error is only counted. Before the first start word
+after a rad reset nothing is written to the bank.
+
+Egress
+======
+
+All eight egress ports start each output grid in the same clk_rad cycle, with
+eg_start high on every port, and send its 64 words in consecutive cycles.
+eg_cap and eg_crc change only with eg_start. Between grids, and while a port
+is idle for any reason, eg_valid, eg_start and eg_data are 0 and eg_cap and
+eg_crc hold.
+
+Output slot j of output grid N on output o carries the word that the active
+table names for (o, j). The entry's source is read from the port grid that
+started during timer grid N-1 (PHASE = 1) or N-2 (PHASE = 0). The slot is sent
+as an idle word (eg_valid and eg_data 0) in any of these cases:
+
+* the entry is disabled (EN = 0),
+* j is at or beyond the output's active capacity (above 64 taken as 64),
+* the source word was not a valid word,
+* the output lost a bank conflict,
+* the output's FIFO was empty (underrun).
+
+eg_cap carries the output's active capacity for the grid, clamped to 64.
+eg_crc carries the CRC of the words sent with eg_valid high in the previous
+output grid. The first eg_crc after a rad reset or a FIFO flush is 0x00000000.
+
+An underrun inside a grid sends an idle word, increments UNDERRUN_COUNT[o] once
+for that grid, and the port sends idle words for the rest of the grid. It does
+not occur in normal operation.
+
+CRC-32
+------
+
+The CRC uses the polynomial 0x04C11DB7 with initial value 0xFFFFFFFF, no
+reflection and a final XOR with 0xFFFFFFFF. Each 64-bit word is processed most
+significant bit first, and the words in slot order. This is the CRC-32/BZIP2
+definition with each word taken as eight bytes, most significant byte first.
+The CRC of a grid with no valid word is 0x00000000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Valid words of the grid
+     - CRC
+   * - none
+     - 0x00000000
+   * - 0x0000000000000000
+     - 0x96FB44A6
+   * - 0x0123456789ABCDEF
+     - 0xF61121F9
+
+Slot table
+==========
+
+Entry format
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - EN
+     - 1 makes the entry a request for its output slot
+   * - 14:10
+     -
+     - reserved, ignored
+   * - 9
+     - PHASE
+     - 1 reads the source grid one grid back, 0 two grids back
+   * - 8:6
+     - SRC_PORT
+     - source port
+   * - 5:0
+     - SRC_SLOT
+     - source slot
+
+Table word w (0 to 127) is 2j + g for output slot j, where group g = 0 holds
+outputs 0 to 3 and g = 1 outputs 4 to 7. Output o sits at bits 16(o mod 4)+15
+to 16(o mod 4) of its word. In the TABLE window the entry of output o in slot j
+therefore has byte address 16j + 2o, and a halfword write there changes that
+entry alone. For example, output 5 in slot 63 is at 0x3FA.
+
+PHASE is chosen per source port and source slot from the port's offset k, with
+t = k + s, and must be the same in every entry and every table that reads that
+source. Some pairs of source slot and output slot must not be used. Both rules
+are given in the plan, section Read phase and windows. A forbidden pair is not
+detected, and its word may leave corrupt with a valid CRC.
+
+Each bank serves two reads per slot time. Software must keep the number of
+requests for one bank in one output slot at two or fewer. A table computed for
+one set of offsets is valid only for those offsets.
+
+AHB-Lite slave
+==============
+
+An address phase is accepted when ahb_hsel, ahb_hready and ahb_htrans[1] are
+high, so NONSEQ and SEQ transfers are served alike and IDLE and BUSY have no
+effect. ahb_hburst and ahb_hprot are ignored. An OKAY transfer has no wait
+state. ERROR is the two-cycle AHB-Lite response: ahb_hreadyout low with
+ahb_hresp high, then both high. A transfer that ends in ERROR changes nothing.
+
+The registers (0x400 and above) take only word transfers at word-aligned
+addresses. Any other size or alignment ends in ERROR. The TABLE window takes
+byte, halfword and word transfers aligned to their size, and ends any other
+transfer in ERROR. An unmapped address
+ends in ERROR, and so does a write to a read-only register. Reserved bits read
+as 0 and ignore writes.
+
+A read in the transfer right after a write sees the effect of that write. This
+includes STATUS.SWAP_PENDING after a SWAP write.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000-0x3FF
+     - TABLE
+     - W
+     -
+     - standby table, see section Table writes
+   * - 0x400
+     - ID
+     - R
+     - 0x48580001
+     - block identifier
+   * - 0x404
+     - STATUS
+     - R
+     - see fields
+     - state of the swap, the reloads and the resets
+   * - 0x408
+     - TABLE_MASK
+     - RW
+     - 0xFFFFFFFF
+     - bit mask for TABLE writes, applied to either half of a table word
+   * - 0x40C
+     - SWAP
+     - RW
+     - 0
+     - [15:0] output grid G at which the standby table and capacities take
+       effect. Reads return the last G accepted.
+   * - 0x410
+     - GRID
+     - R
+     -
+     - [15:0] timer grid number, synchronized into hclk
+   * - 0x414
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - interrupt causes, written 1 to clear
+   * - 0x418
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - the same bits, 1 enables the cause onto ahb_irq
+   * - 0x420 + 4o
+     - STANDBY_CAP[o]
+     - RW
+     - 0
+     - [6:0] standby capacity of output o
+   * - 0x440 + 4o
+     - ACTIVE_CAP[o]
+     - R
+     - 0
+     - [6:0] active capacity of output o
+   * - 0x460 + 4p
+     - PORT_STATUS[p]
+     - R
+     -
+     - [5:0] OFFSET, [8] LOCKED, [9] QUARANTINED of ingress port p
+   * - 0x480 + 4p
+     - CRC_ERR_COUNT[p]
+     - R
+     - 0
+     - [15:0] CRC errors of ingress port p
+   * - 0x4A0 + 4p
+     - ALIGN_ERR_COUNT[p]
+     - R
+     - 0
+     - [15:0] alignment errors of ingress port p
+   * - 0x4C0 + 4b
+     - CONFLICT_COUNT[b]
+     - R
+     - 0
+     - [15:0] slots in which bank b had a third request
+   * - 0x4E0 + 4o
+     - UNDERRUN_COUNT[o]
+     - R
+     - 0
+     - [15:0] grids in which output o ran empty
+   * - 0x500
+     - SLIP_COUNT
+     - R
+     - 0
+     - [15:0] output grids skipped by a slip
+
+Every other address in the 4 KB window, 0x41C among them, is unmapped.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ACTIVE_IDX
+     - table macro that is active, as held in hclk (0 after an AHB reset
+       until the reload ends)
+   * - 1
+     - SWAP_PENDING
+     - a SWAP write has been accepted and its outcome has not arrived
+   * - 2
+     - RELOAD_BUSY
+     - the hclk side is reloading its copies after an AHB reset
+   * - 3
+     - CORE_BUSY
+     - the core is in reset, flushing or reloading
+   * - 4
+     - RAD_RESET
+     - the rad domain is in reset
+
+PORT_STATUS returns ERROR while RAD_RESET is set. Writes to TABLE,
+STANDBY_CAP and SWAP return ERROR while SWAP_PENDING, RELOAD_BUSY or CORE_BUSY
+is set.
+
+IRQ_STATUS and IRQ_ENABLE
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Field
+     - Set when
+   * - 0
+     - CONFLICT
+     - a CONFLICT_COUNT changes
+   * - 1
+     - SLIP
+     - SLIP_COUNT changes
+   * - 2
+     - CRC_ERR
+     - a CRC_ERR_COUNT changes
+   * - 3
+     - ALIGN_ERR
+     - an ALIGN_ERR_COUNT changes
+   * - 4
+     - UNDERRUN
+     - an UNDERRUN_COUNT changes
+   * - 5
+     - SWAP_DONE
+     - a swap has taken effect
+   * - 6
+     - SWAP_REFUSED
+     - a swap was refused or cancelled
+   * - 7
+     - QUARANTINE
+     - a port became quarantined
+
+ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a
+change of either register by one hclk cycle. A counter cleared by its own
+domain's reset counts as a change. An AHB reset clears IRQ_STATUS and does
+not set any bit for counts that were already nonzero.
+
+Counters
+--------
+
+Each counter is 16 bits wide, wraps, is kept in the domain of its event and is
+reset by that domain's reset. It is published in Gray code and synchronized
+into hclk. A read returns a value that includes every event more than 4 hclk
+cycles old and may or may not include newer ones.
+
+Table writes
+------------
+
+A TABLE write at byte address a writes table word w = a[9:3] of the standby
+macro (the macro that ACTIVE_IDX does not name). a[2] selects the half (0 for
+bits 31:0, 1 for bits 63:32). The bits written are those of the byte lanes
+named by a[1:0] and ahb_hsize that are also 1 in TABLE_MASK. Data take the
+AHB-Lite little-endian lanes, so ahb_hwdata[7:0] is the byte at a[1:0] = 0.
+Reads of the window return 0 with OKAY, since the table cannot be read back.
+The macro is written after the data phase.
+
+After a swap the standby macro holds the table that was active before it, not
+a copy of the new one. A table that differs from the new active one only in a
+few entries must still be written wherever it differs from the old one.
+
+Swap
+----
+
+Software writes STANDBY_CAP and the standby table, then writes G to SWAP. The
+write ends OKAY and SWAP_PENDING is set. The outcome arrives later as one of:
+
+* SWAP_DONE. The standby table and all eight standby capacities are active
+  from output grid G, or from the next grid sent if G was skipped by a slip.
+  ACTIVE_IDX flips and ACTIVE_CAP takes the standby values.
+* SWAP_REFUSED. Nothing changes. The swap is refused when, at its arrival in
+  the core, (G - n) mod 65536 is 0 or at least 32768, with n the timer grid
+  number. It is cancelled by a core or rad reset before it takes effect.
+
+The interrupt bit, the clearing of SWAP_PENDING and, for a swap that took
+effect, the new ACTIVE_IDX and ACTIVE_CAP all appear in the same hclk cycle.
+Once SWAP_PENDING reads 0, the outcome can be read.
+
+Reload
+------
+
+After its own reset each side reloads the active index and capacities from
+the other, through a handshake with the data held stable. The hclk side shows
+RELOAD_BUSY and the core side CORE_BUSY while this lasts. The hclk side answers
+a core request at once, even while it is reloading itself, and then answers with
+its reset values. After a power-on reset both sides hold index 0 and
+capacities of 0, so every output sends idle grids until the first swap.
+
+Resets at the ports
+===================
+
+Edges are counted from the first rising edge of the domain's clock that meets
+the synchronizer's recovery time after the reset pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - rst_ahb_n
+     - ahb_hreadyout is 1 and ahb_hresp OKAY. Transfers have no effect and
+       reads return 0. ahb_irq is 0. Traffic continues.
+     - The first address phase on the third rising hclk edge is served
+       normally. Writes to TABLE, STANDBY_CAP and SWAP end in ERROR until
+       RELOAD_BUSY clears.
+   * - rst_rad_n
+     - Ingress words are dropped. The egress ports are idle with eg_cap and
+       eg_crc at 0. PORT_STATUS reads end in ERROR. A pending swap is
+       cancelled.
+     - ig\_ words are taken from the third rising clk_rad edge. Every port is
+       unlocked and quarantined, and measures its offset against the
+       restarted timer. The egress ports stay idle until the flush has ended
+       and a grid has been issued, and they carry idle words from quarantined
+       ports until a swap completes.
+   * - rst_core_n
+     - CORE_BUSY is set. The egress ports send the words already in their
+       FIFOs until the flush reaches them, then idle words. A pending swap is
+       cancelled.
+     - The core reloads the active index and capacities from hclk, completes
+       the flush and starts at the next tick with the same table. The ports
+       are not quarantined, so traffic resumes without software action.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - two outputs request one bank in one slot
+     - Both are served, the lower-numbered output first. Nothing is counted.
+   * - a third or further request for one bank in one slot
+     - The two lowest-numbered outputs are served and the others send idle
+       words. CONFLICT_COUNT[b] increments once for the slot and CONFLICT is
+       set.
+   * - two outputs name the same source word
+     - Both are served and they use both reads of the bank.
+   * - a disabled entry, or an output slot at or beyond the capacity
+     - Not a request, so it takes no read of the bank.
+   * - ingress write and core read of one bank address
+     - Every permitted pair of source slot and output slot keeps them at
+       least 2.5 slot times apart. For a forbidden pair the word and its
+       valid bit are undefined.
+   * - table write and core read of one macro
+     - They use different macros (standby and active). At the swap boundary
+       the core flips first while the hclk side still shows SWAP_PENDING, so
+       writes end in ERROR until both copies agree. The core also reads the
+       standby macro every cycle and discards its data, so a write may meet
+       that read at one address without effect.
+   * - TABLE write followed by a SWAP write
+     - The table write is in the macro before the swap request is raised.
+   * - TABLE or STANDBY_CAP write while a swap is pending
+     - ERROR, nothing changes.
+   * - SWAP write while a swap is pending
+     - ERROR. The pending swap and the value read from SWAP are unchanged.
+   * - SWAP naming the current grid, a past grid or a grid 32768 or more
+       ahead
+     - The write ends OKAY and the swap is refused (SWAP_REFUSED).
+   * - swap due at a grid that a slip skipped
+     - It takes effect at the next grid sent.
+   * - core or rad reset while a swap is pending
+     - Cancelled on both sides, SWAP_REFUSED.
+   * - AHB reset while a swap is pending
+     - Cancelled. IRQ_STATUS is cleared by the same reset, so nothing is
+       reported.
+   * - core reset in the cycle that a swap takes effect
+     - Either SWAP_DONE with the new table and capacities active or
+       SWAP_REFUSED with the old ones. Which of the two is free, but the two
+       copies of the index and capacities always agree afterwards.
+   * - counter read as it increments
+     - The old or the new value. The order is free.
+   * - IRQ_STATUS bit written 1 in the cycle that its cause sets it
+     - The bit stays set.
+   * - PORT_STATUS read as the port changes offset or lock
+     - The old or the new value, never a mix of the two.
+   * - PORT_STATUS read within 3 hclk cycles of either edge of the rad reset
+     - ERROR or the value. The order is free.
+   * - ACTIVE_CAP or STATUS.ACTIVE_IDX read during RELOAD_BUSY
+     - The reset value 0 until the reload ends.

@@ -1,0 +1,979 @@
+=================
+Halmstad-XC plan
+=================
+
+Design
+======
+
+Halmstad-XC is the eight-port time-slot cross-connect of the microwave hub SoC.
+It switches radio-frame slots among six radio directions and two drop ports.
+Every port carries one 64-bit slot word per clk_rad cycle, and the words are
+framed in grids of 64 slots. The first word of a grid is marked as a grid start
+and carries the grid's capacity (the number of valid slots, set by the modem's
+adaptive modulation) and the CRC-32 of the previous grid.
+
+Each ingress port aligns its grids, checks their CRC and writes them alternately
+into the two halves of its own slot bank. A core on clk_core, running at twice
+the word rate, reads the banks under the control of a slot table. For every
+output and output slot the table names a source port, a source slot and a read
+phase. Each bank serves two reads per slot time, one in each core cycle, and
+the words pass through an 8x8 crossbar of 64 bits into eight egress FIFOs. The
+egress ports return the words to clk_rad, send an idle word in every slot at or
+beyond the output's capacity and regenerate the CRC-32.
+
+The tables are computed off line by software so that no bank is read more than
+twice in one slot time. This is the pre-scheduled slot table of *μSpider:
+Environnement de Conception de Réseaux sur Puce* (section "Garantir le temps
+réel par un TDMA"), where a table fixed in advance guarantees freedom from
+conflict together with bandwidth and latency. The block still counts and
+flags any third read of a bank. Software writes a standby table and standby
+capacities over AHB-Lite and names the output grid at which both take effect
+together, so a remap loses or repeats no slot.
+
+The sustained rate is one slot word per port per clk_rad cycle (32 Gb/s per
+port), which is a full grid on all eight ports every 128 core cycles. The
+workload run of the testbench reports it as ``FIGURE throughput_pct``.
+
+The block is one flat level, ``halmstad_xc``, in ASAP7 at 1.0 GHz, with ten
+fakeregfile_128x64 macros and about 50,000 instances. One level was chosen
+because the two one-cycle macro paths, the stall loop and the skew schedule
+all span the whole block, and a partition boundary would cut each of them.
+
+Port and register behaviour is specified in the interface document
+(Halmstad-XC ports and registers). The macros have only a typical Liberty
+view, so every timing figure below that includes a macro is an estimate.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 60
+
+   * - Unit
+     - Count
+     - Clock
+     - Function
+   * - grid timer
+     - 1
+     - clk_rad
+     - free-running 64-slot counter with a 16-bit grid number
+   * - ingress
+     - 8
+     - clk_rad
+     - port registers, grid alignment against the timer, offset measurement,
+       CRC-32 check, quarantine, bank write with one valid bit per word
+   * - slot bank
+     - 8 macros
+     - write clk_rad, read clk_core
+     - two grids of 64 words at address {half, slot}, with 128 valid flops
+   * - slot table
+     - 2 macros
+     - write hclk, read clk_core
+     - active and standby tables of 128 words of 64 bits
+   * - scheduler
+     - 1
+     - clk_core
+     - grid anchoring, slot counter, table read, arbitration, bank read
+       addresses, credits, conflict and slip counts, swap
+   * - crossbar
+     - 1
+     - clk_core
+     - 8x8 selection of 64 bits, written straight into the FIFO rows
+   * - egress
+     - 8
+     - clk_core to clk_rad
+     - Gray-pointer FIFO of 8 entries, shared grid start, idle fill,
+       CRC-32 regeneration, output registers
+   * - control
+     - 1
+     - hclk, with agents on clk_core
+     - AHB-Lite slave, masked table writes, capacities, swap and reload
+       handshakes, counters, interrupt
+
+Pipeline
+========
+
+Core pipeline
+-------------
+
+A table entry of 16 bits describes one output in one slot, so a table word of
+64 bits holds four outputs and a slot uses two words, read in two consecutive
+core cycles. Edges are counted from the table read of word 0 of slot j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Action
+   * - c0
+     - Word 0 (outputs 0 to 3) is read from both table macros. The slot issues
+       here, so a credit is taken on all eight outputs.
+   * - c1
+     - Word 0 is registered and word 1 (outputs 4 to 7) is read. Arbitration
+       runs in the following cycle on the word 0 register and the word 1
+       macro output.
+   * - c2
+     - First bank reads. The bank read-address pins sample the arbitration
+       result. The second-read addresses are registered.
+   * - c3
+     - Second bank reads. The first-read data and valid bits are written
+       through the crossbar into the FIFO rows of the outputs served first,
+       and idle entries are written for outputs without a read.
+   * - c4
+     - The second-read data are written into the FIFO rows of the outputs
+       served second.
+
+An output requests a bank when its entry is enabled and the output slot j is
+below the output's active capacity. For each bank the lowest-numbered
+requesting output is served at c2 and the next one at c3. Any further request
+is a conflict, so its output gets an idle entry, the bank's conflict counter
+increments once for the slot, and the CONFLICT interrupt bit is set. Two
+outputs that read the same source word use both reads of the bank.
+
+A FIFO entry holds 73 bits: the 64 data bits, an idle bit, a start bit (set
+for slot 0) and the output's 7-bit capacity for the grid, clamped to 64. The
+idle bit is set when the entry is not a request, lost a conflict or read a word
+whose valid bit is 0. The clk_rad side turns an idle entry into the idle word
+and computes the output CRC as each word leaves, so neither step sits on a core
+path.
+
+A slot issues only when all eight room flags are high, and word 1 always
+follows in the next cycle. A slot may issue on any core cycle. A slot reaches
+its FIFO at most four cycles after its table read, within the limit of six.
+
+Pipeline latencies
+------------------
+
+Every derivation in this plan takes its latencies from the table below. Rows
+marked *fixed* are set by the architecture. Rows marked *RTL* are read from
+the RTL as it stands and are still to be confirmed in simulation, and rows
+marked *estimate* are derived from the others. If a row changes, the credit
+loop, the read-phase windows and the swap timing below are derived again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 24 18
+
+   * - Row
+     - Step
+     - Latency
+     - Status
+   * - L1
+     - ingress port register edge to the bank write (word and valid bit)
+     - 2 clk_rad edges
+     - fixed
+   * - L2
+     - timer edge that starts grid N to grid_gray showing N
+     - same edge
+     - RTL
+   * - L3
+     - grid_gray into the core through two synchronizer flops
+     - first core edge after the change, then 1 more
+     - fixed
+   * - L4
+     - synchronized number showing N to the table read of slot 0, core
+       waiting
+     - 2 core edges
+     - RTL
+   * - L5
+     - lag at the start of a grid
+     - 0 to 4 core cycles (LAG_MAX)
+     - fixed
+   * - L6
+     - table read c0 to the first and second bank reads
+     - 2 and 3 core edges
+     - fixed
+   * - L7
+     - table read c0 to the FIFO row write
+     - 3 (served first or idle) or 4 (served second) core edges
+     - fixed
+   * - L8
+     - FIFO row write to the Gray write pointer changing
+     - same edge
+     - RTL
+   * - L9
+     - write pointer through two clk_rad synchronizer flops, then the read
+       decision, the commit of the entry and the load of its word into the
+       output register
+     - first clk_rad edge after the change, 1 more, commit at the next,
+       output register at the one after
+     - RTL
+   * - L10
+     - start cushion before a grid is read
+     - one word (two entries present)
+     - fixed
+   * - L11
+     - commit of an entry to the published Gray read pointer
+     - same edge, one clk_rad cycle before the word is read
+     - RTL
+   * - L12
+     - read pointer through two core synchronizer flops to the room flag
+     - first core edge after the change, 1 more, room flag at the next
+     - RTL
+   * - L13
+     - room flag to the table read
+     - 1 core edge
+     - fixed
+   * - L14
+     - timer tick N to eg_start of output grid N
+     - about 8 to 9 clk_rad cycles, plus the lag
+     - derived, estimate
+   * - L15
+     - quarantine clear after a swap reaching the ports
+     - within 8 clk_rad cycles of the swap
+     - estimate
+
+Fixed paths
+-----------
+
+Three paths are fixed at one core cycle by the architecture: the table read to
+the bank read-address pins, the bank read through the crossbar into the FIFO
+row, and the stall loop from the room flags to the table read address. Their
+budgets at 1.0 GHz and SS are derived below. The macro access of 218 ps and
+setup of 50 ps carry the 10% derate of a typical-only view. The scan flop
+figures are the kit's LVT values at SS with a small load (about 80 ps clock to
+output, 30 ps setup) with the 5% late derate. Clock OCV is charged on the part
+of the tree below the centre of the macro area, about 150 ps at 5% on each
+side, and the common trunk is credited back. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item (ps)
+     - Table to bank address
+     - Bank to FIFO row
+     - Room flag to table address
+   * - period
+     - 1000
+     - 1000
+     - 1000
+   * - setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - clock OCV below the trunk
+     - -15
+     - -15
+     - -15
+   * - launch (macro access 218 x 1.1, or flop 80 x 1.05)
+     - -240
+     - -240
+     - -84
+   * - capture setup (macro 50 x 1.1, or flop 30 x 1.05)
+     - -55
+     - -32
+     - -55
+   * - left for logic and wire, derated
+     - 660
+     - 683
+     - 816
+   * - the same before the 5% late derate
+     - 629
+     - 650
+     - 777
+
+The table-to-bank path carries the active-table multiplexer, the request and
+capacity check, the port decode, the priority choice among eight requests for
+each bank and the address multiplexer. Its wire runs from the east end of the
+macro rows to the farthest bank, up to about 150 um. The bank-to-FIFO path
+carries the 8:1 crossbar and the valid gating. Its 512 wires run from the banks
+in mid-block to the FIFO rows on the east edge and fan out to eight rows each,
+and their congestion, not the logic, is the risk. The stall loop is short in
+logic but spans the east edge, where the eight room flags lie about 117 um
+apart, and returns to the two table macros. The skew schedule (section Clock
+structure) moves margin between these paths.
+
+Credit loop
+-----------
+
+Each output holds one credit per FIFO entry. A credit is taken when a slot
+issues and is returned when the synchronized read pointer shows its entry
+read, so a stall never overruns a FIFO. At full rate a slot issues every 2
+core cycles, so 8 entries cover 16 core cycles, and every credit must come back
+within that time.
+
+The read side commits an entry one clk_rad cycle before its word is loaded
+into the output register, and publishes its read pointer at the commit. This
+is safe because a committed entry is always read at the next edge. A running
+grid commits one entry per clk_rad cycle, the same rate at which the core
+issues, so every entry of a grid returns its credit as long after its issue
+as the first one does, and the loop is set by the start of the grid. The
+start decision needs two entries in every FIFO, so it waits for slot 1.
+
+Let φ be the time from the row write of slot 1 to the next clk_rad edge, with
+0 < φ ≤ 2 ns. With rows L7 to L13 the round trip of the credit of slot 0, in
+core cycles, is
+
+* 2 from the table read of slot 0 to that of slot 1, and 4 more to the row
+  write of slot 1 (L7, second-served output),
+* φ to the first clk_rad synchronizer flop and 2 to the second (L9),
+* 2 to the commit of slot 0, which publishes the read pointer (L9, L11),
+* the wait ψ from the commit to the next core edge, 1 for the second core
+  synchronizer flop, 1 for the room flag and 1 for the table read (L12, L13).
+
+That is 13 + φ + ψ. The write and the return both land on core edges, so
+φ + ψ is a whole number of nanoseconds and the loop takes only three values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Phase of clk_rad against the row write
+     - Loop (core cycles)
+     - Depth 7 covers
+     - Depth 8 covers
+   * - 0 < φ < 1 ns
+     - 14
+     - 14
+     - 16
+   * - 1 ≤ φ < 2 ns
+     - 15
+     - 14
+     - 16
+   * - φ = 2 ns, edges aligned, both first flops resolving late
+     - 16
+     - 14
+     - 16
+
+The worst case is 16 cycles, so 8 entries close the loop at every phase with
+no margin. At a depth of 7 a slot waits one or two cycles at half the phases.
+Six entries cover 12 cycles, below the best case, so at a depth of 6 slots
+wait at every phase. The core has no spare rate at exactly twice clk_rad, so a
+wait is never made up and adds to the lag (section Grid anchoring). The depth
+is held at 8 (EGRESS_FIFO_DEPTH), and no stage may be added to any step of the
+loop.
+
+Publishing the read pointer at the commit, one cycle ahead of the read, is
+what closes the loop. Published at the read, it would add 2 cycles at every
+phase and need 9 entries. The row released early is read 2 ns after the
+release, while the earliest write into it comes 6 core cycles after it (one
+synchronizer flop, one more, the room flag, the table read and 3 cycles to the
+write), so the read keeps at least 4 ns in hand.
+
+All eight read sides start each grid together, from one decision taken when
+every FIFO head is a start entry and every FIFO holds two entries, as seen
+through the synchronized write pointers. The decision waits for the slowest
+FIFO, which is the one written at c4, so the loop above already covers it. The
+bench sweeps the clk_core to clk_rad phase over at least eight steps of a
+clk_rad period and expects ``throughput_pct`` of 100 at each.
+
+Grid anchoring
+--------------
+
+The grid timer counts slots 0 to 63 on clk_rad and increments the grid number
+when the slot count wraps. The core synchronizes the Gray copy of the grid
+number. A change to exactly the previous number plus one is a tick. Any other
+change is a timer restart and is handled as a flush request (section Resets).
+
+The core begins output grid N at tick N, or at the end of grid N-1 if tick N
+has already been seen, whichever is later. This fixes the relation between
+every output grid and the bank halves. The lag is the number of core cycles
+from seeing tick N to beginning grid N. A grid takes exactly 128 core cycles,
+so with clk_core at or above twice clk_rad the core waits at each tick and the
+lag is 0.
+
+When clk_core is slower, the lag grows. At 100 ppm below twice clk_rad a grid
+takes 12.8 ps longer than a timer grid. If grid N-1 has not ended when the lag
+would exceed LAG_MAX (4 core cycles), the core finishes grid N-1, issues
+nothing more, counts a slip and raises the SLIP interrupt bit. It waits for
+tick N+1 and begins grid N+1 there with no lag. Grid N is never sent, and the
+read sides send idle words until the next start entry. One slip therefore costs
+exactly one grid. At 100 ppm the lag reaches 5 cycles after 313 to 391 grids
+(40 to 50 us, depending on the starting phase), so one grid in about 350 is
+lost. A swap that fell due at a skipped grid applies at the next grid begun.
+
+The read-phase windows below allow for a lag of up to LAG_MAX, and that is
+what sets its value.
+
+Read phase and windows
+----------------------
+
+Ingress port p registers the start word of a grid while the timer is in grid M
+at slot k. The port's offset is k, and the grid is written to half M mod 2.
+Source slot s is registered at timer time 64M + t, with t = k + s (0 to 126),
+and reaches the macro at 64M + t + 2 (L1). Time is counted in slot times
+(clk_rad cycles) from the timer edge that starts grid 0. The same address is
+written again by the grid that starts in timer grid M + 2, at
+64M + t + 130.
+
+Output grid N reads half (N mod 2) XOR PHASE of the source bank. With PHASE = 1
+it reads the grid that started during timer grid N-1, and with PHASE = 0 the
+grid that started during N-2. The phase is a property of the source port and
+source slot. Software derives it from the port's offset and writes the same
+phase for that source in every entry of every table. A remap can then move a
+source slot to any output slot without changing its delay, and a swap loses
+or repeats no word.
+
+The Gray grid number changes at the timer edge that starts grid N (L2). The
+two synchronizer flops and the two core edges of L4 bring the table read of
+slot 0 to between 1.5 and 2 slot times after that edge, and the lag adds up to
+2 more. A running grid never stalls, because the credit loop closes, so slot j
+is read from the table j slot times later. The bank reads follow 1 or 1.5 slot
+times after the table read (L6). Output slot j of grid N is therefore read
+between 64N + j + 2.5 and 64N + j + 5.5.
+
+A read is taken as safe when it lies at least 2 slot times after the write of
+its word and at least 2 slot times before the next write of the same address.
+The margin covers the asynchronous phase of the macro's two clocks, the valid
+flops that are read on clk_core without a synchronizer, and one cycle of error
+in any row of the latency table. The two conditions give:
+
+* PHASE = 1 is safe for output slot j when j ≥ t - 62 and j ≤ t + 58.
+* PHASE = 0 is safe when j ≤ t - 6.
+
+For t from 5 to 62 every output slot is safe with PHASE = 1, and for t from 69
+to 126 every output slot is safe with PHASE = 0. In the bands between, one
+phase is still safe for most output slots, and software uses the phase that
+forbids fewer of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 30 20
+
+   * - t = k + s
+     - PHASE
+     - Delay
+     - Output slots that must not be used
+     - Count
+   * - 0 to 4
+     - 1
+     - one grid
+     - t + 59 to 63
+     - 5 - t
+   * - 5 to 62
+     - 1
+     - one grid
+     - none
+     - 0
+   * - 63 to 65
+     - 1
+     - one grid
+     - 0 to t - 63
+     - t - 62
+   * - 66 to 68
+     - 0
+     - two grids
+     - t - 5 to 63
+     - 69 - t
+   * - 69 to 126
+     - 0
+     - two grids
+     - none
+     - 0
+
+Every permitted pair keeps at least 2.5 slot times from either write. A port
+at offset 2 or more has 12 forbidden pairs, in the six source slots with t
+from 63 to 68 or from 0 to 4. A port at offset 1 has 13 and a port at offset 0
+has 16. The block does not detect a forbidden pair.
+Its word may leave corrupt with a valid CRC.
+
+The conservative rule used by the bench is a subset of this table. It sets
+PHASE = 1 for t from 6 to 58 and PHASE = 0 for t from 70 to 126, and uses no
+source slot with t of 5 or less or from 59 to 69.
+
+Source validity
+---------------
+
+A source word that was not valid at its ingress must never leave as valid
+traffic. Each bank therefore keeps one valid bit per word in flops beside the
+macro, written at the same edge as the word. The bit is set when ig_valid is
+high, the slot is below the grid's capacity, the port is locked and the port
+is not quarantined. It is read at the bank read edge and registered with the
+data, and a word whose bit is 0 leaves as an idle word. A per-half capacity is
+not used, because a half is refilled while words of its previous grid are still
+being read under a fixed phase.
+
+A port whose grids stop keeps counting slots from its last grid start in
+virtual grids of 64 and writes every slot position with a valid bit of 0.
+Both halves are overwritten within two grids, so the outputs fed by the port
+turn idle once its last real words have been read, and no stale word is sent
+again.
+
+Swap and table writes
+---------------------
+
+Software writes the standby table and the standby capacities, then writes the
+output grid G at which they take effect to the SWAP register. The hclk side
+holds G and the capacities stable and raises a request. The pending swap is
+owned by the core, which takes one of two actions when the request arrives:
+
+* If (G - n) mod 65536 is 0 or at least 32768, where n is the synchronized
+  timer grid number, the swap is refused. Nothing changes and SWAP_REFUSED is
+  set. A grid that has passed is never left waiting for the number to wrap.
+* Otherwise the swap applies at the first grid begun with number N such that
+  (N - G) mod 65536 is below 32768. In the cycle after that grid begins the
+  active index flips and the active capacities load the standby ones together,
+  before the first table read. The quarantine of every port is cleared, and
+  the hclk side flips its own copy of the index, copies the standby capacities
+  to its active ones and sets SWAP_DONE.
+
+Standby writes and SWAP writes end with an ERROR response and change nothing
+while a swap is pending, while the hclk side reloads its copies and while the
+core is in reset, flushing or reloading (CORE_BUSY). Wait states are not used,
+because the named grid can be thousands of grids away. A table write that has
+ended OKAY is in the macro before a following SWAP write raises its request.
+Table writes always go to the macro that the hclk copy marks as standby, and
+writes are refused for as long as the two copies may differ, so a table write
+never reaches the macro that the core reads as active.
+
+A reset of any domain cancels a pending swap (section Resets). At power-on
+both copies hold index 0 and capacities of 0, so every output sends idle grids
+until the first swap.
+
+Memories
+========
+
+All ten macros are the kit's fakeregfile_128x64, each behind a wrapper with the
+project's own simulation model, because the kit's model has the wrong ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Property
+     - Value
+   * - size
+     - 8.36 by 33.6 um, 281 um2
+   * - ports
+     - one write port, one read port, all pins on the left edge on M4
+   * - read access
+     - 218 ps from the read clock, 240 ps with the 10% derate
+   * - setup and hold, every input
+     - 50 ps, 55 ps with the derate
+   * - minimum clock period
+     - 157 ps
+   * - Liberty views
+     - typical only, so every figure that rests on them is an estimate
+   * - power taken for IR drop
+     - 1.5 mW per macro
+
+The eight slot banks are written on clk_rad with the write mask tied to all
+ones and read on clk_core at address {half, slot}, half in bit 6. Each bank's
+128 valid flops are reset by the rad reset. The two table macros are written
+on hclk with a bit mask made from the AHB byte lanes and TABLE_MASK, and read
+on clk_core. Both are read at the same address every cycle, and a multiplexer
+after them selects the active one, so the standby macro's read data are
+discarded.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 24 18 36
+
+   * - Clock
+     - Period
+     - Source pin
+     - Setup / hold uncertainty
+     - Contents
+   * - clk_core
+     - 1.0 ns
+     - northwest corner
+     - 30 / 8 ps
+     - table read, scheduler, bank read, crossbar, FIFO rows and write side
+   * - clk_rad
+     - 2.0 ns
+     - west edge, middle
+     - 60 / 8 ps
+     - timer, ingress, bank write, valid flops, FIFO read side, egress
+   * - hclk
+     - 4.0 ns
+     - north edge, middle
+     - 120 / 8 ps
+     - AHB-Lite, registers, table write
+
+The three clocks are asynchronous. clk_core must be at or above twice clk_rad
+for slip-free operation, because a grid takes exactly 128 core cycles. Two
+modes are timed. In func the clocks run at the periods above with scan_mode
+and scan_en at 0. In shift both are 1 and every clock pin carries a 100 MHz
+shift clock under its own name. Both modes are timed at SS (0.63 V, 100 C) with
+maximum RC for setup and at FF with minimum RC for hold, with 5% OCV and the
+10% macro derate.
+
+Every crossing goes through a synchronizer, a Gray pointer or a handshake
+behind a wrapper. The crossings are the Gray grid number (to the core and to
+hclk), the FIFO pointers, the flush levels, the swap and reload handshakes, the
+quarantine toggle, the Gray event counters and the status levels. Three data
+paths cross without a synchronizer and are kept safe by protocol: the bank
+word and valid bit (by the read-phase windows), the FIFO rows (by the
+pointers) and the table macros (by the swap rule). Each crossing is bounded
+with set_max_delay -ignore_clock_latency at the period of the faster of its
+two clocks, with set_false_path -hold. No clock groups are declared.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, and
+every port is registered next to its pin. Port registers get no skew offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 22 22 20
+
+   * - Group
+     - Edge
+     - Clock
+     - External delay
+     - Left inside the block
+     - Driver and load
+   * - ig\_
+     - west
+     - clk_rad
+     - input 0.8 ns max, 0.1 ns min
+     - 1.14 ns to the port register
+     - BUFx2_ASAP7_75t_L
+   * - eg\_
+     - east
+     - clk_rad
+     - output 0.9 ns
+     - 1.04 ns from the output register
+     - 4 fF
+   * - ahb\_
+     - north
+     - hclk
+     - input and output 2.0 ns
+     - 1.88 ns
+     - BUFx2_ASAP7_75t_L, 4 fF
+   * - scan\_
+     - south
+     - shift clock of the chain's domain
+     - input and output 2.0 ns, shift mode only
+     - 7.9 ns
+     - BUFx2_ASAP7_75t_L, 4 fF
+   * - clocks
+     - as above
+     -
+     -
+     -
+     - BUFx4_ASAP7_75t_L
+   * - resets
+     - beside their clocks
+     - asynchronous
+     - bounded as a crossing
+     -
+     - BUFx2_ASAP7_75t_L
+
+Resets
+======
+
+Each domain has its own reset pin, asserted asynchronously and released through
+a two-flop synchronizer wrapper that scan_mode bypasses: rst_core_n, rst_rad_n
+and rst_ahb_n. A reset of one domain alone leaves the other two running and
+consistent, and no port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - Core registers, including the conflict and slip counters, are reset and
+       the core runs the flush. Its copies of the active index and capacities
+       reload from hclk, and any pending swap is cancelled on both sides
+       (SWAP_REFUSED). Ingress keeps writing the banks. The read sides send the entries they still hold until the flush
+       reaches them, then idle words. The core then waits for the next tick.
+   * - rst_rad_n
+     - The timer restarts at slot 0 of grid 0, the valid flops and the CRC,
+       alignment and underrun counters clear, every port is unlocked and
+       quarantined, ingress words are dropped while the reset lasts, and the
+       egress outputs go idle. The rad side requests a
+       flush. The core cancels any pending swap on both sides (SWAP_REFUSED)
+       and ignores grid numbers from the cycle it sees the request until its
+       flush has ended, then waits for the next tick.
+   * - rst_ahb_n
+     - AHB registers, interrupt status and enables are reset. The hclk copies
+       of the active index and capacities reload from the core, and a pending
+       swap is dropped with its request line. Traffic is untouched and the
+       counters, kept in their own domains, keep their values.
+
+Flush
+-----
+
+The FIFO pointers have no asynchronous reset. They are cleared only inside the
+flush, each while the other side is known to be in it, so a pointer seen across
+the crossing never jumps while the other side uses it. The core is master of a
+four-phase handshake on three levels, each received through a synchronizer:
+flush_core from the core, and flush_req_rad and flush_ack_rad from the rad side.
+
+#. A rad reset sets flush_req_rad asynchronously. The rad side clears it when
+   it sees flush_core high.
+#. The core enters the flush on its own reset, with flush_core resetting to 1
+   because its pipeline is empty, or when it sees flush_req_rad. It stops
+   issuing, waits out its pipeline (at least 5 cycles) and raises flush_core.
+#. The rad side, seeing flush_core high, stops reading, sends idle words,
+   clears its read pointers and CRC state and raises flush_ack_rad.
+#. The core, seeing flush_ack_rad high, clears its write pointers and credits
+   and drops flush_core.
+#. The rad side, seeing flush_core low, drops flush_ack_rad and waits for a
+   start entry.
+#. The core, seeing flush_ack_rad low, leaves the flush and waits for the next
+   tick.
+
+Each side leaves only after seeing the other side's level change, and every
+level is held until it has been acknowledged, so neither side can miss a short
+flag. A reset of either side during the sequence restarts it from that side's
+reset state. Once both domains are out of reset the flush takes about 30 ns,
+and the core then waits up to one grid (128 ns) for its tick.
+
+After a rad reset the timer number changes no earlier than the second clk_rad
+edge, at least one clk_rad cycle after flush_req_rad rose. The core therefore
+sees the request no later than the restarted number and never takes the restart
+for a tick. Every FIFO entry carries a start bit and a read side starts a grid
+only on a start entry, so a word left from before the flush never opens a grid.
+The first eg_crc after a flush is 0x00000000.
+
+After a rad reset the grid offsets of the ports are new, and a table computed
+for the old offsets would read inside the forbidden bands. Every port is
+therefore quarantined, and its words are written with a valid bit of 0, until a
+swap completes after the port has locked again. A port is also quarantined when a start word arrives while it
+is locked with an offset that differs from the previous grid's, or when it locks
+again at an offset other than its last locked one. Each case sets the
+QUARANTINE interrupt bit.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.3 times as wide (east to west) as it is tall at 52%
+utilization. Utilization counts standard cells (taps, scan flops, clock, repair
+and hold buffers included, fill and decap excluded) and macros over the core
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Low
+     - High
+   * - synthesized cells, first estimate
+     - 6,400 um2
+     - 6,400 um2
+   * - macros, 10 x 281 um2
+     - 2,810 um2
+     - 2,810 um2
+   * - core at 52% from these, 1.3:1
+     - 152 x 117 um
+     - 152 x 117 um
+   * - cells after scan (+11 to 13%) and tree and repair (+8 to 24%)
+     - 7,670 um2
+     - 8,970 um2
+   * - utilization of the 152 x 117 um core
+     - 59%
+     - 66%
+   * - core that would give 52%
+     - 162 x 125 um
+     - 172 x 132 um
+
+Sized from synthesized area alone, the block would land 7 to 14 points over
+its target. The outline is therefore fixed at RTL freeze from one run of the
+frozen RTL through scan, placement, clock tree, hold repair and routing. Both
+sides are rounded up, to the row height and site width of the kit. Until then
+the floorplan uses the first estimate and the flow reports the utilization it
+reaches.
+
+Placement
+---------
+
+The data flow runs west to east. The ingress band lies along the west edge with
+ports 0 to 3 in the north half. The banks stand in two rows flush with the
+north and south core edges in the middle of the width, banks 0 to 3 in the
+north row and 4 to 7 in the south row. Macros are placed R0 or MY only, in
+facing pairs that share one pin channel, and every pin channel opens onto the
+middle band. Tables 0 and 1 close the east end of the north and south rows,
+next to the scheduler and the stall loop. The band between the rows, about
+50 um tall, holds the scheduler and crossbar. The egress band lines the east
+edge with the FIFO rows and room flags. Control logic lies under the north
+edge near hclk.
+
+Pins
+----
+
+Pins are placed by side in port order, port 0 at the north end of the west and
+east edges. Each clock pin has its reset pin beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Edge
+     - Pins
+     - Count
+     - Edge length
+   * - west
+     - ig_data, ig_valid, ig_start, ig_cap, ig_crc, clk_rad at the middle,
+       rst_rad_n
+     - 842
+     - 117 um
+   * - east
+     - eg_data, eg_valid, eg_start, eg_cap, eg_crc
+     - 840
+     - 117 um
+   * - north
+     - AHB-Lite (94 pins), hclk at the middle, rst_ahb_n, clk_core at the
+       west end, rst_core_n
+     - 98
+     - 152 um
+   * - south
+     - scan_en, scan_mode, scan_in, scan_out
+     - 34
+     - 152 um
+
+The west and east edges are the dense ones, at one pin per 0.14 um of the
+first-estimate outline. M4 has a track every 0.048 um, so the pins use about
+one track in three. The outline fixed at freeze is taller, which eases this.
+
+Clock structure
+===============
+
+clk_core enters at the northwest corner. A buffered trunk on M6 and M7, with
+double width and spacing, carries it to the centre of the macro area, where a
+balanced tree starts. The macros' clock pins are taken off the net for tree
+synthesis and hung on the register tree afterwards. clk_rad and hclk are built
+from their own pins in the same way.
+
+Latency budget
+--------------
+
+The insertion delay of clk_core must stay within 350 ps from the corner pin to
+every sink, offsets included. For a sink with balanced latency B and a late
+offset L, the achieved latency may be 15 ps above the intended one, and the
+whole is derated by 5%, so
+
+  (B + L + 15 ps) x 1.05 ≤ 350 ps, that is L ≤ 318 ps - B.
+
+The balanced latency at SS with the late derate is held to 250 ps or less. At
+250 ps a late offset may reach 68 ps, which the 60 ps offset window caps at
+60 ps. At 280 ps only 38 ps would be left. Corrections beyond what the limit allows are made as
+early offsets on the launching sink, by moving it to an earlier tap.
+
+Skew schedule
+-------------
+
+Every SRAM clock pin (ten rclk on clk_core, eight bank wclk on clk_rad, two
+table wclk on hclk) and every loop flop (room flags, slot counter and table
+address registers) has an entry in the skew schedule. An entry gives the
+offset, within 60 ps either side of the balanced latency, the path that set
+it, and the intended and achieved latency at SS. The achieved latency must lie
+within 15 ps of the intended one. Late offsets are built by buffers on single
+leaf nets, early ones by moving a sink to an earlier tap. The expected
+directions are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Sinks
+     - Offset
+     - Reason
+   * - table rclk
+     - early
+     - gives the table-to-bank path the time that its wire needs
+   * - bank rclk
+     - near balanced
+     - captures the table-to-bank path and launches the crossbar path, so
+       either direction takes from the other
+   * - bank wclk, table wclk
+     - early
+     - meets the 50 ps macro hold at FF without hold buffers
+   * - room flags, slot counter, table address registers
+     - near balanced
+     - the stall loop and the room update loop start and end on them
+
+Offsets are stated at SS. At FF a scan flop launches in about 37 ps against
+a macro hold of 55 ps plus 8 ps of uncertainty, so each macro input is about
+30 ps short. Fixed by buffers alone, the roughly 900 macro inputs would need
+four or five hold buffers each, about 4,000 HB1xp67 cells of 0.058 um2, or
+about 240 um2. That is some 3% of the expected cell area and most of the hold
+budget of 8% before any crossing or scan hold is fixed. An early wclk offset
+of 50 to 60 ps at SS, about 30 ps at FF, removes most of it.
+
+Clock gates
+-----------
+
+The FIFO rows are clocked through one ICGx1 each (64 gates), behind the clock
+gate wrapper with its test enable on scan_en. An ICGx1 adds about 70 ps at SS,
+and up to 118 ps in the kit's worst case. Every gate output net is listed for
+tree synthesis, and each gated branch is balanced against the ungated
+branches at the same level. The skew among flops without an offset must stay
+within 80 ps. It is measured after tree synthesis, before any offset is added,
+and again on the routed database.
+
+Power
+=====
+
+M1 and M2 carry the cell rails. Straps on M5 and M6 form the lower mesh, and M5
+straps cross each macro and meet its M4 power pins. Straps on M8 and M9 carry
+power across the block and are its supply pins. Signals route on M2 to M7.
+
+Static IR drop must stay under 2% on VDD and on VSS (14 mV at the nominal
+0.7 V) at the power of the workload run, with 1.5 mW added for each macro
+(15 mW, or about 21 mA, for the ten). The limit is the block's own share, from
+its M8 and M9 pins to the cells, and the chip's grid adds its drop on top.
+
+LVT is the main flavour, and flops and clock buffers are LVT. SLVT is used on
+at most 25% of cells, for the leakage budget of a sealed, fanless indoor unit.
+
+Scan
+====
+
+Scan flops replace plain ones by script after synthesis. ASAP7 has no scan flop
+with reset, so a flop with reset gets a multiplexer in front of it. Sixteen
+chains are stitched by placement after global placement. Each chain stays
+within one clock domain, chains are balanced in length within a domain, and no
+chain ends on the first flop of a synchronizer. The chains are split among the
+domains in proportion to their flops, which gives about 7 chains of 800 flops
+on clk_core, 6 of 800 on clk_rad and 3 of 600 on hclk (estimate). A load
+therefore takes about 8 us at 100 MHz. The reset synchronizers pass their pin
+straight through in scan_mode, and the clock gates are transparent while
+scan_en is high. Every chain is flushed in a simulation of the routed netlist.
+
+The macros are not on any chain.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Flops
+     - Domain
+   * - FIFO rows, 8 outputs x 8 entries x 73 bits
+     - 4,672
+     - clk_core
+   * - scheduler, credits, pointers, synchronizers, counters
+     - about 900
+     - clk_core
+   * - port and output registers, 2 x 8 x 105 bits
+     - 1,680
+     - clk_rad
+   * - valid flops, 8 x 128
+     - 1,024
+     - clk_rad
+   * - write stage, CRC states, timer, pointers, counters
+     - about 2,200
+     - clk_rad
+   * - registers, counter synchronizers
+     - about 1,800
+     - hclk
+   * - total
+     - about 12,300
+     -
+
+The planned size is about 50,000 instances after placement, with 6,400 um2 of
+cells at synthesis (estimate). The egress FIFO depth moves the count most, by
+about 1,300 instances per entry (584 flops, eight gates and the wider read
+multiplexers). Depths of 6 to 8 were accepted at the outset, but the credit
+loop needs all eight entries, so the depth stays at 8 whatever the count. If
+the count after placement is far from 50,000, the planned size is corrected
+here, and no logic is added or removed to reach it.
