@@ -1,0 +1,178 @@
+module xc_ingress_port (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [63:0] ig_data,
+    input  wire        ig_valid,
+    input  wire        ig_start,
+    input  wire [6:0]  ig_cap,
+    input  wire [31:0] ig_crc,
+    input  wire [5:0]  timer_slot,
+    input  wire        timer_grid_lsb,
+    input  wire        release_pulse,
+    input  wire [5:0]  release_offset,
+    output wire        bank_wen,
+    output wire [6:0]  bank_waddr,
+    output wire [63:0] bank_wdata,
+    output wire        bank_wvalid,
+    output wire [5:0]  offset,
+    output wire        locked,
+    output wire        quarantined,
+    output wire [15:0] crc_err_gray,
+    output wire [15:0] align_err_gray
+);
+
+    // pin registers
+    reg [63:0] pin_data_q;
+    reg        pin_valid_q;
+    reg        pin_start_q;
+    reg [6:0]  pin_cap_q;
+    reg [31:0] pin_crc_q;
+
+    always @(posedge clk) begin
+        pin_data_q <= ig_data;
+        pin_valid_q <= ig_valid;
+        pin_cap_q <= ig_cap;
+        pin_crc_q <= ig_crc;
+    end
+
+    // Only the start bit is reset, so a start sampled during reset is dropped.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pin_start_q <= 1'b0;
+        end else begin
+            pin_start_q <= ig_start;
+        end
+    end
+
+    // grid position
+    reg [5:0]  slot_q;
+    reg        half_q;
+    reg [6:0]  cap_q;
+    reg        started_q;
+    reg        locked_q;
+    reg [5:0]  offset_q;
+    reg        offset_known_q;
+    reg        quarantined_q;
+
+    // The timer outputs are taken in the same cycle as the pin registers, so
+    // a word registered at edge e gets the timer value loaded at edge e.
+    wire       last_slot = slot_q == 6'd63;
+    wire       grid_complete = locked_q & last_slot;
+    wire       advance = pin_start_q | started_q;
+    wire [6:0] start_cap = pin_cap_q[6] ? 7'd64 : pin_cap_q;
+    // The first lock after reset counts as an offset change, so a swap that
+    // completes before the port has locked cannot release the quarantine.
+    wire       offset_change = !offset_known_q | (timer_slot != offset_q);
+
+    wire [5:0] slot_next = pin_start_q ? 6'd0 : slot_q + 6'd1;
+    wire [6:0] cap_next = pin_start_q ? start_cap : cap_q;
+    wire       locked_next = pin_start_q | (locked_q & !last_slot);
+    wire       quarantine_set = pin_start_q & offset_change;
+    wire       release_match = release_pulse & (offset_q == release_offset);
+    wire       quarantined_next = quarantine_set | (quarantined_q & !release_match);
+
+    wire       counted = pin_valid_q & ({1'b0, slot_next} < cap_next);
+    wire       early_start = pin_start_q & locked_q & !last_slot;
+    wire       missing_start = !pin_start_q & grid_complete;
+
+    always @(posedge clk) begin
+        if (advance) begin
+            slot_q <= slot_next;
+            cap_q <= cap_next;
+            if (pin_start_q | last_slot) begin
+                half_q <= timer_grid_lsb;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started_q <= 1'b0;
+            locked_q <= 1'b0;
+            offset_q <= 6'd0;
+            offset_known_q <= 1'b0;
+            quarantined_q <= 1'b1;
+        end else begin
+            started_q <= advance;
+            locked_q <= locked_next;
+            if (pin_start_q) begin
+                offset_q <= timer_slot;
+                offset_known_q <= 1'b1;
+            end
+            quarantined_q <= quarantined_next;
+        end
+    end
+
+    // grid crc
+    reg  [31:0] crc_q;
+    wire [31:0] crc_base = pin_start_q ? 32'hFFFF_FFFF : crc_q;
+    wire [31:0] crc_step;
+
+    xc_crc32_64 u_crc (
+        .crc_in  (crc_base),
+        .data    (pin_data_q),
+        .crc_out (crc_step)
+    );
+
+    always @(posedge clk) begin
+        crc_q <= counted ? crc_step : crc_base;
+    end
+
+    // error events
+    reg crc_error_q;
+    reg align_error_q;
+
+    wire crc_mismatch = pin_start_q & grid_complete & (pin_crc_q != ~crc_q);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_error_q <= 1'b0;
+            align_error_q <= 1'b0;
+        end else begin
+            crc_error_q <= crc_mismatch;
+            align_error_q <= early_start | missing_start;
+        end
+    end
+
+    xc_event_counter u_crc_err_counter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (crc_error_q),
+        .count_gray  (crc_err_gray)
+    );
+
+    xc_event_counter u_align_err_counter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (align_error_q),
+        .count_gray  (align_err_gray)
+    );
+
+    // bank write, applied at the macro one edge later
+    reg        write_q;
+    reg        write_valid_q;
+    reg [63:0] write_data_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_q <= 1'b0;
+        end else begin
+            write_q <= advance;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_valid_q <= counted & locked_next & !quarantined_next;
+        write_data_q <= pin_data_q;
+    end
+
+    assign bank_wen = write_q;
+    assign bank_waddr = {half_q, slot_q};
+    assign bank_wdata = write_data_q;
+    assign bank_wvalid = write_valid_q;
+
+    assign offset = offset_q;
+    assign locked = locked_q;
+    assign quarantined = quarantined_q;
+
+endmodule

@@ -1,0 +1,177 @@
+module xc_status_sync (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [15:0]  grid_gray,
+    input  wire         rad_alive,
+    input  wire         snapshot_ack,
+    input  wire [63:0]  snapshot,
+    input  wire [127:0] crc_err_gray,
+    input  wire [127:0] align_err_gray,
+    input  wire [127:0] conflict_gray,
+    input  wire [127:0] underrun_gray,
+    input  wire [15:0]  slip_gray,
+    output wire         snapshot_req,
+    output wire [527:0] count_gray,
+    output wire [15:0]  grid,
+    output wire [63:0]  port_status,
+    output wire         port_status_valid,
+    output wire         rad_reset,
+    output wire         counts_ready,
+    output wire         conflict_event,
+    output wire         slip_event,
+    output wire         crc_event,
+    output wire         align_event,
+    output wire         underrun_event,
+    output wire         quarantine_event
+);
+
+    localparam [63:0] RESET_SNAPSHOT = {8{8'h80}};
+
+    wire [15:0] grid_seen;
+    wire        rad_alive_seen;
+    wire        ack_seen;
+
+    reg  [1:0]  settle_q;
+    reg         snapshot_req_q;
+    reg  [63:0] port_status_q;
+    reg         port_status_valid_q;
+
+    // synchronizers refill for two cycles after an AHB reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_q <= 2'd0;
+        end else if (settle_q != 2'd3) begin
+            settle_q <= settle_q + 2'd1;
+        end
+    end
+
+    wire refilled = settle_q[1];
+    wire compare_ready = (settle_q == 2'd3);
+
+    // timer grid number
+    xc_sync #(
+        .WIDTH (16)
+    ) u_grid_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (grid_gray),
+        .q     (grid_seen)
+    );
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_grid_bit
+            assign grid[bit_index] = ^grid_seen[15:bit_index];
+        end
+    endgenerate
+
+    // event counters
+    wire [527:0] count_source = {slip_gray, underrun_gray, conflict_gray, align_err_gray, crc_err_gray};
+    wire [32:0]  count_moved;
+
+    genvar counter;
+    generate
+        for (counter = 0; counter < 33; counter = counter + 1) begin : g_count
+            wire [15:0] gray = count_gray[16*counter+15:16*counter];
+            wire [1:0]  low = {^gray[15:1], ^gray};
+            wire        nonzero = |gray;
+
+            xc_sync #(
+                .WIDTH (16)
+            ) u_count_sync (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (count_source[16*counter+15:16*counter]),
+                .q     (count_gray[16*counter+15:16*counter])
+            );
+
+            reg [1:0] low_q;
+            reg       nonzero_q;
+
+            // at most three events fit between two samples, so the count modulo 4 shows every step
+            assign count_moved[counter] = (low != low_q) | (nonzero_q & !nonzero);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    low_q <= 2'd0;
+                    nonzero_q <= 1'b0;
+                end else begin
+                    low_q <= low;
+                    nonzero_q <= nonzero;
+                end
+            end
+        end
+    endgenerate
+
+    assign crc_event = compare_ready & (|count_moved[7:0]);
+    assign align_event = compare_ready & (|count_moved[15:8]);
+    assign conflict_event = compare_ready & (|count_moved[23:16]);
+    assign underrun_event = compare_ready & (|count_moved[31:24]);
+    assign slip_event = compare_ready & count_moved[32];
+
+    // rad reset level
+    xc_sync u_rad_alive_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (rad_alive),
+        .q     (rad_alive_seen)
+    );
+
+    // port status snapshots, two-phase
+    xc_sync u_snapshot_ack_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (snapshot_ack),
+        .q     (ack_seen)
+    );
+
+    wire snapshot_take = refilled & (ack_seen == snapshot_req_q);
+    wire status_load = !rad_alive_seen | snapshot_take;
+    wire [63:0] status_next = rad_alive_seen ? snapshot : RESET_SNAPSHOT;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot_req_q <= 1'b0;
+        end else if (snapshot_take) begin
+            snapshot_req_q <= !snapshot_req_q;
+        end
+    end
+
+    // while the rad domain is in reset the ports are known to hold their reset state
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_status_q <= RESET_SNAPSHOT;
+        end else if (status_load) begin
+            port_status_q <= status_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_status_valid_q <= 1'b0;
+        end else if (snapshot_take) begin
+            port_status_valid_q <= 1'b1;
+        end
+    end
+
+    // newly quarantined ports
+    wire [7:0] quarantined_now;
+    wire [7:0] quarantined_next;
+
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_port
+            assign quarantined_now[port] = port_status_q[8*port+7];
+            assign quarantined_next[port] = status_next[8*port+7];
+        end
+    endgenerate
+
+    assign quarantine_event = status_load & port_status_valid_q & (|(quarantined_next & ~quarantined_now));
+
+    assign snapshot_req = snapshot_req_q;
+    assign port_status = port_status_q;
+    assign port_status_valid = port_status_valid_q;
+    assign rad_reset = !rad_alive_seen;
+    assign counts_ready = refilled;
+
+endmodule
