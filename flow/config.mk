@@ -1,0 +1,141 @@
+export DESIGN_NAME := halmstad_xc
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# libraries
+export VT_FLAVOURS := LVT
+export LIB_CORNER := SS
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+seq_libs = $(foreach vt,$(VT_FLAVOURS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+logic_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+export SEQ_LIBS := $(call seq_libs,$(LIB_CORNER))
+export LOGIC_LIBS := $(strip $(call logic_libs,$(LIB_CORNER)))
+export STD_LIBS := $(SEQ_LIBS) $(LOGIC_LIBS)
+export MACRO_MASTER := fakeregfile_128x64
+export MACRO_LIB := $(LIB_DIR)/$(MACRO_MASTER).lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export STD_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+VT_PRIMARY := $(call vt_tag,$(firstword $(VT_FLAVOURS)))
+
+# routing
+export ROUTING_SIGNAL_LAYERS := M2-M7
+export ROUTING_CLOCK_LAYERS := M4-M7
+
+# dffhqx4 has no scan twin, and icg cells come only from the clock gate wrapper
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# constraints
+export FLOW_SDC ?= constraints/func.sdc
+
+# synthesis
+export SYNTH_RTL := $(sort $(wildcard rtl/*.v))
+export SYNTH_CLOCK_PS := 1000
+export SYNTH_ABC_SCRIPT := +strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c
+export SYNTH_TIE_HIGH := TIEHIx1_ASAP7_75t_$(VT_PRIMARY) H
+export SYNTH_TIE_LOW := TIELOx1_ASAP7_75t_$(VT_PRIMARY) L
+export SYNTH_PLANNED_CELLS := 50000
+
+# floorplan, in percent and microns
+export FLOORPLAN_UTILIZATION := 52
+export FLOORPLAN_ASPECT := 1.3
+export FLOORPLAN_SCAN_ALLOWANCE := 12
+export FLOORPLAN_TREE_ALLOWANCE := 16
+export FLOORPLAN_SITE := asap7sc7p5t
+export FLOORPLAN_MARGIN := 2.16
+# the y step is eight rows and 45 m4 tracks, so macros flush with the north edge keep their pins on track
+export FLOORPLAN_GRID_X := 0.432
+export FLOORPLAN_GRID_Y := 2.16
+export FLOORPLAN_TABLE_PATTERN := *table*
+export FLOORPLAN_PIN_CHANNEL := 10.0
+export FLOORPLAN_BACK_GAP := 2.0
+export FLOORPLAN_HALO := 1.0
+export FLOORPLAN_TAP_CELL := TAPCELL_ASAP7_75t_$(VT_PRIMARY)
+export FLOORPLAN_TAP_DISTANCE := 25
+export FLOORPLAN_PIN_LAYER_WEST_EAST := M4
+export FLOORPLAN_PIN_LAYER_NORTH_SOUTH := M5
+export FLOORPLAN_GROUP_PITCH := 0.192
+
+# scan
+export SCAN_CHAINS := 16
+export SCAN_DOMAINS := clk_core clk_rad hclk
+export SCAN_MUX_CELL := AO22x1_ASAP7_75t_$(VT_PRIMARY)
+export SCAN_INVERTER_CELL := INVx2_ASAP7_75t_$(VT_PRIMARY)
+export SCAN_BAND := 6.48
+
+# power grid
+export PDN_RAIL_WIDTH := 0.018
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_PITCH := 5.4
+export PDN_MACRO_M5_PITCH := 2.16
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_PITCH := 5.4
+export PDN_M7_WIDTH := 0.544
+export PDN_M7_PITCH := 10.8
+export PDN_TOP_WIDTH := 1.6
+export PDN_TOP_PITCH := 21.6
+export PDN_V6_CUT_PITCH := 0.078
+export PDN_V8_CUT_PITCH := 0.114
+
+# placement
+export PLACE_DENSITY := 0.62
+export PLACE_BUFFER_CELL := BUFx4_ASAP7_75t_$(VT_PRIMARY)
+export PLACE_TIE_FANOUT := 16
+export PLACE_TIE_BAND := 2.16
+export PLACE_REPAIR_MARGIN := 10
+
+# timing views after placement, slow for setup and fast for hold
+export TIMING_CORNERS := SS FF
+export SEQ_LIBS_SS := $(call seq_libs,SS)
+export SEQ_LIBS_FF := $(call seq_libs,FF)
+export LOGIC_LIBS_SS := $(strip $(call logic_libs,SS))
+export LOGIC_LIBS_FF := $(strip $(call logic_libs,FF))
+export TIMING_SDC_FUNC := constraints/func.sdc
+export TIMING_SDC_SHIFT := constraints/shift.sdc
+
+# clock tree
+export CTS_WIRE_LAYER := M5
+export CTS_MACRO_CLOCK_PINS := rclk wclk
+export CTS_TRUNK_CLOCK := clk_core
+export CTS_TRUNK_CELL := BUFx24_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TRUNK_STAGES := 1
+export CTS_BUFFERS := BUFx16f_ASAP7_75t_$(VT_PRIMARY) BUFx24_ASAP7_75t_$(VT_PRIMARY)
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(VT_PRIMARY)
+export CTS_CLUSTER_SIZE := 30
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_GATE_CLUSTER_SIZE := 8
+export CTS_GATE_CLUSTER_DIAMETER := 40
+export CTS_SCHEDULE := flow/skew_schedule.tsv
+export CTS_OFFSET_TOLERANCE := 5
+export CTS_TAP_CELL := BUFx16f_ASAP7_75t_$(VT_PRIMARY)
+export CTS_SINK_TAP_CELL := BUFx4_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TAP_RADIUS := 120
+export CTS_TAP_WIRE_DELAY := 0.25
+export CTS_TAP_PASSES := 6
+export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_$(VT_PRIMARY) BUFx4_ASAP7_75t_$(VT_PRIMARY) BUFx6f_ASAP7_75t_$(VT_PRIMARY)
+export CTS_SETUP_MARGIN := 10
+
+# hold
+export HOLD_MARGIN := 8
+export HOLD_MAX_BUFFER_PERCENT := 20
+
+# global route
+export GROUTE_LAYER_ADJUSTMENT := 0.25
+export GROUTE_CONGESTION_ITERATIONS := 50
+
+# detailed route
+export ROUTE_END_ITERATION := 64
+
+# final
+export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_$(VT_PRIMARY) FILLER_ASAP7_75t_$(VT_PRIMARY) \
+  DECAPx1_ASAP7_75t_$(VT_PRIMARY) DECAPx2_ASAP7_75t_$(VT_PRIMARY) DECAPx4_ASAP7_75t_$(VT_PRIMARY) \
+  DECAPx6_ASAP7_75t_$(VT_PRIMARY) DECAPx10_ASAP7_75t_$(VT_PRIMARY)
+export FINAL_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FINAL_TOP_LAYER_RC := M8 8.4e-3 M9 8.9e-3
+export FINAL_STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export FINAL_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export FINAL_EMPTY_CELLS := $(MACRO_MASTER)

@@ -1,0 +1,368 @@
+# usage: DATABASE=X.odb [SPEF=X.spef] openroad -exit scripts/check_clock.tcl, with the flow's settings
+# SKEW_SCHEDULE (default flow/skew_schedule.tsv) is tab separated, with the
+# columns pattern, clock, offset_ps and reason named in its first line. A
+# pattern names clock pins as get_pins does. The intended latency is the
+# balanced latency plus the offset, or an intended_ps column where there is
+# one. The achieved latencies go to ACHIEVED_TABLE (default
+# runs/skew_schedule_achieved.tsv).
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+set failures 0
+set items 0
+
+proc result {item passed detail} {
+    puts [format "%-4s %-16s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
+    incr ::items
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+proc verdict {} {
+    if {$::failures} {
+        puts "verdict: FAIL, $::failures of $::items items missed"
+        exit 1
+    }
+    puts "verdict: PASS, $::items items"
+    exit 0
+}
+
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+# limits of the specification, in ps
+set insertion_limit 350.0
+set skew_limit 80.0
+set schedule_tolerance 15.0
+set offset_limit 60.0
+
+set clocks {clk_core clk_rad hclk}
+set database [setting DATABASE ""]
+set sdc [setting TIMING_SDC_FUNC constraints/func.sdc]
+set schedule_file [setting SKEW_SCHEDULE flow/skew_schedule.tsv]
+set achieved_file [setting ACHIEVED_TABLE runs/skew_schedule_achieved.tsv]
+set spef [setting SPEF ""]
+
+if {![file exists $database]} {
+    result database 0 "no database at '$database'"
+    verdict
+}
+read_db $database
+set block [ord::get_db_block]
+
+# clock tree
+# without a tree the port drives the clock pins itself, and no latency
+# measured on that net means anything, so the check stops there
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+set no_tree 0
+foreach clock $clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        result tree 0 "$clock: no port or no net on it"
+        incr no_tree
+        continue
+    }
+    set direct 0
+    set repeaters 0
+    set waiting [list [$port getNet]]
+    set largest 0
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater [$inst getMaster]]} {
+                incr repeaters
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend waiting [$output getNet]
+                    }
+                }
+            } else {
+                incr sinks
+                if {$net eq [$port getNet]} {
+                    incr direct
+                }
+            }
+        }
+        set largest [expr {max($largest, $sinks)}]
+    }
+    if {$direct} {
+        result tree 0 "$clock: the port drives $direct clock pins directly, no tree is built"
+        incr no_tree
+    } else {
+        result tree 1 "$clock: $repeaters repeaters ahead of the gates and sinks, at most $largest sinks on one net"
+    }
+}
+if {$no_tree} {
+    verdict
+}
+
+# views and parasitics at ss
+set slow {}
+foreach lib [concat $::env(STD_LIBS) [list $::env(MACRO_LIB)]] {
+    if {![string match *fakeregfile* $lib] && ![string match *_SS_* [file tail $lib]]} {
+        lappend slow [file tail $lib]
+    }
+    read_liberty $lib
+}
+if {[llength $slow]} {
+    result corner 0 "not slow-corner views: [join $slow {, }]"
+    verdict
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        result parasitics 0 "no SPEF at $spef"
+        verdict
+    }
+    read_spef $spef
+    set parasitics "SPEF [file tail $spef]"
+} else {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(CTS_WIRE_LAYER)]} {
+        set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    }
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set parasitics "extracted from the routing"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+    }
+}
+puts "info SS views, $sdc, late derate, parasitics $parasitics"
+
+# latency of every sink
+# all_registers leaves out the write clock of a macro, so macro pins are
+# collected from the instances and sorted by the clock that reaches them
+set latency [dict create]
+set sinks_of [dict create]
+set pin_of [dict create]
+set macro_pins {}
+set macro_clock [dict create]
+set macro_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+foreach master $macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"] {
+        set reaching [get_property $pin clocks]
+        if {[llength $reaching]} {
+            set name [get_full_name $pin]
+            lappend macro_pins $name
+            dict set macro_clock $name [get_name [lindex $reaching 0]]
+            dict set pin_of $name $pin
+        }
+    }
+}
+foreach clock $clocks {
+    set names {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        if {$name ni $macro_pins} {
+            lappend names $name
+            dict set pin_of $name $pin
+        }
+    }
+    foreach name $macro_pins {
+        if {[dict get $macro_clock $name] eq $clock} {
+            lappend names $name
+        }
+    }
+    dict set sinks_of $clock $names
+    foreach name $names {
+        set arrival [get_property [dict get $pin_of $name] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            result latency 0 "$name has no arrival from $clock"
+            verdict
+        }
+        dict set latency $name $arrival
+    }
+}
+
+proc worst {names {highest 1}} {
+    set found [lindex $names 0]
+    foreach name $names {
+        set value [dict get $::latency $name]
+        if {($highest && $value > [dict get $::latency $found]) || (!$highest && $value < [dict get $::latency $found])} {
+            set found $name
+        }
+    }
+    return $found
+}
+
+# insertion delay
+set core_sinks [dict get $sinks_of clk_core]
+if {[llength $core_sinks] == 0} {
+    result insertion 0 "clk_core reaches no register or macro clock pin"
+    verdict
+}
+set latest [worst $core_sinks]
+set earliest [worst $core_sinks 0]
+result insertion [expr {[dict get $latency $latest] <= $insertion_limit}] \
+    [format "clk_core %.1f ps at most (%s), %.1f ps at least, over %d sinks, limit %.0f ps" \
+        [dict get $latency $latest] $latest [dict get $latency $earliest] [llength $core_sinks] $insertion_limit]
+
+# skew schedule
+# scheduled sinks leave the skew figure and are judged against the balanced
+# latency of the other flops of their clock instead
+set entries {}
+if {![file exists $schedule_file]} {
+    result schedule 0 "no skew schedule at $schedule_file"
+} else {
+    set handle [open $schedule_file]
+    set line_number 0
+    set columns {}
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {$columns eq ""} {
+            set columns $fields
+            foreach column {pattern clock offset_ps reason} {
+                if {$column ni $columns} {
+                    result schedule 0 "$schedule_file has no column $column"
+                }
+            }
+            continue
+        }
+        set entry [dict create intended_ps ""]
+        foreach column $columns value $fields {
+            dict set entry $column $value
+        }
+        set intended [dict get $entry intended_ps]
+        if {[llength $fields] != [llength $columns] || [dict get $entry clock] ni $clocks
+            || ![string is double -strict [dict get $entry offset_ps]]
+            || ($intended ne "" && ![string is double -strict $intended])} {
+            result schedule 0 "$schedule_file line $line_number not understood: $line"
+            continue
+        }
+        lappend entries [list [dict get $entry pattern] [dict get $entry clock] [dict get $entry offset_ps] $intended]
+    }
+    close $handle
+    if {[llength $entries] == 0} {
+        result schedule 0 "no entry in $schedule_file"
+    }
+}
+
+# brackets in a pattern are part of the name, as for get_pins
+proc matches {pattern name} {
+    return [string match [string map {\\ \\\\ \[ \\\[ \] \\\]} $pattern] $name]
+}
+
+set scheduled [dict create]
+set entry_pins {}
+foreach entry $entries {
+    lassign $entry pin clock offset intended
+    set found {}
+    foreach name [dict get $sinks_of $clock] {
+        if {[matches $pin $name]} {
+            lappend found $name
+            dict set scheduled $name 1
+        }
+    }
+    lappend entry_pins $found
+}
+
+# skew among the unscheduled flops
+set balanced [dict create]
+foreach clock $clocks {
+    set flops {}
+    set total 0.0
+    foreach name [dict get $sinks_of $clock] {
+        if {$name ni $macro_pins && ![dict exists $scheduled $name]} {
+            lappend flops $name
+            set total [expr {$total + [dict get $latency $name]}]
+        }
+    }
+    if {[llength $flops] == 0} {
+        result skew 0 "$clock has no unscheduled flop"
+        continue
+    }
+    dict set balanced $clock [expr {$total / [llength $flops]}]
+    set latest [worst $flops]
+    set earliest [worst $flops 0]
+    set skew [expr {[dict get $latency $latest] - [dict get $latency $earliest]}]
+    result skew [expr {$skew <= $skew_limit}] \
+        [format "%s %.1f ps over %d unscheduled flops, %.1f ps (%s) to %.1f ps (%s), mean %.1f ps, limit %.0f ps" \
+            $clock $skew [llength $flops] [dict get $latency $earliest] $earliest \
+            [dict get $latency $latest] $latest [dict get $balanced $clock] $skew_limit]
+}
+
+# scheduled sinks
+set rows {}
+foreach entry $entries found $entry_pins {
+    lassign $entry pin clock offset intended
+    if {[llength $found] == 0} {
+        result schedule 0 "$pin on $clock matches no clock pin of $clock"
+        continue
+    }
+    if {![dict exists $balanced $clock]} {
+        result schedule 0 "$pin: $clock has no balanced latency to compare with"
+        continue
+    }
+    set base [dict get $balanced $clock]
+    if {$intended eq ""} {
+        set intended [expr {$base + $offset}]
+    }
+    set worst_error 0.0
+    set worst_offset 0.0
+    foreach name $found {
+        set achieved [dict get $latency $name]
+        set error [expr {$achieved - $intended}]
+        set achieved_offset [expr {$achieved - $base}]
+        if {abs($error) >= abs($worst_error)} {
+            set worst_error $error
+        }
+        if {abs($achieved_offset) >= abs($worst_offset)} {
+            set worst_offset $achieved_offset
+        }
+        lappend rows [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name $clock $offset $intended $achieved $achieved_offset $base]
+    }
+    set passed [expr {abs($worst_error) <= $schedule_tolerance && abs($worst_offset) <= $offset_limit}]
+    result schedule $passed [format "%s (%d %s): intended %.1f ps, achieved off by %+.1f ps (within %.0f), %+.1f ps from the balanced %.1f ps (within %.0f)" \
+        $pin [llength $found] [expr {[llength $found] == 1 ? "pin" : "pins"}] $intended $worst_error $schedule_tolerance $worst_offset $base $offset_limit]
+}
+
+# every sram clock pin scheduled
+set unlisted {}
+foreach name $macro_pins {
+    if {![dict exists $scheduled $name]} {
+        lappend unlisted $name
+    }
+}
+result schedule_cover [expr {[llength $unlisted] == 0}] \
+    "[expr {[llength $macro_pins] - [llength $unlisted]}] of [llength $macro_pins] SRAM clock pins in the schedule[expr {[llength $unlisted] ? ", missing [lrange $unlisted 0 2]" : ""}]"
+
+if {[llength $rows]} {
+    file mkdir [file dirname $achieved_file]
+    set table [open $achieved_file w]
+    puts $table "# generated by scripts/check_clock.tcl from [file tail $database] and [file tail $schedule_file]: SS views, late derate, parasitics $parasitics"
+    puts $table [join {pin clock offset_ps intended_ps achieved_ps achieved_offset_ps balanced_ps} "\t"]
+    puts $table [join $rows "\n"]
+    close $table
+    puts "info achieved latencies written to $achieved_file"
+}
+
+verdict
