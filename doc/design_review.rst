@@ -3,11 +3,13 @@ Halmstad-XC design review
 =========================
 
 The plan was reviewed before design work by readers who had no part in it and
-were given only the requirements and the plan. Each finding below was shown
-with a concrete failing case, and the plan was changed before the RTL was
-written. R1 to R9 come from the first review. S1 to S6 come from a second
-reading of the revised plan. The tests named are runs of the top-level
-testbench and the project's own flow checks.
+were given only the requirements and the plan. Each finding below comes with a
+concrete failing case. R1 to R9 come from the first review and S1 to S6 from a
+second reading of the revised plan, and the plan was changed for them before
+the RTL was written. D1 to D3 were found later, by working cases through the
+RTL as built. They have not yet had an independent review, and the bench cases
+named for D1 and D3 are still to be written. The tests named are runs of the
+top-level testbench and the project's own flow checks.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +111,10 @@ testbench and the project's own flow checks.
      - A core sized from 6,400 um2 of synthesized cells and 2,810 um2 of
        macros at 52% lands at 59 to 66% once scan, tree and repair are added.
      - moderate
-     - The outline is fixed at RTL freeze from a routed run of the frozen
-       RTL, both sides rounded up.
+     - The first outline is sized from synthesized area with an allowance
+       of 1.299 for scan, tree and repair, and run01 placed it at 47.3%.
+       The final outline is fixed at RTL freeze from a routed run of the
+       frozen RTL, both sides rounded up.
      - utilization of the first routed run, floorplan check on the routed
        database
    * - S1
@@ -136,8 +140,9 @@ testbench and the project's own flow checks.
        as it is written, and a corrupt word can leave as valid.
      - serious
      - After a rad reset, or when a port's offset changes, the port is
-       quarantined and its words are written as not valid until a swap
-       completes. The QUARANTINE interrupt bit is set.
+       quarantined and its words are written as not valid. The QUARANTINE
+       interrupt bit is set. A completed swap releases the port only if its
+       offset equals the STANDBY_OFFSET carried by the swap (D1).
      - resets (rad reset with new offsets, then a swap)
    * - S4
      - Port 3's link fails and ig_start and ig_valid stop. Nothing updates the
@@ -165,3 +170,41 @@ testbench and the project's own flow checks.
      - A rad reset cancels a pending swap on both sides and reports it as
        SWAP_REFUSED.
      - swap, resets (rad reset with a swap pending)
+   * - D1
+     - Software reads offset 10 for port 2 and builds a table that sends its
+       slot 20 (t = 30, PHASE 1) to output 4 slot 3. Before the swap applies,
+       port 2's sender restarts at offset 50 and the port is quarantined. A
+       swap that clears all quarantines then reads slot 20, now at t = 70,
+       before it is written, and output 4 sends the word of two grids
+       earlier as valid traffic.
+     - serious
+     - The STANDBY_OFFSET registers carry, with the swap, the offsets for
+       which the table was computed. A swap releases a port only if its
+       offset still matches, through a four-phase handshake into clk_rad
+       with the offsets held.
+     - swap (offset change between the OFFSET read and the SWAP write, port
+       stays quarantined)
+   * - D2
+     - The plan expected the read pointer published one entry ahead to gain
+       a slot time of margin in the credit loop. As built, an entry written at
+       c4 with coinciding clock edges needs 16 core cycles to return its
+       credit, all that eight entries cover at full rate. The Gray read
+       pointer moves one step per clk_rad cycle, so it leads the read by one
+       entry at most, which only makes up for the registered read decision.
+     - moderate
+     - None in the RTL, because the loop still closes. The plan states that
+       the loop has no margin at the worst phase, keeps the depth at 8 and
+       allows no added stage anywhere in the loop.
+     - phase (sweep that includes coinciding edges), workload
+   * - D3
+     - A swap applies at grid G and releases port 2, which was quarantined
+       after a change of offset. A core reset follows within about 12 ns,
+       before SWAP_DONE reaches hclk. hclk cancels the swap and the core
+       reloads the old table, but the release taken by the rad side stands,
+       so port 2 is read under a table made for its previous offset.
+     - moderate
+     - Open. Withdrawing a release would need a second handshake from the
+       core to the rad side after its reload. Software can detect the case
+       after SWAP_REFUSED, since a port that was quarantined reads
+       QUARANTINED 0, and must request the swap again at once.
+     - reset_core (core reset in the cycles after a swap applies)

@@ -55,8 +55,11 @@ asserted alone at any time and for any length, one clock cycle included, and
 the release order is free.
 
 After rst_ahb_n rises, the first address phase that is served is the one on the
-third rising hclk edge. Earlier transfers end OKAY without effect. Writes to the
-table, the standby capacities and SWAP end in ERROR until STATUS shows
+third rising hclk edge. Earlier transfers end OKAY without effect. GRID, the
+counters and PORT_STATUS end in ERROR for a few cycles more, and the first
+PORT_STATUS values can be older than the AHB reset (Halmstad-XC ports and
+registers, section Resets at the ports). Writes to the table, the standby
+capacities, the standby offsets and SWAP end in ERROR until STATUS shows
 RELOAD_BUSY and CORE_BUSY clear.
 
 .. list-table::
@@ -66,15 +69,18 @@ RELOAD_BUSY and CORE_BUSY clear.
    * - Reset
      - What software must do afterwards
    * - rst_core_n
-     - Nothing. Traffic resumes at the next grid with the same table. A
-       pending swap is reported as SWAP_REFUSED and must be requested again.
+     - Nothing, unless a swap was pending. Traffic resumes at the next grid
+       with the same table. A pending swap is reported as SWAP_REFUSED and
+       must be requested again at once, because a port may already have been
+       released for it (section Software sequence).
    * - rst_rad_n
      - The port offsets are new and every port is quarantined. Run the software
        sequence below again from the wait for lock.
    * - rst_ahb_n
-     - Interrupt enables, TABLE_MASK and the standby capacities are back at
-       their reset values. Write them again before the next swap, or the swap
-       will load capacities of 0. A pending swap was dropped without a report.
+     - Interrupt enables, TABLE_MASK, the standby capacities and the standby
+       offsets are back at their reset values. Write them again before the
+       next swap, or the swap will load capacities of 0 and release only the
+       ports at offset 0. A pending swap was dropped without a report.
 
 Software sequence
 =================
@@ -87,20 +93,29 @@ Software sequence
    use no forbidden pair of source slot and output slot, and keep every bank
    at two requests or fewer in every output slot.
 #. Write the standby table through the TABLE window, using TABLE_MASK or
-   halfword writes for partial changes, and write STANDBY_CAP for every
-   output. After a swap the standby macro holds the previous table, so every
-   entry that differs from it must be written.
+   halfword writes for partial changes. Write STANDBY_CAP for each output
+   and STANDBY_OFFSET for each port, with the offsets read in step 3. After a
+   swap the standby macro holds the previous table, so every entry that
+   differs from it must be written.
 #. Read GRID and write SWAP with a grid a few grids ahead. GRID + 2 is
    accepted if SWAP is written within about 100 ns of the GRID read, and
    GRID + 8 allows about 0.8 us.
 #. Poll STATUS until SWAP_PENDING is 0, or wait for the SWAP_DONE or
-   SWAP_REFUSED interrupt. After SWAP_REFUSED, read GRID again and go back to
-   step 6.
-#. Check that no QUARANTINE interrupt arrived and no OFFSET changed since
-   step 3. Otherwise go back to step 2.
+   SWAP_REFUSED interrupt. After SWAP_REFUSED, go back to step 6 without
+   delay, as soon as STATUS shows CORE_BUSY clear.
+#. Read PORT_STATUS. A port that is still QUARANTINED has changed its offset
+   since step 3, and the sequence is run again from step 2.
 
-A swap clears the quarantine of every port. From the second output grid after
-the swap, every valid word of a port that was quarantined is carried.
+A swap releases a quarantined port only if its offset is still the one written
+to STANDBY_OFFSET, so a table is not applied to a port at another offset.
+From output grid G + 2 on, every valid word of a released port is carried.
+
+A core reset just after a swap has taken effect can undo the swap while a port
+has already been released for it. The block then reports SWAP_REFUSED, and the
+port carries traffic under the old table, which was made for its previous
+offset, until the swap is requested again. After a SWAP_REFUSED, a port that
+was quarantined before the request and now reads QUARANTINED 0 shows this
+case. The block does not prevent it.
 
 Interrupts
 ==========
@@ -154,13 +169,18 @@ Pins
      - input and output 2.0 ns against hclk
    * - south
      - scan_en, scan_mode, scan_in[15:0], scan_out[15:0]
-     - shift mode only
+     - 2.0 ns in shift mode and 0.2 ns in func, against the clock of the
+       chain
 
 The port budgets are met against the clock as it arrives at the block's port
-registers. The Liberty view carries the block's own clock insertion delay
-(at most 350 ps on clk_core), and the chip's clock tree must balance against
-it. Every port is registered next to its pin, so no path runs through the
-block from input to output.
+registers, with a BUFx4_ASAP7_75t_L driving each input, clocks included, and
+10 fF on each output. In func the scan pins must be held steady. The reset
+pins are asynchronous in func. In shift they reach all flops of their domain
+directly, so the tester must change them only between shift bursts. The Liberty
+view carries the block's own clock insertion delay (at most 350 ps on
+clk_core), and the chip's clock tree must balance against it. Every port is
+registered next to its pin, so no path runs through the block from input to
+output.
 
 Power
 =====
@@ -179,7 +199,8 @@ The block has 16 scan chains from scan_in[i] to scan_out[i], each within one
 clock domain. In shift mode scan_mode and scan_en are 1 and each clock pin
 carries up to 100 MHz. The chains of a domain shift on that domain's clock
 pin, and the chain list written with the netlist gives the domain and length
-of each. A chain holds about 800 flops (estimate). In scan_mode the reset pins
+of each. In run01 there were 8 chains of 729 or 730 flops on clk_core, 6 of
+835 or 836 on clk_rad and 2 of 815 on hclk. In scan_mode the reset pins
 drive the flops directly, so they must be held high during shift and capture.
 The clock gates are transparent while scan_en is high.
 

@@ -201,8 +201,12 @@ traffic.
        than the last locked one
      - The port becomes quarantined (QUARANTINE interrupt bit).
    * - swap completed
-     - The quarantine of every port is cleared. A port that has not locked
-       since a rad reset is quarantined again by its first start word.
+     - The quarantine is released if the port's offset equals the
+       STANDBY_OFFSET[p] carried by the swap, and stays set otherwise. A port
+       that has not locked since a rad reset reads offset 0, is released by a
+       swap that carries 0, and is quarantined again by its first start word.
+   * - offset change and release in the same clk_rad cycle
+     - The port stays quarantined.
 
 The CRC comparison uses the words that the sender counted, whatever the lock
 and quarantine state. A grid with a CRC error has already been forwarded when
@@ -217,6 +221,11 @@ eg_start high on every port, and send its 64 words in consecutive cycles.
 eg_cap and eg_crc change only with eg_start. Between grids, and while a port
 is idle for any reason, eg_valid, eg_start and eg_data are 0 and eg_cap and
 eg_crc hold.
+
+Output grid N leaves with eg_start after the timer starts grid N, with the
+latency of row L14 in the plan (Halmstad-XC plan, section Pipeline latencies).
+The timer restarts at slot 0 of grid 0 at each rad reset (section Resets at the
+ports).
 
 Output slot j of output grid N on output o carries the word that the active
 table names for (o, j). The entry's source is read from the port grid that
@@ -302,7 +311,8 @@ detected, and its word may leave corrupt with a valid CRC.
 
 Each bank serves two reads per slot time. Software must keep the number of
 requests for one bank in one output slot at two or fewer. A table computed for
-one set of offsets is valid only for those offsets.
+one set of offsets is valid only for those offsets, and STANDBY_OFFSET must
+hold them when the table is swapped in.
 
 AHB-Lite slave
 ==============
@@ -321,7 +331,8 @@ ends in ERROR, and so does a write to a read-only register. Reserved bits read
 as 0 and ignore writes.
 
 A read in the transfer right after a write sees the effect of that write. This
-includes STATUS.SWAP_PENDING after a SWAP write.
+includes STATUS.SWAP_PENDING after a SWAP write and IRQ_STATUS after a write
+of 1 that clears a bit.
 
 Register map
 ============
@@ -416,6 +427,12 @@ Register map
      - R
      - 0
      - [15:0] output grids skipped by a slip
+   * - 0x520 + 4p
+     - STANDBY_OFFSET[p]
+     - RW
+     - 0
+     - [5:0] offset of ingress port p for which the standby table was
+       computed
 
 Every other address in the 4 KB window, 0x41C among them, is unmapped.
 
@@ -441,14 +458,17 @@ STATUS
      - the hclk side is reloading its copies after an AHB reset
    * - 3
      - CORE_BUSY
-     - the core is in reset, flushing or reloading
+     - the core is in reset, flushing or reloading, as seen in hclk through a
+       synchronizer
    * - 4
      - RAD_RESET
-     - the rad domain is in reset
+     - the rad domain is in reset, as seen in hclk through a synchronizer. It
+       clears at most 4.5 hclk cycles after rst_rad_n rises.
 
 PORT_STATUS returns ERROR while RAD_RESET is set. Writes to TABLE,
-STANDBY_CAP and SWAP return ERROR while SWAP_PENDING, RELOAD_BUSY or CORE_BUSY
-is set.
+STANDBY_CAP, STANDBY_OFFSET and SWAP return ERROR while SWAP_PENDING,
+RELOAD_BUSY or CORE_BUSY is set. The behaviour after an AHB reset is given in
+section Resets at the ports.
 
 IRQ_STATUS and IRQ_ENABLE
 -------------------------
@@ -486,9 +506,16 @@ IRQ_STATUS and IRQ_ENABLE
      - a port became quarantined
 
 ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a
-change of either register by one hclk cycle. A counter cleared by its own
-domain's reset counts as a change. An AHB reset clears IRQ_STATUS and does
-not set any bit for counts that were already nonzero.
+change of either register by one hclk cycle. A read of IRQ_STATUS also returns
+a bit that is being set at the edge that ends the read's address phase. A bit
+written 1 in the cycle in which its cause sets it stays set.
+
+A counter bit is set when the value of a counter of its kind changes in hclk.
+The change is detected from the count modulo 4 and from a change of the count
+from nonzero to zero, so a counter cleared by its own domain's reset sets the
+bit if it was nonzero. An AHB reset clears IRQ_STATUS and sets no bit for
+counts that were already nonzero, nor for events that reach hclk before the
+AHB side has left its reset.
 
 Counters
 --------
@@ -507,7 +534,7 @@ bits 31:0, 1 for bits 63:32). The bits written are those of the byte lanes
 named by a[1:0] and ahb_hsize that are also 1 in TABLE_MASK. Data take the
 AHB-Lite little-endian lanes, so ahb_hwdata[7:0] is the byte at a[1:0] = 0.
 Reads of the window return 0 with OKAY, since the table cannot be read back.
-The macro is written after the data phase.
+The macro is written at the hclk edge after the data phase ends.
 
 After a swap the standby macro holds the table that was active before it, not
 a copy of the new one. A table that differs from the new active one only in a
@@ -516,19 +543,40 @@ few entries must still be written wherever it differs from the old one.
 Swap
 ----
 
-Software writes STANDBY_CAP and the standby table, then writes G to SWAP. The
-write ends OKAY and SWAP_PENDING is set. The outcome arrives later as one of:
+Software writes STANDBY_CAP, STANDBY_OFFSET and the standby table, then writes
+G to SWAP. The write ends OKAY and SWAP_PENDING is set. The outcome arrives
+later as one of:
 
 * SWAP_DONE. The standby table and all eight standby capacities are active
   from output grid G, or from the next grid sent if G was skipped by a slip.
-  ACTIVE_IDX flips and ACTIVE_CAP takes the standby values.
-* SWAP_REFUSED. Nothing changes. The swap is refused when, at its arrival in
-  the core, (G - n) mod 65536 is 0 or at least 32768, with n the timer grid
-  number. It is cancelled by a core or rad reset before it takes effect.
+  ACTIVE_IDX flips and ACTIVE_CAP takes the standby values. Each quarantined
+  port whose offset equals its STANDBY_OFFSET is released.
+* SWAP_REFUSED. Nothing changes. The swap is refused when, as the core decides
+  on it, (G - n) mod 65536 is 0 or at least 32768, with n the timer grid
+  number, or when the core is flushing or reloading. A swap that was accepted
+  is cancelled by a core or rad reset before SWAP_DONE is set, and this is
+  also reported as SWAP_REFUSED.
 
-The interrupt bit, the clearing of SWAP_PENDING and, for a swap that took
-effect, the new ACTIVE_IDX and ACTIVE_CAP all appear in the same hclk cycle.
-Once SWAP_PENDING reads 0, the outcome can be read.
+The core decides within 4 core cycles of the end of the SWAP write's data
+phase, on a grid number that trails the timer by up to 3 core cycles. The swap
+is therefore refused if the timer edge that starts grid G comes 1 ns or more
+before the end of the data phase, and accepted if it comes 2 ns or more after
+it. In between, either outcome may occur.
+
+A swap applies at the first table read of output grid G. SWAP_DONE can be read
+in IRQ_STATUS from the third hclk edge after that, 11 to 16 ns after the timer
+edge that starts grid G when the core has no lag. At the same edge SWAP_PENDING
+clears and, for a swap that took effect, the hclk copies of ACTIVE_IDX and
+ACTIVE_CAP change, so STATUS and ACTIVE_CAP show the outcome one hclk cycle
+after IRQ_STATUS does, as ahb_irq rises. SWAP_REFUSED takes the same path from
+the core's decision. Once SWAP_PENDING reads 0, the outcome can be read. The
+order between SWAP_DONE and eg_start of output grid G is free.
+
+The release of a quarantined port takes effect at most 10 clk_rad cycles after
+the timer edge that starts grid G, and the port's words are valid words from
+then on. Every valid word of a released port is therefore carried from output
+grid G + 2. In output grid G + 1, words that it sent in the first 10 slot times
+of timer grid G can still leave as idle words.
 
 Reload
 ------
@@ -556,18 +604,26 @@ the synchronizer's recovery time after the reset pin rises.
    * - rst_ahb_n
      - ahb_hreadyout is 1 and ahb_hresp OKAY. Transfers have no effect and
        reads return 0. ahb_irq is 0. Traffic continues.
-     - The first address phase on the third rising hclk edge is served
-       normally. Writes to TABLE, STANDBY_CAP and SWAP end in ERROR until
-       RELOAD_BUSY clears.
+     - The first address phase on the third rising hclk edge is served,
+       except that GRID and the counters end in ERROR at edges 3 and 4 while
+       their synchronizers refill. PORT_STATUS ends in ERROR until the first
+       port snapshot has arrived, with the first OKAY at edge 6 or 7, and a
+       value read before edge 11 can date from the assertion of rst_ahb_n.
+       STATUS shows CORE_BUSY and RAD_RESET at edges 3 and 4 whatever the
+       state of those domains, and RELOAD_BUSY until the reload ends. Writes
+       to TABLE, STANDBY_CAP, STANDBY_OFFSET and SWAP end in ERROR until
+       RELOAD_BUSY and CORE_BUSY clear.
    * - rst_rad_n
      - Ingress words are dropped. The egress ports are idle with eg_cap and
-       eg_crc at 0. PORT_STATUS reads end in ERROR. A pending swap is
-       cancelled.
-     - ig\_ words are taken from the third rising clk_rad edge. Every port is
-       unlocked and quarantined, and measures its offset against the
-       restarted timer. The egress ports stay idle until the flush has ended
-       and a grid has been issued, and they carry idle words from quarantined
-       ports until a swap completes.
+       eg_crc at 0. PORT_STATUS reads end in ERROR once RAD_RESET is set, at
+       most 3 hclk cycles after rst_rad_n falls. A pending swap is cancelled.
+     - The timer holds slot 0 of grid 0 until the third rising clk_rad edge
+       and counts from there, so grid M starts at edge 3 + 64M. ig\_ words
+       are taken from edge 3, and a start word on that edge gets offset 0.
+       Every port is unlocked and quarantined. RAD_RESET clears at most 4.5
+       hclk cycles after rst_rad_n rises. The egress ports stay idle until
+       the flush has ended and a grid has been issued, and they carry idle
+       words from a quarantined port until a swap releases it.
    * - rst_core_n
      - CORE_BUSY is set. The egress ports send the words already in their
        FIFOs until the flush reaches them, then idle words. A pending swap is
@@ -596,42 +652,62 @@ Where requests meet
    * - a disabled entry, or an output slot at or beyond the capacity
      - Not a request, so it takes no read of the bank.
    * - ingress write and core read of one bank address
-     - Every permitted pair of source slot and output slot keeps them at
-       least 2.5 slot times apart. For a forbidden pair the word and its
-       valid bit are undefined.
+     - Every permitted pair of source slot and output slot keeps them apart
+       by the margin derived in the plan (section Read phase and windows).
+       For a forbidden pair the word and its valid bit are undefined.
    * - table write and core read of one macro
      - They use different macros (standby and active). At the swap boundary
        the core flips first while the hclk side still shows SWAP_PENDING, so
        writes end in ERROR until both copies agree. The core also reads the
        standby macro every cycle and discards its data, so a write may meet
        that read at one address without effect.
-   * - TABLE write followed by a SWAP write
-     - The table write is in the macro before the swap request is raised.
-   * - TABLE or STANDBY_CAP write while a swap is pending
+   * - TABLE write followed at once by a SWAP write
+     - The macro is written at the hclk edge at which the swap request is
+       raised, several core cycles before the core can act on it, so the swap
+       takes the written table.
+   * - TABLE, STANDBY_CAP or STANDBY_OFFSET write while a swap is pending
      - ERROR, nothing changes.
    * - SWAP write while a swap is pending
      - ERROR. The pending swap and the value read from SWAP are unchanged.
    * - SWAP naming the current grid, a past grid or a grid 32768 or more
        ahead
      - The write ends OKAY and the swap is refused (SWAP_REFUSED).
+   * - SWAP write ending as the timer starts grid G
+     - Refused or accepted as given in section Swap. Within the window stated
+       there the outcome is free.
+   * - SWAP write accepted as the core enters a flush or reload, before
+       CORE_BUSY reaches hclk
+     - The write ends OKAY and the swap is refused (SWAP_REFUSED).
    * - swap due at a grid that a slip skipped
      - It takes effect at the next grid sent.
    * - core or rad reset while a swap is pending
      - Cancelled on both sides, SWAP_REFUSED.
    * - AHB reset while a swap is pending
-     - Cancelled. IRQ_STATUS is cleared by the same reset, so nothing is
-       reported.
-   * - core reset in the cycle that a swap takes effect
-     - Either SWAP_DONE with the new table and capacities active or
-       SWAP_REFUSED with the old ones. Which of the two is free, but the two
-       copies of the index and capacities always agree afterwards.
+     - Cancelled if it has not applied yet. The hclk copies reload from the
+       core either way, and IRQ_STATUS is cleared by the same reset, so
+       nothing is reported.
+   * - core reset after a swap has applied and before SWAP_DONE is set
+     - The swap is undone. SWAP_REFUSED is set, the old table and capacities
+       are active after the reload, and the two copies of the index and
+       capacities agree. A quarantine release that the rad side had already
+       taken for the swap stands, so a released port is read under the old
+       table until the swap is requested again and completes. This case is
+       open (Halmstad-XC design review, D3).
+   * - port offset changes after software read it and before the swap
+     - The change sets QUARANTINE, and the port stays quarantined after the
+       swap because its offset differs from STANDBY_OFFSET.
+   * - swap applying while the previous quarantine release is still in its
+       handshake
+     - Its release follows once that handshake has ended, and the core takes
+       no new swap request until then.
    * - counter read as it increments
      - The old or the new value. The order is free.
    * - IRQ_STATUS bit written 1 in the cycle that its cause sets it
      - The bit stays set.
    * - PORT_STATUS read as the port changes offset or lock
      - The old or the new value, never a mix of the two.
-   * - PORT_STATUS read within 3 hclk cycles of either edge of the rad reset
-     - ERROR or the value. The order is free.
+   * - PORT_STATUS read before RAD_RESET is set, after rst_rad_n falls
+     - The value from before the reset, or the reset value (QUARANTINED 1,
+       LOCKED 0, OFFSET 0). Which of the two is free.
    * - ACTIVE_CAP or STATUS.ACTIVE_IDX read during RELOAD_BUSY
      - The reset value 0 until the reload ends.

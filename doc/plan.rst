@@ -35,9 +35,10 @@ port), which is a full grid on all eight ports every 128 core cycles. The
 workload run of the testbench reports it as ``FIGURE throughput_pct``.
 
 The block is one flat level, ``halmstad_xc``, in ASAP7 at 1.0 GHz, with ten
-fakeregfile_128x64 macros and about 50,000 instances. One level was chosen
-because the two one-cycle macro paths, the stall loop and the skew schedule
-all span the whole block, and a partition boundary would cut each of them.
+fakeregfile_128x64 macros. Its first placement (run01) holds 78,367 instances
+(section Size). One level was chosen because the two one-cycle macro paths, the
+stall loop and the skew schedule all span the whole block, and a partition
+boundary would cut each of them.
 
 Port and register behaviour is specified in the interface document
 (Halmstad-XC ports and registers). The macros have only a typical Liberty
@@ -88,8 +89,8 @@ Units
    * - control
      - 1
      - hclk, with agents on clk_core
-     - AHB-Lite slave, masked table writes, capacities, swap and reload
-       handshakes, counters, interrupt
+     - AHB-Lite slave, masked table writes, capacities, standby offsets,
+       swap, reload and quarantine release handshakes, counters, interrupt
 
 Pipeline
 ========
@@ -147,22 +148,23 @@ Pipeline latencies
 ------------------
 
 Every derivation in this plan takes its latencies from the table below. Rows
-marked *fixed* are set by the architecture. Rows marked *RTL* are read from
-the RTL as it stands and are still to be confirmed in simulation, and rows
-marked *estimate* are derived from the others. If a row changes, the credit
-loop, the read-phase windows and the swap timing below are derived again.
+marked *fixed* are set by the architecture, rows marked *RTL* are those of the
+RTL as built, and rows marked *derived* follow from the others. If a row
+changes, the credit loop, the read-phase windows and the swap timing below are
+derived again. Edge s is the core edge at which the second synchronizer flop
+first shows grid N.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 52 24 18
+   :widths: 6 46 34 14
 
    * - Row
      - Step
      - Latency
      - Status
    * - L1
-     - ingress port register edge to the bank write (word and valid bit)
-     - 2 clk_rad edges
+     - ingress port register edge e to the bank write (word and valid bit)
+     - clk_rad edge e + 2
      - fixed
    * - L2
      - timer edge that starts grid N to grid_gray showing N
@@ -170,17 +172,18 @@ loop, the read-phase windows and the swap timing below are derived again.
      - RTL
    * - L3
      - grid_gray into the core through two synchronizer flops
-     - first core edge after the change, then 1 more
+     - first core edge after the change, then 1 more (edge s)
      - fixed
    * - L4
-     - synchronized number showing N to the table read of slot 0, core
-       waiting
-     - 2 core edges
+     - edge s to the table read of slot 0, core waiting
+     - grid_begin registered at s + 1, table read at s + 2
      - RTL
    * - L5
-     - lag at the start of a grid
-     - 0 to 4 core cycles (LAG_MAX)
-     - fixed
+     - edge s to the table read of slot 0, grid N-1 still running
+     - grid_begin at the word 1 read of slot 63 of grid N-1, table read by
+       s + 6 (lag of 0 to 4 core cycles, LAG_MAX). A grid N-1 that has not
+       ended by s + 5 is a slip, counted at s + 5.
+     - RTL
    * - L6
      - table read c0 to the first and second bank reads
      - 2 and 3 core edges
@@ -202,11 +205,11 @@ loop, the read-phase windows and the swap timing below are derived again.
      - RTL
    * - L10
      - start cushion before a grid is read
-     - one word (two entries present)
+     - one word (entry 1 visible in all eight FIFOs)
      - fixed
    * - L11
      - commit of an entry to the published Gray read pointer
-     - same edge, one clk_rad cycle before the word is read
+     - same edge, one clk_rad cycle before the word is loaded
      - RTL
    * - L12
      - read pointer through two core synchronizer flops to the room flag
@@ -217,13 +220,16 @@ loop, the read-phase windows and the swap timing below are derived again.
      - 1 core edge
      - fixed
    * - L14
-     - timer tick N to eg_start of output grid N
-     - about 8 to 9 clk_rad cycles, plus the lag
-     - derived, estimate
+     - timer edge that starts grid N to the edge that loads eg_start of
+       output grid N
+     - 8 clk_rad edges, or 9 when a first synchronizer flop resolves late,
+       and up to 2 more for the lag
+     - derived
    * - L15
-     - quarantine clear after a swap reaching the ports
-     - within 8 clk_rad cycles of the swap
-     - estimate
+     - swap applied to the QUARANTINED flag of a released port clearing
+     - quarantine_release rises at the first table read of the grid, and the
+       flag clears 3 to 4 clk_rad cycles later
+     - RTL
 
 Fixed paths
 -----------
@@ -275,16 +281,28 @@ side, and the common trunk is credited back. These figures are estimates.
      - 650
      - 777
 
-The table-to-bank path carries the active-table multiplexer, the request and
-capacity check, the port decode, the priority choice among eight requests for
-each bank and the address multiplexer. Its wire runs from the east end of the
-macro rows to the farthest bank, up to about 150 um. The bank-to-FIFO path
-carries the 8:1 crossbar and the valid gating. Its 512 wires run from the banks
-in mid-block to the FIFO rows on the east edge and fan out to eight rows each,
-and their congestion, not the logic, is the risk. The stall loop is short in
-logic but spans the east edge, where the eight room flags lie about 117 um
-apart, and returns to the two table macros. The skew schedule (section Clock
-structure) moves margin between these paths.
+The table-to-bank path carries the active-table multiplexer, the enable and a
+registered below-capacity flag, the port decode, the priority choice among
+eight requests for each bank and the address multiplexers. Its wire runs from
+the table macros at the east end of the macro rows to the farthest bank, about
+180 um in the run01 outline. The bank-to-FIFO path carries the 8:1 crossbar and
+the valid gating, with its one-hot selects registered beside the bank
+addresses. Its 512 wires run from the banks in mid-block to the FIFO rows on
+the east edge and fan out to eight rows each, and their congestion, not the
+logic, is the risk. The stall loop is short in logic but spans the east edge,
+along which the eight room flags are spread, and returns to the two table
+macros. The skew schedule (section Clock structure) moves margin between these
+paths.
+
+A fourth path leaves the table macros in one cycle. The FIFO write enable of
+each output is registered at c2 from the arbitration result, so it carries the
+arbitration of the table-to-bank path and then the merge of the served-second
+flags of all eight banks. Run01 timed the
+placed design with ideal clocks at SS. The table-to-bank path met with 119 ps
+and the bank-to-FIFO path with 390 ps. The worst clk_core path, at 92.9 ps, ran
+from the EN bit of the table macro (239.8 ps access with the derate) through
+about 18 gates to the FIFO write enable of an egress port. These figures rest
+on the typical macro view and are estimates.
 
 Credit loop
 -----------
@@ -346,12 +364,16 @@ wait is never made up and adds to the lag (section Grid anchoring). The depth
 is held at 8 (EGRESS_FIFO_DEPTH), and no stage may be added to any step of the
 loop.
 
-Publishing the read pointer at the commit, one cycle ahead of the read, is
-what closes the loop. Published at the read, it would add 2 cycles at every
-phase and need 9 entries. The row released early is read 2 ns after the
-release, while the earliest write into it comes 6 core cycles after it (one
-synchronizer flop, one more, the room flag, the table read and 3 cycles to the
-write), so the read keeps at least 4 ns in hand.
+The read decision is registered, so an entry is committed one clk_rad cycle
+before its word is loaded into the output register. Publishing the read
+pointer at the commit makes up for that cycle and no more. The Gray read
+pointer moves at most one step per clk_rad cycle, so it cannot lead the read by
+more than one entry. The slot time of margin that the early pointer was
+expected to gain is therefore not there, and the loop has no margin at the
+worst phase (Halmstad-XC design review, D2). A row released at the commit is
+read 2 ns later, while the earliest write into it comes 6 core cycles after
+the release (one synchronizer flop, one more, the room flag, the table read and
+3 cycles to the write), so the read keeps at least 4 ns in hand.
 
 All eight read sides start each grid together, from one decision taken when
 every FIFO head is a start entry and every FIFO holds two entries, as seen
@@ -374,6 +396,15 @@ every output grid and the bank halves. The lag is the number of core cycles
 from seeing tick N to beginning grid N. A grid takes exactly 128 core cycles,
 so with clk_core at or above twice clk_rad the core waits at each tick and the
 lag is 0.
+
+With no lag, the table read of slot 0 comes 3 core cycles after the first core
+edge that follows the timer edge (L3, L4). The rows of slot 1 are written 5 or
+6 cycles later (L7), and the shared start decision, the commit and the output
+register take the wait for a clk_rad edge and 6 core cycles more (L9, L10).
+eg_start of output grid N is therefore loaded at the eighth clk_rad edge after
+the timer edge that starts grid N, or at the ninth when a first synchronizer
+flop resolves late (L14). A lag of up to 4 core cycles delays it by up to two
+clk_rad edges.
 
 When clk_core is slower, the lag grows. At 100 ppm below twice clk_rad a grid
 takes 12.8 ps longer than a timer grid. If grid N-1 has not ended when the lag
@@ -413,7 +444,10 @@ slot 0 to between 1.5 and 2 slot times after that edge, and the lag adds up to
 2 more. A running grid never stalls, because the credit loop closes, so slot j
 is read from the table j slot times later. The bank reads follow 1 or 1.5 slot
 times after the table read (L6). Output slot j of grid N is therefore read
-between 64N + j + 2.5 and 64N + j + 5.5.
+between 64N + j + 2.5 and 64N + j + 5.5. The valid bit is not held by the
+macro. It is selected from the valid flops by an address registered at the bank
+read and is captured with the FIFO row one core cycle later, at up to
+64N + j + 6.
 
 A read is taken as safe when it lies at least 2 slot times after the write of
 its word and at least 2 slot times before the next write of the same address.
@@ -464,15 +498,17 @@ forbids fewer of them.
      - none
      - 0
 
-Every permitted pair keeps at least 2.5 slot times from either write. A port
+In every permitted pair the data read keeps at least 2.5 slot times and the
+valid bit at least 2 slot times from either write. A port
 at offset 2 or more has 12 forbidden pairs, in the six source slots with t
 from 63 to 68 or from 0 to 4. A port at offset 1 has 13 and a port at offset 0
-has 16. The block does not detect a forbidden pair.
-Its word may leave corrupt with a valid CRC.
+has 16. The block does not detect a forbidden pair, and its word may leave
+corrupt with a valid CRC.
 
 The conservative rule used by the bench is a subset of this table. It sets
 PHASE = 1 for t from 6 to 58 and PHASE = 0 for t from 70 to 126, and uses no
-source slot with t of 5 or less or from 59 to 69.
+source slot with t of 5 or less or from 59 to 69. With the latencies as built
+and LAG_MAX = 4 it remains safe.
 
 Source validity
 ---------------
@@ -481,8 +517,9 @@ A source word that was not valid at its ingress must never leave as valid
 traffic. Each bank therefore keeps one valid bit per word in flops beside the
 macro, written at the same edge as the word. The bit is set when ig_valid is
 high, the slot is below the grid's capacity, the port is locked and the port
-is not quarantined. It is read at the bank read edge and registered with the
-data, and a word whose bit is 0 leaves as an idle word. A per-half capacity is
+is not quarantined. Its read address is registered at the bank read edge, the
+bit is captured into the FIFO row with the data, and a word whose bit is 0
+leaves as an idle word. A per-half capacity is
 not used, because a half is refilled while words of its previous grid are still
 being read under a fixed phase.
 
@@ -495,33 +532,93 @@ again.
 Swap and table writes
 ---------------------
 
-Software writes the standby table and the standby capacities, then writes the
-output grid G at which they take effect to the SWAP register. The hclk side
-holds G and the capacities stable and raises a request. The pending swap is
-owned by the core, which takes one of two actions when the request arrives:
+Software writes the standby table, the standby capacities and the standby
+offsets, then writes the output grid G at which they take effect to the SWAP
+register. STANDBY_OFFSET holds, for each port, the offset for which the table
+was computed. The hclk side holds G, the capacities and the offsets stable and
+raises a request. The pending swap is owned by the core, which captures the
+request and decides on it one core cycle later:
 
-* If (G - n) mod 65536 is 0 or at least 32768, where n is the synchronized
-  timer grid number, the swap is refused. Nothing changes and SWAP_REFUSED is
-  set. A grid that has passed is never left waiting for the number to wrap.
+* The swap is refused if the core is flushing or reloading, if the timer
+  restarted in that cycle, or if (G - n) mod 65536 is 0 or at least 32768,
+  where n is the synchronized timer grid number. Nothing changes and
+  SWAP_REFUSED is set. A grid that has passed is never left waiting for the
+  number to wrap.
 * Otherwise the swap applies at the first grid begun with number N such that
-  (N - G) mod 65536 is below 32768. In the cycle after that grid begins the
-  active index flips and the active capacities load the standby ones together,
-  before the first table read. The quarantine of every port is cleared, and
-  the hclk side flips its own copy of the index, copies the standby capacities
-  to its active ones and sets SWAP_DONE.
+  (N - G) mod 65536 is below 32768. At the first table read of that grid the
+  active index flips and the active capacities load the standby ones together.
+  The table multiplexer follows the index without a register, so word 0 of
+  slot 0 already comes from the new table. The core starts the quarantine
+  release (section Quarantine) and answers done. The hclk side then flips its
+  own copy of the index, copies the standby capacities to its active ones and
+  sets SWAP_DONE.
 
-Standby writes and SWAP writes end with an ERROR response and change nothing
-while a swap is pending, while the hclk side reloads its copies and while the
-core is in reset, flushing or reloading (CORE_BUSY). Wait states are not used,
-because the named grid can be thousands of grids away. A table write that has
-ended OKAY is in the macro before a following SWAP write raises its request.
-Table writes always go to the macro that the hclk copy marks as standby, and
-writes are refused for as long as the two copies may differ, so a table write
-never reaches the macro that the core reads as active.
+The timing of the decision and of SWAP_DONE is given in the interface document
+(Halmstad-XC ports and registers, section Swap).
 
-A reset of any domain cancels a pending swap (section Resets). At power-on
-both copies hold index 0 and capacities of 0, so every output sends idle grids
-until the first swap.
+Writes to the standby table, STANDBY_CAP, STANDBY_OFFSET and SWAP end with an
+ERROR response and change nothing while a swap is pending, while the hclk side
+reloads its copies and while the core is in reset, flushing or reloading
+(CORE_BUSY). Wait states are not used, because the named grid can be thousands
+of grids away. A SWAP write accepted before CORE_BUSY reaches hclk is refused
+by the core. The table macro is written at the hclk edge after the data phase
+of a table write ends. A SWAP write that follows at once raises its request at
+that same edge, several core cycles before the core can act on it. Table writes
+always go to the macro that the hclk copy marks as standby, and writes are
+refused for as long as the two copies may differ, so a table write never
+reaches the macro that the core reads as active.
+
+A reset of any domain cancels a pending swap (section Resets). The hclk side
+cancels as soon as it sees the reload request that follows a core reset, even
+when the core's done answer is already on its way. The core then reloads the
+index and capacities that hclk still holds, so a swap that applied shortly
+before a core reset is undone and reported as SWAP_REFUSED. At power-on both
+copies hold index 0 and capacities of 0, so every output sends idle grids until
+the first swap.
+
+Quarantine
+----------
+
+A table is valid only for the port offsets it was computed for, and a table
+used at other offsets can read inside the forbidden bands. Offsets change
+after a rad reset, which restarts the timer, and when a port's sender restarts
+its grids. A port is therefore quarantined by a rad reset, when a start word
+arrives while it is locked at an offset that differs from the previous grid's,
+and when it locks again at an offset other than its last locked one. The first
+lock after a rad reset always counts as a change. Each case sets the
+QUARANTINE interrupt bit. A quarantined port writes all its words with a valid
+bit of 0.
+
+A completed swap releases port p only if the port's offset at that moment
+equals STANDBY_OFFSET[p] as carried by the swap. A port whose offset differs
+stays quarantined, so a table is not applied to a port whose offset moved after
+software read it (Halmstad-XC design review, D1). A port that has not locked
+since a rad reset reads offset 0 and is released by a swap that carries 0, and
+its first lock quarantines it again. When a change of offset and a release
+reach a port in the same clk_rad cycle, the port stays quarantined.
+
+The release crosses from clk_core to clk_rad as a four-phase handshake. The
+core raises quarantine_release at the table read where the swap applies, and
+holds the offsets in a register without reset until the acknowledge. The rad
+side acts only on a rising edge of the synchronized level. At the next edge it
+loads the offsets and raises a one-cycle release pulse, and a port whose offset
+matches clears its flag at the edge after that (L15). The synchronized level
+is echoed back as quarantine_release_ack, and the core raises a new request
+only after it has seen the acknowledge low. After a rad reset the rad side's
+edge detector starts from high, so a request that is already up is not taken
+as a new one. After a core reset the core counts the acknowledge as high until
+it has seen it low. A swap that completes while the previous release is still
+in its handshake waits in one slot, and the core takes no new swap request
+until that release has started. A rad reset drops the waiting release.
+
+A core reset drops the request without a release, unless the rad side has
+already sampled it. The ports are then released with the offsets of the swap
+that applied, which the core held stable. One case remains open. A core reset
+between a swap applying and SWAP_DONE reaching hclk undoes the swap, as above,
+but a release already taken by the rad side stands. The released ports are
+then read under the old table, which was made for their previous offsets,
+until the swap is requested again and completes (Halmstad-XC design review,
+D3).
 
 Memories
 ========
@@ -595,14 +692,26 @@ maximum RC for setup and at FF with minimum RC for hold, with 5% OCV and the
 10% macro derate.
 
 Every crossing goes through a synchronizer, a Gray pointer or a handshake
-behind a wrapper. The crossings are the Gray grid number (to the core and to
-hclk), the FIFO pointers, the flush levels, the swap and reload handshakes, the
-quarantine toggle, the Gray event counters and the status levels. Three data
-paths cross without a synchronizer and are kept safe by protocol: the bank
-word and valid bit (by the read-phase windows), the FIFO rows (by the
-pointers) and the table macros (by the swap rule). Each crossing is bounded
-with set_max_delay -ignore_clock_latency at the period of the faster of its
-two clocks, with set_false_path -hold. No clock groups are declared.
+behind a wrapper. The synchronized crossings are the Gray grid number (to the
+core and to hclk), the FIFO pointers, the flush levels, the swap, reload,
+snapshot and quarantine release handshakes, the Gray event counters and the
+status levels. Data that cross without a synchronizer are kept safe by
+protocol:
+
+* the bank word and valid bit, by the read-phase windows,
+* the FIFO rows, by the write pointer,
+* the table macros, by the swap rule,
+* the data of each handshake (swap grid, standby capacities and offsets, the
+  reload copies, the release offsets and the port status snapshot), held while
+  its request or acknowledge is up.
+
+Paths into a first synchronizer flop and held-data paths are bounded with
+set_max_delay -ignore_clock_latency at one clk_core period (1.0 ns), whatever
+their two clocks are. The FIFO rows, which the read side uses two clk_rad edges
+after their write pointer, are bounded at one clk_rad period (2.0 ns). Each
+bound has set_false_path -hold, and no clock groups are declared. In shift the
+scan multiplexers hold the functional inputs of all reset flops, so only the
+FIFO rows and the valid flops still cross, with the same bounds.
 
 Port timing
 -----------
@@ -612,7 +721,7 @@ every port is registered next to its pin. Port registers get no skew offset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 22 22 20
+   :widths: 12 10 16 24 18 20
 
    * - Group
      - Edge
@@ -625,25 +734,25 @@ every port is registered next to its pin. Port registers get no skew offset.
      - clk_rad
      - input 0.8 ns max, 0.1 ns min
      - 1.14 ns to the port register
-     - BUFx2_ASAP7_75t_L
+     - BUFx4_ASAP7_75t_L
    * - eg\_
      - east
      - clk_rad
-     - output 0.9 ns
+     - output 0.9 ns max, 0 min
      - 1.04 ns from the output register
-     - 4 fF
+     - 10 fF
    * - ahb\_
      - north
      - hclk
-     - input and output 2.0 ns
+     - input and output 2.0 ns max, 0 min
      - 1.88 ns
-     - BUFx2_ASAP7_75t_L, 4 fF
+     - BUFx4_ASAP7_75t_L, 10 fF
    * - scan\_
      - south
-     - shift clock of the chain's domain
-     - input and output 2.0 ns, shift mode only
-     - 7.9 ns
-     - BUFx2_ASAP7_75t_L, 4 fF
+     - clock of the flop at the pin's end of the chain
+     - input and output 0.2 ns in func, 2.0 ns in shift
+     - about 7.9 ns in shift
+     - BUFx4_ASAP7_75t_L, 10 fF
    * - clocks
      - as above
      -
@@ -652,10 +761,17 @@ every port is registered next to its pin. Port registers get no skew offset.
      - BUFx4_ASAP7_75t_L
    * - resets
      - beside their clocks
-     - asynchronous
-     - bounded as a crossing
+     - own clock, 0 ns
+     - max delay 1.0 ns in func, 5.0 ns in shift, no hold check
      -
-     - BUFx2_ASAP7_75t_L
+     - BUFx4_ASAP7_75t_L
+
+In func the scan pins only have to be steady, so they get a small budget. A
+scan pin that reaches no flop, as before the chains are stitched, is timed
+against clk_core. In func a reset pin reaches only the two flops of its
+synchronizer and is bounded at one clk_core period. In shift the synchronizers
+are bypassed and a reset pin reaches every flop of its domain, so it is
+bounded at half a shift period.
 
 Resets
 ======
@@ -676,16 +792,17 @@ reset.
      - Core registers, including the conflict and slip counters, are reset and
        the core runs the flush. Its copies of the active index and capacities
        reload from hclk, and any pending swap is cancelled on both sides
-       (SWAP_REFUSED). Ingress keeps writing the banks. The read sides send the entries they still hold until the flush
-       reaches them, then idle words. The core then waits for the next tick.
+       (SWAP_REFUSED). Ingress keeps writing the banks. The read sides send
+       the entries they still hold until the flush reaches them, then idle
+       words. The core then waits for the next tick.
    * - rst_rad_n
      - The timer restarts at slot 0 of grid 0, the valid flops and the CRC,
        alignment and underrun counters clear, every port is unlocked and
        quarantined, ingress words are dropped while the reset lasts, and the
-       egress outputs go idle. The rad side requests a
-       flush. The core cancels any pending swap on both sides (SWAP_REFUSED)
-       and ignores grid numbers from the cycle it sees the request until its
-       flush has ended, then waits for the next tick.
+       egress outputs go idle. The rad side requests a flush. The core
+       cancels any pending swap on both sides (SWAP_REFUSED) and ignores grid
+       numbers from the cycle it sees the request until its flush has ended,
+       then waits for the next tick.
    * - rst_ahb_n
      - AHB registers, interrupt status and enables are reset. The hclk copies
        of the active index and capacities reload from the core, and a pending
@@ -721,20 +838,15 @@ flag. A reset of either side during the sequence restarts it from that side's
 reset state. Once both domains are out of reset the flush takes about 30 ns,
 and the core then waits up to one grid (128 ns) for its tick.
 
-After a rad reset the timer number changes no earlier than the second clk_rad
-edge, at least one clk_rad cycle after flush_req_rad rose. The core therefore
-sees the request no later than the restarted number and never takes the restart
-for a tick. Every FIFO entry carries a start bit and a read side starts a grid
-only on a start entry, so a word left from before the flush never opens a grid.
-The first eg_crc after a flush is 0x00000000.
-
-After a rad reset the grid offsets of the ports are new, and a table computed
-for the old offsets would read inside the forbidden bands. Every port is
-therefore quarantined, and its words are written with a valid bit of 0, until a
-swap completes after the port has locked again. A port is also quarantined when a start word arrives while it
-is locked with an offset that differs from the previous grid's, or when it locks
-again at an offset other than its last locked one. Each case sets the
-QUARANTINE interrupt bit.
+After a rad reset the timer restarts no earlier than the second clk_rad edge,
+at least one clk_rad cycle after flush_req_rad rose. An ordinary tick can
+still occur at the first edge. The core therefore sees the request no later
+than the restarted number and never takes the restart for a tick. Every FIFO
+entry carries a start bit and a read side starts a grid only on a start entry,
+so a word left from before the flush never opens a grid. The first eg_crc after
+a flush is 0x00000000. The ports' offsets after a rad reset are new, and every
+port stays quarantined until a swap made for its new offset completes (section
+Quarantine).
 
 Floorplan
 =========
@@ -747,38 +859,46 @@ utilization. Utilization counts standard cells (taps, scan flops, clock, repair
 and hold buffers included, fill and decap excluded) and macros over the core
 area.
 
+The plan's first estimate of 6,400 um2 of synthesized cells and 2,810 um2 of
+macros gave a core of 152 by 117 um. Scan adds 11 to 13% to the cells and the
+clock tree and repairs another 8 to 24%, so an outline sized from synthesized
+area alone would land 7 to 14 points over its target (Halmstad-XC design
+review, R9).
+
+The first outline is sized from the synthesized area of run01 (RTL commit
+9a50f34) with an allowance of 1.299, the product of 12% for scan and 16% for
+the tree and repair, which are the middles of those ranges. The height is
+rounded up to a step of 2.16 um, which is eight rows and 45 M4 tracks, so the
+macros flush with the north edge keep their pins on track. The width is
+rounded up to a step of 0.432 um.
+
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 40
 
-   * - Figure
-     - Low
-     - High
-   * - synthesized cells, first estimate
-     - 6,400 um2
-     - 6,400 um2
-   * - macros, 10 x 281 um2
-     - 2,810 um2
-     - 2,810 um2
-   * - core at 52% from these, 1.3:1
-     - 152 x 117 um
-     - 152 x 117 um
-   * - cells after scan (+11 to 13%) and tree and repair (+8 to 24%)
-     - 7,670 um2
-     - 8,970 um2
-   * - utilization of the 152 x 117 um core
-     - 59%
-     - 66%
-   * - core that would give 52%
-     - 162 x 125 um
-     - 172 x 132 um
+   * - Figure (run01)
+     - Value
+   * - synthesized cells
+     - 9,634.4 um2
+   * - the same with the allowance of 1.299
+     - 12,517 um2
+   * - macros, 10 x 280.9 um2
+     - 2,809.0 um2
+   * - core area for 52%
+     - 29,473 um2
+   * - core, rounded up
+     - 196.992 x 151.200 um (29,785 um2)
+   * - die, with 2.16 um on each side
+     - 201.312 x 155.520 um
+   * - cells after scan and placement
+     - 11,126 um2
+   * - utilization after placement, before the clock tree
+     - 47.3%
 
-Sized from synthesized area alone, the block would land 7 to 14 points over
-its target. The outline is therefore fixed at RTL freeze from one run of the
-frozen RTL through scan, placement, clock tree, hold repair and routing. Both
-sides are rounded up, to the row height and site width of the kit. Until then
-the floorplan uses the first estimate and the flow reports the utilization it
-reaches.
+The final outline is fixed at RTL freeze from one run of the frozen RTL
+through scan, placement, clock tree, hold repair and routing, with both sides
+rounded up in the same steps. That run has not been made yet, so the outline
+above is the first one and is not final.
 
 Placement
 ---------
@@ -789,10 +909,10 @@ north and south core edges in the middle of the width, banks 0 to 3 in the
 north row and 4 to 7 in the south row. Macros are placed R0 or MY only, in
 facing pairs that share one pin channel, and every pin channel opens onto the
 middle band. Tables 0 and 1 close the east end of the north and south rows,
-next to the scheduler and the stall loop. The band between the rows, about
-50 um tall, holds the scheduler and crossbar. The egress band lines the east
-edge with the FIFO rows and room flags. Control logic lies under the north
-edge near hclk.
+next to the scheduler and the stall loop. The band between the rows, 84 um
+tall in the run01 outline, holds the scheduler and crossbar. The egress band
+lines the east edge with the FIFO rows and room flags. Control logic lies under
+the north edge near hclk.
 
 Pins
 ----
@@ -812,24 +932,24 @@ east edges. Each clock pin has its reset pin beside it.
      - ig_data, ig_valid, ig_start, ig_cap, ig_crc, clk_rad at the middle,
        rst_rad_n
      - 842
-     - 117 um
+     - 155.5 um
    * - east
      - eg_data, eg_valid, eg_start, eg_cap, eg_crc
      - 840
-     - 117 um
+     - 155.5 um
    * - north
      - AHB-Lite (94 pins), hclk at the middle, rst_ahb_n, clk_core at the
        west end, rst_core_n
      - 98
-     - 152 um
+     - 201.3 um
    * - south
      - scan_en, scan_mode, scan_in, scan_out
      - 34
-     - 152 um
+     - 201.3 um
 
-The west and east edges are the dense ones, at one pin per 0.14 um of the
-first-estimate outline. M4 has a track every 0.048 um, so the pins use about
-one track in three. The outline fixed at freeze is taller, which eases this.
+Edge lengths are those of the run01 die. The west and east edges are the
+dense ones, at one pin per 0.18 um. M4 has a track every 0.048 um, so the pins
+use about one track in four.
 
 Clock structure
 ===============
@@ -852,8 +972,9 @@ whole is derated by 5%, so
 
 The balanced latency at SS with the late derate is held to 250 ps or less. At
 250 ps a late offset may reach 68 ps, which the 60 ps offset window caps at
-60 ps. At 280 ps only 38 ps would be left. Corrections beyond what the limit allows are made as
-early offsets on the launching sink, by moving it to an earlier tap.
+60 ps. At 280 ps only 38 ps would be left. Corrections beyond what the limit
+allows are made as early offsets on the launching sink, by moving it to an
+earlier tap.
 
 Skew schedule
 -------------
@@ -864,8 +985,10 @@ address registers) has an entry in the skew schedule. An entry gives the
 offset, within 60 ps either side of the balanced latency, the path that set
 it, and the intended and achieved latency at SS. The achieved latency must lie
 within 15 ps of the intended one. Late offsets are built by buffers on single
-leaf nets, early ones by moving a sink to an earlier tap. The expected
-directions are these.
+leaf nets, early ones by moving a sink to an earlier tap. In the RTL as built
+the loop flops are room_q in each egress port, slot_q, word1_q and ready_q in
+the scheduler, and second_raddr_q in each bank arbiter, which launches the
+second bank read address. The expected directions are these.
 
 .. list-table::
    :header-rows: 1
@@ -892,9 +1015,18 @@ Offsets are stated at SS. At FF a scan flop launches in about 37 ps against
 a macro hold of 55 ps plus 8 ps of uncertainty, so each macro input is about
 30 ps short. Fixed by buffers alone, the roughly 900 macro inputs would need
 four or five hold buffers each, about 4,000 HB1xp67 cells of 0.058 um2, or
-about 240 um2. That is some 3% of the expected cell area and most of the hold
-budget of 8% before any crossing or scan hold is fixed. An early wclk offset
-of 50 to 60 ps at SS, about 30 ps at FF, removes most of it.
+about 240 um2. That is about 2% of the 11,126 um2 of cells placed in run01,
+more than a quarter of the hold budget of 8% before any crossing or scan hold
+is fixed. An early wclk offset of 50 to 60 ps at SS, about 30 ps at FF, removes
+most of it.
+
+Schedule as built
+-----------------
+
+The offsets as built are listed in the Halmstad-XC skew schedule, with the
+reason for each and its intended and achieved latency at SS. That document is
+the reference for them. This section is kept for a summary of it, which is
+added once the clock tree has been built and routed.
 
 Clock gates
 -----------
@@ -926,54 +1058,68 @@ Scan
 ====
 
 Scan flops replace plain ones by script after synthesis. ASAP7 has no scan flop
-with reset, so a flop with reset gets a multiplexer in front of it. Sixteen
-chains are stitched by placement after global placement. Each chain stays
-within one clock domain, chains are balanced in length within a domain, and no
-chain ends on the first flop of a synchronizer. The chains are split among the
-domains in proportion to their flops, which gives about 7 chains of 800 flops
-on clk_core, 6 of 800 on clk_rad and 3 of 600 on hclk (estimate). A load
-therefore takes about 8 us at 100 MHz. The reset synchronizers pass their pin
-straight through in scan_mode, and the clock gates are transparent while
-scan_en is high. Every chain is flushed in a simulation of the routed netlist.
+with reset, so a flop with reset gets an AO22 multiplexer in front of it.
+Sixteen chains are stitched by placement after global placement. Each chain
+stays within one clock domain, chains are balanced in length within a domain,
+and no chain ends on the first flop of a synchronizer. The chains are split
+among the domains in proportion to their flops. In run01, 6,654 plain flops
+became scan flops and 5,822 flops with reset got a multiplexer, and the chains
+were 8 of 729 or 730 flops on clk_core, 6 of 835 or 836 on clk_rad and 2 of 815
+on hclk. A load therefore takes about 8.4 us at 100 MHz. The reset
+synchronizers pass their pin straight through in scan_mode, and the clock gates
+are transparent while scan_en is high. Every chain is flushed in a simulation
+of the routed netlist.
 
 The macros are not on any chain.
 
 Size
 ====
 
+The plan started from about 50,000 instances after placement and 6,400 um2 of
+cells at synthesis. Run01 (RTL commit 9a50f34) gave 65,696 cells with 12,476
+flops and 9,634.4 um2 of cell area at synthesis, and 78,367 instances after
+placement. The planned size is corrected to these figures. No logic was added
+or removed to reach a size.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 70 30
 
-   * - Part
-     - Flops
-     - Domain
-   * - FIFO rows, 8 outputs x 8 entries x 73 bits
-     - 4,672
-     - clk_core
-   * - scheduler, credits, pointers, synchronizers, counters
-     - about 900
-     - clk_core
-   * - port and output registers, 2 x 8 x 105 bits
-     - 1,680
-     - clk_rad
-   * - valid flops, 8 x 128
-     - 1,024
-     - clk_rad
-   * - write stage, CRC states, timer, pointers, counters
-     - about 2,200
-     - clk_rad
-   * - registers, counter synchronizers
-     - about 1,800
-     - hclk
-   * - total
-     - about 12,300
-     -
+   * - Part (run01)
+     - Instances
+   * - flops, 6,654 plain and 5,822 with reset
+     - 12,476
+   * - INVx1 inverters, about 7,900 of them on flop outputs
+     - 9,362
+   * - XOR and XNOR cells, most of them in the 16 CRC-32 trees of 64 bits
+     - 10,364
+   * - clock gates (ICGx1)
+     - 64
+   * - other logic and buffers
+     - 33,430
+   * - cells at synthesis
+     - 65,696
+   * - scan multiplexers in front of reset flops
+     - 5,822
+   * - buffers added at placement, less those removed
+     - 2,071
+   * - taps and end caps
+     - 4,768
+   * - macros
+     - 10
+   * - instances after placement
+     - 78,367
 
-The planned size is about 50,000 instances after placement, with 6,400 um2 of
-cells at synthesis (estimate). The egress FIFO depth moves the count most, by
-about 1,300 instances per entry (584 flops, eight gates and the wider read
-multiplexers). Depths of 6 to 8 were accepted at the outset, but the credit
-loop needs all eight entries, so the depth stays at 8 whatever the count. If
-the count after placement is far from 50,000, the planned size is corrected
-here, and no logic is added or removed to reach it.
+The flop count is close to the plan's estimate of about 12,300, and the flops
+take 4,147 um2, 43% of the cell area. The estimate of 50,000 instances left out
+three things. The flops used (DFFHQNx1, DFFASRHQNx1 and the scan flops that
+replace the plain ones) have only an inverted output, so most flop outputs need
+an inverter. The kit has no scan flop with reset, so every reset flop gets a
+multiplexer. The taps and end caps are instances without logic. The eight
+ingress and eight egress CRC-32 trees add about 10,000 XOR and XNOR cells on
+top.
+
+The egress FIFO depth moves the count most, by about 1,300 instances per entry
+(584 flops, eight gates and the wider read multiplexers), an estimate. Depths
+of 6 to 8 were accepted at the outset, but the credit loop needs all eight
+entries, so the depth stays at 8 whatever the count.

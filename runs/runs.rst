@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Figures are setup at SS and hold at FF in func mode, in ps. Runs before the
+clock tree use ideal clocks, so their hold column is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS clk_core
+     - Setup TNS
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - run01
+     - 9a50f34
+     - placement
+     - +92.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,634 (synthesis)
+     - run01_placement.rst
