@@ -606,9 +606,9 @@ the synchronizer's recovery time after the reset pin rises.
        reads return 0. ahb_irq is 0. Traffic continues.
      - The first address phase on the third rising hclk edge is served,
        except that GRID and the counters end in ERROR at edges 3 and 4 while
-       their synchronizers refill. PORT_STATUS ends in ERROR until the first
-       port snapshot has arrived, with the first OKAY at edge 6 or 7, and a
-       value read before edge 11 can date from the assertion of rst_ahb_n.
+       their synchronizers refill. PORT_STATUS ends in ERROR until the second
+       port snapshot has arrived, with the first OKAY at about edge 11. The
+       first snapshot is discarded because it can date from before the reset.
        STATUS shows CORE_BUSY and RAD_RESET at edges 3 and 4 whatever the
        state of those domains, and RELOAD_BUSY until the reload ends. Writes
        to TABLE, STANDBY_CAP, STANDBY_OFFSET and SWAP end in ERROR until

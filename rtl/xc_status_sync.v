@@ -34,6 +34,7 @@ module xc_status_sync (
     reg  [1:0]  settle_q;
     reg         snapshot_req_q;
     reg  [63:0] port_status_q;
+    reg         first_snapshot_q;
     reg         port_status_valid_q;
 
     // synchronizers refill for two cycles after an AHB reset
@@ -146,11 +147,16 @@ module xc_status_sync (
         end
     end
 
+    // The first snapshot after an AHB reset can date from before the reset,
+    // because the rad side may already hold an answer to the reset request
+    // level, so PORT_STATUS becomes valid only with the second one.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            first_snapshot_q <= 1'b0;
             port_status_valid_q <= 1'b0;
         end else if (snapshot_take) begin
-            port_status_valid_q <= 1'b1;
+            first_snapshot_q <= 1'b1;
+            port_status_valid_q <= first_snapshot_q;
         end
     end
 
