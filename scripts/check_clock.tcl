@@ -5,6 +5,7 @@
 # balanced latency plus the offset, or an intended_ps column where there is
 # one. The achieved latencies go to ACHIEVED_TABLE (default
 # runs/skew_schedule_achieved.tsv).
+
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 set failures 0
@@ -119,33 +120,45 @@ if {[llength $slow]} {
 
 set ::clock_tree_built 1
 read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CTS_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+}
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$spef eq "" && $routed} {
+    # the extraction reaches the timer only through a SPEF file
+    set spef [file join [setting WORK build/check_clock] extracted.spef]
+    file mkdir [file dirname $spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [setting FINAL_RC_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules]
+    write_spef $spef
+}
 if {$spef ne ""} {
     if {![file exists $spef]} {
         result parasitics 0 "no SPEF at $spef"
         verdict
     }
     read_spef $spef
-    set parasitics "SPEF [file tail $spef]"
+    set parasitics "from [file tail $spef]"
+    utl::teeStringBegin
+    report_parasitic_annotation
+    set annotation [utl::teeStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        result parasitics 0 "report_parasitic_annotation not understood: $annotation"
+        verdict
+    }
+    result parasitics [expr {$missing == 0 && $partial == 0}] \
+        "[file tail $spef]: $missing drivers without parasitics, $partial partly without"
 } else {
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    if {[info exists ::env(CTS_WIRE_LAYER)]} {
-        set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-    }
-    if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set parasitics "extracted from the routing"
-    } else {
-        estimate_parasitics -placement
-        set parasitics "estimated from placement"
-    }
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
 }
 puts "info SS views, $sdc, late derate, parasitics $parasitics"
 
@@ -326,23 +339,19 @@ foreach entry $entries found $entry_pins {
     if {$intended eq ""} {
         set intended [expr {$base + $offset}]
     }
-    set worst_error 0.0
-    set worst_offset 0.0
+    set achieved_values {}
     foreach name $found {
         set achieved [dict get $latency $name]
-        set error [expr {$achieved - $intended}]
-        set achieved_offset [expr {$achieved - $base}]
-        if {abs($error) >= abs($worst_error)} {
-            set worst_error $error
-        }
-        if {abs($achieved_offset) >= abs($worst_offset)} {
-            set worst_offset $achieved_offset
-        }
-        lappend rows [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name $clock $offset $intended $achieved $achieved_offset $base]
+        lappend achieved_values $achieved
+        lappend rows [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name $clock $offset $intended $achieved [expr {$achieved - $base}] $base]
     }
-    set passed [expr {abs($worst_error) <= $schedule_tolerance && abs($worst_offset) <= $offset_limit}]
-    result schedule $passed [format "%s (%d %s): intended %.1f ps, achieved off by %+.1f ps (within %.0f), %+.1f ps from the balanced %.1f ps (within %.0f)" \
-        $pin [llength $found] [expr {[llength $found] == 1 ? "pin" : "pins"}] $intended $worst_error $schedule_tolerance $worst_offset $base $offset_limit]
+    set low [tcl::mathfunc::min {*}$achieved_values]
+    set high [tcl::mathfunc::max {*}$achieved_values]
+    set passed [expr {abs($low - $intended) <= $schedule_tolerance && abs($high - $intended) <= $schedule_tolerance
+        && abs($low - $base) <= $offset_limit && abs($high - $base) <= $offset_limit}]
+    set spread [expr {[llength $found] == 1 ? [format "1 pin at %.1f ps" $low] : [format "%d pins at %.1f to %.1f ps" [llength $found] $low $high]}]
+    result schedule $passed [format "%s, %s, intended %.1f within %.0f, balanced %.1f within %.0f" \
+        $pin $spread $intended $schedule_tolerance $base $offset_limit]
 }
 
 # every sram clock pin scheduled

@@ -45,7 +45,7 @@ check() {
 }
 
 export DATABASE=$database SPEF=$spef
-check clock with_flow_settings "$openroad_script scripts/check_clock.tcl"
+WORK=$out/clock check clock with_flow_settings "$openroad_script scripts/check_clock.tcl"
 check cells with_flow_settings "$openroad_script scripts/check_cells.tcl"
 WORK=$out/scan THREADS=$threads check scan scripts/check_scan.sh "$flow_dir"
 WORK=$out/reset_x check reset_x scripts/check_reset_x.sh rtl

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 flow_dir=${1:-build/flow/halmstad_xc}
 out=${BAD_INPUTS_DIR:-build/tests/check_bad_inputs}
 placed=$flow_dir/4_place.odb
-tree=$(ls -tr "$flow_dir"/[5-9]*.odb 2>/dev/null | awk -F / '{ print $NF + 0 "\t" $0 }' | sort -s -n -k 1,1 | tail -n 1 | cut -f 2)
+tree=${TREE_DATABASE:-$(ls -tr "$flow_dir"/[5-9]*.odb 2>/dev/null | awk -F / '{ print $NF + 0 "\t" $0 }' | sort -s -n -k 1,1 | tail -n 1 | cut -f 2)}
 schedule=${SKEW_SCHEDULE:-flow/skew_schedule.tsv}
 mkdir -p "$out"
 
@@ -18,17 +18,22 @@ openroad_script="openroad -no_init -no_splash -exit -threads 4"
 unexpected=0
 
 # each case runs one check on a bad input made from a good one and expects
-# that check to fail with the named item
+# that check to fail with the named item, on a line that contains the detail
 expect_failure() {
-    local name=$1 item=$2 log=$out/$1.log
-    shift 2
+    local name=$1 item=$2 detail=$3 log=$out/$1.log
+    shift 3
     if "$@" >"$log" 2>&1; then
         echo "UNEXPECTED PASS  $name: the check accepted the bad input ($log)"
         unexpected=$((unexpected + 1))
-    elif grep -q "^FAIL $item" "$log"; then
-        echo "expected failure $name: $(grep -m 1 "^FAIL $item" "$log")"
+        return
+    fi
+    local line
+    line=$(awk -v item="$item" -v detail="$detail" \
+        '$1 == "FAIL" && ($2 == item || $2 == item ":") && index($0, detail) { print; exit }' "$log")
+    if [ -n "$line" ]; then
+        echo "expected failure $name: $line"
     else
-        echo "UNEXPECTED ERROR $name: no FAIL $item line ($log)"
+        echo "UNEXPECTED ERROR $name: no FAIL $item line with '$detail' ($log)"
         unexpected=$((unexpected + 1))
     fi
 }
@@ -45,7 +50,7 @@ fi
 
 # clock tree and skew schedule
 DATABASE=$placed ACHIEVED_TABLE=$out/achieved_no_tree.tsv \
-    expect_failure clock_no_tree tree with_flow_settings "$openroad_script scripts/check_clock.tcl"
+    expect_failure clock_no_tree tree "no tree is built" with_flow_settings "$openroad_script scripts/check_clock.tcl"
 
 if [ -z "$tree" ] || [ ! -f "$schedule" ]; then
     not_run clock_schedule "needs a database with the clock tree and $schedule"
@@ -56,8 +61,9 @@ else
         !column { for (i = 1; i <= NF; i++) if ($i == "offset_ps") column = i; print; next }
         !moved { $column += 30; moved = 1 }
         { print }' "$schedule" >"$out/late_schedule.tsv"
+    first=$(awk -F '\t' '!/^#/ && NF { if (seen++) { print $1; exit } }' "$schedule")
     DATABASE=$tree SKEW_SCHEDULE=$out/late_schedule.tsv ACHIEVED_TABLE=$out/achieved_late.tsv \
-        expect_failure clock_schedule schedule with_flow_settings "$openroad_script scripts/check_clock.tcl"
+        expect_failure clock_schedule schedule " $first," with_flow_settings "$openroad_script scripts/check_clock.tcl"
 fi
 
 # cell census
@@ -68,8 +74,8 @@ for fault in slvt_mix hold_share; do
         exit 1
     fi
 done
-DATABASE=$out/slvt_mix.odb expect_failure cells_slvt vt_mix with_flow_settings "$openroad_script scripts/check_cells.tcl"
-DATABASE=$out/hold_share.odb expect_failure cells_hold hold_buffers with_flow_settings "$openroad_script scripts/check_cells.tcl"
+DATABASE=$out/slvt_mix.odb expect_failure cells_slvt vt_mix SLVT with_flow_settings "$openroad_script scripts/check_cells.tcl"
+DATABASE=$out/hold_share.odb expect_failure cells_hold hold_buffers buffers with_flow_settings "$openroad_script scripts/check_cells.tcl"
 
 # scan flush, with the scan input of one flop tied low
 if ! DATABASE=$placed NETLIST=$out/good_netlist.v \
@@ -80,13 +86,13 @@ fi
 awk '!cut && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } { print }' \
     "$out/good_netlist.v" >"$out/cut_chain.v"
 NETLIST=$out/cut_chain.v WORK=$out/scan \
-    expect_failure scan_cut_chain chain scripts/check_scan.sh "$flow_dir"
+    expect_failure scan_cut_chain chain "bits wrong" scripts/check_scan.sh "$flow_dir"
 
 # unknown outputs, with the interrupt register left without a reset
 rm -rf "$out/rtl"
 cp -r rtl "$out/rtl"
 sed -i -e '/irq_q <= 1.b0;/d' -e 's/irq_q <= |(irq_status_q & irq_enable_q);/irq_q <= irq_q | (|(irq_status_q \& irq_enable_q));/' \
     "$out/rtl/xc_ahb_slave.v"
-WORK=$out/reset_x expect_failure reset_x_irq ahb_irq scripts/check_reset_x.sh "$out/rtl"
+WORK=$out/reset_x expect_failure reset_x_irq ahb_irq unknown scripts/check_reset_x.sh "$out/rtl"
 
 [ "$unexpected" -eq 0 ]
