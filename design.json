@@ -18,8 +18,20 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=remap +seed=2",
+      "+test=phase +seed=3",
+      "+test=drift +core_ppm=-5000 +seed=4",
+      "+test=drift +core_ppm=5000 +seed=5",
+      "+test=underrun +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_rad +seed=8",
+      "+test=swap +seed=9",
+      "+test=capacity +seed=10",
+      "+test=errors +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/halmstad_xc_model.sv",

@@ -1,0 +1,1614 @@
+module halmstad_xc_tb;
+
+  import halmstad_xc_model::*;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_rad = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_rad_n = 1'b0;
+  logic rst_ahb_n = 1'b0;
+
+  // ingress
+  logic [511:0] ig_data = '0;
+  logic [7:0] ig_valid = '0;
+  logic [7:0] ig_start = '0;
+  logic [55:0] ig_cap = '0;
+  logic [255:0] ig_crc = '0;
+
+  // egress
+  wire [511:0] eg_data;
+  wire [7:0] eg_valid;
+  wire [7:0] eg_start;
+  wire [55:0] eg_cap;
+  wire [255:0] eg_crc;
+
+  // ahb
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire ahb_irq;
+
+  // test
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  halmstad_xc dut (
+    .clk_core      (clk_core),
+    .clk_rad       (clk_rad),
+    .hclk          (hclk),
+    .rst_core_n    (rst_core_n),
+    .rst_rad_n     (rst_rad_n),
+    .rst_ahb_n     (rst_ahb_n),
+    .ig_data       (ig_data),
+    .ig_valid      (ig_valid),
+    .ig_start      (ig_start),
+    .ig_cap        (ig_cap),
+    .ig_crc        (ig_crc),
+    .eg_data       (eg_data),
+    .eg_valid      (eg_valid),
+    .eg_start      (eg_start),
+    .eg_cap        (eg_cap),
+    .eg_crc        (eg_crc),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  int core_ppm = 0;
+  real core_scale = 1.0;
+  real core_advance_ns = 0.0;
+  real watchdog_us = 30.0;
+  bit setup_done = 1'b0;
+  bit verbose = 1'b0;
+  int max_errors = 20;
+
+  xc_random rng;
+  xc_model model;
+
+  // verdict
+  int error_count = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) first_error = message;
+    if (error_count <= max_errors) $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (error_count == max_errors) begin
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // clocks
+  int core_start_ps = 0;
+  int rad_start_ps = 0;
+  int hclk_start_ps = 0;
+
+  initial begin
+    wait (setup_done);
+    #(real'(rad_start_ps) / 1000.0);
+    forever begin
+      clk_rad = 1'b1;
+      #1.0;
+      clk_rad = 1'b0;
+      #1.0;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(real'(hclk_start_ps) / 1000.0);
+    forever begin
+      hclk = 1'b1;
+      #2.0;
+      hclk = 1'b0;
+      #2.0;
+    end
+  end
+
+  // clk_core takes its period from period_ns, core_ppm and core_scale, and core_advance_ns shortens one low phase
+  initial begin
+    int period_ps;
+    int high_ps;
+    int low_ps;
+    wait (setup_done);
+    #(real'(core_start_ps) / 1000.0);
+    forever begin
+      period_ps = int'(period_ns * 1000.0 * (1.0 + real'(core_ppm) * 1.0e-6) * core_scale);
+      high_ps = period_ps / 2;
+      low_ps = period_ps - high_ps - int'(core_advance_ns * 1000.0);
+      core_advance_ns = 0.0;
+      clk_core = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk_core = 1'b0;
+      #(real'(low_ps) / 1000.0);
+    end
+  end
+
+  // ingress ports
+  longint rad_cycle = 0;
+  bit port_on [PORTS];
+  bit port_sending [PORTS];
+  longint port_next_start [PORTS];
+  int port_seq [PORTS];
+  int port_capacity [PORTS];
+  int port_holes [PORTS];
+  int port_valid_below [PORTS];
+  bit port_skip_start [PORTS];
+  bit port_bad_crc [PORTS];
+  bit port_relock [PORTS];
+  logic [31:0] port_crc [PORTS];
+  xc_port_grid port_grid [PORTS];
+  int port_offset [PORTS];
+
+  function automatic void drive_ingress();
+    logic [63:0] word;
+    logic valid;
+    logic start;
+    logic [6:0] capacity;
+    logic [31:0] crc;
+    int slot;
+    xc_port_grid grid;
+    for (int p = 0; p < PORTS; p++) begin
+      word = rng.next();
+      valid = 1'b0;
+      start = 1'b0;
+      capacity = 7'(rng.below(128));
+      crc = 32'(rng.next());
+      if (port_on[p] && rad_cycle == port_next_start[p]) begin
+        port_next_start[p] += SLOTS;
+        if (port_sending[p]) begin
+          grid = new();
+          port_seq[p]++;
+          grid.seq = port_seq[p];
+          grid.start_cycle = rad_cycle;
+          grid.capacity = port_capacity[p];
+          grid.locked = !port_skip_start[p];
+          grid.relock = port_relock[p];
+          for (int s = 0; s < SLOTS; s++)
+            grid.sent_valid[s] = s < port_valid_below[p] && !(port_holes[p] > 0 && rng.below(100) < port_holes[p]);
+          start = !port_skip_start[p];
+          capacity = 7'(port_capacity[p]);
+          crc = crc_final(port_crc[p]) ^ (port_bad_crc[p] ? 32'h0000_0100 : 32'h0);
+          port_relock[p] = port_skip_start[p];
+          port_skip_start[p] = 1'b0;
+          port_bad_crc[p] = 1'b0;
+          port_crc[p] = CRC_INITIAL;
+          port_grid[p] = grid;
+          model.add_grid(p, grid);
+        end else begin
+          port_grid[p] = null;
+        end
+      end
+      if (port_on[p] && port_grid[p] != null && rad_cycle < port_grid[p].start_cycle + SLOTS) begin
+        grid = port_grid[p];
+        slot = int'(rad_cycle - grid.start_cycle);
+        word = make_word(model.salt, p, slot, grid.seq);
+        valid = grid.sent_valid[slot];
+        if (valid && slot < clamp_capacity(grid.capacity)) port_crc[p] = crc_step(port_crc[p], word);
+      end else if (port_on[p] && !port_sending[p]) begin
+        word = make_word(model.salt, p, int'(rad_cycle % SLOTS), 16'hFFFF);
+        valid = 1'b1;
+      end
+      ig_data[64 * p +: 64] = word;
+      ig_valid[p] = valid;
+      ig_start[p] = start;
+      ig_cap[7 * p +: 7] = capacity;
+      ig_crc[32 * p +: 32] = crc;
+    end
+  endfunction
+
+  initial begin
+    wait (setup_done);
+    forever begin
+      @(posedge clk_rad);
+      rad_cycle++;
+      #0.3;
+      drive_ingress();
+    end
+  end
+
+  // egress checker state
+  bit out_running = 1'b0;
+  int out_slot = 0;
+  longint out_grid = 0;
+  bit out_grid_known = 1'b0;
+  longint out_last_grid = 0;
+  bit out_have_last = 1'b0;
+  longint out_start_cycle = 0;
+  logic [31:0] out_crc [PORTS];
+  bit out_tail [PORTS];
+  logic [55:0] last_eg_cap = '0;
+  logic [255:0] last_eg_crc = '0;
+  int rad_reset_quiet = 0;
+  int latency_ref = -1;
+  int latency_min = 1000;
+  int latency_max = -1000;
+
+  bit disturbed = 1'b0;
+  bit crc_zero_due = 1'b0;
+  int pre_flush_starts = 0;
+  bit allow_underrun = 1'b0;
+  bit allow_slips = 1'b0;
+  bit underrun_unknown = 1'b0;
+  int skipped_grids = 0;
+  int slip_events = 0;
+  int underrun_grids [PORTS];
+  int conflicts_expected [PORTS];
+  int conflicts_now [PORTS];
+  longint grids_seen = 0;
+  int grid_valid = 0;
+  longint release_idle_max [PORTS];
+  longint release_valid_min [PORTS];
+
+  xc_map active_map;
+  int active_index = 0;
+  bit active_known = 1'b0;
+  logic [63:0] standby_words [TABLE_WORDS];
+  bit standby_known = 1'b0;
+  bit swap_open = 1'b0;
+  longint swap_grid = 0;
+  bit swap_expect = 1'b0;
+  xc_map swap_map;
+  longint swap_applied_grid = -1;
+
+  bit measuring = 1'b0;
+  int measure_target = 0;
+  int measure_grids = 0;
+  longint measure_start = 0;
+  longint measure_valid = 0;
+  real measured_pct = 0.0;
+  bit measure_done = 1'b0;
+
+  function automatic bit caps_match(xc_map map);
+    for (int o = 0; o < PORTS; o++)
+      if (int'(eg_cap[7 * o +: 7]) != map.active_capacity(o)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string caps_text(logic [55:0] caps);
+    string text;
+    text = "";
+    for (int o = 0; o < PORTS; o++) text = {text, $sformatf(" %0d", caps[7 * o +: 7])};
+    return text;
+  endfunction
+
+  function automatic void make_active(xc_map map);
+    active_map = map;
+    active_map.conflicts_per_grid(conflicts_now);
+  endfunction
+
+  // a rad reset starts a new timer epoch
+  function automatic void rad_reset_seen();
+    model.new_epoch();
+    out_running = 1'b0;
+    out_grid_known = 1'b0;
+    out_have_last = 1'b0;
+    latency_ref = -1;
+    rad_reset_quiet = 4;
+    disturbed = 1'b0;
+    crc_zero_due = 1'b0;
+    foreach (out_crc[o]) out_crc[o] = CRC_INITIAL;
+    foreach (release_idle_max[p]) begin
+      release_idle_max[p] = -FOREVER;
+      release_valid_min[p] = FOREVER;
+    end
+  endfunction
+
+  function automatic void begin_grid();
+    longint relative;
+    longint number;
+    longint gap;
+    int latency;
+    logic [31:0] expected_crc;
+    logic [31:0] seen_crc;
+    bit all_zero;
+    bit new_caps;
+    bit old_caps;
+
+    if (out_running && !disturbed) fail($sformatf("eg_start after %0d words of a grid", out_slot));
+    if (verbose) note($sformatf("eg_start, %0d valid words in the grid before", grid_valid));
+    grid_valid = 0;
+
+    // output grid number from the timer base
+    out_grid_known = 1'b0;
+    if (model.timed) begin
+      relative = rad_cycle - model.timer_base;
+      if (latency_ref < 0) begin
+        latency_ref = int'(relative & 63);
+        note($sformatf("output grids start %0d clk_rad cycles after the grid tick", latency_ref));
+      end
+      number = (relative - latency_ref + 32) >>> 6;
+      latency = int'(relative - 64 * number);
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      if (latency - latency_ref > 8)
+        fail($sformatf("output grid %0d starts %0d cycles after its tick", number, latency));
+      if (out_have_last) begin
+        gap = number - out_last_grid - 1;
+        if (gap < 0) fail($sformatf("output grid %0d follows grid %0d", number, out_last_grid));
+        else if (gap > 0 && !disturbed) begin
+          if (!allow_slips) fail($sformatf("output grid %0d follows grid %0d", number, out_last_grid));
+          if (gap > 1) fail($sformatf("a slip before grid %0d cost %0d grids", number, gap));
+          skipped_grids += int'(gap);
+          slip_events++;
+        end
+      end
+      out_grid = number;
+      out_last_grid = number;
+      out_have_last = 1'b1;
+      out_grid_known = 1'b1;
+    end
+
+    // swap by capacities, at the named grid
+    if (swap_open) begin
+      new_caps = caps_match(swap_map);
+      old_caps = caps_match(active_map);
+      if (out_grid_known && swap_expect && out_grid >= swap_grid) begin
+        if (new_caps) begin
+          standby_words = active_map.words;
+          standby_known = active_known;
+          active_known = 1'b1;
+          make_active(swap_map);
+          swap_applied_grid = out_grid;
+          swap_open = 1'b0;
+          active_index ^= 1;
+          model.release_quarantine(out_grid, swap_map.offset);
+          note($sformatf("table %s active from output grid %0d", swap_map.name, out_grid));
+        end else begin
+          fail($sformatf("swap named for grid %0d not applied at grid %0d (eg_cap%s)", swap_grid, out_grid, caps_text(eg_cap)));
+          swap_open = 1'b0;
+        end
+      end else if (new_caps && !old_caps) begin
+        fail($sformatf("swap to table %s applied at grid %0d, %s", swap_map.name, out_grid,
+                       swap_expect ? $sformatf("before its grid %0d", swap_grid) : "though it was refused or cancelled"));
+        swap_open = 1'b0;
+      end
+    end
+
+    // eg_cap and eg_crc
+    for (int o = 0; o < PORTS; o++)
+      if (int'(eg_cap[7 * o +: 7]) != active_map.active_capacity(o))
+        fail($sformatf("grid %0d output %0d eg_cap %0d, expected %0d", out_grid, o, eg_cap[7 * o +: 7], active_map.active_capacity(o)));
+    all_zero = 1'b1;
+    for (int o = 0; o < PORTS; o++) begin
+      expected_crc = crc_final(out_crc[o]);
+      seen_crc = eg_crc[32 * o +: 32];
+      if (seen_crc != 0) all_zero = 1'b0;
+      if (crc_zero_due) begin
+        if (seen_crc != 0 && !(seen_crc == expected_crc && pre_flush_starts > 0))
+          fail($sformatf("output %0d eg_crc %h after a flush, expected 0", o, seen_crc));
+      end else if (seen_crc != expected_crc) begin
+        fail($sformatf("grid %0d output %0d eg_crc %h, expected %h", out_grid, o, seen_crc, expected_crc));
+      end
+    end
+    if (crc_zero_due) begin
+      if (all_zero) begin
+        crc_zero_due = 1'b0;
+        disturbed = 1'b0;
+      end else begin
+        pre_flush_starts--;
+      end
+    end
+
+    foreach (out_crc[o]) begin
+      out_crc[o] = CRC_INITIAL;
+      out_tail[o] = 1'b0;
+    end
+    out_running = 1'b1;
+    out_slot = 0;
+    out_start_cycle = rad_cycle;
+    grids_seen++;
+    foreach (conflicts_expected[b]) conflicts_expected[b] += conflicts_now[b];
+
+    // throughput over whole grids
+    if (measuring) begin
+      if (measure_grids == 0) begin
+        measure_start = rad_cycle;
+        measure_valid = 0;
+      end else if (measure_grids == measure_target) begin
+        measured_pct = 100.0 * real'(measure_valid) / (8.0 * real'(rad_cycle - measure_start));
+        measuring = 1'b0;
+        measure_done = 1'b1;
+      end
+      measure_grids++;
+    end
+  endfunction
+
+  function automatic void check_slot(int o);
+    logic valid;
+    logic [63:0] data;
+    expect_t expected;
+    valid = eg_valid[o];
+    data = eg_data[64 * o +: 64];
+    if (!valid && data != 0) fail($sformatf("output %0d idle word carries data %h", o, data));
+    if (!out_running) begin
+      if (valid) fail($sformatf("output %0d valid outside a grid: %s", o, describe_word(data)));
+      return;
+    end
+    if (valid) begin
+      grid_valid++;
+      out_crc[o] = crc_step(out_crc[o], data);
+      if (measuring && measure_grids > 0) measure_valid++;
+    end
+    if (!out_grid_known) begin
+      if (valid) fail($sformatf("output %0d valid while every port is quarantined: %s", o, describe_word(data)));
+      return;
+    end
+    if (out_tail[o]) begin
+      if (valid) fail($sformatf("grid %0d output %0d slot %0d valid after an underrun: %s", out_grid, o, out_slot, describe_word(data)));
+      return;
+    end
+    expected = model.expect_word(active_map, out_grid, o, out_slot);
+    case (expected.kind)
+      WORD_IDLE: begin
+        if (valid)
+          fail($sformatf("grid %0d output %0d slot %0d expected idle, got %s", out_grid, o, out_slot, describe_word(data)));
+      end
+      WORD_VALID: begin
+        if (!valid) begin
+          if (allow_underrun || disturbed) begin
+            out_tail[o] = 1'b1;
+            if (!disturbed) underrun_grids[o]++;
+            else underrun_unknown = 1'b1;
+          end else begin
+            fail($sformatf("grid %0d output %0d slot %0d idle, expected %s", out_grid, o, out_slot, describe_word(expected.data)));
+          end
+        end else if (data != expected.data) begin
+          fail($sformatf("grid %0d output %0d slot %0d got %s, expected %s", out_grid, o, out_slot, describe_word(data), describe_word(expected.data)));
+        end
+      end
+      WORD_EITHER: begin
+        if (valid && data != expected.data)
+          fail($sformatf("grid %0d output %0d slot %0d got %s, expected %s or idle", out_grid, o, out_slot, describe_word(data), describe_word(expected.data)));
+      end
+      WORD_RELEASE: begin
+        if (valid) begin
+          if (data != expected.data)
+            fail($sformatf("grid %0d output %0d slot %0d got %s, expected %s", out_grid, o, out_slot, describe_word(data), describe_word(expected.data)));
+          if (expected.cycle < release_valid_min[expected.port]) release_valid_min[expected.port] = expected.cycle;
+        end else if (allow_underrun || disturbed) begin
+          out_tail[o] = 1'b1;
+        end else if (expected.cycle > release_idle_max[expected.port]) begin
+          release_idle_max[expected.port] = expected.cycle;
+        end
+        if (release_idle_max[expected.port] > release_valid_min[expected.port])
+          fail($sformatf("port %0d leaves quarantine out of order: idle word of cycle %0d after a valid one of cycle %0d",
+                         expected.port, release_idle_max[expected.port], release_valid_min[expected.port]));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // egress monitor, sampled away from the clk_rad rising edge
+  always @(negedge clk_rad) begin
+    if (setup_done) begin
+      if (!rst_rad_n) begin
+        out_running = 1'b0;
+        out_grid_known = 1'b0;
+        rad_reset_quiet = 4;
+      end else begin
+        if (out_running) begin
+          out_slot++;
+          if (out_slot == SLOTS) out_running = 1'b0;
+        end
+        if (eg_start == 8'hFF) begin
+          begin_grid();
+        end else if (rad_reset_quiet == 0) begin
+          if (eg_cap != last_eg_cap) fail($sformatf("eg_cap changed without eg_start:%s", caps_text(eg_cap)));
+          if (eg_crc != last_eg_crc) fail("eg_crc changed without eg_start");
+        end
+        for (int o = 0; o < PORTS; o++) check_slot(o);
+        if (rad_reset_quiet > 0) rad_reset_quiet--;
+      end
+      last_eg_cap = eg_cap;
+      last_eg_crc = eg_crc;
+    end
+  end
+
+  // protocol assertions
+  property egress_starts_together;
+    @(negedge clk_rad) eg_start == 8'h00 || eg_start == 8'hFF;
+  endproperty
+  assert property (egress_starts_together) else fail($sformatf("eg_start %b: outputs start apart", eg_start));
+
+  property egress_idle_in_reset;
+    @(negedge clk_rad) !rst_rad_n |-> eg_valid == 8'h00 && eg_start == 8'h00 && eg_cap == '0 && eg_crc == '0;
+  endproperty
+  assert property (egress_idle_in_reset) else fail("egress not idle with eg_cap and eg_crc at 0 while rst_rad_n is low");
+
+  property ahb_idle_in_reset;
+    @(negedge hclk) !rst_ahb_n |-> ahb_hreadyout && !ahb_hresp;
+  endproperty
+  assert property (ahb_idle_in_reset) else fail("AHB not ready and OKAY while rst_ahb_n is low");
+
+  property ahb_no_wait_states;
+    @(negedge hclk) !ahb_hreadyout |-> ahb_hresp;
+  endproperty
+  assert property (ahb_no_wait_states) else fail("AHB wait state without ERROR");
+
+  property ahb_error_second_cycle;
+    @(negedge hclk) disable iff (!rst_ahb_n) !ahb_hreadyout |=> ahb_hreadyout && ahb_hresp;
+  endproperty
+  assert property (ahb_error_second_cycle) else fail("AHB ERROR response not completed in its second cycle");
+
+  // every output idle from a rad reset until its first grid
+  bit started_since_reset = 1'b0;
+  always @(negedge clk_rad) begin
+    if (!rst_rad_n) started_since_reset <= 1'b0;
+    else if (eg_start != 0) started_since_reset <= 1'b1;
+    if (setup_done && rst_rad_n && !started_since_reset && eg_start == 0)
+      assert (eg_valid == 8'h00) else fail($sformatf("eg_valid %b before the first grid after reset", eg_valid));
+  end
+
+  // ahb master
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit select = 1'b1, input bit immediate = 1'b0);
+    if (!immediate) begin
+      @(posedge hclk);
+      #1;
+    end
+    ahb_hsel = select;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(rng.next());
+    ahb_hwdata = write ? wdata : 32'(rng.next());
+    @(negedge hclk);
+    if (!ahb_hreadyout) @(negedge hclk);
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit error;
+    ahb_access(1'b0, address, 3'd2, 32'h0, rdata, error);
+    if (error) fail($sformatf("AHB read of %h ended with ERROR", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1'b1, address, 3'd2, wdata, rdata, error);
+    if (error) fail($sformatf("AHB write of %h to %h ended with ERROR", wdata, address));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(write, address, size, 32'(rng.next()), rdata, error);
+    if (!error) fail($sformatf("%s at %h ended OKAY, expected ERROR", what, address));
+  endtask
+
+  task automatic ahb_expect_value(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    ahb_read(address, rdata);
+    if ((rdata & mask) != (value & mask)) fail($sformatf("%s reads %h, expected %h", what, rdata & mask, value & mask));
+  endtask
+
+  // back-to-back writes, each address phase in the previous data phase
+  task automatic ahb_write_burst(input logic [11:0] addresses [$], input logic [31:0] values [$]);
+    int count;
+    count = addresses.size();
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_haddr = addresses[0];
+    for (int i = 0; i < count; i++) begin
+      @(posedge hclk);
+      #1;
+      ahb_hwdata = values[i];
+      if (i + 1 < count) begin
+        ahb_haddr = addresses[i + 1];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("write %0d of a burst, to %h, not OKAY", i, addresses[i]));
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        @(negedge hclk);
+        return;
+      end
+    end
+  endtask
+
+  // timer view from the learned base
+  function automatic longint timer_now();
+    return model.timer_grid(rad_cycle);
+  endfunction
+
+  function automatic int timer_slot();
+    return int'((rad_cycle - model.timer_base) & 63);
+  endfunction
+
+  task automatic wait_rad(int cycles);
+    repeat (cycles) @(posedge clk_rad);
+  endtask
+
+  task automatic wait_timer_slot(int slot);
+    do @(posedge clk_rad); while (timer_slot() != slot);
+  endtask
+
+  task automatic wait_grids(int count);
+    longint target;
+    longint limit;
+    target = grids_seen + count;
+    limit = rad_cycle + 64 * ((allow_slips ? 2 : 1) * count + 4);
+    while (grids_seen < target && rad_cycle < limit) @(posedge clk_rad);
+    if (grids_seen < target) fail($sformatf("%0d output grids in %0d clk_rad cycles, expected %0d", count - (target - grids_seen), 64 * (count + 4), count));
+  endtask
+
+  task automatic wait_output_grid(longint grid);
+    longint limit;
+    limit = rad_cycle + 64 * (grid - timer_now() + 6);
+    while (!(out_have_last && out_last_grid >= grid) && rad_cycle < limit) @(posedge clk_rad);
+    if (!(out_have_last && out_last_grid >= grid)) fail($sformatf("output grid %0d never started", grid));
+  endtask
+
+  // ports, resets and the timer base
+  task automatic start_ports(longint first_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      port_on[p] = 1'b1;
+      port_sending[p] = 1'b1;
+      port_next_start[p] = first_cycle + rng.below(64);
+      port_crc[p] = CRC_INITIAL;
+    end
+  endtask
+
+  task automatic power_on();
+    core_start_ps = rng.below(1000);
+    rad_start_ps = rng.below(2000);
+    hclk_start_ps = rng.below(4000);
+    setup_done = 1'b1;
+    start_ports(12);
+    #(20.0 + rng.below(8));
+    rst_rad_n = 1'b1;
+    #(real'(rng.below(8)) + 0.7);
+    rst_core_n = 1'b1;
+    #(real'(rng.below(8)) + 0.4);
+    rst_ahb_n = 1'b1;
+    wait_rad(4);
+  endtask
+
+  task automatic read_offsets(output longint phase);
+    logic [31:0] status;
+    bit error;
+    longint residue;
+    int tries;
+    phase = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_sending[p]) continue;
+      tries = 0;
+      forever begin
+        ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * p), 3'd2, 32'h0, status, error);
+        if (!error && status[8]) break;
+        tries++;
+        if (tries > 200) begin
+          fail($sformatf("port %0d never reports LOCKED (PORT_STATUS %h, %s)", p, status, error ? string'("ERROR") : string'("OKAY")));
+          break;
+        end
+        wait_rad(8);
+      end
+      port_offset[p] = int'(status[5:0]);
+      residue = (port_next_start[p] - SLOTS - port_offset[p]) & 63;
+      if (phase < 0) phase = residue;
+      else if (residue != phase)
+        fail($sformatf("port %0d offset %0d disagrees with the other ports by %0d cycles", p, port_offset[p], residue - phase));
+    end
+  endtask
+
+  // learn port offsets and the grid number as software would, over AHB
+  task automatic synchronize();
+    longint phase;
+    longint cycle;
+    logic [31:0] grid;
+    read_offsets(phase);
+    do @(posedge clk_rad); while (((rad_cycle - phase) & 63) != 20);
+    cycle = rad_cycle;
+    ahb_read(REG_GRID, grid);
+    model.set_timer_base(phase + 64 * (((cycle - phase) >>> 6) - longint'(grid[15:0])));
+    foreach (release_idle_max[p]) begin
+      release_idle_max[p] = -FOREVER;
+      release_valid_min[p] = FOREVER;
+    end
+    note($sformatf("offsets %p, timer grid %0d", port_offset, grid[15:0]));
+    wait_timer_slot(36);
+    ahb_read(REG_GRID, grid);
+    if (longint'(grid[15:0]) != timer_now()) fail($sformatf("GRID reads %0d in timer grid %0d", grid[15:0], timer_now()));
+  endtask
+
+  // only the halves that differ from the known standby table are written
+  task automatic load_config(xc_map map);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    for (int w = 0; w < TABLE_WORDS; w++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (standby_known && standby_words[w][32 * half +: 32] == map.words[w][32 * half +: 32]) continue;
+        addresses.push_back(12'(8 * w + 4 * half));
+        values.push_back(map.words[w][32 * half +: 32]);
+      end
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      addresses.push_back(REG_STANDBY_CAP + 12'(4 * o));
+      values.push_back(32'(map.capacity[o]));
+    end
+
+    // the offsets the table was made for, so the swap releases the ports
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back(REG_STANDBY_OFFSET + 12'(4 * p));
+      values.push_back(32'(map.offset[p]));
+    end
+    ahb_write_burst(addresses, values);
+    standby_words = map.words;
+    standby_known = 1'b1;
+  endtask
+
+  task automatic request_swap(xc_map map, longint grid, bit expect_apply);
+    bit differs;
+    logic [31:0] rdata;
+    differs = 1'b0;
+    for (int o = 0; o < PORTS; o++)
+      if (map.active_capacity(o) != active_map.active_capacity(o)) differs = 1'b1;
+    if (!differs) fail($sformatf("bench: table %s changes no capacity", map.name));
+    swap_map = map;
+    swap_grid = grid;
+    swap_expect = expect_apply;
+    swap_applied_grid = -1;
+    swap_open = 1'b1;
+    ahb_write(REG_SWAP, 32'(grid & 16'hFFFF));
+    ahb_expect_value(REG_SWAP, 32'h0000_FFFF, 32'(grid & 16'hFFFF), "SWAP");
+  endtask
+
+  task automatic wait_swap_idle();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      tries++;
+    end while (status[STATUS_SWAP_PENDING] && tries < 2000);
+    if (status[STATUS_SWAP_PENDING]) fail("SWAP_PENDING never clears");
+  endtask
+
+  task automatic check_active_registers();
+    logic [31:0] value;
+    ahb_expect_value(REG_STATUS, 32'h1, 32'(active_index), "STATUS.ACTIVE_IDX");
+    for (int o = 0; o < PORTS; o++) begin
+      ahb_read(REG_ACTIVE_CAP + 12'(4 * o), value);
+      if (int'(value[6:0]) != active_map.capacity[o] && int'(value[6:0]) != active_map.active_capacity(o))
+        fail($sformatf("ACTIVE_CAP[%0d] reads %0d, expected %0d", o, value[6:0], active_map.capacity[o]));
+    end
+  endtask
+
+  // wait for the outcome of the open swap and check what software sees
+  task automatic finish_swap();
+    logic [31:0] irq;
+    longint grid;
+    bit expect_apply;
+    grid = swap_grid;
+    expect_apply = swap_expect;
+    wait_swap_idle();
+    ahb_read(REG_IRQ_STATUS, irq);
+    if (expect_apply && (!irq[IRQ_SWAP_DONE] || irq[IRQ_SWAP_REFUSED]))
+      fail($sformatf("swap for grid %0d: IRQ_STATUS %h, expected SWAP_DONE", grid, irq));
+    if (!expect_apply && (!irq[IRQ_SWAP_REFUSED] || irq[IRQ_SWAP_DONE]))
+      fail($sformatf("swap for grid %0d: IRQ_STATUS %h, expected SWAP_REFUSED", grid, irq));
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0060);
+    if (expect_apply) begin
+      wait_output_grid(grid);
+      if (swap_applied_grid != grid && !allow_slips)
+        fail($sformatf("swap named for grid %0d applied at grid %0d", grid, swap_applied_grid));
+      for (int p = 0; p < PORTS; p++)
+        if (port_sending[p])
+          ahb_expect_value(REG_PORT_STATUS + 12'(4 * p), 32'h200, model.quarantined(p) ? 32'h200 : 32'h0, $sformatf("PORT_STATUS[%0d].QUARANTINED after a swap", p));
+    end else begin
+      swap_open = 1'b0;
+    end
+    check_active_registers();
+  endtask
+
+  task automatic swap_now(xc_map map, int ahead);
+    load_config(map);
+    if (timer_slot() > 40) wait_timer_slot(4);
+    request_swap(map, timer_now() + ahead, 1'b1);
+    finish_swap();
+  endtask
+
+  function automatic void fill_capacity(ref int capacity [PORTS], input int value);
+    foreach (capacity[o]) capacity[o] = value;
+  endfunction
+
+  function automatic xc_map new_table(string name, int capacity [PORTS]);
+    xc_map map;
+    string reason;
+    map = random_map(name, rng, port_offset, capacity);
+    reason = map.rule_break(port_offset, 1'b0);
+    if (reason != "") fail({"bench: table ", name, " breaks a rule: ", reason});
+    return map;
+  endfunction
+
+  // power on, lock the ports, learn the timer and swap in a first table
+  task automatic bring_up(int capacity [PORTS]);
+    xc_map map;
+    power_on();
+    synchronize();
+    map = new_table("first", capacity);
+    swap_now(map, 2);
+  endtask
+
+  // counters
+  int crc_errors_expected [PORTS];
+  int align_errors_expected [PORTS];
+  bit align_at_least [PORTS];
+
+  task automatic check_counters(bit check_conflicts, bit check_slips);
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(REG_CRC_ERR_COUNT + 12'(4 * p), value);
+      if (int'(value[15:0]) != crc_errors_expected[p])
+        fail($sformatf("CRC_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], crc_errors_expected[p]));
+      ahb_read(REG_ALIGN_ERR_COUNT + 12'(4 * p), value);
+      if (align_at_least[p] && int'(value[15:0]) < align_errors_expected[p])
+        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected at least %0d", p, value[15:0], align_errors_expected[p]));
+      if (!align_at_least[p] && int'(value[15:0]) != align_errors_expected[p])
+        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], align_errors_expected[p]));
+      if (!underrun_unknown) begin
+        ahb_read(REG_UNDERRUN_COUNT + 12'(4 * p), value);
+        if (int'(value[15:0]) != underrun_grids[p])
+          fail($sformatf("UNDERRUN_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], underrun_grids[p]));
+      end
+      if (check_conflicts) begin
+        ahb_read(REG_CONFLICT_COUNT + 12'(4 * p), value);
+        if (int'(value[15:0]) != conflicts_expected[p])
+          fail($sformatf("CONFLICT_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], conflicts_expected[p]));
+      end
+    end
+    if (check_slips) begin
+      ahb_read(REG_SLIP_COUNT, value);
+      if (int'(value[15:0]) != skipped_grids)
+        fail($sformatf("SLIP_COUNT reads %0d, expected %0d", value[15:0], skipped_grids));
+    end
+  endtask
+
+  task automatic check_irq(input logic [7:0] expected, input logic [7:0] care, input string when);
+    logic [31:0] value;
+    ahb_read(REG_IRQ_STATUS, value);
+    if ((value[7:0] & care) != (expected & care))
+      fail($sformatf("IRQ_STATUS %b %s, expected %b under mask %b", value[7:0], when, expected, care));
+  endtask
+
+  task automatic measure(int grids, output real pct);
+    measure_target = grids;
+    measure_grids = 0;
+    measure_done = 1'b0;
+    measuring = 1'b1;
+    wait_grids(grids + 2);
+    if (!measure_done) begin
+      fail("throughput window did not close");
+      measuring = 1'b0;
+    end
+    pct = measured_pct;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int capacity [PORTS];
+    real pct;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    wait_grids(2);
+    measure(24, pct);
+    $display("FIGURE throughput_pct %0.2f", pct);
+    if (pct < 100.0) fail($sformatf("sustained egress rate %0.2f%%, expected 100%%", pct));
+    wait_grids(1);
+    check_counters(1'b1, 1'b1);
+    check_irq(8'h00, 8'h7F, "after the workload");
+  endtask
+
+  task automatic run_remap();
+    int capacity [PORTS];
+    xc_map first;
+    xc_map moved;
+    xc_map back;
+    int out;
+    int port [2];
+    int slot [2];
+    int low;
+    fill_capacity(capacity, FULL_CAPACITY);
+    power_on();
+    synchronize();
+
+    // one source of each phase, moved between slots 0 and 63 of one output
+    for (int i = 0; i < 2; i++) begin
+      do begin
+        port[i] = rng.below(PORTS);
+        slot[i] = rng.below(SLOTS);
+      end while (read_phase(port_offset[port[i]], slot[i]) != 1 - i);
+    end
+    out = rng.below(PORTS);
+    low = (out + 1 + rng.below(PORTS - 1)) % PORTS;
+    capacity[low] = 40;
+    first = new_table("first", capacity);
+    place_source(first, rng, port_offset, out, 0, port[0], slot[0]);
+    place_source(first, rng, port_offset, out, 63, port[1], slot[1]);
+    note($sformatf("remap of port %0d slot %0d (phase 1) and port %0d slot %0d (phase 0) on output %0d",
+                   port[0], slot[0], port[1], slot[1], out));
+    swap_now(first, 2);
+    wait_grids(2);
+
+    for (int round = 0; round < 4; round++) begin
+      capacity[(out + 1 + round) % PORTS] = 20 + 10 * round;
+      moved = new_table($sformatf("moved%0d", round), capacity);
+      place_source(moved, rng, port_offset, out, round % 2 ? 0 : 63, port[0], slot[0]);
+      place_source(moved, rng, port_offset, out, round % 2 ? 63 : 0, port[1], slot[1]);
+      place_source(moved, rng, port_offset, (out + 4) % PORTS, round % 2 ? 63 : 0, port[0], slot[0]);
+      if (moved.rule_break(port_offset, 1'b0) != "") fail({"bench: ", moved.rule_break(port_offset, 1'b0)});
+      load_config(moved);
+      wait_timer_slot(6);
+      request_swap(moved, timer_now() + 1, 1'b1);
+      finish_swap();
+      wait_grids(2);
+    end
+
+    back = first.copy("back");
+    back.capacity[(out + 5) % PORTS] = 45;
+    swap_now(back, 2);
+    wait_grids(3);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic run_phase();
+    int capacity [PORTS];
+    real pct;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    for (int step = 0; step < 8; step++) begin
+      if (step > 0) begin
+        @(negedge clk_core);
+        core_advance_ns = 0.25;
+      end
+      wait_grids(2);
+      measure(4, pct);
+      note($sformatf("clk_core advanced %0.2f ns: rate %0.2f%%", 0.25 * step, pct));
+      if (pct < 100.0) fail($sformatf("rate %0.2f%% with clk_core advanced %0.2f ns", pct, 0.25 * step));
+    end
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic run_drift();
+    int capacity [PORTS];
+    real pct;
+    logic [31:0] value;
+    int drift_ppm;
+    fill_capacity(capacity, FULL_CAPACITY);
+    allow_slips = core_ppm > 0;
+    bring_up(capacity);
+    measure(40, pct);
+    note($sformatf("clk_core %0d ppm: %0d slips, rate %0.2f%%, output grids start %0d to %0d cycles after the tick",
+                   core_ppm, slip_events, pct, latency_min, latency_max));
+    if (core_ppm > 0 && slip_events == 0) fail("clk_core below twice clk_rad gave no slip");
+    if (core_ppm <= 0 && pct < 100.0) fail($sformatf("rate %0.2f%% with clk_core %0d ppm", pct, core_ppm));
+
+    // A slip is counted when the core gives up a grid, which is a grid before
+    // the output shows the gap, so the counters are compared only after
+    // clk_core is back at its period and the last gap has reached the output.
+    drift_ppm = core_ppm;
+    core_ppm = 0;
+    wait_grids(3);
+    check_counters(1'b1, 1'b1);
+    check_irq(drift_ppm > 0 ? 8'h02 : 8'h00, 8'h7F, "after drift");
+  endtask
+
+  task automatic run_underrun();
+    int capacity [PORTS];
+    real pct;
+    int underruns;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    wait_grids(1);
+    allow_underrun = 1'b1;
+    allow_slips = 1'b1;
+    core_scale = 1.2;
+    wait_grids(8);
+    core_scale = 1.0;
+    wait_grids(3);
+    allow_underrun = 1'b0;
+    allow_slips = 1'b0;
+    measure(4, pct);
+    if (pct < 100.0) fail($sformatf("rate %0.2f%% after clk_core returned to its period", pct));
+    underruns = 0;
+    foreach (underrun_grids[o]) underruns += underrun_grids[o];
+    note($sformatf("clk_core 20%% slow: %0d slips, %0d underrun grids", slip_events, underruns));
+    if (underruns == 0) fail("clk_core 20% slow gave no underrun");
+    check_counters(1'b1, 1'b1);
+    check_irq(8'h12, 8'h7F, "after underruns");
+  endtask
+
+  task automatic core_reset(int hold_ns);
+    logic [31:0] rdata;
+    bit error;
+    int tries;
+    logic [31:0] status;
+    disturbed = 1'b1;
+    crc_zero_due = 1'b1;
+    pre_flush_starts = 1;
+    if (swap_open) swap_expect = 1'b0;
+    rst_core_n = 1'b0;
+    #(real'(hold_ns));
+    @(posedge hclk);
+    #0.5;
+    rst_core_n = 1'b1;
+    ahb_access(1'b1, REG_STANDBY_CAP, 3'd2, 32'd5, rdata, error, 1'b1, 1'b1);
+    if (!error) fail("STANDBY_CAP write in the first hclk cycle after a core reset ended OKAY");
+    tries = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      tries++;
+    end while (status[STATUS_CORE_BUSY] && tries < 500);
+    if (status[STATUS_CORE_BUSY]) fail("CORE_BUSY never clears after a core reset");
+    for (int i = 0; i < 6 && disturbed; i++) wait_grids(1);
+    if (disturbed) fail("no grid with a cleared eg_crc after a core reset");
+  endtask
+
+  task automatic run_reset_core();
+    int capacity [PORTS];
+    int positions [8] = '{1, 6, 11, 19, 26, 34, 45, 57};
+    xc_map spare;
+    logic [31:0] value;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    wait_grids(2);
+    for (int i = 0; i < 8; i++) begin
+      if (i == 3) begin
+        capacity[2] = 30;
+        spare = new_table("cancelled", capacity);
+        load_config(spare);
+        request_swap(spare, timer_now() + 12, 1'b1);
+      end
+      do @(negedge clk_rad); while (!(out_running && out_slot == positions[i]));
+      #0.3;
+      note($sformatf("rst_core_n at output slot %0d", positions[i]));
+      core_reset(10 + 4 * i);
+      if (i == 3) finish_swap();
+      ahb_expect_value(REG_STANDBY_CAP, 32'h7F, 32'(capacity[0]), "STANDBY_CAP[0] after the refused write");
+      wait_grids(2);
+    end
+    check_active_registers();
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // a start at the second clk_rad edge after release is dropped and one at the third is taken
+  task automatic rad_reset(int hold_cycles, int port);
+    logic [31:0] rdata;
+    bit error;
+    int late;
+    longint released;
+    late = (port + 1) % PORTS;
+    if (swap_open) swap_expect = 1'b0;
+    @(posedge clk_rad);
+    #0.5;
+    rst_rad_n = 1'b0;
+    rad_reset_seen();
+    foreach (underrun_grids[o]) underrun_grids[o] = 0;
+    foreach (crc_errors_expected[p]) crc_errors_expected[p] = 0;
+    foreach (align_errors_expected[p]) align_errors_expected[p] = 0;
+    wait_rad(hold_cycles);
+    #0.1;
+    released = rad_cycle + 1;
+    port_next_start[port] = released + 1;
+    port_next_start[late] = released + 2;
+    @(posedge clk_rad);
+    #0.4;
+    rst_rad_n = 1'b1;
+    ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * port), 3'd2, 32'h0, rdata, error, 1'b1, 1'b1);
+    // PORT_STATUS reaches hclk through a synchronizer, so a read this early
+    // may still show the port as it was before a short reset, never a mix
+    if (!error && rdata[8] && int'(rdata[5:0]) != port_offset[port])
+      fail($sformatf("PORT_STATUS read in the first hclk cycle after a rad reset shows offset %0d, neither the old %0d nor a reset port (%h)",
+                     rdata[5:0], port_offset[port], rdata));
+    while (rad_cycle < released + 30) @(posedge clk_rad);
+    do begin
+      ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * late), 3'd2, 32'h0, rdata, error);
+    end while (error && rad_cycle < released + 60);
+    if (error || !rdata[8]) fail($sformatf("port %0d with a start on the third clk_rad edge after a rad reset is not locked (%h)", late, rdata));
+    ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * port), 3'd2, 32'h0, rdata, error);
+    if (error || rdata[8]) fail($sformatf("port %0d with a start on the second clk_rad edge after a rad reset is locked (%h)", port, rdata));
+  endtask
+
+  task automatic ahb_reset();
+    logic [31:0] value;
+    int tries;
+    @(posedge hclk);
+    #1;
+    rst_ahb_n = 1'b0;
+    repeat (2) @(posedge hclk);
+    ahb_expect_value(REG_ID, 32'hFFFF_FFFF, 32'h0, "ID while rst_ahb_n is low");
+    @(posedge hclk);
+    #1;
+    rst_ahb_n = 1'b1;
+    @(posedge hclk);
+    ahb_write(REG_IRQ_ENABLE, 32'h0000_0044);
+    ahb_expect_value(REG_IRQ_ENABLE, 32'hFF, 32'h44, "IRQ_ENABLE written on the third hclk edge after reset");
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    tries = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      tries++;
+    end while (value[STATUS_RELOAD_BUSY] && tries < 500);
+    if (value[STATUS_RELOAD_BUSY]) fail("RELOAD_BUSY never clears after an AHB reset");
+  endtask
+
+  task automatic run_reset_rad();
+    int capacity [PORTS];
+    xc_map map;
+    logic [31:0] value;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    wait_grids(2);
+
+    // one-cycle rst_rad_n with a swap pending
+    capacity[5] = 17;
+    map = new_table("cancelled", capacity);
+    load_config(map);
+    request_swap(map, timer_now() + 10, 1'b1);
+    wait_rad(rng.range(5, 60));
+    note("one-cycle rst_rad_n");
+    rad_reset(0, 0);
+    finish_swap();
+    synchronize();
+    capacity[6] = 50;
+    swap_now(new_table("after one cycle", capacity), 2);
+    wait_grids(3);
+
+    // long rst_rad_n
+    wait_rad(rng.range(5, 60));
+    note("long rst_rad_n");
+    rad_reset(23, 3);
+    synchronize();
+
+    // a standby offset that no longer matches keeps its port quarantined
+    capacity[6] = 64;
+    map = new_table("wrong offset", capacity);
+    map.offset[2] = (port_offset[2] + 1 + rng.below(SLOTS - 1)) % SLOTS;
+    swap_now(map, 2);
+    wait_grids(2);
+    ahb_expect_value(REG_PORT_STATUS + 12'h8, 32'h200, 32'h200, "PORT_STATUS[2].QUARANTINED after a swap made for another offset");
+    capacity[6] = 40;
+    swap_now(new_table("after long", capacity), 2);
+    wait_grids(2);
+
+    // rst_ahb_n alone with a CRC error counted and a swap pending
+    port_bad_crc[4] = 1'b1;
+    crc_errors_expected[4] = 1;
+    wait_grids(3);
+    capacity[1] = 9;
+    map = new_table("dropped", capacity);
+    load_config(map);
+    request_swap(map, timer_now() + 10, 1'b1);
+    swap_expect = 1'b0;
+    note("rst_ahb_n alone");
+    ahb_reset();
+    ahb_expect_value(REG_STATUS, 32'h3, 32'(active_index), "STATUS after an AHB reset");
+    ahb_expect_value(REG_TABLE_MASK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "TABLE_MASK after an AHB reset");
+    ahb_expect_value(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after an AHB reset");
+    check_active_registers();
+    wait_output_grid(swap_grid + 2);
+    swap_open = 1'b0;
+    check_counters(1'b0, 1'b0);
+    capacity[1] = 33;
+    swap_now(new_table("last", capacity), 2);
+    wait_grids(2);
+  endtask
+
+  task automatic run_swap();
+    int capacity [PORTS];
+    xc_map map;
+    xc_map next;
+    logic [31:0] value;
+    bit error;
+    for (int o = 0; o < PORTS; o++) capacity[o] = rng.range(40, 64);
+    capacity[0] = 64;
+    bring_up(capacity);
+    wait_grids(1);
+
+    // at the next grid boundary
+    capacity[1] = 12;
+    map = new_table("next boundary", capacity);
+    load_config(map);
+    wait_timer_slot(4);
+    request_swap(map, timer_now() + 1, 1'b1);
+    finish_swap();
+    wait_grids(1);
+
+    // standby writes while a swap is pending
+    capacity[2] = 25;
+    map = new_table("pending", capacity);
+    load_config(map);
+    request_swap(map, timer_now() + 10, 1'b1);
+    ahb_expect_value(REG_STATUS, 32'h2, 32'h2, "STATUS.SWAP_PENDING");
+    ahb_expect_error(1'b1, 12'h010, 3'd2, "TABLE write with a swap pending");
+    ahb_expect_error(1'b1, 12'h3F4, 3'd0, "TABLE byte write with a swap pending");
+    ahb_expect_error(1'b1, REG_STANDBY_CAP + 12'h8, 3'd2, "STANDBY_CAP write with a swap pending");
+    ahb_expect_error(1'b1, REG_SWAP, 3'd2, "SWAP write with a swap pending");
+    for (int o = 0; o < PORTS; o++)
+      ahb_expect_value(REG_STANDBY_CAP + 12'(4 * o), 32'h7F, 32'(capacity[o]), "STANDBY_CAP with a swap pending");
+    ahb_expect_value(REG_SWAP, 32'hFFFF, 32'(swap_grid & 16'hFFFF), "SWAP with a swap pending");
+    finish_swap();
+    wait_grids(1);
+
+    // grids already passed
+    capacity[3] = 7;
+    map = new_table("refused", capacity);
+    load_config(map);
+    wait_timer_slot(24);
+    request_swap(map, timer_now() - 3, 1'b0);
+    finish_swap();
+    wait_timer_slot(24);
+    request_swap(map, timer_now(), 1'b0);
+    finish_swap();
+    wait_timer_slot(24);
+    request_swap(map, timer_now() + 40000, 1'b0);
+    finish_swap();
+    wait_grids(2);
+
+    // core reset with a swap pending
+    request_swap(map, timer_now() + 10, 1'b1);
+    wait_rad(rng.range(3, 60));
+    note("rst_core_n with a swap pending");
+    core_reset(24);
+    finish_swap();
+    wait_grids(2);
+
+    // rad reset with a swap pending
+    request_swap(map, timer_now() + 10, 1'b1);
+    wait_rad(rng.range(3, 60));
+    note("rst_rad_n with a swap pending");
+    rad_reset(3, 5);
+    finish_swap();
+    synchronize();
+
+    // ahb reset with a swap pending
+    capacity[4] = 3;
+    map = new_table("dropped", capacity);
+    load_config(map);
+    request_swap(map, timer_now() + 10, 1'b0);
+    wait_rad(rng.range(3, 30));
+    note("rst_ahb_n with a swap pending");
+    ahb_reset();
+    ahb_expect_value(REG_STATUS, 32'h3, 32'(active_index), "STATUS after an AHB reset");
+    check_active_registers();
+    wait_output_grid(swap_grid + 2);
+    swap_open = 1'b0;
+
+    // an ordinary swap still works
+    capacity[4] = 64;
+    next = new_table("final", capacity);
+    swap_now(next, 2);
+    wait_grids(3);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic run_capacity();
+    int capacity [PORTS] = '{0, 64, 100, 17, 1, 63, 64, 127};
+    int ingress [PORTS] = '{64, 64, 127, 0, 64, 50, 64, 64};
+    xc_map map;
+    int stopped;
+    logic [31:0] status;
+    int tries;
+    for (int p = 0; p < PORTS; p++) port_capacity[p] = ingress[p];
+    port_holes[4] = 10;
+    port_holes[6] = 10;
+    bring_up(capacity);
+    wait_grids(3);
+
+    capacity = '{64, 0, 33, 64, 64, 127, 2, 64};
+    map = new_table("second", capacity);
+    for (int j = 0; j < 48; j++)
+      if (read_phase(port_offset[1], 48 + j % 16) >= 0)
+        place_source(map, rng, port_offset, j % PORTS, j, 1, 48 + j % 16);
+    swap_now(map, 2);
+    wait_grids(2);
+
+    // ingress capacity step-down under the same table
+    note("port 1 capacity 64 to 48");
+    port_capacity[1] = 48;
+    wait_grids(3);
+    port_valid_below[1] = 48;
+    port_capacity[1] = 64;
+    wait_grids(3);
+    port_valid_below[1] = SLOTS;
+    port_capacity[1] = 64;
+
+    // a port stops sending grids
+    stopped = 6;
+    note($sformatf("port %0d stops sending grids", stopped));
+    port_sending[stopped] = 1'b0;
+    align_errors_expected[stopped] = 1;
+    align_at_least[stopped] = 1'b1;
+    wait_grids(4);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * stopped), 32'h100, 32'h0, "PORT_STATUS.LOCKED of a stopped port");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // and comes back at another offset
+    port_next_start[stopped] = port_next_start[stopped] + 17;
+    port_sending[stopped] = 1'b1;
+    model.quarantine(stopped, port_next_start[stopped]);
+    wait_grids(2);
+    ahb_read(REG_PORT_STATUS + 12'(4 * stopped), status);
+    if (!status[9] || !status[8]) fail($sformatf("PORT_STATUS %h of a port back at a new offset, expected LOCKED and QUARANTINED", status));
+    check_irq(8'h80, 8'h80, "after a port came back at a new offset");
+    begin
+      longint phase;
+      read_offsets(phase);
+      if (phase != (model.timer_base & 63)) fail("port offsets moved against the timer");
+    end
+    capacity[6] = 64;
+    map = new_table("third", capacity);
+    swap_now(map, 2);
+    wait_grids(3);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * stopped), 32'h200, 32'h0, "PORT_STATUS.QUARANTINED after a swap");
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic run_errors();
+    int capacity [PORTS];
+    xc_map map;
+    xc_map clean;
+    entry_t e;
+    logic [31:0] value;
+    logic [31:0] response;
+    logic [15:0] bits;
+    int out;
+    int slot;
+    int source;
+    logic [11:0] address;
+    bit error;
+    int kind;
+    fill_capacity(capacity, FULL_CAPACITY);
+    bring_up(capacity);
+    wait_grids(1);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    ahb_write(REG_IRQ_ENABLE, 32'hFF);
+    check_irq(8'h00, 8'hFF, "after clearing");
+    wait_rad(4);
+    if (ahb_irq) fail("ahb_irq high with IRQ_STATUS clear");
+
+    // crc error
+    port_bad_crc[2] = 1'b1;
+    crc_errors_expected[2] = 1;
+    wait_grids(3);
+    check_counters(1'b0, 1'b0);
+    check_irq(8'h04, 8'hFF, "after a CRC error");
+    wait_rad(4);
+    if (!ahb_irq) fail("ahb_irq low with CRC_ERR pending and enabled");
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0004);
+    wait_rad(4);
+    if (ahb_irq) fail("ahb_irq high after CRC_ERR was cleared");
+
+    // missing grid start at an unchanged offset
+    port_skip_start[5] = 1'b1;
+    align_errors_expected[5] = 1;
+    wait_grids(4);
+    check_counters(1'b0, 1'b0);
+    check_irq(8'h08, 8'hFF, "after a missing grid start");
+    ahb_expect_value(REG_PORT_STATUS + 12'h14, 32'h300, 32'h100, "PORT_STATUS of a relocked port");
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0008);
+
+    // bank conflicts, and a third reader that is not a request
+    capacity[3] = 50;
+    map = new_table("conflicts", capacity);
+    for (int o = 0; o < PORTS; o++) begin
+      if (o == 1 || o == 4 || o == 6) map.set_entry(o, 10, source_entry(rng, port_offset, 2, pick_source_slot(rng, port_offset[2])));
+      else if (map.entry(o, 10).port == 2) map.set_entry(o, 10, 16'h0000);
+      if (o == 0 || o == 2 || o == 3 || o == 7) map.set_entry(o, 33, source_entry(rng, port_offset, 5, pick_source_slot(rng, port_offset[5])));
+      else if (map.entry(o, 33).port == 5) map.set_entry(o, 33, 16'h0000);
+      if (o == 1 || o == 3 || o == 5) map.set_entry(o, 60, source_entry(rng, port_offset, 0, pick_source_slot(rng, port_offset[0])));
+      else if (map.entry(o, 60).port == 0) map.set_entry(o, 60, 16'h0000);
+    end
+    swap_now(map, 2);
+    wait_grids(4);
+    capacity[3] = 64;
+    clean = new_table("clean", capacity);
+    swap_now(clean, 2);
+    wait_grids(2);
+    note($sformatf("conflicts expected per bank %p", conflicts_expected));
+    check_counters(1'b1, 1'b1);
+    check_irq(8'h01, 8'h01, "after bank conflicts");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // masked table writes
+    capacity[7] = 21;
+    map = new_table("masked", capacity);
+    load_config(map);
+    repeat (6) begin
+      out = rng.below(PORTS);
+      slot = rng.below(SLOTS);
+      e = map.entry(out, slot);
+      address = 12'(8 * (2 * slot + out / 4) + 4 * ((out % 4) / 2));
+      kind = rng.below(4);
+      note($sformatf("masked write %0d to output %0d slot %0d, entry %h", kind, out, slot, map.entry_bits(out, slot)));
+      case (kind)
+        0: begin
+          // TABLE_MASK keeps all but the low byte of the entry
+          if (!e.enable) continue;
+          do source = rng.below(SLOTS); while (read_phase(port_offset[e.port], source) != int'(e.phase));
+          value = 32'(rng.next());
+          value[16 * (out % 2) +: 8] = {2'(e.port), 6'(source)};
+          ahb_write(REG_TABLE_MASK, 32'h00FF_00FF & (out % 2 ? 32'hFFFF_0000 : 32'h0000_FFFF));
+          ahb_write(address, value);
+          map.table_write(address, 3'd2, value, 32'h00FF_00FF & (out % 2 ? 32'hFFFF_0000 : 32'h0000_FFFF));
+          ahb_write(REG_TABLE_MASK, 32'hFFFF_FFFF);
+        end
+        1: begin
+          // one byte lane clears EN
+          value = 32'(rng.next());
+          value[16 * (out % 2) + 15] = 1'b0;
+          ahb_access(1'b1, address + 12'(2 * (out % 2) + 1), 3'd0, value, response, error);
+          if (error) fail("TABLE byte write ended with ERROR");
+          map.table_write(address + 12'(2 * (out % 2) + 1), 3'd0, value, 32'hFFFF_FFFF);
+        end
+        2: begin
+          // one halfword lane holds a whole entry
+          if (!e.enable) continue;
+          value = 32'(rng.next());
+          value[16 * (out % 2) +: 16] = source_entry(rng, port_offset, e.port, pick_source_slot(rng, port_offset[e.port]));
+          ahb_access(1'b1, address + 12'(2 * (out % 2)), 3'd1, value, response, error);
+          if (error) fail("TABLE halfword write ended with ERROR");
+          map.table_write(address + 12'(2 * (out % 2)), 3'd1, value, 32'hFFFF_FFFF);
+        end
+        default: begin
+          // nothing under a zero mask
+          ahb_write(REG_TABLE_MASK, 32'h0);
+          ahb_write(address, 32'(rng.next()));
+          ahb_write(REG_TABLE_MASK, 32'hFFFF_FFFF);
+        end
+      endcase
+    end
+    standby_words = map.words;
+    if (map.rule_break(port_offset, 1'b0) != "") fail({"bench: masked table ", map.rule_break(port_offset, 1'b0)});
+    wait_timer_slot(4);
+    request_swap(map, timer_now() + 2, 1'b1);
+    finish_swap();
+    wait_grids(3);
+
+    // error responses
+    ahb_expect_error(1'b0, 12'h600, 3'd2, "read of an unmapped address");
+    ahb_expect_error(1'b1, 12'h41C, 3'd2, "write to an unmapped address");
+    ahb_expect_error(1'b1, REG_ID, 3'd2, "write to ID");
+    ahb_expect_error(1'b1, REG_STATUS, 3'd2, "write to STATUS");
+    ahb_expect_error(1'b1, REG_GRID, 3'd2, "write to GRID");
+    ahb_expect_error(1'b1, REG_ACTIVE_CAP + 12'h4, 3'd2, "write to ACTIVE_CAP");
+    ahb_expect_error(1'b1, REG_PORT_STATUS, 3'd2, "write to PORT_STATUS");
+    ahb_expect_error(1'b1, REG_CRC_ERR_COUNT + 12'h8, 3'd2, "write to CRC_ERR_COUNT");
+    ahb_expect_error(1'b1, REG_SLIP_COUNT, 3'd2, "write to SLIP_COUNT");
+    ahb_expect_error(1'b0, REG_ID, 3'd0, "byte read of ID");
+    ahb_expect_error(1'b0, REG_ID, 3'd1, "halfword read of ID");
+    ahb_expect_error(1'b1, REG_IRQ_ENABLE + 12'h2, 3'd2, "misaligned write to IRQ_ENABLE");
+    ahb_expect_value(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    ahb_expect_value(12'h010, 32'hFFFF_FFFF, 32'h0, "TABLE read");
+    ahb_access(1'b1, REG_IRQ_ENABLE, 3'd2, 32'h0000_0011, value, error, 1'b0);
+    ahb_expect_value(REG_IRQ_ENABLE, 32'hFF, 32'hFF, "IRQ_ENABLE after a write with ahb_hsel low");
+    ahb_write(REG_TABLE_MASK, 32'h1234_5678);
+    ahb_expect_value(REG_TABLE_MASK, 32'hFFFF_FFFF, 32'h1234_5678, "TABLE_MASK");
+    ahb_write(REG_TABLE_MASK, 32'hFFFF_FFFF);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // watchdog
+  initial begin
+    wait (setup_done);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("core_ppm=%d", core_ppm));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
+    model = new(16'(rng.next()));
+    begin
+      xc_map power_on_map;
+      power_on_map = new("power-on");
+      make_active(power_on_map);
+    end
+    foreach (port_capacity[p]) begin
+      port_capacity[p] = FULL_CAPACITY;
+      port_valid_below[p] = SLOTS;
+      port_holes[p] = 0;
+      port_on[p] = 1'b0;
+      port_sending[p] = 1'b0;
+      port_seq[p] = 0;
+      port_skip_start[p] = 1'b0;
+      port_bad_crc[p] = 1'b0;
+      port_relock[p] = 1'b0;
+      port_next_start[p] = -1;
+      port_grid[p] = null;
+      port_offset[p] = 0;
+      crc_errors_expected[p] = 0;
+      align_errors_expected[p] = 0;
+      align_at_least[p] = 1'b0;
+      underrun_grids[p] = 0;
+      conflicts_expected[p] = 0;
+      out_crc[p] = CRC_INITIAL;
+      out_tail[p] = 1'b0;
+      release_idle_max[p] = -FOREVER;
+      release_valid_min[p] = FOREVER;
+    end
+    note($sformatf("test %s seed %0d clk_core %0.4f ns", test_name, seed, period_ns * (1.0 + real'(core_ppm) * 1.0e-6)));
+    case (test_name)
+      "workload": run_workload();
+      "remap": run_remap();
+      "phase": run_phase();
+      "drift": run_drift();
+      "underrun": run_underrun();
+      "reset_core": run_reset_core();
+      "reset_rad": run_reset_rad();
+      "swap": run_swap();
+      "capacity": run_capacity();
+      "errors": run_errors();
+      default: fail({"unknown test ", test_name});
+    endcase
+    note($sformatf("%0d output grids checked", grids_seen));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  end
+
+endmodule
