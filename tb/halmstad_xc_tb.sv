@@ -165,6 +165,7 @@ module halmstad_xc_tb;
 
   // ingress ports
   longint rad_cycle = 0;
+  longint rad_release_cycle = 0;
   bit port_on [PORTS];
   bit port_sending [PORTS];
   longint port_next_start [PORTS];
@@ -714,6 +715,7 @@ module halmstad_xc_tb;
     start_ports(12);
     #(20.0 + rng.below(8));
     rst_rad_n = 1'b1;
+    rad_release_cycle = rad_cycle;
     #(real'(rng.below(8)) + 0.7);
     rst_core_n = 1'b1;
     #(real'(rng.below(8)) + 0.4);
@@ -757,6 +759,10 @@ module halmstad_xc_tb;
     do @(posedge clk_rad); while (((rad_cycle - phase) & 63) != 20);
     cycle = rad_cycle;
     ahb_read(REG_GRID, grid);
+
+    // the timer starts at grid 0 a few clk_rad cycles after rst_rad_n rises
+    if (longint'(grid[15:0]) > (cycle - rad_release_cycle) / 64 || longint'(grid[15:0]) + 1 < (cycle - rad_release_cycle - 8) / 64)
+      fail($sformatf("GRID reads %0d, %0d clk_rad cycles after rst_rad_n rose", grid[15:0], cycle - rad_release_cycle));
     model.set_timer_base(phase + 64 * (((cycle - phase) >>> 6) - longint'(grid[15:0])));
     foreach (release_idle_max[p]) begin
       release_idle_max[p] = -FOREVER;
@@ -1143,6 +1149,14 @@ module halmstad_xc_tb;
     foreach (underrun_grids[o]) underrun_grids[o] = 0;
     foreach (crc_errors_expected[p]) crc_errors_expected[p] = 0;
     foreach (align_errors_expected[p]) align_errors_expected[p] = 0;
+
+    // a long reset is seen on hclk while it lasts
+    if (hold_cycles >= 20) begin
+      wait_rad(8);
+      ahb_expect_value(REG_STATUS, 32'h1 << STATUS_RAD_RESET, 32'h1 << STATUS_RAD_RESET, "STATUS.RAD_RESET during rst_rad_n");
+      ahb_expect_error(1'b0, REG_PORT_STATUS + 12'(4 * port), 3'd2, "PORT_STATUS read during rst_rad_n");
+      hold_cycles -= 8;
+    end
     wait_rad(hold_cycles);
     #0.1;
     released = rad_cycle + 1;
@@ -1151,6 +1165,7 @@ module halmstad_xc_tb;
     @(posedge clk_rad);
     #0.4;
     rst_rad_n = 1'b1;
+    rad_release_cycle = rad_cycle;
     ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * port), 3'd2, 32'h0, rdata, error, 1'b1, 1'b1);
     // PORT_STATUS reaches hclk through a synchronizer, so a read this early
     // may still show the port as it was before a short reset, never a mix
@@ -1525,6 +1540,10 @@ module halmstad_xc_tb;
     // error responses
     ahb_expect_error(1'b0, 12'h600, 3'd2, "read of an unmapped address");
     ahb_expect_error(1'b1, 12'h41C, 3'd2, "write to an unmapped address");
+    ahb_expect_error(1'b0, 12'h41C, 3'd2, "read of the unmapped word after IRQ_ENABLE");
+    ahb_expect_error(1'b0, 12'h540, 3'd2, "read of the unmapped word after STANDBY_OFFSET");
+    ahb_expect_error(1'b1, 12'h002, 3'd2, "misaligned word write to TABLE");
+    ahb_expect_error(1'b1, 12'h008, 3'd3, "doubleword write to TABLE");
     ahb_expect_error(1'b1, REG_ID, 3'd2, "write to ID");
     ahb_expect_error(1'b1, REG_STATUS, 3'd2, "write to STATUS");
     ahb_expect_error(1'b1, REG_GRID, 3'd2, "write to GRID");
