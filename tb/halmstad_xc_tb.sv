@@ -1451,14 +1451,16 @@ module halmstad_xc_tb;
     wait_rad(4);
     if (ahb_irq) fail("ahb_irq high after CRC_ERR was cleared");
 
-    // missing grid start at an unchanged offset
-    port_skip_start[5] = 1'b1;
-    align_errors_expected[5] = 1;
-    wait_grids(4);
-    check_counters(1'b0, 1'b0);
-    check_irq(8'h08, 8'hFF, "after a missing grid start");
-    ahb_expect_value(REG_PORT_STATUS + 12'h14, 32'h300, 32'h100, "PORT_STATUS of a relocked port");
-    ahb_write(REG_IRQ_STATUS, 32'h0000_0008);
+    // missing grid start at an unchanged offset, on each port alone
+    for (int p = 0; p < PORTS; p++) begin
+      port_skip_start[p] = 1'b1;
+      align_errors_expected[p] = 1;
+      wait_grids(4);
+      check_counters(1'b0, 1'b0);
+      check_irq(8'h08, 8'hFF, $sformatf("after a missing grid start on port %0d", p));
+      ahb_expect_value(REG_PORT_STATUS + 12'(4 * p), 32'h300, 32'h100, "PORT_STATUS of a relocked port");
+      ahb_write(REG_IRQ_STATUS, 32'h0000_0008);
+    end
 
     // bank conflicts, and a third reader that is not a request
     capacity[3] = 50;
