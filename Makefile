@@ -20,13 +20,18 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SHARED_SETTINGS := DESIGN_NAME PLATFORM_DIR VT_FLAVOURS LIB_CORNER STD_LIBS SEQ_LIBS LOGIC_LIBS TECH_LEF STD_LEFS MACRO_% ROUTING_% DONT_USE
 settings = $(foreach name,$(sort $(filter $(SHARED_SETTINGS) $(1),$(.VARIABLES))),$(name)=$($(name)))
 
-.PHONY: all synth floorplan pdn place picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds picture clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(REPORTS_DIR)/4_place_timing.txt
+cts: $(BUILD_DIR)/5_hold.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/6_final.gds $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt \
+	$(BUILD_DIR)/$(DESIGN_NAME)_route.png
+gds: final
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
 
 # each stage depends on a stamp holding the md5 of its inputs and settings,
@@ -69,11 +74,74 @@ $(BUILD_DIR)/%_report.md5: $(BUILD_DIR)/%.odb FORCE
 $(REPORTS_DIR)/%_timing.txt: $(BUILD_DIR)/%_report.md5
 	STAGE=$* $(OPENROAD) -log $(LOG_DIR)/$*_report.log flow/report.tcl
 
+# the clock gate's open-gate arc carries a condition that hides its rising
+# edge when scan_en holds the gate open, so the stages after placement read
+# copies of the sequential views without it
+TIMING_VIEWS := $(foreach corner,$(TIMING_CORNERS),$(addprefix $(TIMING_LIB_DIR)/,$(notdir $(SEQ_LIBS_$(corner)))))
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< >$@
+
+$(BUILD_DIR)/5_cts.md5: $(BUILD_DIR)/4_place.odb $(TIMING_VIEWS) FORCE
+	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(CTS_SCHEDULE) flow/common.tcl flow/cts.tcl,$(call settings,TIMING_% CTS_%),openroad -version)
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
+	$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+
+HOLD_MODES := shift func
+export HOLD_MODES
+
+$(BUILD_DIR)/5_hold.md5: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$< $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl flow/hold.tcl,$(call settings,TIMING_% HOLD_%),openroad -version)
+
+# shift first, so that the functional pass ends with the setup check
+$(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/5_hold.md5
+	HOLD_MODE=shift HOLD_INPUT=5_cts.odb HOLD_OUTPUT=5_hold_shift.odb \
+		$(OPENROAD) -log $(LOG_DIR)/5_hold_shift.log flow/hold.tcl
+	HOLD_MODE=func HOLD_INPUT=5_hold_shift.odb HOLD_OUTPUT=5_hold.odb \
+		$(OPENROAD) -log $(LOG_DIR)/5_hold_func.log flow/hold.tcl
+
+$(BUILD_DIR)/6_groute.md5: $(BUILD_DIR)/5_hold.odb FORCE
+	$(call content_stamp,$< $(TIMING_SDC_FUNC) flow/common.tcl flow/groute.tcl,$(call settings,TIMING_% HOLD_% GROUTE_%),openroad -version)
+
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.md5
+	$(OPENROAD) -log $(LOG_DIR)/6_groute.log flow/groute.tcl
+
+$(BUILD_DIR)/6_route.md5: $(BUILD_DIR)/6_groute.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/route.tcl,$(call settings,ROUTE_%),openroad -version)
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
+	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_route.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/final.tcl,$(call settings,FINAL_%),openroad -version)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.md5
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
+
+$(BUILD_DIR)/6_stream.md5: $(BUILD_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_final.def flow/stream.py,$(call settings,FINAL_STREAM_TECH FINAL_CELL_GDS FINAL_EMPTY_CELLS),klayout -v)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_stream.md5
+	$(PYTHON_EXE) flow/stream.py 2>&1 | tee $(LOG_DIR)/6_stream.log
+
+.PRECIOUS: $(BUILD_DIR)/6_final_%.md5
+$(BUILD_DIR)/6_final_%.md5: $(BUILD_DIR)/6_final.odb $(TIMING_VIEWS) FORCE
+	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) $(CTS_SCHEDULE) flow/common.tcl flow/final_report.tcl,$(call settings,TIMING_% FINAL_% CTS_SCHEDULE FLOORPLAN_TAP_CELL),openroad -version)
+
+$(REPORTS_DIR)/6_final_%.txt: $(BUILD_DIR)/6_final_%.md5
+	REPORT_MODE=$* $(OPENROAD) -log $(LOG_DIR)/6_final_$*.log flow/final_report.tcl
+
 $(BUILD_DIR)/picture.md5: $(BUILD_DIR)/4_place.odb FORCE
 	$(call content_stamp,$< flow/picture.tcl,,openroad -version)
 
 $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(BUILD_DIR)/picture.md5
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/picture.log flow/picture.tcl
+	STAGE=4_place PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/picture.log flow/picture.tcl
+
+$(BUILD_DIR)/picture_route.md5: $(BUILD_DIR)/6_final.odb FORCE
+	$(call content_stamp,$< flow/picture.tcl,,openroad -version)
+
+$(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(BUILD_DIR)/picture_route.md5
+	STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/picture_route.log flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

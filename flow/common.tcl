@@ -82,3 +82,77 @@ proc driver_of {net} {
     }
     return ""
 }
+
+# skew schedule and clock latency
+proc latency {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc read_schedule {} {
+    set entries {}
+    set ::scheduled [dict create]
+    set file [open $::env(CTS_SCHEDULE)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] pattern clock offset reason
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            error "skew schedule entry $pattern matches no pin"
+        }
+        foreach pin $pins {
+            lappend entries [list $pin $clock $offset]
+            dict set ::scheduled [get_full_name $pin] 1
+        }
+    }
+    close $file
+    return $entries
+}
+
+proc balanced_latency {clock} {
+    set free {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![dict exists $::scheduled [get_full_name $pin]]} {
+            lappend free [latency $pin]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+}
+
+proc clock_report {file title} {
+    set report [open $file a]
+    puts $report $title
+    puts $report [format "%-9s %7s %9s %9s %9s %7s %9s" clock flops balanced earliest latest skew insertion]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set free {}
+        set every {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set value [latency $pin]
+            lappend every $value
+            if {![dict exists $::scheduled [get_full_name $pin]]} {
+                lappend free $value
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+        set earliest [tcl::mathfunc::min {*}$free]
+        set latest [tcl::mathfunc::max {*}$free]
+        dict set ::balanced $clock $mean
+        puts $report [format "%-9s %7d %9.1f %9.1f %9.1f %7.1f %9.1f" $clock [llength $free] \
+            $mean $earliest $latest [expr {$latest - $earliest}] [tcl::mathfunc::max {*}$every]]
+    }
+    puts $report ""
+    close $report
+}
+
+proc schedule_report {file entries} {
+    set report [open $file w]
+    puts $report "latency at $::env(LIB_CORNER) with the late derate, ps"
+    puts $report [format "%-72s %-9s %7s %9s %9s %7s" pin clock offset intended achieved error]
+    foreach entry $entries {
+        lassign $entry pin clock offset
+        set intended [expr {[dict get $::balanced $clock] + $offset}]
+        set achieved [latency $pin]
+        puts $report [format "%-72s %-9s %7d %9.1f %9.1f %7.1f" [get_full_name $pin] $clock $offset \
+            $intended $achieved [expr {$achieved - $intended}]]
+    }
+    close $report
+}

@@ -111,6 +111,36 @@ proc distance {inst x y} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
+# where a tree net starts, a buffer or the clock pin itself
+proc source_point {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        return [[$driver getInst] getLocation]
+    }
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
+}
+
+# the timer keeps no arrival on a port, so a pin net takes its earliest load
+proc source_arrival {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        return [latency [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        lappend arrivals [latency [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
+proc separation {net x y} {
+    lassign [source_point $net] source_x source_y
+    return [expr {abs($source_x - $x) + abs($source_y - $y)}]
+}
+
 # tap buffers for the macro clock pins
 # A macro clock pin loads 25 fF, so each gets a buffer of its own beside it.
 # It starts on the nearest tree net and is moved by the skew schedule.
@@ -147,65 +177,20 @@ read_sdc $::env(TIMING_SDC_FUNC)
 estimate_parasitics -placement
 
 # schedule entries
-proc latency {pin} {
-    return [get_property $pin arrival_max_rise]
-}
-
-set entries {}
-set scheduled [dict create]
-set file [open $::env(CTS_SCHEDULE)]
-gets $file
-while {[gets $file line] >= 0} {
-    lassign [split $line \t] pattern clock offset reason
-    set pins [get_pins -quiet $pattern]
-    if {![llength $pins]} {
-        error "skew schedule entry $pattern matches no pin"
-    }
-    foreach pin $pins {
-        lappend entries [list $pin $clock $offset]
-        dict set scheduled [get_full_name $pin] 1
-    }
-}
-close $file
-
-# balanced latency and skew before offsets
-proc clock_report {file title} {
-    set report [open $file a]
-    puts $report $title
-    puts $report [format "%-9s %7s %9s %9s %9s %7s %9s" clock flops balanced earliest latest skew insertion]
-    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-        set free {}
-        set every {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            set value [latency $pin]
-            lappend every $value
-            if {![dict exists $::scheduled [get_full_name $pin]]} {
-                lappend free $value
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-        set earliest [tcl::mathfunc::min {*}$free]
-        set latest [tcl::mathfunc::max {*}$free]
-        dict set ::balanced $clock $mean
-        puts $report [format "%-9s %7d %9.1f %9.1f %9.1f %7.1f %9.1f" $clock [llength $free] \
-            $mean $earliest $latest [expr {$latest - $earliest}] [tcl::mathfunc::max {*}$every]]
-    }
-    puts $report ""
-    close $report
-}
+set entries [read_schedule]
 
 set clock_file $reports/5_cts_clock.txt
 file delete $clock_file
 clock_report $clock_file "latency at $::env(LIB_CORNER) with the late derate, ps, before offsets"
 
 # offsets
-# Late sinks get a delay buffer on their own leaf net. Early sinks, every
-# macro pin and any sink more than the tolerance from its intended latency are
-# fed through a tap buffer from the tree net whose arrival, plus the tap
-# buffer and its wire, lands nearest the intended latency. Each pass corrects
-# that estimate by what the timer then reports.
+# Early sinks and every macro pin are fed through a tap buffer beside the sink
+# from the tree net whose arrival, plus the tap buffer and its wire, lands
+# nearest the intended latency. Each pass corrects that estimate by what the
+# timer then reports, and the last passes close the rest by sizing the tap.
 set tolerance $::env(CTS_OFFSET_TOLERANCE)
 set moved {}
+set late {}
 foreach entry $entries {
     lassign $entry pin clock offset
     set iterm [sta::sta_to_db_pin $pin]
@@ -214,17 +199,7 @@ foreach entry $entries {
     dict set intended [get_full_name $pin] $target
     if {[string match *_tap [$driver getName]]} {
         lappend moved [list $pin $clock $driver]
-    } elseif {$offset > $tolerance} {
-        set name "[[$iterm getInst] getName]_delay"
-        foreach cell $::env(CTS_DELAY_CELLS) {
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name $name
-            estimate_parasitics -placement
-            if {[latency $pin] >= $target - $tolerance} {
-                break
-            }
-            remove_buffers [list $name]
-        }
-    } elseif {$offset < -$tolerance || abs([latency $pin] - $target) > $tolerance} {
+    } elseif {$offset < -$tolerance} {
         set name "[[$iterm getInst] getName]_tap"
         set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_SINK_TAP_CELL)] $name]
         set tap_net [odb::dbNet_create $block $name]
@@ -236,78 +211,219 @@ foreach entry $entries {
         $buffer setLocation {*}[[$iterm getInst] getLocation]
         $buffer setPlacementStatus PLACED
         lappend moved [list $pin $clock $buffer]
+    } elseif {$offset > $tolerance} {
+        lappend late $pin
     }
 }
-detailed_placement
+
+# late sinks get a delay buffer on their own leaf net
+foreach pin $late {
+    set name "[[[sta::sta_to_db_pin $pin] getInst] getName]_delay"
+    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list $pin] -buffer_name $name -net_name $name
+}
 
 set candidates [dict create]
 foreach clock [dict keys $tree] {
-    foreach net [lrange [tree_nets $clock] 1 end] {
-        if {![string match *_tap [$net getName]]} {
+    foreach net [tree_nets $clock] {
+        if {![string match *_tap [$net getName]] && ![string match *_delay [$net getName]]} {
             dict lappend candidates $clock $net
         }
     }
 }
 set radius [dbu $::env(CTS_TAP_RADIUS)]
+set reach [dbu $::env(CTS_TAP_REACH)]
 set wire_delay [expr {$::env(CTS_TAP_WIRE_DELAY) / double([dbu 1])}]
-for {set pass 0} {$pass < $::env(CTS_TAP_PASSES)} {incr pass} {
+set sizes $::env(CTS_TAP_SIZES)
+
+# a tap far from its tree net, or on the clock pin net itself, gets a feed
+# buffer at the net, so the tree above sees one small pin instead of the wire
+proc feed_tap {buffer net} {
+    set block [ord::get_db_block]
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    set feeder [driver_of $old]
+    if {$feeder ne "" && [string match *_feed [[$feeder getInst] getName]]} {
+        set feed [$feeder getInst]
+    } else {
+        set feed ""
+    }
+    lassign [$buffer getLocation] x y
+    if {[separation $net $x $y] > $::reach || [driver_of $net] eq ""} {
+        if {$feed eq ""} {
+            set name "[$buffer getName]_feed"
+            set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TAP_FEED_CELL)] $name]
+            set feed_net [odb::dbNet_create $block $name]
+            $feed_net setSigType CLOCK
+            [$feed findITerm Y] connect $feed_net
+            $input disconnect
+            $input connect $feed_net
+        }
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        $feed setLocation {*}[source_point $net]
+        $feed setPlacementStatus PLACED
+    } else {
+        $input disconnect
+        $input connect $net
+        if {$feed ne ""} {
+            set feed_net [[$feed findITerm Y] getNet]
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+        }
+    }
+}
+
+proc tap_source {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    set feeder [driver_of $net]
+    if {$feeder ne "" && [string match *_feed [[$feeder getInst] getName]]} {
+        set net [[[$feeder getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set closest_tap [dict create]
+set net_passes $::env(CTS_TAP_PASSES)
+for {set pass 0} {$pass < $net_passes + [llength $sizes]} {incr pass} {
+    detailed_placement
     estimate_parasitics -placement
+    foreach clock [dict keys $balanced] {
+        dict set balanced $clock [balanced_latency $clock]
+    }
+    foreach entry $entries {
+        lassign $entry pin clock offset
+        dict set intended [get_full_name $pin] [expr {[dict get $balanced $clock] + $offset}]
+    }
     set arrivals [dict create]
     foreach clock [dict keys $candidates] {
         foreach net [dict get $candidates $clock] {
-            set source [driver_of $net]
-            dict set arrivals $net [latency [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"]]
+            dict set arrivals $net [source_arrival $net]
         }
     }
     set settled 1
     foreach move $moved {
         lassign $move pin clock buffer
-        set target [dict get $intended [get_full_name $pin]]
-        set input [$buffer findITerm A]
-        set current [$input getNet]
-        if {abs([latency $pin] - $target) <= $tolerance} {
+        set key [get_full_name $pin]
+        set error [expr {[latency $pin] - [dict get $intended $key]}]
+        if {![dict exists $closest_tap $key] || abs($error) < [lindex [dict get $closest_tap $key] 0]} {
+            dict set closest_tap $key [list [expr {abs($error)}] [tap_source $buffer] [[$buffer getMaster] getName]]
+        }
+        if {abs($error) <= $tolerance} {
             continue
         }
         set settled 0
-        lassign [$buffer getLocation] x y
-        set base [expr {[latency $pin] - [dict get $arrivals $current] \
-            - $wire_delay * [distance [[driver_of $current] getInst] $x $y]}]
-        set best ""
-        foreach net [dict get $candidates $clock] {
-            set source [[driver_of $net] getInst]
-            set separation [distance $source $x $y]
-            if {$separation > $radius} {
+        if {$pass >= $net_passes} {
+            # fine steps by the size of the tap buffer, smaller when early
+            set size [lsearch $sizes [[$buffer getMaster] getName]]
+            if {$size < 0} {
                 continue
             }
-            set miss [expr {abs([dict get $arrivals $net] + $base + $wire_delay * $separation - $target)}]
+            set size [expr {$error < 0 ? min($size + 1, [llength $sizes] - 1) : max($size - 1, 0)}]
+            $buffer swapMaster [$db findMaster [lindex $sizes $size]]
+            continue
+        }
+        set current [tap_source $buffer]
+        lassign [$buffer getLocation] x y
+        set base [expr {[latency $pin] - [dict get $arrivals $current] - $wire_delay * [separation $current $x $y]}]
+        set target [dict get $intended [get_full_name $pin]]
+        set best ""
+        foreach net [dict get $candidates $clock] {
+            set apart [separation $net $x $y]
+            if {$apart > $radius} {
+                continue
+            }
+            set miss [expr {abs([dict get $arrivals $net] + $base + $wire_delay * $apart - $target)}]
             if {$best eq "" || $miss < $best_miss} {
                 set best $net
                 set best_miss $miss
             }
         }
         if {$best ne "" && $best ne $current} {
-            $input disconnect
-            $input connect $best
+            feed_tap $buffer $best
         }
     }
     if {$settled} {
         break
     }
 }
+
+# taps that ended worse than an earlier pass go back to their closest setting
+if {!$settled} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach move $moved {
+        lassign $move pin clock buffer
+        set key [get_full_name $pin]
+        lassign [dict get $closest_tap $key] closest net master
+        if {abs([latency $pin] - [dict get $intended $key]) > $closest + $tolerance / 2.0} {
+            feed_tap $buffer $net
+            $buffer swapMaster [$db findMaster $master]
+        }
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
-set schedule_report [open $reports/5_cts_schedule.txt w]
-puts $schedule_report "latency at $::env(LIB_CORNER) with the late derate, ps"
-puts $schedule_report [format "%-72s %-9s %7s %9s %9s %7s" pin clock offset intended achieved error]
+# sinks without an offset that the tree left beyond the tolerance move to the
+# neighbouring leaf net whose registers sit nearest the balanced latency
+foreach clock [dict keys $balanced] {
+    dict set balanced $clock [balanced_latency $clock]
+}
+set leaf_means [dict create]
+foreach clock [dict keys $candidates] {
+    foreach net [dict get $candidates $clock] {
+        set values {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend values [latency [get_pins "[[$iterm getInst] getName]/CLK"]]
+            }
+        }
+        if {[llength $values]} {
+            dict set leaf_means $clock $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+}
+set leaf_radius [dbu $::env(CTS_LEAF_RADIUS)]
 foreach entry $entries {
     lassign $entry pin clock offset
-    set target [dict get $intended [get_full_name $pin]]
-    set achieved [latency $pin]
-    puts $schedule_report [format "%-72s %-9s %7d %9.1f %9.1f %7.1f" [get_full_name $pin] $clock $offset \
-        $target $achieved [expr {$achieved - $target}]]
+    set target [expr {[dict get $balanced $clock] + $offset}]
+    if {$offset != 0 || abs([latency $pin] - $target) <= $tolerance} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    dict for {net mean} [dict get $leaf_means $clock] {
+        if {[separation $net $x $y] > $leaf_radius} {
+            continue
+        }
+        if {$best eq "" || abs($mean - $target) < $best_miss} {
+            set best $net
+            set best_miss [expr {abs($mean - $target)}]
+        }
+    }
+    if {$best ne "" && $best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+    }
 }
-close $schedule_report
-clock_report $clock_file "after offsets"
-slack_summary $reports/5_cts_slack.txt "after offsets, before repair"
+estimate_parasitics -placement
 
-write_db $results/5_cts_schedule.odb
+foreach clock [dict keys $balanced] {
+    dict set balanced $clock [balanced_latency $clock]
+}
+schedule_report $reports/5_cts_schedule.txt $entries
+clock_report $clock_file "after offsets"
+set summary $reports/5_cts_slack.txt
+file delete $summary
+slack_summary $summary "func mode, after offsets"
+
+# setup repair at the slow corner, hold comes in its own stage
+repair_design -slew_margin $::env(CTS_REPAIR_MARGIN) -cap_margin $::env(CTS_REPAIR_MARGIN)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slack_summary $summary "func mode, after setup repair"
+
+write_db $results/5_cts.odb

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/4_place.odb
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
 # display controls exist only once the viewer is up
 gui::show {
@@ -9,5 +9,5 @@ gui::show {
         gui::set_display_controls $control visible false
     }
     gui::fit
-    save_image -width 900 [file normalize $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_place.png]
+    save_image -width 900 [file normalize $::env(PICTURE)]
 } false
