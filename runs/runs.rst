@@ -28,3 +28,13 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - 9,634 (synthesis)
      - run01_placement.rst
+   * - run02
+     - working copy before 9a50f34
+     - global route (detailed route running)
+     - +34.2
+     - 0
+     - +6.9
+     - none reported
+     - not routed
+     - not measured
+     - run02_clock_tree.rst

@@ -967,6 +967,10 @@ module halmstad_xc_tb;
     xc_map first;
     xc_map moved;
     xc_map back;
+    xc_map keep;
+    xc_map changed;
+    xc_map kept;
+    int target;
     int out;
     int port [2];
     int slot [2];
@@ -1010,6 +1014,25 @@ module halmstad_xc_tb;
     back = first.copy("back");
     back.capacity[(out + 5) % PORTS] = 45;
     swap_now(back, 2);
+    wait_grids(3);
+
+    // A standby table that no write touches across two swaps must keep its
+    // contents. The last table write before the middle swap changes the last
+    // half of the last word, which the final swap then reads back.
+    target = 6 + rng.below(2);
+    keep = back.copy("keep");
+    keep.capacity[target] = FULL_CAPACITY;
+    keep.capacity[0] = 35;
+    place_source(keep, rng, port_offset, target, 63, port[0], slot[0]);
+    changed = keep.copy("changed");
+    changed.capacity[1] = 25;
+    changed.set_entry(target, 63, 16'h0000);
+    if (changed.words[127][63:32] == back.words[127][63:32]) fail("bench: the changed table leaves the last table half as it was");
+    swap_now(keep, 2);
+    swap_now(changed, 2);
+    kept = keep.copy("kept");
+    kept.capacity[1] = 30;
+    swap_now(kept, 2);
     wait_grids(3);
     check_counters(1'b1, 1'b1);
   endtask
