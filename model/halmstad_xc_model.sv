@@ -4,6 +4,7 @@ package halmstad_xc_model;
   localparam int SLOTS = 64;
   localparam int TABLE_WORDS = 128;
   localparam int FULL_CAPACITY = 64;
+  localparam int LAG_MAX = 4;
   localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C1_1DB7;
@@ -283,7 +284,7 @@ package halmstad_xc_model;
   endfunction
 
   // random table that keeps every rule: each bank read at most twice per slot time
-  function automatic xc_map random_map(string name, xc_random rng, int offset [PORTS], int capacity [PORTS]);
+  function automatic xc_map random_map(string name, xc_random rng, int offset [PORTS], int capacity [PORTS], int unused_port = -1);
     xc_map map;
     int reads [PORTS];
     int port;
@@ -294,7 +295,7 @@ package halmstad_xc_model;
     for (int j = 0; j < SLOTS; j++) begin
       foreach (reads[b]) reads[b] = 0;
       for (int out = 0; out < PORTS; out++) begin
-        do port = rng.below(PORTS); while (reads[port] == 2);
+        do port = rng.below(PORTS); while (reads[port] == 2 || port == unused_port);
         reads[port]++;
         slot = pick_source_slot(rng, offset[port]);
         if (j >= clamp_capacity(capacity[out]) && rng.chance(30))

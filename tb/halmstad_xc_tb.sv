@@ -272,6 +272,8 @@ module halmstad_xc_tb;
   bit underrun_unknown = 1'b0;
   int skipped_grids = 0;
   int slip_events = 0;
+  int slip_spacing_min = 0;
+  int grids_since_slip = 0;
   int underrun_grids [PORTS];
   int conflicts_expected [PORTS];
   int conflicts_now [PORTS];
@@ -288,6 +290,7 @@ module halmstad_xc_tb;
   bit swap_open = 1'b0;
   longint swap_grid = 0;
   bit swap_expect = 1'b0;
+  bit swap_may_cancel = 1'b0;
   xc_map swap_map;
   longint swap_applied_grid = -1;
 
@@ -369,10 +372,14 @@ module halmstad_xc_tb;
         else if (gap > 0 && !disturbed) begin
           if (!allow_slips) fail($sformatf("output grid %0d follows grid %0d", number, out_last_grid));
           if (gap > 1) fail($sformatf("a slip before grid %0d cost %0d grids", number, gap));
+          if (slip_events > 0 && grids_since_slip < slip_spacing_min)
+            fail($sformatf("slip before grid %0d only %0d grids after the last one, expected at least %0d", number, grids_since_slip, slip_spacing_min));
           skipped_grids += int'(gap);
           slip_events++;
+          grids_since_slip = 0;
         end
       end
+      grids_since_slip++;
       out_grid = number;
       out_last_grid = number;
       out_have_last = 1'b1;
@@ -394,6 +401,9 @@ module halmstad_xc_tb;
           active_index ^= 1;
           model.release_quarantine(out_grid, swap_map.offset);
           note($sformatf("table %s active from output grid %0d", swap_map.name, out_grid));
+        end else if (swap_may_cancel) begin
+          note($sformatf("swap to table %s cancelled before grid %0d", swap_map.name, out_grid));
+          swap_open = 1'b0;
         end else begin
           fail($sformatf("swap named for grid %0d not applied at grid %0d (eg_cap%s)", swap_grid, out_grid, caps_text(eg_cap)));
           swap_open = 1'b0;
@@ -1062,10 +1072,16 @@ module halmstad_xc_tb;
     int drift_ppm;
     fill_capacity(capacity, FULL_CAPACITY);
     allow_slips = core_ppm > 0;
+
+    // After a slip the next grid starts with no lag, which then grows by
+    // 128 core cycles times the frequency error per grid. Another slip needs
+    // more than LAG_MAX cycles of it, one of which may come from the tick
+    // synchronizer.
+    if (core_ppm > 0) slip_spacing_min = int'($floor(real'(LAG_MAX - 1) / (128.0 * real'(core_ppm) * 1.0e-6)));
     bring_up(capacity);
     measure(40, pct);
-    note($sformatf("clk_core %0d ppm: %0d slips, rate %0.2f%%, output grids start %0d to %0d cycles after the tick",
-                   core_ppm, slip_events, pct, latency_min, latency_max));
+    note($sformatf("clk_core %0d ppm: %0d slips at least %0d grids apart, rate %0.2f%%, output grids start %0d to %0d cycles after the tick",
+                   core_ppm, slip_events, slip_spacing_min, pct, latency_min, latency_max));
     if (core_ppm > 0 && slip_events == 0) fail("clk_core below twice clk_rad gave no slip");
     if (core_ppm <= 0 && pct < 100.0) fail($sformatf("rate %0.2f%% with clk_core %0d ppm", pct, core_ppm));
 
@@ -1104,17 +1120,28 @@ module halmstad_xc_tb;
     check_irq(8'h12, 8'h7F, "after underruns");
   endtask
 
-  task automatic core_reset(int hold_ns);
+  task automatic core_reset(int hold_ns, bit cancel_seen_in_reset = 1'b0);
     logic [31:0] rdata;
     bit error;
     int tries;
     logic [31:0] status;
+    realtime released;
     disturbed = 1'b1;
     crc_zero_due = 1'b1;
     pre_flush_starts = 1;
     if (swap_open) swap_expect = 1'b0;
     rst_core_n = 1'b0;
-    #(real'(hold_ns));
+    released = $realtime + real'(hold_ns);
+
+    // the pending swap is cancelled while rst_core_n is still low
+    if (cancel_seen_in_reset) begin
+      repeat (4) @(posedge hclk);
+      ahb_expect_value(REG_STATUS, 32'h1 << STATUS_SWAP_PENDING | 32'h1 << STATUS_CORE_BUSY, 32'h1 << STATUS_CORE_BUSY,
+                       "STATUS.SWAP_PENDING and CORE_BUSY with rst_core_n held");
+      check_irq(8'h40, 8'h60, "with rst_core_n held over a pending swap");
+      if ($realtime > released) fail("bench: rst_core_n hold too short for the checks inside it");
+    end
+    #(released - $realtime);
     @(posedge hclk);
     #0.5;
     rst_core_n = 1'b1;
@@ -1289,6 +1316,100 @@ module halmstad_xc_tb;
     wait_grids(2);
   endtask
 
+  // rst_ahb_n swept across the grid boundary at which a pending swap applies
+  task automatic ahb_reset_sweep();
+    int capacity [PORTS];
+    xc_map tables [2];
+    xc_map target;
+    int moved;
+    int changed;
+    longint start_cycle;
+    longint boundary;
+    logic [31:0] value;
+    bit error;
+    bit applied;
+    int tries;
+    int outcomes [2] = '{0, 0};
+    real delay_ns;
+
+    // two tables that never read the moved port, so its offset may change
+    moved = rng.below(PORTS);
+    changed = (moved + 1 + rng.below(PORTS - 1)) % PORTS;
+    capacity = active_map.capacity;
+    capacity[changed] = capacity[changed] == 40 ? 41 : 40;
+    tables[0] = random_map("even", rng, port_offset, capacity, moved);
+    tables[1] = tables[0].copy("odd");
+    tables[1].capacity[changed] = 24;
+    swap_now(tables[0], 2);
+    wait_grids(1);
+    swap_may_cancel = 1'b1;
+
+    for (int trial = 0; trial < 9; trial++) begin
+      delay_ns = 0.4 * real'(trial + 1);
+      target = active_map == tables[0] ? tables[1] : tables[0];
+
+      // a start five slots later or earlier quarantines the port
+      while (port_next_start[moved] - rad_cycle < 20) @(posedge clk_rad);
+      port_next_start[moved] += trial % 2 ? -5 : 5;
+      start_cycle = port_next_start[moved];
+      model.quarantine(moved, start_cycle);
+      align_errors_expected[moved]++;
+      port_offset[moved] = int'((start_cycle - model.timer_base) & 63);
+      while (rad_cycle < start_cycle + 30) @(posedge clk_rad);
+      ahb_expect_value(REG_PORT_STATUS + 12'(4 * moved), 32'h33F, 32'h300 | 32'(port_offset[moved]),
+                       $sformatf("PORT_STATUS[%0d] after a move", moved));
+
+      target.offset = port_offset;
+      load_config(target);
+      wait_timer_slot(8);
+      request_swap(target, timer_now() + 1, 1'b1);
+
+      // rst_ahb_n falls delay_ns after the timer edge that starts the swap's
+      // grid. Offsets count from the edge that registers a start word, so that
+      // timer edge is the one that ends cycle timer_base + 64G.
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(delay_ns);
+      rst_ahb_n = 1'b0;
+      repeat (2) @(posedge hclk);
+      #1;
+      rst_ahb_n = 1'b1;
+      @(posedge hclk);
+      tries = 0;
+      do begin
+        ahb_read(REG_STATUS, value);
+        tries++;
+      end while ((value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) && tries < 500);
+      if (value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) fail("RELOAD_BUSY or CORE_BUSY never clears after an AHB reset");
+      if (value[STATUS_SWAP_PENDING]) fail("SWAP_PENDING after an AHB reset");
+
+      // the swap either applied at its grid or not at all, and both copies agree
+      wait_output_grid(swap_grid);
+      if (swap_open) fail($sformatf("swap for grid %0d still open after the grid began", swap_grid));
+      swap_open = 1'b0;
+      applied = swap_applied_grid == swap_grid;
+      outcomes[applied]++;
+      note($sformatf("rst_ahb_n %0.1f ns after the timer starts grid %0d: swap %s", delay_ns, swap_grid, applied ? string'("applied") : string'("cancelled")));
+      check_active_registers();
+      check_irq(8'h00, 8'h60, "after an AHB reset across the swap boundary");
+
+      // a swap that applied releases the port within 10 clk_rad cycles
+      while (rad_cycle < boundary + 12) @(posedge clk_rad);
+      tries = 0;
+      do begin
+        ahb_access(1'b0, REG_PORT_STATUS + 12'(4 * moved), 3'd2, 32'h0, value, error);
+        tries++;
+      end while (error && tries < 100);
+      if (error) fail($sformatf("PORT_STATUS[%0d] still ERROR after an AHB reset", moved));
+      else if (value[9] == applied)
+        fail($sformatf("port %0d %s after a swap that %s (PORT_STATUS %h, STANDBY_OFFSET %0d)", moved,
+                       value[9] ? string'("quarantined") : string'("released"), applied ? string'("applied") : string'("was cancelled"), value, target.offset[moved]));
+    end
+    swap_may_cancel = 1'b0;
+    note($sformatf("AHB reset across the boundary: %0d swaps applied, %0d cancelled", outcomes[1], outcomes[0]));
+  endtask
+
   task automatic run_swap();
     int capacity [PORTS];
     xc_map map;
@@ -1344,7 +1465,7 @@ module halmstad_xc_tb;
     request_swap(map, timer_now() + 10, 1'b1);
     wait_rad(rng.range(3, 60));
     note("rst_core_n with a swap pending");
-    core_reset(24);
+    core_reset(80, 1'b1);
     finish_swap();
     wait_grids(2);
 
@@ -1373,7 +1494,10 @@ module halmstad_xc_tb;
     capacity[4] = 64;
     next = new_table("final", capacity);
     swap_now(next, 2);
-    wait_grids(3);
+    wait_grids(2);
+
+    ahb_reset_sweep();
+    wait_grids(2);
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -1453,6 +1577,8 @@ module halmstad_xc_tb;
     logic [11:0] address;
     bit error;
     int kind;
+    int bank;
+    int conflict_banks [6] = '{0, 1, 3, 4, 6, 7};
     fill_capacity(capacity, FULL_CAPACITY);
     bring_up(capacity);
     wait_grids(1);
@@ -1495,6 +1621,17 @@ module halmstad_xc_tb;
       else if (map.entry(o, 33).port == 5) map.set_entry(o, 33, 16'h0000);
       if (o == 1 || o == 3 || o == 5) map.set_entry(o, 60, source_entry(rng, port_offset, 0, pick_source_slot(rng, port_offset[0])));
       else if (map.entry(o, 60).port == 0) map.set_entry(o, 60, 16'h0000);
+    end
+
+    // three readers of each remaining bank, each bank in its own slot
+    foreach (conflict_banks[i]) begin
+      bank = conflict_banks[i];
+      slot = 4 + 7 * i;
+      for (int o = 0; o < PORTS; o++) begin
+        if (o == bank || o == (bank + 2) % PORTS || o == (bank + 5) % PORTS)
+          map.set_entry(o, slot, source_entry(rng, port_offset, bank, pick_source_slot(rng, port_offset[bank])));
+        else if (map.entry(o, slot).port == bank) map.set_entry(o, slot, 16'h0000);
+      end
     end
     swap_now(map, 2);
     wait_grids(4);
