@@ -4,7 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 proc read_views {} {
-    foreach lib $::env(STD_LIBS) {
+    foreach lib [concat $::env(STD_LIBS) $::env(CTS_LIBS_$::env(LIB_CORNER))] {
         read_liberty $lib
     }
     read_liberty $::env(MACRO_LIB)
@@ -44,7 +44,7 @@ proc read_corners {} {
         foreach lib $::env(SEQ_LIBS_$corner) {
             read_liberty -corner $corner $::env(TIMING_LIB_DIR)/[file tail $lib]
         }
-        foreach lib [concat $::env(LOGIC_LIBS_$corner) $::env(MACRO_LIB)] {
+        foreach lib [concat $::env(LOGIC_LIBS_$corner) $::env(CTS_LIBS_$corner) $::env(MACRO_LIB)] {
             read_liberty -corner $corner $lib
         }
     }

@@ -7,20 +7,31 @@ export LIB_CORNER := SS
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 vt_tag = $(patsubst %VT,%,$(1))
 seq_libs = $(foreach vt,$(VT_FLAVOURS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+# abc's merged library loses the cells of the buffer and inverter view when
+# that view is read first, so it comes last
 logic_libs = $(foreach vt,$(VT_FLAVOURS), \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz)
 export SEQ_LIBS := $(call seq_libs,$(LIB_CORNER))
 export LOGIC_LIBS := $(strip $(call logic_libs,$(LIB_CORNER)))
 export STD_LIBS := $(SEQ_LIBS) $(LOGIC_LIBS)
 export MACRO_MASTER := fakeregfile_128x64
 export MACRO_LIB := $(LIB_DIR)/$(MACRO_MASTER).lib
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export STD_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
-export MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 VT_PRIMARY := $(call vt_tag,$(firstword $(VT_FLAVOURS)))
+
+# the clock tree's buffers are SLVT, to shorten the insertion delay, and only
+# they, so repair after the tree is kept off that flavour
+export CTS_VT_FLAVOUR := SLVT
+CTS_VT := $(call vt_tag,$(CTS_VT_FLAVOUR))
+export CTS_LOGIC_DONT_USE := *_ASAP7_75t_$(CTS_VT)
+export CTS_LIBS_SS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CTS_VT_FLAVOUR)_SS_nldm_220122.lib.gz
+export CTS_LIBS_FF := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CTS_VT_FLAVOUR)_FF_nldm_220122.lib.gz
+PHYSICAL_VTS := $(VT_FLAVOURS) $(CTS_VT_FLAVOUR)
+export STD_LEFS := $(foreach vt,$(PHYSICAL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 
 # routing
 export ROUTING_SIGNAL_LAYERS := M2-M7
@@ -43,6 +54,8 @@ export SYNTH_PLANNED_CELLS := 50000
 # floorplan, in percent and microns
 export FLOORPLAN_UTILIZATION := 52
 export FLOORPLAN_ASPECT := 1.3
+export FLOORPLAN_CORE_WIDTH := 191.808
+export FLOORPLAN_CORE_HEIGHT := 149.040
 export FLOORPLAN_SCAN_ALLOWANCE := 12
 export FLOORPLAN_TREE_ALLOWANCE := 16
 export FLOORPLAN_SITE := asap7sc7p5t
@@ -101,26 +114,28 @@ export TIMING_SDC_SHIFT := constraints/shift.sdc
 export CTS_WIRE_LAYER := M5
 export CTS_MACRO_CLOCK_PINS := rclk wclk
 export CTS_TRUNK_CLOCK := clk_core
-export CTS_TRUNK_CELL := BUFx24_ASAP7_75t_$(VT_PRIMARY)
-export CTS_TRUNK_STAGES := 1
-export CTS_BUFFERS := BUFx16f_ASAP7_75t_$(VT_PRIMARY) BUFx24_ASAP7_75t_$(VT_PRIMARY)
-export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TRUNK_CELL := BUFx24_ASAP7_75t_$(CTS_VT)
+export CTS_TRUNK_STAGES := 3
+export CTS_TRUNK_LAYERS := M6 M7
+export CTS_BUFFERS := BUFx16f_ASAP7_75t_$(CTS_VT) BUFx24_ASAP7_75t_$(CTS_VT)
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(CTS_VT)
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_GATE_CLUSTER_SIZE := 8
 export CTS_GATE_CLUSTER_DIAMETER := 40
 export CTS_SCHEDULE := flow/skew_schedule.tsv
 export CTS_OFFSET_TOLERANCE := 8
-export CTS_TAP_CELL := BUFx16f_ASAP7_75t_$(VT_PRIMARY)
-export CTS_SINK_TAP_CELL := BUFx4_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TAP_CELL := BUFx16f_ASAP7_75t_$(CTS_VT)
+export CTS_SINK_TAP_CELL := BUFx4_ASAP7_75t_$(CTS_VT)
 export CTS_TAP_RADIUS := 160
 export CTS_TAP_REACH := 40
 export CTS_TAP_WIRE_DELAY := 0.25
 export CTS_TAP_PASSES := 6
-export CTS_TAP_SIZES := BUFx24_ASAP7_75t_$(VT_PRIMARY) BUFx16f_ASAP7_75t_$(VT_PRIMARY) BUFx12f_ASAP7_75t_$(VT_PRIMARY) BUFx8_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TAP_SIZES := $(foreach size,24 16f 12f 8,BUFx$(size)_ASAP7_75t_$(CTS_VT))
 export CTS_LEAF_RADIUS := 30
-export CTS_TAP_FEED_CELL := BUFx16f_ASAP7_75t_$(VT_PRIMARY)
-export CTS_DELAY_CELL := BUFx2_ASAP7_75t_$(VT_PRIMARY)
+export CTS_TAP_FEED_CELL := BUFx16f_ASAP7_75t_$(CTS_VT)
+export CTS_TAP_FEED_DELAY := 28
+export CTS_DELAY_CELL := BUFx2_ASAP7_75t_$(CTS_VT)
 export CTS_REPAIR_MARGIN := 10
 export CTS_SETUP_MARGIN := 10
 
@@ -135,7 +150,7 @@ export GROUTE_REPAIR_MARGIN := 10
 export GROUTE_SETUP_MARGIN := 5
 
 # detailed route
-export ROUTE_END_ITERATION := 64
+export ROUTE_END_ITERATION := 32
 
 # final
 export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_$(VT_PRIMARY) FILLER_ASAP7_75t_$(VT_PRIMARY) \
@@ -143,5 +158,5 @@ export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_$(VT_PRIMARY) FILLER_ASAP7_75t_$(
   DECAPx6_ASAP7_75t_$(VT_PRIMARY) DECAPx10_ASAP7_75t_$(VT_PRIMARY)
 export FINAL_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-export FINAL_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export FINAL_CELL_GDS := $(foreach vt,$(PHYSICAL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 export FINAL_EMPTY_CELLS := $(MACRO_MASTER)

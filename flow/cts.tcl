@@ -42,7 +42,13 @@ set core [$block getCoreArea]
 set start_x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
 set start_y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
 
-create_ndr -name trunk -width {*2} -spacing {*2}
+# double width and spacing on the trunk layers only, because a wide wire on
+# the lower layers breaks their rectangle-only rule at every jog
+set doubled {}
+foreach layer $::env(CTS_TRUNK_LAYERS) {
+    lappend doubled $layer *2
+}
+create_ndr -name trunk -width $doubled -spacing $doubled
 set trunk_rule [$block findNonDefaultRule trunk]
 set port_net [$port getNet]
 set sinks [$port_net getITerms]
@@ -50,7 +56,7 @@ set net $port_net
 set stages $::env(CTS_TRUNK_STAGES)
 for {set stage 0} {$stage <= $stages} {incr stage} {
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_CELL)] "$::env(CTS_TRUNK_CLOCK)_trunk_$stage"]
-    set trunk_net [odb::dbNet_create $block "$::env(CTS_TRUNK_CLOCK)_trunk_$stage"]
+    set trunk_net [odb::dbNet_create $block "net_$::env(CTS_TRUNK_CLOCK)_trunk_$stage"]
     $trunk_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $trunk_net
@@ -82,6 +88,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -repair_clock_nets
+set_dont_use $::env(CTS_LOGIC_DONT_USE)
 
 # clock tree nets
 # Every buffer below a clock pin, the trunk included, drives a net that can
@@ -152,7 +159,7 @@ foreach pin_entry $macro_pins {
     lassign $pin_entry iterm clock
     set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_tap"
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TAP_CELL)] $name]
-    set tap_net [odb::dbNet_create $block $name]
+    set tap_net [odb::dbNet_create $block net_$name]
     $tap_net setSigType CLOCK
     [$buffer findITerm Y] connect $tap_net
     $iterm connect $tap_net
@@ -202,7 +209,7 @@ foreach entry $entries {
     } elseif {$offset < -$tolerance} {
         set name "[[$iterm getInst] getName]_tap"
         set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_SINK_TAP_CELL)] $name]
-        set tap_net [odb::dbNet_create $block $name]
+        set tap_net [odb::dbNet_create $block net_$name]
         $tap_net setSigType CLOCK
         [$buffer findITerm A] connect [$iterm getNet]
         [$buffer findITerm Y] connect $tap_net
@@ -219,7 +226,7 @@ foreach entry $entries {
 # late sinks get a delay buffer on their own leaf net
 foreach pin $late {
     set name "[[[sta::sta_to_db_pin $pin] getInst] getName]_delay"
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list $pin] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list $pin] -buffer_name $name -net_name net_$name
 }
 
 set candidates [dict create]
@@ -233,10 +240,15 @@ foreach clock [dict keys $tree] {
 set radius [dbu $::env(CTS_TAP_RADIUS)]
 set reach [dbu $::env(CTS_TAP_REACH)]
 set wire_delay [expr {$::env(CTS_TAP_WIRE_DELAY) / double([dbu 1])}]
+set feed_delay $::env(CTS_TAP_FEED_DELAY)
 set sizes $::env(CTS_TAP_SIZES)
 
 # a tap far from its tree net, or on the clock pin net itself, gets a feed
 # buffer at the net, so the tree above sees one small pin instead of the wire
+proc needs_feed {net x y} {
+    return [expr {[separation $net $x $y] > $::reach || [driver_of $net] eq ""}]
+}
+
 proc feed_tap {buffer net} {
     set block [ord::get_db_block]
     set input [$buffer findITerm A]
@@ -248,11 +260,11 @@ proc feed_tap {buffer net} {
         set feed ""
     }
     lassign [$buffer getLocation] x y
-    if {[separation $net $x $y] > $::reach || [driver_of $net] eq ""} {
+    if {[needs_feed $net $x $y]} {
         if {$feed eq ""} {
             set name "[$buffer getName]_feed"
             set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TAP_FEED_CELL)] $name]
-            set feed_net [odb::dbNet_create $block $name]
+            set feed_net [odb::dbNet_create $block net_$name]
             $feed_net setSigType CLOCK
             [$feed findITerm Y] connect $feed_net
             $input disconnect
@@ -324,7 +336,8 @@ for {set pass 0} {$pass < $net_passes + [llength $sizes]} {incr pass} {
         }
         set current [tap_source $buffer]
         lassign [$buffer getLocation] x y
-        set base [expr {[latency $pin] - [dict get $arrivals $current] - $wire_delay * [separation $current $x $y]}]
+        set base [expr {[latency $pin] - [dict get $arrivals $current] - $wire_delay * [separation $current $x $y] \
+            - ([needs_feed $current $x $y] ? $feed_delay : 0)}]
         set target [dict get $intended [get_full_name $pin]]
         set best ""
         foreach net [dict get $candidates $clock] {
@@ -332,10 +345,11 @@ for {set pass 0} {$pass < $net_passes + [llength $sizes]} {incr pass} {
             if {$apart > $radius} {
                 continue
             }
-            set miss [expr {abs([dict get $arrivals $net] + $base + $wire_delay * $apart - $target)}]
-            if {$best eq "" || $miss < $best_miss} {
+            set predicted [expr {[dict get $arrivals $net] + $base + $wire_delay * $apart \
+                + ([needs_feed $net $x $y] ? $feed_delay : 0)}]
+            if {$best eq "" || abs($predicted - $target) < $best_miss} {
                 set best $net
-                set best_miss $miss
+                set best_miss [expr {abs($predicted - $target)}]
             }
         }
         if {$best ne "" && $best ne $current} {

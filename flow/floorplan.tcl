@@ -27,12 +27,19 @@ foreach inst [$block getInsts] {
 }
 
 # outline
+# Fixed at RTL freeze from a routed run, and until then estimated from the
+# synthesized area with allowances for scan, the tree and repair.
 set allowance [expr {(1 + $::env(FLOORPLAN_SCAN_ALLOWANCE) / 100.0) * (1 + $::env(FLOORPLAN_TREE_ALLOWANCE) / 100.0)}]
-set core_area [expr {($cell_area * $allowance + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 set grid_x $::env(FLOORPLAN_GRID_X)
 set grid_y $::env(FLOORPLAN_GRID_Y)
-set core_height [expr {ceil(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $grid_y) * $grid_y}]
-set core_width [expr {ceil($core_height * $::env(FLOORPLAN_ASPECT) / $grid_x) * $grid_x}]
+if {$::env(FLOORPLAN_CORE_WIDTH) ne "" && $::env(FLOORPLAN_CORE_HEIGHT) ne ""} {
+    set core_width $::env(FLOORPLAN_CORE_WIDTH)
+    set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+} else {
+    set core_area [expr {($cell_area * $allowance + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
+    set core_height [expr {ceil(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $grid_y) * $grid_y}]
+    set core_width [expr {ceil($core_height * $::env(FLOORPLAN_ASPECT) / $grid_x) * $grid_x}]
+}
 set margin $::env(FLOORPLAN_MARGIN)
 initialize_floorplan -site $::env(FLOORPLAN_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

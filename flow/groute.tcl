@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_timed_checkpoint 5_hold.odb func
 set_dont_use $::env(DONT_USE)
+set_dont_use $::env(CTS_LOGIC_DONT_USE)
 set_global_routing_layer_adjustment $::env(ROUTING_SIGNAL_LAYERS) $::env(GROUTE_LAYER_ADJUSTMENT)
 
 # global_route stops with an error while any overflow is left, which fails

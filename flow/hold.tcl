@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set mode $::env(HOLD_MODE)
 load_timed_checkpoint $::env(HOLD_INPUT) $mode
 set_dont_use $::env(DONT_USE)
+set_dont_use $::env(CTS_LOGIC_DONT_USE)
 estimate_parasitics -placement
 
 set summary $reports/5_hold_slack.txt

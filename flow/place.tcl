@@ -4,6 +4,7 @@ load_checkpoint 3_pdn.odb
 read_sdc $::env(FLOW_SDC)
 set_layers
 set_dont_use $::env(DONT_USE)
+set_dont_use $::env(CTS_LOGIC_DONT_USE)
 
 # the functional constraints hold scan_en and scan_mode at 0, and buffer_ports
 # and repair_design skip constant nets, so the case analysis is lifted here.

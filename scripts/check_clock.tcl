@@ -107,7 +107,7 @@ if {$no_tree} {
 
 # views and parasitics at ss
 set slow {}
-foreach lib [concat $::env(STD_LIBS) [list $::env(MACRO_LIB)]] {
+foreach lib [concat $::env(STD_LIBS) $::env(CTS_LIBS_SS) [list $::env(MACRO_LIB)]] {
     if {![string match *fakeregfile* $lib] && ![string match *_SS_* [file tail $lib]]} {
         lappend slow [file tail $lib]
     }
