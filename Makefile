@@ -145,3 +145,72 @@ $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(BUILD_DIR)/picture_route.md5
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hand-off views
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_DATABASE ?= $(BUILD_DIR)/6_final.odb
+VIEWS_GDS ?= $(BUILD_DIR)/6_final.gds
+VIEWS_MODEL_SDC := $(BUILD_DIR)/views_func.sdc
+export VIEWS_DIR VIEWS_DATABASE VIEWS_MODEL_SDC
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
+VIEWS_MODELS := $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEWS_SDC := $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+.PHONY: views signoff
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_SDC)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# write_timing_model counts the driving cell of an input, a clock port's too,
+# into every arc from it, so the models are written without one
+$(VIEWS_MODEL_SDC): $(TIMING_SDC_FUNC)
+	sed '/^\s*set_driving_cell/d' $< >$@
+	! grep -n set_driving_cell $@
+
+$(BUILD_DIR)/views.md5: $(VIEWS_DATABASE) FORCE
+	$(call content_stamp,$< flow/common.tcl flow/views.tcl,$(call settings,VIEWS_DATABASE TIMING_CORNERS FINAL_RC_RULES FINAL_FILL_CELLS FLOORPLAN_TAP_CELL),openroad -version)
+
+$(VIEWS_LAYOUT) &: $(BUILD_DIR)/views.md5
+	@mkdir -p $(VIEWS_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/views.log flow/views.tcl
+
+.PRECIOUS: $(BUILD_DIR)/views_%.md5
+$(BUILD_DIR)/views_%.md5: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_MODEL_SDC) $(TIMING_VIEWS) FORCE
+	$(call content_stamp,$(VIEWS_DATABASE) $< $(VIEWS_MODEL_SDC) $(TIMING_VIEWS) flow/common.tcl flow/views.tcl,$(call settings,VIEWS_DATABASE TIMING_% CTS_LIBS_%),openroad -version)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/views_%.md5
+	VIEWS_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+# sign-off
+# every part runs even after an earlier one fails, except the views, which
+# would only rerun the stage that failed. The target then fails unless each
+# part succeeded and the verdict is SIGNOFF PASS, since OPEN exits 0 as well.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := $(REPORTS_DIR)/signoff_parts.txt
+
+signoff:
+	@rm -f $(SIGNOFF_PARTS)
+	$(MAKE) --no-print-directory final; echo "make final	$$?" >>$(SIGNOFF_PARTS)
+	if grep -qx 'make final	0' $(SIGNOFF_PARTS); then \
+		$(MAKE) --no-print-directory views; echo "make views	$$?" >>$(SIGNOFF_PARTS); \
+	else \
+		echo "make views	-	make final failed" >>$(SIGNOFF_PARTS); \
+	fi
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
+		echo "signoff run	$$?	$$(grep -o 'SIGNOFF [A-Z]*' $(LOG_DIR)/signoff.log | tail -n 1)" >>$(SIGNOFF_PARTS)
+	DATABASE=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) scripts/run_checks.sh $(BUILD_DIR); \
+		echo "project checks	$$?" >>$(SIGNOFF_PARTS)
+	@echo
+	@awk -F '\t' ' \
+		{ state = $$2 == "0" ? "done" : $$2 == "-" ? "not run" : "FAIL (exit " $$2 ")" } \
+		$$3 != "" { state = state ", " $$3 } \
+		{ printf "%-16s %s\n", $$1, state } \
+		$$2 != "0" || ($$1 == "signoff run" && $$3 != "SIGNOFF PASS") { missed++ } \
+		END { if (NR != 4) missed++; print missed ? "make signoff: not signed off" : "make signoff: signed off"; exit missed > 0 }' $(SIGNOFF_PARTS)

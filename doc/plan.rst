@@ -865,40 +865,40 @@ clock tree and repairs another 8 to 24%, so an outline sized from synthesized
 area alone would land 7 to 14 points over its target (Halmstad-XC design
 review, R9).
 
-The first outline is sized from the synthesized area of run01 (RTL commit
+The first outline was sized from the synthesized area of run01 (RTL commit
 9a50f34) with an allowance of 1.299, the product of 12% for scan and 16% for
-the tree and repair, which are the middles of those ranges. The height is
-rounded up to a step of 2.16 um, which is eight rows and 45 M4 tracks, so the
-macros flush with the north edge keep their pins on track. The width is
-rounded up to a step of 0.432 um.
+the tree and repair. It gave a core of 196.992 x 151.200 um, which the cells
+filled to 47.3% after placement and to 49.3% after hold repair and global
+routing (run03).
+
+The outline is fixed at RTL freeze from run03, which took the frozen RTL
+through scan, placement, clock trees, hold repair and global routing with its
+repair, the last stage that adds cells. Both sides are rounded up, the height
+to a step of 2.16 um (eight rows and 45 M4 tracks, so that the macros flush
+with the north edge keep their pins on track) and the width to a step of
+0.432 um. ``scripts/derive_outline.tcl`` computes it from a database, and the
+flow takes the result as FLOORPLAN_CORE_WIDTH and FLOORPLAN_CORE_HEIGHT.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (run01)
+   * - Figure (run03)
      - Value
-   * - synthesized cells
-     - 9,634.4 um2
-   * - the same with the allowance of 1.299
-     - 12,517 um2
+   * - standard cells, without fill, taps and end caps
+     - 11,731.7 um2
+   * - taps and end caps
+     - 139.0 um2
    * - macros, 10 x 280.9 um2
      - 2,809.0 um2
    * - core area for 52%
-     - 29,473 um2
-   * - core, rounded up
-     - 196.992 x 151.200 um (29,785 um2)
+     - 28,230.1 um2
+   * - exact sides at 1.3:1
+     - 191.570 x 147.362 um
+   * - core, both sides rounded up
+     - 191.808 x 149.040 um (28,587 um2, 1.287:1)
    * - die, with 2.16 um on each side
-     - 201.312 x 155.520 um
-   * - cells after scan and placement
-     - 11,126 um2
-   * - utilization after placement, before the clock tree
-     - 47.3%
-
-The final outline is fixed at RTL freeze from one run of the frozen RTL
-through scan, placement, clock tree, hold repair and routing, with both sides
-rounded up in the same steps. That run has not been made yet, so the outline
-above is the first one and is not final.
+     - 196.128 x 153.360 um (30,078.2 um2)
 
 Placement
 ---------
@@ -1051,8 +1051,11 @@ Static IR drop must stay under 2% on VDD and on VSS (14 mV at the nominal
 (15 mW, or about 21 mA, for the ten). The limit is the block's own share, from
 its M8 and M9 pins to the cells, and the chip's grid adds its drop on top.
 
-LVT is the main flavour, and flops and clock buffers are LVT. SLVT is used on
-at most 25% of cells, for the leakage budget of a sealed, fanless indoor unit.
+LVT is the main flavour, and the flops, clock gates and logic are LVT. The
+clock tree buffers are SLVT, which is 14% faster at SS and shortens the
+insertion delay (run03), and repair after the tree is kept off SLVT. SLVT is
+used on at most 25% of cells, for the leakage budget of a sealed, fanless
+indoor unit.
 
 Scan
 ====

@@ -153,9 +153,9 @@ export GROUTE_SETUP_MARGIN := 5
 export ROUTE_END_ITERATION := 32
 
 # final
-export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_$(VT_PRIMARY) FILLER_ASAP7_75t_$(VT_PRIMARY) \
-  DECAPx1_ASAP7_75t_$(VT_PRIMARY) DECAPx2_ASAP7_75t_$(VT_PRIMARY) DECAPx4_ASAP7_75t_$(VT_PRIMARY) \
-  DECAPx6_ASAP7_75t_$(VT_PRIMARY) DECAPx10_ASAP7_75t_$(VT_PRIMARY)
+# the filler takes each flavour's own cells beside that flavour's implant
+export FINAL_FILL_CELLS := $(foreach vt,$(sort $(VT_PRIMARY) $(CTS_VT)),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export FINAL_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export FINAL_CELL_GDS := $(foreach vt,$(PHYSICAL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

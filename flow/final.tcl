@@ -9,7 +9,7 @@ check_placement -verbose
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $results/6_final.v
+write_verilog -remove_cells [concat $::env(FINAL_FILL_CELLS) $::env(FLOORPLAN_TAP_CELL)] $results/6_final.v
 
 # The extractor replaces the router's patches with its own view of the wires,
 # so it runs only after the database and DEF are written.

@@ -128,3 +128,19 @@ reason = "the slave takes single transfers and ignores burst and protection attr
 
 [power]
 workload = "test=workload,seed=1"
+
+# outline fixed at RTL freeze from run03
+[[goal]]
+figure = "core_width_um"
+min = 191.807
+max = 191.809
+
+[[goal]]
+figure = "core_height_um"
+min = 149.039
+max = 149.041
+
+[[goal]]
+figure = "utilisation_pct"
+min = 49
+max = 55
