@@ -98,7 +98,9 @@ top-level testbench and the project's own flow checks.
      - The balanced latency at SS is held to 250 ps, a late offset is limited
        to 318 ps minus the balanced latency, and larger corrections are made
        early on the launching sink.
-     - insertion-delay and skew-schedule checks on the routed database at SS
+     - insertion-delay and skew-schedule checks on the routed database at SS.
+       The 250 ps budget was missed in run02 to run04 (313.2 ps at best), so
+       no late offset is scheduled on clk_core.
    * - R8
      - About 72 unbalanced clock gates, each adding 68 to 118 ps at SS, push
        the skew among unscheduled flops to 84 ps.
@@ -113,10 +115,10 @@ top-level testbench and the project's own flow checks.
      - moderate
      - The first outline is sized from synthesized area with an allowance
        of 1.299 for scan, tree and repair, and run01 placed it at 47.3%.
-       The final outline is fixed at RTL freeze from a routed run of the
-       frozen RTL, both sides rounded up.
-     - utilization of the first routed run, floorplan check on the routed
-       database
+       The final outline is fixed at RTL freeze from run03 after global
+       routing and its repair, both sides rounded up (191.808 x 149.040 um).
+     - run04 at 51.3% after global routing; utilization check on the routed
+       database still to run
    * - S1
      - A port at offset 32 drops its capacity from 64 to 36. With one
        capacity per bank half, the new grid's capacity is applied to words of

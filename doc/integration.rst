@@ -230,6 +230,22 @@ Hand-off views
    * - SDC
      - constraints for the func and shift modes
 
-The Makefile builds every view from the routed database. The macros have only
-a typical Liberty view, so the timing in the block's Liberty and SPEF-based
-figures that include a macro are estimates.
+``make views`` writes every view into build/flow/halmstad_xc/views from the
+routed database, and ``make signoff`` rebuilds the database, the GDS and the
+views from a clean checkout before it runs the sign-off command and the
+project's checks.
+
+The Liberty models are written from the func constraints without the driving
+cell on the inputs, because the timing model would otherwise count that
+driver into every arc from an input, the clock pins included. Each corner is
+written in an OpenROAD session of its own with only that corner's libraries
+loaded, so the FF model does not take SS clock-to-output delays. ASAP7 has one
+set of extraction rules, so the SS and FF SPEF files hold the same parasitics.
+
+The constraints source ``/opt/signoff/sdc.tcl`` for at_mean_arrival, which
+sets the port budgets against the mean clock arrival at the port registers.
+A chip-level flow must provide that procedure or replace each call by the
+latency it returns on the routed block.
+
+The macros have only a typical Liberty view, so the timing in the block's
+Liberty and SPEF-based figures that include a macro are estimates.

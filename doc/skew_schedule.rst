@@ -21,8 +21,9 @@ balanced latency plus its offset, and the achieved latency must lie within
 An offset stays within 60 ps of the balanced latency. A late offset L on
 clk_core must also keep the insertion limit of 350 ps, which with the 15 ps
 tolerance and the derate means L ≤ 318 ps - B for a balanced latency B. The
-balanced latency of clk_core is above 318 ps (section Results), so clk_core
-takes no late offset and every correction there is early.
+balanced latency of clk_core is 313 ps or more (section Results), which leaves
+no useful late offset, so clk_core takes none and every correction there is
+early.
 
 Construction
 ============
@@ -112,3 +113,20 @@ The achieved column is measured on the routed database and filled in there.
      - B
      -
      - no path needs an offset
+
+Results
+=======
+
+run04 (flow commit 3688dec) built the schedule on the frozen RTL. With
+placement parasitics after the tree, the balanced latencies at SS were
+313.2 ps on clk_core, 256.5 ps on clk_rad and 177.1 ps on hclk. Eighteen of
+the twenty SRAM clock pins were within 15 ps of intended, and every loop flop
+within 7.8 ps. Table 0 wclk was 15.8 ps early and table 1 wclk 17.1 ps late.
+The two tables sit at the east ends of the north and south macro rows, and the
+hclk tree reaches them from the middle of the north edge at very different
+depths, so the tap search finds no tree net whose arrival suits both.
+
+The achieved latencies on the routed database are written by
+``scripts/check_clock.tcl`` to ``runs/skew_schedule_achieved.tsv``. The file
+in the repository still comes from run02 before routing, because run04 had
+not finished routing when it was last committed.

@@ -38,3 +38,23 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - not measured
      - run02_clock_tree.rst
+   * - run03
+     - f9d228c (frozen)
+     - global route; detailed route stopped in its first iteration
+     - +10.0
+     - 0
+     - +7.6
+     - 0
+     - not routed
+     - 11,731.7 (global route)
+     - run03_slvt_tree.rst
+   * - run04
+     - f9d228c (frozen), flow 3688dec
+     - global route; detailed route running
+     - +39.4
+     - 0
+     - +6.9
+     - 0
+     - 26,956 markers after the first router iteration
+     - 11,721.4 (global route)
+     - run04_frozen_outline.rst

@@ -1,0 +1,103 @@
+===================================================
+run04: the frozen RTL on its outline, to GDS
+===================================================
+
+The first run of the frozen RTL on the outline fixed at RTL freeze
+(191.808 x 149.040 um core), from a clean clone of commit db0aa88 with build/
+empty, with 8 threads. After the tree stage had run once with a three-stage
+clk_core trunk, the clone was moved to commit 3688dec (one trunk stage), and
+make reran the clock tree stage and everything after it, by the content
+stamps of their inputs. Later commits changed only the final stage (fill for
+both flavours) and added the views and ``make signoff``, which then ran in
+the same clone at commit COMMIT_SIGNOFF.
+
+Trunk stages
+============
+
+The three-stage trunk was meant to shorten the clk_core trunk, whose single
+stage takes 86 ps of RC delay at placement (run03). It made the balanced
+latency worse, because each added BUFx24 costs about 25 ps while the shorter
+segments saved less than that in wire delay:
+
+.. code-block:: text
+
+   before offsets, placement parasitics
+   trunk      balanced  earliest    latest    skew insertion
+   3 stages      328.4     321.2     343.5    22.3     380.0
+   1 stage       311.7     304.5     327.1    22.5     363.5
+
+The trunk went back to one stage.
+
+Clock trees
+===========
+
+.. code-block:: text
+
+   after offsets, placement parasitics
+   clock       flops  balanced  earliest    latest    skew insertion
+   clk_core     5763     313.2     304.9     327.9    23.0     327.9
+   clk_rad      5011     256.5     242.5     272.3    29.8     272.3
+   hclk         1631     177.1     161.0     199.9    39.0     199.9
+
+After the tree, eighteen of the twenty SRAM clock pins were within 15 ps of
+intended. Table 0 wclk was 15.8 ps early and table 1 wclk 17.1 ps late, both
+on hclk, whose tree is small and reaches the two tables from the middle of
+the north edge at very different depths.
+
+Repair and global route
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS (func)
+     - Hold WNS FF (func)
+     - Hold WNS FF (shift)
+     - Hold buffers
+   * - after offsets
+     - +113.2
+     - -21.4 (TNS -776)
+     - -21.4 (TNS -962)
+     -
+   * - after hold repair
+     - +113.2
+     - +8.0
+     - +7.2
+     - 3,486 (shift) + 58 (func)
+   * - global route, before repair
+     - +39.4
+     - -1.1
+     - not timed
+     -
+   * - global route, after repair
+     - +39.4
+     - +6.9
+     - not timed
+     - 500 more
+
+Global routing ended with no overflow, 657,395 um of wire and 22.1% of the
+derated resources used.
+
+Detailed routing
+================
+
+The first iteration of the detailed router took 47 minutes and left 26,956
+markers, most of them end-of-line keep-out and spacing on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1491      0    213      0     63
+   Metal Spacing      355      0    605      0   1245      0    198
+   Recheck             13      0   5046      0   3225      0    682
+   Short                0      1   2344     77    534     23    138
+   eolKeepOut           0      0   8889      0    788      0    271
+
+Cells after global routing, by ``scripts/check_cells.tcl`` on 6_groute.odb:
+
+.. code-block:: text
+
+   pass vt_mix           SLVT 1.5% of 77588 cells, at most 25% (LVT 76430, RVT 0, SLVT 1158)
+   pass hold_buffers     4044 buffers matching ^hold\d+$, 294.8 of 11721.4 um2 (2.52%), under 8%
+   pass utilization      51.3% (cells 11721.4, taps 134.0, macros 2809.0 of 28587.1 um2), planned 52% within 3 points

@@ -11,45 +11,62 @@ flat level, `halmstad_xc`, in ASAP7 with ten fakeregfile_128x64 macros.
 
 ![Placed layout (run01): banks in two rows at the north and south edges, tables at the east end of each row](doc/images/halmstad_xc_placed.png)
 
-The picture is the placed design of run01 (`make picture`, scaled down). No
-routed layout exists yet.
+The picture is the placed design of run01 (`make picture`, scaled down), on
+the first outline. No routed picture has been committed yet.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints for
-both modes and the flow through placement are in place and checked in CI. The
-clock tree, skew schedule and hold repair stages have run once (run02, on a
-working copy just before the committed RTL), and detailed routing, GDS and the
-full sign-off run are still open. RTL freeze has not been declared.
+The design is **not signed off**. RTL freeze is declared: the RTL in `rtl/`
+is frozen as of commit f9d228c, and commit db0aa88 fixed the outline from
+run03 at a core of 191.808 x 149.040 um (die 196.128 x 153.360 um,
+30,078.2 um2). Later RTL changes need a reason from a report, a review or a
+failing test.
+
+run04, the first run of the frozen RTL on that outline, was started from a
+clean clone (commits db0aa88 and 3688dec) and had finished global routing
+with no overflow. Its detailed routing was still running when these figures
+were committed, so no routed database, GDS, full sign-off run or routed
+project check exists yet. Those, and the misses below, are the open work.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench runs on the RTL | all pass | 11 of 11 pass (`signoff --only design,bench`) | bench at the landing commit | met |
-| Sustained throughput | 100% | 100% (`bench_throughput_pct`) | bench workload run | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, and at least 14 of 20 in control (8 survivors listed by the check) | bench | met |
-| clk_core setup at SS, placed, ideal clocks | no worse than -50 ps | +92.9 ps, TNS 0 | run01, 9a50f34 | met |
-| clk_rad and hclk setup at SS, placed | 0 ps | +314.3 and +868.3 ps | run01, 9a50f34 | met |
-| Setup at SS after global route | 0 ps | +34.2 ps | run02, working copy | indicative |
-| Hold at FF after hold repair, func and shift | 0 ps | +7.8 and +7.7 ps | run02, working copy | indicative |
-| clk_core insertion delay | at most 350 ps | 344.2 ps (placement wires) | run02, working copy | to repeat on the routed database |
-| clk_core balanced latency (plan budget) | at most 250 ps | 325.6 ps | run02, working copy | missed |
-| Skew among unscheduled flops | at most 80 ps | 36.2 / 37.5 / 25.6 ps (core, rad, hclk) | run02, working copy | to repeat routed |
-| Skew schedule within 15 ps | 20 SRAM pins and loop flops | 15 of 20 SRAM pins and every loop flop | run02, working copy | missed (5 pins) |
-| Utilization | 52% | 47.3% after placement | run01, 9a50f34 | open until the routed run |
-| Outline | 1.3:1 | 196.992 x 151.200 um core (1.303:1) | run01, 9a50f34 | first outline, fixed at RTL freeze |
-| Planned size | about 50,000 instances | 78,367 placed instances, 65,696 cells after synthesis | run01, 9a50f34 | estimate corrected in the plan |
-| SLVT share | at most 25% | 0% | run01, run02 | met so far |
-| Hold-buffer area | under 8% | not measured (4,291 hold buffers in run02) | run02 | open |
+| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff --only lock,design,bench,coverage,mutants`, a66c9a7 | met |
+| Sustained throughput | 100% | 100% (`bench_throughput_pct`) | same run | met |
+| Coverage | 90% of lines and of branches | 98.9% of lines (652 of 659), 98.3% of branches (290 of 295) | same run | met, in CI from a66c9a7 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 15, 21, 26, 94) | same run | met |
+| Setup at SS, func | 0 ps | +39.4 ps after global route, TNS 0 | run04, 3688dec | open until routed and extracted |
+| Hold at FF, func and shift | 0 ps | +6.9 ps (func, global route), +7.2 ps (shift, after hold repair) | run04, 3688dec | open until routed and extracted |
+| clk_core insertion delay | at most 350 ps | 327.9 ps (placement parasitics) | run04, 3688dec | to measure on the routed database |
+| clk_core balanced latency (plan budget, R7) | at most 250 ps | 313.2 ps (placement parasitics) | run04, 3688dec | missed after three attempts |
+| Skew among unscheduled flops | at most 80 ps | 23.0 / 29.8 / 39.0 ps (core, rad, hclk) | run04, 3688dec | to measure routed |
+| Skew schedule within 15 ps | 20 SRAM pins and 72 loop flops | 18 of 20 SRAM pins, and every loop flop within 7.8 ps; table 0 wclk -15.8 ps, table 1 wclk +17.1 ps (placement parasitics) | run04, 3688dec | missed (2 pins) |
+| Utilization | 52% | 51.3% after global route | run04, 3688dec | met within the 3-point band |
+| Outline | 1.3:1 at 52%, fixed at RTL freeze | 191.808 x 149.040 um core (1.287:1 after rounding both sides up) | run03, db0aa88 | fixed |
+| SLVT share | at most 25% of cells | 1.5% (the clock tree buffers) | run04, 3688dec | met |
+| Hold-buffer area | under 8% of cell area | 2.52% (4,044 buffers, 294.8 of 11,721.4 um2), global route | run04, 3688dec | to measure on the final database |
 | Static IR drop | 2% per rail | not analysed | | open |
-| DRC, LVS, antennas, sign-off timing | clean | not routed | | open |
+| DRC, LVS, antennas, sign-off timing | clean | detailed route running | run04 | open |
+| CI time | about 20 minutes | 24.5 minutes (placement 1,215 s on 4 threads) | dry run of `.ci/run`, 5416059 | missed aim |
+
+The clk_core latency budget of the plan (250 ps) was missed by LVT clock
+buffers (run02, 325.6 ps), by SLVT clock buffers (run03, 315.8 ps before
+offsets) and by a three-stage trunk (run04, 328.4 ps), all with placement
+parasitics. The trunk from the northwest corner pin and the 64 gated FIFO row
+branches, to which the ungated registers are balanced, set the latency. No late
+offset is scheduled on clk_core, and the insertion limit of 350 ps is the
+binding target.
 
 The known misses stand in `signoff/pending`. The run records under `runs/`
-give the figures with the lines of the reports they came from.
+give the figures with the report lines they came from.
 
 Known weaknesses, found by reasoning and listed in the design review table:
 a core reset between a swap taking effect and SWAP_DONE reaching hclk undoes
 the swap while a quarantine release already taken stands, and the credit loop
-closes with no spare cycle at the worst clock phase.
+closes with no spare cycle at the worst clock phase. Four mutants survive
+without a better test (15, 21, 26 and 94 of the current draw). No input could
+be found that tells them from the design: two invert a grid counter bit that
+is cleared with the slot counter, one sits in both sides of a compare, and one
+drops a reset that the synchronized reset always covers.
 
 ## Layout of the repository
 
@@ -61,7 +78,7 @@ closes with no spare cycle at the worst clock phase.
 | flow/, Makefile | Yosys and OpenROAD scripts, one per stage, with checkpoints in build/flow/halmstad_xc |
 | signoff/ | the sign-off configuration and the specification's locked limits |
 | scripts/, tests/ | the project's own checks and their failure demonstrations |
-| doc/ | plan (the specification), interface, integration notes, design review table |
+| doc/ | plan (the specification), interface, integration notes, design review table, skew schedule |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -72,20 +89,23 @@ The test command, run by CI:
 bash .ci/run
 ```
 
-It runs the bench and the design checks of `signoff`, the flow through
-placement, `signoff run --early` on the placed database and the floorplan
-checks, and ends with a line `N passed, N failed`.
+It runs the lock, design, bench, coverage and mutant checks of `signoff`, the
+flow through placement, `signoff run --early` on the placed database and the
+floorplan checks, and ends with a line `N passed, N failed`.
 
 Other targets:
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and a timing report |
+| `make final` | clock trees, hold repair, routing, fill, the final database and the GDS |
+| `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in build/flow/halmstad_xc/views |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` and the project's checks; fails unless SIGNOFF PASS |
 | `make picture` | a PNG of the placed design |
 | `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on the latest database |
-| `signoff run signoff/halmstad_xc.toml` | the full sign-off (needs the routed database and GDS) |
 
-`build/` holds every result and is not part of the repository.
+`build/` holds every result and is not part of the repository. `make final`
+takes about three hours on 8 threads, most of it in detailed routing.
 
 ## Tools
 
