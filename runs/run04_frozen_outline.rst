@@ -101,3 +101,25 @@ Cells after global routing, by ``scripts/check_cells.tcl`` on 6_groute.odb:
    pass vt_mix           SLVT 1.5% of 77588 cells, at most 25% (LVT 76430, RVT 0, SLVT 1158)
    pass hold_buffers     4044 buffers matching ^hold\d+$, 294.8 of 11721.4 um2 (2.52%), under 8%
    pass utilization      51.3% (cells 11721.4, taps 134.0, macros 2809.0 of 28587.1 um2), planned 52% within 3 points
+
+The project's clock check on the same database, still with placement
+parasitics, showed that the schedule misses its window as well as its
+tolerance:
+
+.. code-block:: text
+
+   pass insertion        clk_core 327.9 ps at most (u_core_reset_sync.stage1_q$_DFF_PN0_/CLK), 248.9 ps at least, over 5845 sinks, limit 350 ps
+   pass skew             clk_core 23.0 ps over 5763 unscheduled flops, ... mean 313.2 ps, limit 80 ps
+   FAIL schedule         u_slot_table.u_table0.u_macro/rclk, 1 pin at 251.9 ps, intended 253.2 within 15, balanced 313.2 within 60
+   FAIL schedule         u_slot_table.u_table1.u_macro/rclk, 1 pin at 248.9 ps, intended 253.2 within 15, balanced 313.2 within 60
+   FAIL schedule         g_bank[*].u_bank.u_ram.u_macro/wclk, 8 pins at 184.9 to 203.9 ps, intended 196.5 within 15, balanced 256.5 within 60
+   FAIL schedule         u_slot_table.u_table*.u_macro/wclk, 2 pins at 101.3 to 134.2 ps, intended 117.1 within 15, balanced 177.1 within 60
+
+Table 0 rclk lands 1.3 ps from intended and still fails, because an intended
+offset of -60 ps lies on the edge of the 60 ps window, so any early error puts
+the pin outside it. The early offsets of the schedule need a margin of at
+least the 15 ps tolerance inside the window, that is -45 ps, and the hold
+repair then pays for the 15 ps given up at the macro write pins. That change
+needs a new tree and routing, and is left to the next run. The scan flush
+(16 chains), the four-state reset test, the Vt mix, the hold-buffer share
+and utilization passed on this database.
