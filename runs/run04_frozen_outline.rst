@@ -94,6 +94,63 @@ markers, most of them end-of-line keep-out and spacing on M2:
    Short                0      1   2344     77    534     23    138
    eolKeepOut           0      0   8889      0    788      0    271
 
+The markers fell to 4,130, 3,185 and 132 in the next three iterations and to
+none in the fifth. Routing took 2 h 46 min on 8 threads with a peak of 27.8 GB,
+for 518,185 um of wire and 831,579 vias. The first two iterations, about 50
+minutes each, are most of it.
+
+Routed results
+==============
+
+The flow's final report reads the parasitics that OpenROAD extracts with the
+kit's rules, at SS with the late derate for setup and at FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS SS
+     - Hold WNS SS
+     - Hold WNS FF
+   * - func
+     - +57.3
+     - +25.0
+     - +2.6
+   * - shift
+     - +342.3
+     - +18.0
+     - -2.2 (TNS -5.1)
+
+Shift-mode hold at FF misses by 2.2 ps after extraction. The hold stage
+repaired shift mode with a margin of 8 ps on placement parasitics, and global
+route repair timed func mode only.
+
+.. code-block:: text
+
+   latency at SS with the late derate, ps (extracted)
+   clock       flops  balanced  earliest    latest    skew insertion
+   clk_core     5763     292.2     282.0     308.5    26.4     308.5
+   clk_rad      5011     237.6     220.7     255.7    35.1     255.7
+   hclk         1631     166.4     149.1     191.9    42.8     191.9
+
+With the routed trunk on M6 and M7 at double width, its second stage takes
+68.9 ps against 86 ps estimated at placement, and the clk_core balanced
+latency is 292.2 ps, still 42 ps over the plan's 250 ps. The insertion delay
+of 308.5 ps meets the 350 ps limit.
+
+The router left no marker. Utilization is 51.3%, the hold buffers are 2.52%
+of cell area and SLVT cells 1.5% of the cells, unchanged from global routing.
+
+Skew schedule, routed
+=====================
+
+Fifteen of the twenty SRAM clock pins are within 15 ps of intended, and every
+loop flop within 13.7 ps. Bank 0 rclk (-21.3 ps) and bank 5 rclk (-15.6 ps)
+miss the tolerance. By the window, table 0 and 1 rclk (-61.7 and -62.9 ps of
+the balanced latency), bank 3, 4 and 6 wclk (-65.1, -60.5 and -73.8 ps) and
+table 0 wclk (-74.4 ps) lie outside 60 ps, for the reason found after global
+routing. ``runs/skew_schedule_achieved.tsv`` holds every entry.
+
 Cells after global routing, by ``scripts/check_cells.tcl`` on 6_groute.odb:
 
 .. code-block:: text

@@ -50,11 +50,11 @@ clock tree use ideal clocks, so their hold column is empty.
      - run03_slvt_tree.rst
    * - run04
      - f9d228c (frozen), flow 3688dec
-     - global route; detailed route running
-     - +39.4
+     - final database, GDS, full sign-off
+     - +57.3
      - 0
-     - +6.9
+     - +2.6 (shift -2.2)
      - 0
-     - 26,956 markers after the first router iteration
-     - 11,721.4 (global route)
+     - 0 router markers, drc pass
+     - 11,721.4
      - run04_frozen_outline.rst

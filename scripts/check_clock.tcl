@@ -147,15 +147,53 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "from [file tail $spef]"
     utl::teeStringBegin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [utl::teeStringEnd]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        result parasitics 0 "report_parasitic_annotation not understood: $annotation"
+    if {![regexp {Found (\d+) unannotated drivers\.?\n(.*)Found (\d+) partially unannotated drivers\.?\n?(.*)$} \
+        $annotation -> listed unannotated partial partly]} {
+        result parasitics 0 "report_parasitic_annotation not understood: [string range $annotation 0 200]"
         verdict
     }
-    result parasitics [expr {$missing == 0 && $partial == 0}] \
-        "[file tail $spef]: $missing drivers without parasitics, $partial partly without"
+
+    # a driver with nothing to drive needs no parasitics (dummy clock loads,
+    # unread macro outputs and unread inputs)
+    set missing 0
+    set unloaded 0
+    foreach name [concat [split [string trim $unannotated] \n] [split [string trim $partly] \n]] {
+        set name [string trim $name]
+        if {$name eq ""} {
+            continue
+        }
+        if {[string first / $name] >= 0} {
+            set net [[$block findITerm $name] getNet]
+        } else {
+            set net [[$block findBTerm $name] getNet]
+        }
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    incr loads
+                }
+            }
+        }
+        if {$loads} {
+            incr missing
+        } else {
+            incr unloaded
+        }
+    }
+    if {$missing + $unloaded != $listed + $partial} {
+        result parasitics 0 "report_parasitic_annotation listed [expr {$missing + $unloaded}] drivers, counted $listed and $partial"
+        verdict
+    }
+    result parasitics [expr {$missing == 0}] \
+        "[file tail $spef]: $missing loaded drivers without full parasitics ($unloaded drivers without loads left out)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

@@ -9,10 +9,11 @@ words to clk_rad with idle fill and a regenerated CRC-32. Software loads a
 standby table over AHB-Lite and swaps it in at a named grid. The block is one
 flat level, `halmstad_xc`, in ASAP7 with ten fakeregfile_128x64 macros.
 
-![Placed layout (run01): banks in two rows at the north and south edges, tables at the east end of each row](doc/images/halmstad_xc_placed.png)
+![Routed layout (run04): banks in two rows at the north and south edges, tables at the east end of each row, clock and crossbar wiring in the middle band](doc/images/halmstad_xc_routed.png)
 
-The picture is the placed design of run01 (`make picture`, scaled down), on
-the first outline. No routed picture has been committed yet.
+The picture is the routed design of run04 (`make final` writes it as
+halmstad_xc_route.png; scaled to 480 pixels and 32 colours with ImageMagick's
+convert for this page).
 
 ## Status
 
@@ -22,42 +23,51 @@ run03 at a core of 191.808 x 149.040 um (die 196.128 x 153.360 um,
 30,078.2 um2). Later RTL changes need a reason from a report, a review or a
 failing test.
 
-run04, the first run of the frozen RTL on that outline, was started from a
-clean clone (commits db0aa88 and 3688dec) and had finished global routing
-with no overflow. Its detailed routing was still running when these figures
-were committed, so no routed database, GDS, full sign-off run or routed
-project check exists yet. Those, and the misses below, are the open work.
+run04 took the frozen RTL from a clean clone to a routed database and GDS on
+that outline (flow commit 3688dec, final stage and `make signoff` at 5416059),
+and `make signoff` ran the whole sign-off on it. Its misses are the open work:
+hold in shift mode at FF by 2.2 ps on 3 scan endpoints, static IR drop of
+2.53% (VDD) and 2.41% (VSS) against 2%, the skew schedule, and the plan's
+clk_core latency budget. The full list with figures is in `signoff/pending`
+and in the run04 record.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff --only lock,design,bench,coverage,mutants`, a66c9a7 | met |
-| Sustained throughput | 100% | 100% (`bench_throughput_pct`) | same run | met |
-| Coverage | 90% of lines and of branches | 98.9% of lines (652 of 659), 98.3% of branches (290 of 295) | same run | met, in CI from a66c9a7 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 15, 21, 26, 94) | same run | met |
-| Setup at SS, func | 0 ps | +39.4 ps after global route, TNS 0 | run04, 3688dec | open until routed and extracted |
-| Hold at FF, func and shift | 0 ps | +6.9 ps (func, global route), +7.2 ps (shift, after hold repair) | run04, 3688dec | open until routed and extracted |
-| clk_core insertion delay | at most 350 ps | 327.9 ps (placement parasitics) | run04, 3688dec | to measure on the routed database |
-| clk_core balanced latency (plan budget, R7) | at most 250 ps | 313.2 ps (placement parasitics) | run04, 3688dec | missed after three attempts |
-| Skew among unscheduled flops | at most 80 ps | 23.0 / 29.8 / 39.0 ps (core, rad, hclk) | run04, 3688dec | to measure routed |
-| Skew schedule within 15 ps | 20 SRAM pins and 72 loop flops | 18 of 20 SRAM pins, and every loop flop within 7.8 ps; table 0 wclk -15.8 ps, table 1 wclk +17.1 ps (placement parasitics) | run04, 3688dec | missed (2 pins) |
-| Utilization | 52% | 51.3% after global route | run04, 3688dec | met within the 3-point band |
+| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff` in run04 | met |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 items | `signoff` in run04 | met |
+| Sustained throughput | 100% | 100% (`bench_throughput_pct`) | bench workload run | met |
+| Coverage | 90% of lines and of branches | 98.9% of lines (652 of 659), 98.3% of branches (290 of 295) | `signoff --only ...coverage`, a66c9a7; passed again in run04 | met, in CI from a66c9a7 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 15, 21, 26, 94) | `signoff --only ...mutants`, a66c9a7 | met |
+| Setup at SS, func | 0 ps | +57.3 ps (flow report, OpenROAD extraction) | run04 | met in the flow's report |
+| Hold at FF, func | 0 ps | +2.6 ps (flow report) | run04 | met |
+| Hold at FF, shift | 0 ps | -2.2 ps on 3 of 20,122 endpoints (`signoff` slack) | run04 | missed |
+| Equivalence, LVS, DRC, crossings | clean | pass | `signoff` in run04 | met |
+| Router markers | none | 0 after 5 iterations | run04 | met |
+| Static IR drop | 2% per rail | 2.53% VDD, 2.41% VSS, at the bank 1 clock taps by the north edge | `signoff` in run04 | missed |
+| clk_core insertion delay | at most 350 ps | 308.5 ps (extracted) | run04, `scripts/check_clock.tcl` | met |
+| clk_core balanced latency (plan budget, R7) | at most 250 ps | 292.2 ps (extracted) | run04 | missed after three attempts |
+| Skew among unscheduled flops | at most 80 ps | 26.4 / 35.1 / 42.8 ps (core, rad, hclk) | run04, `scripts/check_clock.tcl` | met |
+| Skew schedule | within 15 ps of intended and 60 ps of balanced | 15 of 20 SRAM pins within 15 ps, every loop flop within 13.7 ps; 7 SRAM pins outside the 60 ps window | run04, `scripts/check_clock.tcl` | missed |
+| Utilization | 52% | 51.3% | run04, `scripts/check_cells.tcl` | met within the 3-point band |
 | Outline | 1.3:1 at 52%, fixed at RTL freeze | 191.808 x 149.040 um core (1.287:1 after rounding both sides up) | run03, db0aa88 | fixed |
-| SLVT share | at most 25% of cells | 1.5% (the clock tree buffers) | run04, 3688dec | met |
-| Hold-buffer area | under 8% of cell area | 2.52% (4,044 buffers, 294.8 of 11,721.4 um2), global route | run04, 3688dec | to measure on the final database |
-| Static IR drop | 2% per rail | not analysed | | open |
-| DRC, LVS, antennas, sign-off timing | clean | detailed route running | run04 | open |
+| SLVT share | at most 25% of cells | 1.5% (the clock tree buffers) | run04, `scripts/check_cells.tcl` | met |
+| Hold-buffer area | under 8% of cell area | 2.52% (4,044 buffers, 294.8 of 11,721.4 um2) | run04, `scripts/check_cells.tcl` | met |
+| Scan flush | 16 chains | all 16 flush on the routed netlist | run04, `scripts/check_scan.sh` | met |
+| No unknown control output after reset | none | none | run04, `scripts/check_reset_x.sh` | met |
 | CI time | about 20 minutes | 24.5 minutes (placement 1,215 s on 4 threads) | dry run of `.ci/run`, 5416059 | missed aim |
 
 The clk_core latency budget of the plan (250 ps) was missed by LVT clock
 buffers (run02, 325.6 ps), by SLVT clock buffers (run03, 315.8 ps before
 offsets) and by a three-stage trunk (run04, 328.4 ps), all with placement
-parasitics. The trunk from the northwest corner pin and the 64 gated FIFO row
-branches, to which the ungated registers are balanced, set the latency. No late
-offset is scheduled on clk_core, and the insertion limit of 350 ps is the
-binding target.
+parasitics. Routed and extracted, run04 gives 292.2 ps. The trunk from the
+northwest corner pin and the 64 gated FIFO row branches, to which the ungated
+registers are balanced, set the latency. No late offset is scheduled on
+clk_core, and the insertion limit of 350 ps is met with 41 ps to spare.
 
-The known misses stand in `signoff/pending`. The run records under `runs/`
-give the figures with the report lines they came from.
+The skew schedule misses because its early offsets of -60 ps sit on the edge
+of the 60 ps window, so an early error of a few ps puts a pin outside it. The
+offsets need a margin of the 15 ps tolerance inside the window, which takes a
+new tree and routing.
 
 Known weaknesses, found by reasoning and listed in the design review table:
 a core reset between a swap taking effect and SWAP_DONE reaching hclk undoes
@@ -105,7 +115,8 @@ Other targets:
 | `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on the latest database |
 
 `build/` holds every result and is not part of the repository. `make final`
-takes about three hours on 8 threads, most of it in detailed routing.
+takes about four hours on 8 threads, of which detailed routing took 2 h 46 min
+in run04, and the sign-off command about 40 minutes more.
 
 ## Tools
 
