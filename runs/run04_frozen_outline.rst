@@ -180,3 +180,52 @@ repair then pays for the 15 ps given up at the macro write pins. That change
 needs a new tree and routing, and is left to the next run. The scan flush
 (16 chains), the four-state reset test, the Vt mix, the hold-buffer share
 and utilization passed on this database.
+
+Sign-off
+========
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the clone (commit
+7e9de88, whose pending list did not yet name the two failures) rebuilt the
+final stage with both fill flavours, wrote the views and ran every check in
+49 minutes:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, grid, lvs, equiv, crossings, macros,
+         parasitics, electrical, corners, bench, power, coverage, gatesim, drc,
+         routing, rtl, mutants, constrained, clocks, exceptions, sdc, goals
+   FAIL  slack        44 of 45 items passed, 956 s
+         fail hold/shift/FF: -0.002167 ns (at least 0), align_err_gray[127]$_DFFE_PN0P_/QN to
+         align_err_gray[106]$_DFFE_PN0P_/D; 3 of 20122 endpoints miss, by 0.005267 ns in all
+   FAIL  ir           0 of 2 items passed, 1618 s
+         fail drop/VDD: 2.532 % (at most 2), 17.7 mV at g_bank[1].u_bank.u_ram.u_macro_wclk_tap (87.048, 149.31)
+         fail drop/VSS: 2.4141 % (at most 2), 16.9 mV at g_bank[1].u_bank.u_ram.u_macro_rclk_tap (87.048, 149.04)
+   N/A   lock, frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF FAIL halmstad_xc (not signed off): 25 passed; failed: ir, slack
+
+The lock check had nothing to compare in the clone, which lies outside the
+project's usual place; CI runs it on every landing. The record check wrote
+``runs/signoff.csv``, which is committed as that run left it.
+
+Setup at SS in func mode is +57.3 ps, hold at FF in func mode +2.6 ps, power
+77.4 mW on the workload run, and the DRC deck, LVS, equivalence and the
+gate-level runs pass.
+
+The power figure holds 55.7 mW for the ten macros. Each macro is counted with
+4.07 mW of internal power from its clock pins in the kit's fakeregfile view
+and 1.5 mW that the specification's limits add to every instance, 5.57 mW in
+all, where the specification takes 1.5 mW per macro. The drop peaks at the
+tap buffers of bank 1, between the north macros, so it is pessimistic by the
+extra macro current. The drop with 1.5 mW per macro has not been computed.
+
+The hold miss is 2.2 ps in shift mode on scan hops. The hold stage repaired
+shift mode with an 8 ps margin on placement parasitics, and the repair after
+global routing timed func mode only.
+
+The project's checks in the same run failed ``clock`` on the parasitics item
+as well as the schedule. ``scripts/check_clock.tcl`` counted 631 drivers
+without parasitics, all of them without loads (583 dummy clock loads of the
+tree builder, 40 unread table read data bits and 8 unread AHB inputs). The
+check now leaves drivers without loads out, passes that item on the run04
+SPEF, and still fails on a SPEF cut to its first net (78,519 loaded drivers
+without parasitics).

@@ -25,11 +25,15 @@ failing test.
 
 run04 took the frozen RTL from a clean clone to a routed database and GDS on
 that outline (flow commit 3688dec, final stage and `make signoff` at 5416059),
-and `make signoff` ran the whole sign-off on it. Its misses are the open work:
-hold in shift mode at FF by 2.2 ps on 3 scan endpoints, static IR drop of
-2.53% (VDD) and 2.41% (VSS) against 2%, the skew schedule, and the plan's
-clk_core latency budget. The full list with figures is in `signoff/pending`
-and in the run04 record.
+and `make signoff` ran the whole sign-off on it. The command's verdict was
+SIGNOFF FAIL with 25 checks passed and two failed: hold in shift mode at FF
+by 2.2 ps on 3 scan endpoints, and static IR drop of 2.53% (VDD) and 2.41%
+(VSS) against 2%. The IR figure counts 5.57 mW per macro (the fake macro
+view's own 4.07 mW and the 1.5 mW that the locked limits add), where the
+specification takes 1.5 mW per macro, so it is pessimistic and the limit as
+written misstates the requirement. The project's own checks miss the skew
+schedule, and the plan's clk_core latency budget is missed. The full list
+with figures is in `signoff/pending` and in the run04 record.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -41,9 +45,10 @@ and in the run04 record.
 | Setup at SS, func | 0 ps | +57.3 ps (flow report, OpenROAD extraction) | run04 | met in the flow's report |
 | Hold at FF, func | 0 ps | +2.6 ps (flow report) | run04 | met |
 | Hold at FF, shift | 0 ps | -2.2 ps on 3 of 20,122 endpoints (`signoff` slack) | run04 | missed |
-| Equivalence, LVS, DRC, crossings | clean | pass | `signoff` in run04 | met |
+| Equivalence, LVS, DRC, crossings, electrical, clocks, SDC | clean | pass | `signoff` in run04 | met |
+| Power on the workload run | none set | 77.4 mW, 55.7 mW of it in the macros | `signoff` in run04 | recorded |
 | Router markers | none | 0 after 5 iterations | run04 | met |
-| Static IR drop | 2% per rail | 2.53% VDD, 2.41% VSS, at the bank 1 clock taps by the north edge | `signoff` in run04 | missed |
+| Static IR drop | 2% per rail, 1.5 mW per macro | 2.53% VDD, 2.41% VSS, at the bank 1 clock taps, with 5.57 mW per macro | `signoff` in run04 | missed, as measured with the locked limits |
 | clk_core insertion delay | at most 350 ps | 308.5 ps (extracted) | run04, `scripts/check_clock.tcl` | met |
 | clk_core balanced latency (plan budget, R7) | at most 250 ps | 292.2 ps (extracted) | run04 | missed after three attempts |
 | Skew among unscheduled flops | at most 80 ps | 26.4 / 35.1 / 42.8 ps (core, rad, hclk) | run04, `scripts/check_clock.tcl` | met |
