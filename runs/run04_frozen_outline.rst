@@ -9,7 +9,7 @@ clk_core trunk, the clone was moved to commit 3688dec (one trunk stage), and
 make reran the clock tree stage and everything after it, by the content
 stamps of their inputs. Later commits changed only the final stage (fill for
 both flavours) and added the views and ``make signoff``, which then ran in
-the same clone at commit COMMIT_SIGNOFF.
+the same clone at commit 7e9de88.
 
 Trunk stages
 ============

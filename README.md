@@ -24,7 +24,7 @@ run03 at a core of 191.808 x 149.040 um (die 196.128 x 153.360 um,
 failing test.
 
 run04 took the frozen RTL from a clean clone to a routed database and GDS on
-that outline (flow commit 3688dec, final stage and `make signoff` at 5416059),
+that outline (flow commit 3688dec, final stage and `make signoff` at 7e9de88),
 and `make signoff` ran the whole sign-off on it. The command's verdict was
 SIGNOFF FAIL with 25 checks passed and two failed: hold in shift mode at FF
 by 2.2 ps on 3 scan endpoints, and static IR drop of 2.53% (VDD) and 2.41%
