@@ -42,8 +42,8 @@ with figures is in `signoff/pending` and in the run04 record.
 | Sustained throughput | 100% | 100% (`bench_throughput_pct`) | bench workload run | met |
 | Coverage | 90% of lines and of branches | 98.9% of lines (652 of 659), 98.3% of branches (290 of 295) | `signoff --only ...coverage`, a66c9a7; passed again in run04 | met, in CI from a66c9a7 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 15, 21, 26, 94) | `signoff --only ...mutants`, a66c9a7 | met |
-| Setup at SS, func | 0 ps | +57.3 ps (flow report, OpenROAD extraction) | run04 | met in the flow's report |
-| Hold at FF, func | 0 ps | +2.6 ps (flow report) | run04 | met |
+| Setup at SS, func and shift | 0 ps | +57.3 ps (func), +342.3 ps (shift) | `signoff` in run04 | met |
+| Hold at FF, func | 0 ps | +2.6 ps | `signoff` in run04 | met |
 | Hold at FF, shift | 0 ps | -2.2 ps on 3 of 20,122 endpoints (`signoff` slack) | run04 | missed |
 | Equivalence, LVS, DRC, crossings, electrical, clocks, SDC | clean | pass | `signoff` in run04 | met |
 | Power on the workload run | none set | 77.4 mW, 55.7 mW of it in the macros | `signoff` in run04 | recorded |
