@@ -1025,8 +1025,13 @@ Schedule as built
 
 The offsets as built are listed in the Halmstad-XC skew schedule, with the
 reason for each and its intended and achieved latency at SS. That document is
-the reference for them. This section is kept for a summary of it, which is
-added once the clock tree has been built and routed.
+the reference for them. On the routed run04, with parasitics extracted from
+the wires, the balanced latencies are 292.2 ps on clk_core, 237.6 ps on
+clk_rad and 166.4 ps on hclk, and the clk_core insertion delay is 308.5 ps.
+Every loop flop lands within 13.7 ps of intended and 15 of the 20 SRAM clock
+pins within 15 ps. The early offsets of -60 ps lie on the edge of the 60 ps
+window, so seven SRAM pins end up outside it. They are to be moved to -45 ps,
+which leaves the 15 ps tolerance inside the window.
 
 Clock gates
 -----------
