@@ -59,7 +59,7 @@ with figures is in `signoff/pending` and in the run04 record.
 | Hold-buffer area | under 8% of cell area | 2.52% (4,044 buffers, 294.8 of 11,721.4 um2) | run04, `scripts/check_cells.tcl` | met |
 | Scan flush | 16 chains | all 16 flush on the routed netlist | run04, `scripts/check_scan.sh` | met |
 | No unknown control output after reset | none | none | run04, `scripts/check_reset_x.sh` | met |
-| CI time | about 20 minutes | 24.5 minutes (placement 1,215 s on 4 threads) | dry run of `.ci/run`, 5416059 | missed aim |
+| CI time | about 20 minutes | 21.5 minutes (placement 1,065 s on 4 threads), 5 of 5 steps pass | dry run of `.ci/run` from a clean clone, d7339c8 | missed aim |
 
 The clk_core latency budget of the plan (250 ps) was missed by LVT clock
 buffers (run02, 325.6 ps), by SLVT clock buffers (run03, 315.8 ps before
