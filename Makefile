@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# detailed routing is the long stage, so it gets most of the machine
+ROUTE_THREADS ?= 14
 
 include flow/config.mk
 
@@ -20,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SHARED_SETTINGS := DESIGN_NAME PLATFORM_DIR VT_FLAVOURS LIB_CORNER STD_LIBS SEQ_LIBS LOGIC_LIBS TECH_LEF STD_LEFS MACRO_% ROUTING_% DONT_USE
 settings = $(foreach name,$(sort $(filter $(SHARED_SETTINGS) $(1),$(.VARIABLES))),$(name)=$($(name)))
 
-.PHONY: all synth floorplan pdn place cts route final gds picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final gds picture clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -29,6 +31,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(REPORTS_DIR)/4_place_timing.txt
 cts: $(BUILD_DIR)/5_hold.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.gds $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt \
 	$(BUILD_DIR)/$(DESIGN_NAME)_route.png
 gds: final
@@ -101,18 +104,38 @@ $(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/5_hold.md5
 		$(OPENROAD) -log $(LOG_DIR)/5_hold_func.log flow/hold.tcl
 
 $(BUILD_DIR)/6_groute.md5: $(BUILD_DIR)/5_hold.odb FORCE
-	$(call content_stamp,$< $(TIMING_SDC_FUNC) flow/common.tcl flow/groute.tcl,$(call settings,TIMING_% HOLD_% GROUTE_%),openroad -version)
+	$(call content_stamp,$< $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl flow/groute.tcl,$(call settings,TIMING_% HOLD_% GROUTE_%),openroad -version)
 
+# routed in the first pass, then hold in shift mode, then the functional mode
+# again so that the stage ends with its setup check
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.md5
-	$(OPENROAD) -log $(LOG_DIR)/6_groute.log flow/groute.tcl
+	GROUTE_MODE=func GROUTE_INPUT=5_hold.odb GROUTE_OUTPUT=6_groute_func.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_groute.log flow/groute.tcl
+	GROUTE_MODE=shift GROUTE_INPUT=6_groute_func.odb GROUTE_OUTPUT=6_groute_shift.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_groute_shift.log flow/groute.tcl
+	GROUTE_MODE=func GROUTE_INPUT=6_groute_shift.odb GROUTE_OUTPUT=6_groute.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_groute_func.log flow/groute.tcl
 
 $(BUILD_DIR)/6_route.md5: $(BUILD_DIR)/6_groute.odb FORCE
 	$(call content_stamp,$< flow/common.tcl flow/route.tcl,$(call settings,ROUTE_%),openroad -version)
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
-	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
+	$(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
-$(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_route.odb FORCE
+# hold repair on the routed and extracted database, then only the changed nets
+# are routed again
+$(BUILD_DIR)/6_eco.md5: $(BUILD_DIR)/6_route.odb $(TIMING_VIEWS) FORCE
+	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl flow/eco.tcl,$(call settings,TIMING_% ECO_% HOLD_MAX_BUFFER_PERCENT ROUTE_% FINAL_RC_RULES CTS_LOGIC_DONT_USE),openroad -version)
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
+	ECO_STEP=extract $(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco.tcl
+	ECO_STEP=shift ECO_INPUT=6_route.odb ECO_OUTPUT=6_eco_shift.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_shift.log flow/eco.tcl
+	ECO_STEP=func ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco_placed.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_func.log flow/eco.tcl
+	ECO_STEP=route $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+
+$(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call content_stamp,$< flow/common.tcl flow/final.tcl,$(call settings,FINAL_%),openroad -version)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.md5

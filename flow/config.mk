@@ -89,8 +89,12 @@ export PDN_M6_WIDTH := 0.288
 export PDN_M6_PITCH := 5.4
 export PDN_M7_WIDTH := 0.544
 export PDN_M7_PITCH := 10.8
+# M8 and M9 carry no signal, so their straps are dense. At this pitch and
+# offset the last pair of M8 straps lies within 5 um of the north row, which
+# the clock taps of the north macros draw from.
 export PDN_TOP_WIDTH := 1.6
-export PDN_TOP_PITCH := 21.6
+export PDN_TOP_PITCH := 10.8
+export PDN_TOP_OFFSET := 2.0
 export PDN_V6_CUT_PITCH := 0.078
 export PDN_V8_CUT_PITCH := 0.114
 
@@ -148,9 +152,14 @@ export GROUTE_LAYER_ADJUSTMENT := 0.25
 export GROUTE_CONGESTION_ITERATIONS := 50
 export GROUTE_REPAIR_MARGIN := 10
 export GROUTE_SETUP_MARGIN := 5
+# hold in both modes, with room for the step from estimates to extraction
+export GROUTE_HOLD_MARGIN := 12
 
 # detailed route
 export ROUTE_END_ITERATION := 32
+
+# eco on the routed database, for endpoints that extraction finds short
+export ECO_HOLD_MARGIN := 2
 
 # final
 # the filler takes each flavour's own cells beside that flavour's implant

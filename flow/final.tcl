@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_checkpoint 6_route.odb
+load_checkpoint 6_eco.odb
 
 # fill and supplies
 filler_placement $::env(FINAL_FILL_CELLS)

@@ -74,14 +74,14 @@ dict for {flavour count} $flavours {
     puts $report [format "%-5s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }
 
-# router markers
+# router markers of the last routing, the eco's
 set markers 0
-set drc [open $reports/6_route_drc.rpt]
+set drc [open $reports/6_eco_drc.rpt]
 while {[gets $drc line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
         incr markers
     }
 }
 close $drc
-puts $report "\ndetailed route markers $markers"
+puts $report "\ndetailed route markers after the eco $markers"
 close $report

@@ -18,9 +18,9 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 \
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing 0.544 \
     -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_TOP_WIDTH) -spacing 2.0 \
-    -pitch $::env(PDN_TOP_PITCH) -offset 4.0
+    -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_TOP_WIDTH) -spacing 2.0 \
-    -pitch $::env(PDN_TOP_PITCH) -offset 4.0
+    -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET)
 
 # the default via arrays on v6 and v8 break the deck's cut spacing, which
 # only the sign-off drc sees, so both connects get an explicit cut pitch

@@ -1,0 +1,120 @@
+source $::env(FLOW_DIR)/common.tcl
+
+set step $::env(ECO_STEP)
+set summary $reports/6_eco_slack.txt
+set added_list $results/6_eco_added.txt
+
+# parasitics of the routed wires, in a session of their own
+# The extractor replaces the router's patches, so its database is never
+# written back.
+if {$step eq "extract"} {
+    read_views
+    read_db $results/6_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FINAL_RC_RULES)
+    write_spef $results/6_route.spef
+    if {![file exists $results/6_route.spef]} {
+        error "no parasitics were extracted from 6_route.odb"
+    }
+    file delete $summary $added_list
+    exit
+}
+
+# hold repair in one mode at FF, on extracted parasitics
+# Nets that a repair splits lose their wires. Their parasitics stay as
+# extracted, which is close for a buffer placed beside its load.
+if {$step eq "shift" || $step eq "func"} {
+    read_corners
+    read_db $results/$::env(ECO_INPUT)
+    foreach corner $::env(TIMING_CORNERS) {
+        read_spef -corner $corner $results/6_route.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC_[string toupper $step])
+    set_layers
+    set_dont_use $::env(DONT_USE)
+    set_dont_use $::env(CTS_LOGIC_DONT_USE)
+    set block [ord::get_db_block]
+    slack_summary $summary "$step mode, routed and extracted, before the eco"
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+
+    # only the new cells move while they are legalized
+    set locked {}
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added [$inst getName]
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $added]} {
+        detailed_placement
+        check_placement -verbose
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set file [open $added_list a]
+    foreach name $added {
+        puts $file $name
+    }
+    close $file
+    slack_summary $summary "$step mode, after the eco repair of [llength $added] cells, routed nets of the old cells"
+    write_db $results/$::env(ECO_OUTPUT)
+    exit
+}
+
+# routing of the changed nets
+load_checkpoint 6_eco_placed.odb
+set_layers
+set block [ord::get_db_block]
+set added {}
+if {[file exists $added_list]} {
+    set file [open $added_list]
+    set added [split [string trim [read $file]] \n]
+    close $file
+}
+set report [open $summary a]
+if {![llength $added]} {
+    # nothing to repair, the routed database stands as it is
+    puts $report "eco: no cell added, routing unchanged"
+    close $report
+    file copy -force $reports/6_route_drc.rpt $reports/6_eco_drc.rpt
+    write_db $results/6_eco.odb
+    exit
+}
+
+# Every net on a new cell is cleared and routed again. The repair sessions
+# ran without the global router, so each of those nets is reconnected while
+# it runs incrementally, which marks it for new guides.
+global_route -start_incremental
+set cleared 0
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental
+puts $report "eco: [llength $added] cells added, $cleared routed nets cleared"
+close $report
+detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
+if {![design_is_routed -verbose]} {
+    error "the eco left nets unrouted"
+}
+write_db $results/6_eco.odb
