@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/run_checks.sh [BUILD_FOLDER]
 # DATABASE and SPEF override the folder's latest, and logs go to CHECKS_DIR (default BUILD_FOLDER/checks).
+# POWER_TABLE is the sign-off power check's table of instances (default build/signoff/full/power/instances.tsv).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -49,6 +50,8 @@ WORK=$out/clock check clock with_flow_settings "$openroad_script scripts/check_c
 check cells with_flow_settings "$openroad_script scripts/check_cells.tcl"
 WORK=$out/scan THREADS=$threads check scan scripts/check_scan.sh "$flow_dir"
 WORK=$out/reset_x check reset_x scripts/check_reset_x.sh rtl
+POWER_TABLE=${POWER_TABLE:-build/signoff/full/power/instances.tsv} WORK=$out/ir \
+    check ir with_flow_settings "$openroad_script scripts/check_ir.tcl"
 
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"

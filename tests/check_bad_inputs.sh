@@ -95,4 +95,15 @@ sed -i -e '/irq_q <= 1.b0;/d' -e 's/irq_q <= |(irq_status_q & irq_enable_q);/irq
     "$out/rtl/xc_ahb_slave.v"
 WORK=$out/reset_x expect_failure reset_x_irq ahb_irq unknown scripts/check_reset_x.sh "$out/rtl"
 
+# static drop, with every instance drawing three times its power
+power_table=${POWER_TABLE:-build/signoff/full/power/instances.tsv}
+if [ -z "$tree" ] || [ ! -f "$power_table" ]; then
+    not_run ir_drop "needs a routed database and the sign-off power table $power_table"
+else
+    awk -F '\t' 'BEGIN { OFS = "\t" } NR == 1 { print; next } { for (i = 3; i <= NF; i++) $i *= 3; print }' \
+        "$power_table" >"$out/tripled_power.tsv"
+    DATABASE=$tree POWER_TABLE=$out/tripled_power.tsv WORK=$out/ir \
+        expect_failure ir_drop drop/VDD "limit" with_flow_settings "$openroad_script scripts/check_ir.tcl"
+fi
+
 [ "$unexpected" -eq 0 ]
