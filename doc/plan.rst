@@ -964,17 +964,26 @@ Latency budget
 --------------
 
 The insertion delay of clk_core must stay within 350 ps from the corner pin to
-every sink, offsets included. For a sink with balanced latency B and a late
-offset L, the achieved latency may be 15 ps above the intended one, and the
-whole is derated by 5%, so
+every sink, offsets included. Latencies here are those of the project's clock
+check, at SS with the 5% late derate and extracted parasitics, so the derate
+is already inside every figure and is not applied again.
 
-  (B + L + 15 ps) x 1.05 ≤ 350 ps, that is L ≤ 318 ps - B.
+The latest sink on clk_core is either a scheduled sink or an unscheduled flop.
+A scheduled sink with offset L arrives at most 15 ps after its intended
+latency B + L. In the schedule as built the largest offset on clk_core is 0
+(the loop flops), and the macro rclk offsets are early, so no scheduled sink
+arrives later than B + 15 ps. The unscheduled flops are balanced about their
+mean, and the 80 ps skew limit allows the latest of them to lie up to half of
+it, 40 ps, above the mean. The latest sink is therefore at most B + 40 ps, and
 
-The balanced latency at SS with the late derate is held to 250 ps or less. At
-250 ps a late offset may reach 68 ps, which the 60 ps offset window caps at
-60 ps. At 280 ps only 38 ps would be left. Corrections beyond what the limit
-allows are made as early offsets on the launching sink, by moving it to an
-earlier tap.
+  B + 40 ps ≤ 350 ps, that is B ≤ 310 ps.
+
+The balanced latency of clk_core is held to 310 ps, and the project's clock
+check reports it against that budget. The earlier budget of 250 ps made room
+for late offsets of up to 60 ps, which the schedule as built does not use. A
+late offset added later must satisfy B + L + 15 ps ≤ 350 ps as well, so at
+B = 310 ps it may reach 25 ps. Corrections beyond that are made as early
+offsets on the launching sink, by moving it to an earlier tap.
 
 Skew schedule
 -------------
@@ -1025,13 +1034,13 @@ Schedule as built
 
 The offsets as built are listed in the Halmstad-XC skew schedule, with the
 reason for each and its intended and achieved latency at SS. That document is
-the reference for them. On the routed run04, with parasitics extracted from
-the wires, the balanced latencies are 292.2 ps on clk_core, 237.6 ps on
-clk_rad and 166.4 ps on hclk, and the clk_core insertion delay is 308.5 ps.
-Every loop flop lands within 13.7 ps of intended and 15 of the 20 SRAM clock
-pins within 15 ps. The early offsets of -60 ps lie on the edge of the 60 ps
-window, so seven SRAM pins end up outside it. They are to be moved to -45 ps,
-which leaves the 15 ps tolerance inside the window.
+the reference for them. On the routed run04, with parasitics extracted from the wires, the balanced
+latencies were 292.2 ps on clk_core, 237.6 ps on clk_rad and 166.4 ps on
+hclk, and the clk_core insertion delay was 308.5 ps. Every loop flop landed
+within 13.7 ps of intended and 15 of the 20 SRAM clock pins within 15 ps. The
+early offsets were then -60 ps, on the edge of the 60 ps window, and seven
+SRAM pins ended outside it. From run05 on they are -45 ps, which leaves the
+15 ps tolerance inside the window.
 
 Clock gates
 -----------
@@ -1052,9 +1061,18 @@ straps cross each macro and meet its M4 power pins. Straps on M8 and M9 carry
 power across the block and are its supply pins. Signals route on M2 to M7.
 
 Static IR drop must stay under 2% on VDD and on VSS (14 mV at the nominal
-0.7 V) at the power of the workload run, with 1.5 mW added for each macro
-(15 mW, or about 21 mA, for the ten). The limit is the block's own share, from
-its M8 and M9 pins to the cells, and the chip's grid adds its drop on top.
+0.7 V) at the power of the workload run. The kit's macro view draws about
+4.2 mW per macro on the workload from its clock pins, more than the 1.5 mW per
+macro that the specification takes, so nothing is added to it and the figure
+is conservative. The limit is the block's own share, from its M9 pins to the
+cells, and the chip's grid adds its drop on top.
+
+M8 and M9 carry no signal, so their straps are dense (1.6 um wide at a
+10.8 um pitch). In run04, at a 21.6 um pitch, the last M8 pair lay 14 um below
+the north row, and the clock tap buffers of the north macros, which sit in the
+narrow channels between them, drew their current along that length of M7.
+They had the worst drop of the block. At the 10.8 um pitch the last pair lies
+within 5 um of the north row.
 
 LVT is the main flavour, and the flops, clock gates and logic are LVT. The
 clock tree buffers are SLVT, which is 14% faster at SS and shortens the

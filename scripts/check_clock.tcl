@@ -38,6 +38,9 @@ set skew_limit 80.0
 set schedule_tolerance 15.0
 set offset_limit 60.0
 
+# budget of the plan for the balanced clk_core latency
+set budget_limit 310.0
+
 set clocks {clk_core clk_rad hclk}
 set database [setting DATABASE ""]
 set sdc [setting TIMING_SDC_FUNC constraints/func.sdc]
@@ -359,6 +362,11 @@ foreach clock $clocks {
         [format "%s %.1f ps over %d unscheduled flops, %.1f ps (%s) to %.1f ps (%s), mean %.1f ps, limit %.0f ps" \
             $clock $skew [llength $flops] [dict get $latency $earliest] $earliest \
             [dict get $latency $latest] $latest [dict get $balanced $clock] $skew_limit]
+}
+
+if {[dict exists $balanced clk_core]} {
+    result budget [expr {[dict get $balanced clk_core] <= $budget_limit}] \
+        [format "clk_core balanced latency %.1f ps, budget %.0f ps" [dict get $balanced clk_core] $budget_limit]
 }
 
 # scheduled sinks
