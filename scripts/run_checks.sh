@@ -50,6 +50,7 @@ WORK=$out/clock check clock with_flow_settings "$openroad_script scripts/check_c
 check cells with_flow_settings "$openroad_script scripts/check_cells.tcl"
 WORK=$out/scan THREADS=$threads check scan scripts/check_scan.sh "$flow_dir"
 WORK=$out/reset_x check reset_x scripts/check_reset_x.sh rtl
+WORK=$out/mutant_proofs check mutants scripts/prove_mutants.sh
 POWER_TABLE=${POWER_TABLE:-build/signoff/full/power/instances.tsv} WORK=$out/ir \
     check ir with_flow_settings "$openroad_script scripts/check_ir.tcl"
 
