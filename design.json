@@ -30,7 +30,8 @@
       "+test=reset_rad +seed=8",
       "+test=swap +seed=9",
       "+test=capacity +seed=10",
-      "+test=errors +seed=11"
+      "+test=errors +seed=11",
+      "+test=quarantine +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,9 +7,20 @@ were given only the requirements and the plan. Each finding below comes with a
 concrete failing case. R1 to R9 come from the first review and S1 to S6 from a
 second reading of the revised plan, and the plan was changed for them before
 the RTL was written. D1 to D3 were found later, by working cases through the
-RTL as built. They have not yet had an independent review, and the bench cases
-named for D1 and D3 are still to be written. The tests named are runs of the
-top-level testbench and the project's own flow checks.
+RTL as built. E1 to E10 come from a reading of the specification after the
+architecture changed (one valid bit per word, slip restart at the next tick,
+port quarantine released by STANDBY_OFFSET, the four-phase flush with the
+core as master, a pending swap cancelled by a rad reset), given only the
+requirements, the specification and the interface document, with each case
+worked step by step. The tests named are runs of the top-level testbench and
+the project's own flow checks.
+
+The RTL was frozen for the closure run (run05) before the E cases were
+written, so no finding below has an RTL fix yet. The bench cases for D1, D3,
+E1 to E5 and E8 were written from the findings and run on the frozen RTL. Those
+for D3, E2 and E4 fail and stay in the quarantine run as listed misses, so
+that run fails, and the mutant check, which needs every run to pass with no
+mutant on, is blocked until they are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +195,9 @@ top-level testbench and the project's own flow checks.
        which the table was computed. A swap releases a port only if its
        offset still matches, through a four-phase handshake into clk_rad
        with the offsets held.
-     - swap (offset change between the OFFSET read and the SWAP write, port
-       stays quarantined)
+     - swap (offset_race: the port moves before and after the SWAP write,
+       stays quarantined and is released by a later table made for its new
+       offset), passes
    * - D2
      - The plan expected the read pointer published one entry ahead to gain
        a slot time of margin in the credit loop. As built, an entry written at
@@ -209,4 +221,104 @@ top-level testbench and the project's own flow checks.
        core to the rad side after its reload. Software can detect the case
        after SWAP_REFUSED, since a port that was quarantined reads
        QUARANTINED 0, and must request the swap again at once.
-     - reset_core (core reset in the cycles after a swap applies)
+     - quarantine (undone_release: core reset 4.5, 6.5 and 8.5 ns after the
+       grid of the swap begins), fails. Where the reset undoes the swap, the
+       released port sends words of two grids earlier as valid. Where hclk
+       takes SWAP_DONE first (from about the first hclk edge after the apply,
+       earlier than the 11 to 16 ns the interface gives), the swap stands and
+       SWAP_REFUSED is not reported, which also departs from the interface.
+   * - E1
+     - At a core edge the core clears the Gray write pointers and drops
+       flush_core. If the rad side resolves flush_core before the pointer
+       bits, it leaves the flush with its synchronized write pointer still at
+       the old value, commits a stale start entry from row 0 and sends it with
+       eg_start and eg_valid, and the credit count goes wrong.
+     - serious
+     - None needed as built: the write pointers clear one core cycle before
+       flush_core falls, and the read side resumes only after its registered
+       flush acknowledge falls one clk_rad cycle later. The plan's flush steps
+       do not state this order and should.
+     - reset_core (core reset at eight phases of clk_core 0.25 ns apart, no
+       grid may start before the first one issued after the flush), passes.
+       The late resolution of single synchronizer bits cannot be produced in
+       this simulation.
+   * - E2
+     - Port 3 runs at offset 60 and restarts early, 14 slots into its grid, at
+       offset 10. The half of the cut grid keeps the words of two grids
+       earlier with valid bits of 1, and the old table reads one of them (port
+       3 slot 20 for output 5 slot 10) before the new grid writes it, so the
+       word is sent as valid a second time. A late restart does the same.
+     - serious
+     - Open. Entering quarantine must clear the port's valid bits. The RTL
+       change comes after the closure run.
+     - quarantine (early and late restart of port 3), fails: the word of
+       port 3 slot 20 leaves again two output grids later.
+   * - E3
+     - A valid start word that moves a port's offset is written with the
+       lock and quarantine state from before it or after it. Judged before,
+       it overwrites slot 0 with valid 1 and is sent in the next grid as a
+       word from the wrong grid.
+     - serious
+     - None in the RTL, which judges the start word by the state that the
+       word itself produces. The interface should state it.
+     - quarantine (port 1 restarts at timer slot 40 and relocks 10 slots
+       late, output 4 slot 20 of the next grid is idle), passes
+   * - E4
+     - Port 2 moves from offset 10 to 40 and is quarantined, and a swap for
+       the next grid carries offset 40. The new table reads port 2 slot 40
+       from the half that still holds the offset-10 grid with valid bits, and
+       sends that word a second time.
+     - serious
+     - Open, with the same fix as E2.
+     - quarantine (port 2 moves and a SWAP for the next grid follows), fails:
+       port 2 slot 40 leaves again one output grid later.
+   * - E5
+     - A swap is accepted far ahead and rst_ahb_n is pulsed before it
+       applies. The plan does not say whether the core keeps the captured
+       swap. If it does, it flips to the standby table that software is
+       rewriting after the reset, and table writes reach live traffic.
+     - serious
+     - None in the RTL, which drops the request with the AHB reset and never
+       applies it. The plan should state that the core cancels when the
+       request level falls.
+     - swap (ahb_reset_far_swap and ahb_reset_after_apply), passes
+   * - E6
+     - A rad reset a few ns after a swap applies gives SWAP_DONE, since the
+       swap is no longer pending at the core, while the release is not taken
+       on the rad side, so every port stays quarantined.
+     - moderate
+     - Open in the interface, which should state SWAP_DONE with no release
+       for this window. Traffic stays safe.
+     - not written
+   * - E7
+     - If the grid timer took the rad reset asynchronously, a first
+       synchronizer stage could capture a Gray value that reads as the next
+       tick, and the core would apply a pending swap and report SWAP_DONE
+       instead of SWAP_REFUSED.
+     - moderate
+     - The plan should state that the timer and its Gray count clear
+       synchronously. Not checked against the RTL.
+     - not written
+   * - E8
+     - A port is released at slot 8 of grid G and quarantined again by its
+       first start at slot 12. The port status snapshot on hclk may never see
+       the flag fall and rise, so no QUARANTINE interrupt is set.
+     - moderate
+     - None needed as built.
+     - quarantine (port 6 after a rad reset, QUARANTINE set and
+       PORT_STATUS shows offset 12), passes
+   * - E9
+     - If the registered below-capacity flag for slot 0 of grid G is taken
+       from the capacities before the swap loads them, slot 0 is idle after a
+       swap from 0 to 64, or sent beyond a new capacity of 0.
+     - minor
+     - None needed as built.
+     - capacity (swaps from 0 to 64 and from 64 to 0, slot 0 of the swap's
+       grid), passes
+   * - E10
+     - When a slip skips grid G, a swap applies at G+1, so the release and
+       the first valid words come one grid later than the interface states.
+     - minor
+     - Open in the interface, whose figures should count from the grid at
+       which the swap applies.
+     - not written

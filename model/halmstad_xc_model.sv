@@ -348,6 +348,7 @@ package halmstad_xc_model;
     longint quarantine_from [PORTS][$];
     longint release_low [PORTS][$];
     longint release_high [PORTS][$];
+    longint release_grid [PORTS][$];
 
     function new(logic [15:0] salt);
       this.salt = salt;
@@ -364,9 +365,11 @@ package halmstad_xc_model;
         quarantine_from[p].delete();
         release_low[p].delete();
         release_high[p].delete();
+        release_grid[p].delete();
         quarantine_from[p].push_back(-FOREVER);
         release_low[p].push_back(FOREVER);
         release_high[p].push_back(FOREVER);
+        release_grid[p].push_back(FOREVER);
       end
     endfunction
 
@@ -395,15 +398,17 @@ package halmstad_xc_model;
         quarantine_from[port].push_back(cycle);
         release_low[port].push_back(FOREVER);
         release_high[port].push_back(FOREVER);
+        release_grid[port].push_back(FOREVER);
       end
     endfunction
 
-    // offset of the last start word registered before a cycle, -1 if the port has not locked
+    // offset of the last start word registered before a cycle, and 0 for a
+    // port that has not locked since the rad reset
     function int offset_at(int port, longint cycle);
       for (int i = history[port].size() - 1; i >= 0; i--)
         if (history[port][i].locked && history[port][i].start_cycle < cycle)
           return int'((history[port][i].start_cycle - timer_base) & 63);
-      return -1;
+      return 0;
     endfunction
 
     function bit quarantined(int port);
@@ -414,7 +419,7 @@ package halmstad_xc_model;
     // standby offset carried by the swap. The release reaches the ports within
     // a few slot times of the grid boundary, so a source word written there
     // may go either way.
-    function void release_quarantine(longint grid, int offset [PORTS]);
+    function void release_quarantine(longint grid, int offset [PORTS], bit settled = 1'b1);
       longint begin_cycle;
       int last;
       begin_cycle = timer_base + 64 * grid;
@@ -423,8 +428,33 @@ package halmstad_xc_model;
         if (release_low[p][last] != FOREVER || quarantine_from[p][last] >= begin_cycle) continue;
         if (offset_at(p, begin_cycle) != offset[p]) continue;
         release_low[p][last] = begin_cycle - 2;
-        release_high[p][last] = begin_cycle + 32;
+        release_high[p][last] = settled ? begin_cycle + 32 : FOREVER;
+        release_grid[p][last] = grid;
       end
+    endfunction
+
+    // A core reset can cut a release short. Whether the rad side took it is
+    // known once software reads the port's status.
+    function void settle_release(int port, bit released);
+      int last;
+      last = quarantine_from[port].size() - 1;
+      if (release_low[port][last] == FOREVER || release_high[port][last] != FOREVER) return;
+      if (released) begin
+        release_high[port][last] = release_low[port][last] + 34;
+      end else begin
+        release_low[port][last] = FOREVER;
+        release_grid[port][last] = FOREVER;
+      end
+    endfunction
+
+    // A swap that releases a port brings a table made for its new offset. The
+    // port's grids from before the quarantine were made at the old offset and
+    // may already have been sent under the old table, so from the releasing
+    // grid on they must never leave again.
+    function bit before_release(int port, longint cycle, longint grid);
+      foreach (quarantine_from[port][i])
+        if (cycle < quarantine_from[port][i] && release_grid[port][i] <= grid) return 1'b1;
+      return 1'b0;
     endfunction
 
     function word_kind_t quarantine_state(int port, longint cycle);
@@ -464,6 +494,7 @@ package halmstad_xc_model;
       result.cycle = source.start_cycle + e.slot;
       result.data = make_word(salt, e.port, e.slot, source.seq);
       if (!source.locked || !source.sent_valid[e.slot] || e.slot >= clamp_capacity(source.capacity)) return result;
+      if (before_release(e.port, result.cycle, grid)) return result;
       state = quarantine_state(e.port, result.cycle);
       if (state == WORD_IDLE) return result;
       result.kind = state;

@@ -293,6 +293,11 @@ module halmstad_xc_tb;
   bit swap_may_cancel = 1'b0;
   xc_map swap_map;
   longint swap_applied_grid = -1;
+  bit swap_undone = 1'b0;
+  xc_map restore_map;
+
+  // output grid in which each ingress word first left, by port, slot and sequence
+  longint first_sent [logic [24:0]];
 
   bit measuring = 1'b0;
   int measure_target = 0;
@@ -351,6 +356,10 @@ module halmstad_xc_tb;
     if (out_running && !disturbed) fail($sformatf("eg_start after %0d words of a grid", out_slot));
     if (verbose) note($sformatf("eg_start, %0d valid words in the grid before", grid_valid));
     grid_valid = 0;
+    if (restore_map != null) begin
+      make_active(restore_map);
+      restore_map = null;
+    end
 
     // output grid number from the timer base
     out_grid_known = 1'b0;
@@ -366,6 +375,9 @@ module halmstad_xc_tb;
       if (latency > latency_max) latency_max = latency;
       if (latency - latency_ref > 8)
         fail($sformatf("output grid %0d starts %0d cycles after its tick", number, latency));
+      // the first grid's tick may have resolved late, one cycle after the rest
+      if (latency < latency_ref - 1)
+        fail($sformatf("output grid %0d starts %0d cycles after its tick, earlier than any grid can", number, latency));
       if (out_have_last) begin
         gap = number - out_last_grid - 1;
         if (gap < 0) fail($sformatf("output grid %0d follows grid %0d", number, out_last_grid));
@@ -408,6 +420,18 @@ module halmstad_xc_tb;
           fail($sformatf("swap named for grid %0d not applied at grid %0d (eg_cap%s)", swap_grid, out_grid, caps_text(eg_cap)));
           swap_open = 1'b0;
         end
+      end else if (swap_undone && out_grid_known && out_grid == swap_grid && new_caps) begin
+        note($sformatf("grid %0d began under table %s before the core reset", out_grid, swap_map.name));
+        restore_map = active_map;
+        make_active(swap_map);
+      end else if (swap_undone && out_grid_known && new_caps) begin
+        // the case reports the outcome itself and checks the traffic that follows
+        note($sformatf("table %s active from output grid %0d after the core reset", swap_map.name, out_grid));
+        standby_words = active_map.words;
+        make_active(swap_map);
+        active_index ^= 1;
+        swap_applied_grid = out_grid;
+        swap_open = 1'b0;
       end else if (new_caps && !old_caps) begin
         fail($sformatf("swap to table %s applied at grid %0d, %s", swap_map.name, out_grid,
                        swap_expect ? $sformatf("before its grid %0d", swap_grid) : "though it was refused or cancelled"));
@@ -479,6 +503,13 @@ module halmstad_xc_tb;
       grid_valid++;
       out_crc[o] = crc_step(out_crc[o], data);
       if (measuring && measure_grids > 0) measure_valid++;
+
+      // two outputs may carry one word in the same grid, never in two grids
+      if (first_sent.exists(data[63:39]) && first_sent[data[63:39]] != grids_seen)
+        fail($sformatf("output %0d slot %0d sends %s again, %0d output grids after it first left", o, out_slot, describe_word(data),
+                       grids_seen - first_sent[data[63:39]]));
+      else
+        first_sent[data[63:39]] = grids_seen;
     end
     if (!out_grid_known) begin
       if (valid) fail($sformatf("output %0d valid while every port is quarantined: %s", o, describe_word(data)));
@@ -894,6 +925,67 @@ module halmstad_xc_tb;
     return map;
   endfunction
 
+  // disable every entry that reads a port
+  function automatic void drop_source(xc_map map, int port);
+    entry_t e;
+    for (int j = 0; j < SLOTS; j++)
+      for (int o = 0; o < PORTS; o++) begin
+        e = map.entry(o, j);
+        if (e.enable && e.port == port) map.set_entry(o, j, 16'h0000);
+      end
+  endfunction
+
+  // take whole slots from another table, which keeps both rules of each slot
+  function automatic void take_slots(xc_map map, xc_map donor, int first, int count);
+    for (int j = first; j < first + count; j++) begin
+      map.words[2 * j] = donor.words[2 * j];
+      map.words[2 * j + 1] = donor.words[2 * j + 1];
+    end
+  endfunction
+
+  // a capacity change, so that the bench sees from eg_cap when the swap applies
+  function automatic void step_capacity(xc_map map);
+    map.capacity[7] = active_map.capacity[7] == 60 ? 61 : 60;
+  endfunction
+
+  // A source slot read with phase 1 at the port's offset, and another offset
+  // at which that phase reads it before it is written, so that output slot 3
+  // would carry the word of two grids earlier. The new offset leaves the slot
+  // at t of 76 or more, so the stale word was written 12 slot times or more
+  // after the grid boundary.
+  function automatic bit race_source(int offset, output int slot, output int moved);
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      moved = rng.below(SLOTS);
+      slot = rng.below(SLOTS);
+      if (moved != offset && read_phase(offset, slot) == 1 && read_phase(moved, slot) == 0 && moved + slot >= 76) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // restart a port's sender at another offset, inside its running grid or after a missed start
+  task automatic move_port(int port, int offset, bit late, output longint start_cycle);
+    int current;
+    int shift;
+    current = int'((port_next_start[port] - model.timer_base) & 63);
+    shift = late ? (offset - current + SLOTS) % SLOTS : (current - offset + SLOTS) % SLOTS;
+    if (shift == 0 || (!late && shift > 60))
+      fail($sformatf("bench: port %0d cannot move %s from offset %0d to %0d", port, late ? string'("late") : string'("early"), current, offset));
+    do @(negedge clk_rad); while (port_next_start[port] - rad_cycle < (late ? 8 : shift + 3));
+    start_cycle = late ? port_next_start[port] + shift : port_next_start[port] - shift;
+    port_next_start[port] = start_cycle;
+    model.quarantine(port, start_cycle);
+    release_idle_max[port] = -FOREVER;
+    release_valid_min[port] = FOREVER;
+    align_errors_expected[port]++;
+    port_offset[port] = offset;
+    note($sformatf("port %0d restarts %s at timer grid %0d slot %0d, offset %0d to %0d", port, late ? string'("late") : string'("early"),
+                   model.timer_grid(start_cycle), offset, current, offset));
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (rad_cycle < cycle) @(posedge clk_rad);
+  endtask
+
   // power on, lock the ports, learn the timer and swap in a first table
   task automatic bring_up(int capacity [PORTS]);
     xc_map map;
@@ -1180,8 +1272,114 @@ module halmstad_xc_tb;
       ahb_expect_value(REG_STANDBY_CAP, 32'h7F, 32'(capacity[0]), "STANDBY_CAP[0] after the refused write");
       wait_grids(2);
     end
+
+    // The flush ends with the write pointers cleared as flush_core falls, so
+    // the reset is repeated at eight phases of clk_core against clk_rad. No
+    // grid may start before the first one issued after the flush.
+    for (int step = 0; step < 8; step++) begin
+      int slot;
+      if (step > 0) begin
+        @(negedge clk_core);
+        core_advance_ns = 0.25;
+      end
+      slot = rng.range(2, 61);
+      do @(negedge clk_rad); while (!(out_running && out_slot == slot));
+      #0.3;
+      note($sformatf("rst_core_n at output slot %0d, clk_core advanced %0.2f ns", slot, 0.25 * step));
+      core_reset(4 + 2 * step);
+      wait_grids(1);
+    end
+
     check_active_registers();
     check_counters(1'b1, 1'b1);
+  endtask
+
+
+  // A core reset between a swap applying and SWAP_DONE undoes the swap, while
+  // the rad side keeps a quarantine release that it has already taken
+  // (Halmstad-XC design review, D3). The released port is then read under a
+  // table made for its previous offset. The reset falls 4.5, 6.5 and 8.5 ns
+  // after the timer edge that starts the swap's grid, after the apply (at
+  // most 4 ns) and before SWAP_DONE (11 ns at the earliest).
+  task automatic undone_release();
+    real delays [3] = '{4.5, 6.5, 8.5};
+    xc_map quiet;
+    xc_map stale;
+    xc_map fresh;
+    int port;
+    int slot;
+    int moved;
+    int previous [PORTS];
+    int tries;
+    longint start_cycle;
+    longint boundary;
+    logic [31:0] value;
+    bit completed;
+    for (int trial = 0; trial < 3; trial++) begin
+      tries = 0;
+      do begin
+        port = rng.below(PORTS);
+        tries++;
+      end while (!race_source(port_offset[port], slot, moved) && tries < 50);
+      if (tries >= 50) fail("bench: no port offset leaves a source slot to race");
+
+      // the active table leaves the port alone while it moves
+      quiet = active_map.copy($sformatf("without the moved port %0d", trial));
+      drop_source(quiet, port);
+      quiet.offset = port_offset;
+      step_capacity(quiet);
+      swap_now(quiet, 2);
+      previous = port_offset;
+      move_port(port, moved, 1'b1, start_cycle);
+      wait_cycle(start_cycle + 130);
+
+      // a table made for the previous offset leaves the port quarantined
+      stale = quiet.copy($sformatf("previous offset %0d", trial));
+      place_source(stale, rng, previous, 4, 3, port, slot);
+      stale.offset = previous;
+      step_capacity(stale);
+      swap_now(stale, 2);
+      wait_grids(1);
+
+      fresh = stale.copy($sformatf("new offset %0d", trial));
+      place_source(fresh, rng, port_offset, 4, 3, port, slot);
+      fresh.offset = port_offset;
+      step_capacity(fresh);
+      if (fresh.rule_break(port_offset, 1'b0) != "") fail({"bench: ", fresh.rule_break(port_offset, 1'b0)});
+      load_config(fresh);
+      wait_timer_slot(8);
+      request_swap(fresh, timer_now() + 2, 1'b1);
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(delays[trial]);
+      note($sformatf("rst_core_n %0.1f ns after the timer starts grid %0d, port %0d read at slot %0d under table %s",
+                     delays[trial], swap_grid, port, slot, stale.name));
+      model.release_quarantine(swap_grid, fresh.offset, 1'b0);
+      swap_undone = 1'b1;
+      core_reset(10);
+
+      // the outcome, as software sees it
+      wait_swap_idle();
+      ahb_read(REG_IRQ_STATUS, value);
+      ahb_write(REG_IRQ_STATUS, 32'h0000_0060);
+      completed = swap_applied_grid > swap_grid;
+      if (value[IRQ_SWAP_DONE] || !value[IRQ_SWAP_REFUSED])
+        fail($sformatf("rst_core_n %0.1f ns after grid %0d began: IRQ_STATUS %h, expected SWAP_REFUSED", delays[trial], swap_grid, value));
+      if (completed)
+        fail($sformatf("rst_core_n %0.1f ns after grid %0d began: table %s stays active, expected the swap undone", delays[trial], swap_grid, fresh.name));
+      swap_undone = 1'b0;
+      swap_open = 1'b0;
+      check_active_registers();
+      ahb_read(REG_PORT_STATUS + 12'(4 * port), value);
+      model.settle_release(port, !value[9]);
+      note($sformatf("port %0d %s after the core reset", port, value[9] ? string'("quarantined") : string'("released")));
+      wait_grids(3);
+
+      // software asks for the swap again
+      if (!completed) swap_now(fresh, 2);
+      wait_grids(1);
+    end
   endtask
 
   // a start at the second clk_rad edge after release is dropped and one at the third is taken
@@ -1416,6 +1614,7 @@ module halmstad_xc_tb;
     xc_map next;
     logic [31:0] value;
     bit error;
+    watchdog_us = 60.0;
     for (int o = 0; o < PORTS; o++) capacity[o] = rng.range(40, 64);
     capacity[0] = 64;
     bring_up(capacity);
@@ -1498,7 +1697,164 @@ module halmstad_xc_tb;
 
     ahb_reset_sweep();
     wait_grids(2);
+    ahb_reset_far_swap();
+    ahb_reset_after_apply();
+    for (int round = 0; round < 2; round++) offset_race(round == 1);
     check_counters(1'b1, 1'b1);
+  endtask
+
+  // An AHB reset drops a swap named 14 grids ahead, and software then
+  // rewrites the standby table and capacities. The core must never apply the
+  // dropped swap, and no table write may reach the output.
+  task automatic ahb_reset_far_swap();
+    xc_map donor;
+    xc_map dropped;
+    xc_map written;
+    xc_map later;
+    donor = random_map("donor", rng, port_offset, active_map.capacity);
+    dropped = active_map.copy("far");
+    take_slots(dropped, donor, 0, 16);
+    step_capacity(dropped);
+    dropped.capacity[3] = 0;
+    load_config(dropped);
+    request_swap(dropped, timer_now() + 14, 1'b0);
+    wait_grids(3);
+    note($sformatf("rst_ahb_n with a swap pending for grid %0d", swap_grid));
+    ahb_reset();
+    ahb_expect_value(REG_STATUS, 32'h3, 32'(active_index), "STATUS after an AHB reset with a far swap pending");
+    check_active_registers();
+
+    donor = random_map("donor", rng, port_offset, active_map.capacity);
+    written = active_map.copy("written after the AHB reset");
+    take_slots(written, donor, 16, 16);
+    written.capacity[3] = 5;
+    load_config(written);
+    wait_output_grid(swap_grid + 2);
+    swap_open = 1'b0;
+    ahb_expect_value(REG_STATUS, 32'h3, 32'(active_index), "STATUS after the grid of the dropped swap");
+    check_active_registers();
+
+    // more writes after that grid, then the written table is swapped in
+    later = written.copy("written after the named grid");
+    take_slots(later, donor, 32, 16);
+    later.capacity[3] = 6;
+    step_capacity(later);
+    load_config(later);
+    wait_grids(2);
+    swap_now(later, 2);
+    wait_grids(2);
+  endtask
+
+  // rst_ahb_n 1 ns or more after a swap applies: the swap stands, both copies
+  // agree, and table writes after the reload go to the standby macro only
+  task automatic ahb_reset_after_apply();
+    xc_map donor;
+    xc_map target;
+    xc_map later;
+    longint boundary;
+    logic [31:0] value;
+    int tries;
+    real delay_ns;
+    for (int trial = 0; trial < 2; trial++) begin
+      delay_ns = 5.0 + real'(trial);
+      donor = random_map("donor", rng, port_offset, active_map.capacity);
+      target = active_map.copy($sformatf("applied %0d", trial));
+      take_slots(target, donor, 0, 12);
+      step_capacity(target);
+      load_config(target);
+      wait_timer_slot(8);
+      request_swap(target, timer_now() + 1, 1'b1);
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(delay_ns);
+      rst_ahb_n = 1'b0;
+      repeat (2) @(posedge hclk);
+      #1;
+      rst_ahb_n = 1'b1;
+      @(posedge hclk);
+      tries = 0;
+      do begin
+        ahb_read(REG_STATUS, value);
+        tries++;
+      end while ((value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) && tries < 500);
+      if (value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) fail("RELOAD_BUSY or CORE_BUSY never clears after an AHB reset");
+      if (value[STATUS_SWAP_PENDING]) fail("SWAP_PENDING after an AHB reset");
+      wait_output_grid(swap_grid);
+      swap_open = 1'b0;
+      note($sformatf("rst_ahb_n %0.1f ns after the timer starts grid %0d, swap applied at grid %0d", delay_ns, swap_grid, swap_applied_grid));
+      check_active_registers();
+      check_irq(8'h00, 8'h60, "after an AHB reset just after a swap applied");
+
+      donor = random_map("donor", rng, port_offset, active_map.capacity);
+      later = active_map.copy($sformatf("standby after reset %0d", trial));
+      take_slots(later, donor, 12, 20);
+      later.capacity[2] = 7 + trial;
+      load_config(later);
+      wait_grids(2);
+    end
+  endtask
+
+  // The port's sender restarts at another offset after software has read the
+  // offset and built a table on it, either before or after the SWAP write
+  // (Halmstad-XC design review, D1). The swap completes and the port stays
+  // quarantined, so the entry that now reads its source before it is written
+  // sends idle words.
+  task automatic offset_race(bit after_request);
+    xc_map quiet;
+    xc_map racing;
+    xc_map settled;
+    int port;
+    int slot;
+    int moved;
+    int tries;
+    longint start_cycle;
+    logic [31:0] status;
+    tries = 0;
+    do begin
+      port = rng.below(PORTS);
+      tries++;
+    end while (!race_source(port_offset[port], slot, moved) && tries < 50);
+    if (tries >= 50) fail("bench: no port offset leaves a source slot to race");
+
+    quiet = active_map.copy("without the racing port");
+    drop_source(quiet, port);
+    quiet.offset = port_offset;
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0080);
+
+    ahb_read(REG_PORT_STATUS + 12'(4 * port), status);
+    if (int'(status[5:0]) != port_offset[port] || status[9])
+      fail($sformatf("PORT_STATUS[%0d] reads %h, expected offset %0d and not quarantined", port, status, port_offset[port]));
+    racing = quiet.copy("racing");
+    place_source(racing, rng, port_offset, 4, 3, port, slot);
+    racing.offset = port_offset;
+    step_capacity(racing);
+    load_config(racing);
+    note($sformatf("output 4 slot 3 reads port %0d slot %0d at offset %0d, and the port moves to offset %0d %s the SWAP write",
+                   port, slot, port_offset[port], moved, after_request ? string'("after") : string'("before")));
+
+    // the port has been quarantined for two grids when the swap applies
+    if (after_request) request_swap(racing, timer_now() + 7, 1'b1);
+    move_port(port, moved, 1'b1, start_cycle);
+    if (after_request && model.timer_base + 64 * swap_grid < start_cycle + 130) fail("bench: the swap applies too soon after the move");
+    wait_cycle(start_cycle + 130);
+    if (!after_request) request_swap(racing, timer_now() + 2, 1'b1);
+    finish_swap();
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h33F, 32'h300 | 32'(moved), $sformatf("PORT_STATUS[%0d] after a swap made for its previous offset", port));
+    check_irq(8'h80, 8'h80, "after the port changed offset");
+    wait_grids(3);
+
+    // a table made for the new offset releases the port
+    settled = active_map.copy("settled");
+    drop_source(settled, port);
+    for (int j = 0; j < 8; j++)
+      place_source(settled, rng, port_offset, rng.below(PORTS), rng.below(SLOTS), port, pick_source_slot(rng, port_offset[port]));
+    settled.offset = port_offset;
+    step_capacity(settled);
+    swap_now(settled, 2);
+    wait_grids(2);
   endtask
 
   task automatic run_capacity();
@@ -1726,6 +2082,140 @@ module halmstad_xc_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // Start words and truncated grids around a change of offset, and a swap
+  // that releases a port in the grid after it moved. The table entries that
+  // read ports 1 to 3 are placed by hand so that each port's old words are read
+  // where a stale valid bit would show.
+  task automatic run_quarantine();
+    int capacity [PORTS];
+    int offsets [PORTS];
+    xc_map map;
+    xc_map next;
+    longint phase;
+    longint start_cycle;
+    longint latest = 0;
+    fill_capacity(capacity, FULL_CAPACITY);
+    power_on();
+    synchronize();
+
+    // ports 1 and 2 at offset 10 and port 3 at 60 before the first swap
+    offsets = '{-1, 10, 10, 60, -1, -1, -1, -1};
+    for (int p = 1; p <= 3; p++) begin
+      if (port_offset[p] != offsets[p]) begin
+        move_port(p, offsets[p], (port_offset[p] - offsets[p] + SLOTS) % SLOTS > 60, start_cycle);
+        latest = start_cycle > latest ? start_cycle : latest;
+      end
+    end
+    wait_cycle(latest + 8);
+    read_offsets(phase);
+    map = new_table("first", capacity);
+    for (int p = 1; p <= 3; p++) drop_source(map, p);
+    place_source(map, rng, port_offset, 4, 20, 1, 0);
+    place_source(map, rng, port_offset, 5, 10, 3, 20);
+    place_source(map, rng, port_offset, 6, 45, 2, 40);
+    swap_now(map, 2);
+    wait_grids(2);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // A valid start word that moves the offset is written with the quarantine
+    // it causes, so output 4 slot 20 of the next grid does not send it.
+    note("port 1 restarts with a valid start word 30 slots into its grid");
+    move_port(1, 40, 1'b0, start_cycle);
+    wait_output_grid(model.timer_grid(start_cycle) + 3);
+    ahb_expect_value(REG_PORT_STATUS + 12'h4, 32'h33F, 32'h300 | 32'd40, "PORT_STATUS[1] after an early start");
+    check_irq(8'h88, 8'h88, "after an early start on port 1");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // the same for the start word that locks again after a missed start
+    next = active_map.copy("port 1 at 40");
+    place_source(next, rng, port_offset, 4, 20, 1, 0);
+    next.offset = port_offset;
+    step_capacity(next);
+    swap_now(next, 2);
+    wait_grids(2);
+    note("port 1 misses a start and locks again 10 slots later");
+    move_port(1, 50, 1'b1, start_cycle);
+    wait_output_grid(model.timer_grid(start_cycle) + 3);
+    ahb_expect_value(REG_PORT_STATUS + 12'h4, 32'h33F, 32'h300 | 32'd50, "PORT_STATUS[1] after a late start");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // A grid of port 3 that started at timer slot 60 is cut short 14 slots
+    // in, so slots 14 to 63 of its half keep the grid from two timer grids
+    // before. Output 5 slot 10 reads its slot 20 with phase 0 in the second
+    // grid after, before the next grid writes it.
+    note("port 3 restarts 14 slots into a grid that began at timer slot 60");
+    move_port(3, 10, 1'b0, start_cycle);
+    wait_output_grid(model.timer_grid(start_cycle) + 3);
+    ahb_expect_value(REG_PORT_STATUS + 12'hC, 32'h33F, 32'h300 | 32'd10, "PORT_STATUS[3] after an early start");
+
+    // the late form: at offset 62, a start two slots late falls in the next
+    // timer grid, and the virtual grid writes only two slots of its half
+    move_port(3, 62, 1'b0, start_cycle);
+    wait_cycle(start_cycle + 130);
+    next = active_map.copy("port 3 at 62");
+    place_source(next, rng, port_offset, 5, 10, 3, 20);
+    place_source(next, rng, port_offset, 4, 20, 1, 0);
+    next.offset = port_offset;
+    step_capacity(next);
+    swap_now(next, 2);
+    wait_grids(2);
+    note("port 3 at offset 62 misses a start and locks again 2 slots later");
+    move_port(3, 0, 1'b1, start_cycle);
+    wait_output_grid(model.timer_grid(start_cycle) + 3);
+    ahb_expect_value(REG_PORT_STATUS + 12'hC, 32'h33F, 32'h300, "PORT_STATUS[3] after a late start");
+
+    // Port 2 moves from offset 10 to 40 at timer slot 40, and a table made for
+    // 40 is swapped in at the next grid. Its half from the previous timer grid
+    // still holds the offset 10 grid with valid bits, and output 6 slot 45 has
+    // already sent its slot 40. Output 0 slot 40 reads that slot with phase 0
+    // in the first grid of the new table.
+    offsets = port_offset;
+    offsets[2] = 40;
+    next = active_map.copy("port 2 at 40");
+    next.set_entry(6, 45, 16'h0000);
+    place_source(next, rng, offsets, 0, 40, 2, 40);
+    place_source(next, rng, offsets, 5, 10, 3, 20);
+    next.offset = offsets;
+    step_capacity(next);
+    if (next.rule_break(offsets, 1'b0) != "") fail({"bench: ", next.rule_break(offsets, 1'b0)});
+    load_config(next);
+    note("port 2 restarts at timer slot 40 and a swap for its new offset is named for the next grid");
+    move_port(2, 40, 1'b0, start_cycle);
+    wait_cycle(start_cycle + 2);
+    request_swap(next, model.timer_grid(start_cycle) + 1, 1'b1);
+    finish_swap();
+    wait_grids(3);
+    check_counters(1'b1, 1'b1);
+
+    // After a rad reset port 6 stays silent, so it reads offset 0, and a swap
+    // that carries 0 releases it. Its first start word comes 12 slots into the
+    // swap's grid, a few slot times after the release, and quarantines it
+    // again, which must set QUARANTINE although hclk may never see the port
+    // status change.
+    port_sending[6] = 1'b0;
+    note("rst_rad_n with port 6 silent");
+    rad_reset(23, 0);
+    synchronize();
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    capacity[7] = 48;
+    map = random_map("port 6 at 0", rng, port_offset, capacity, 6);
+    map.offset[6] = 0;
+    load_config(map);
+    wait_timer_slot(8);
+    request_swap(map, timer_now() + 2, 1'b1);
+    start_cycle = model.timer_base + 64 * swap_grid + 12;
+    port_next_start[6] = start_cycle;
+    port_sending[6] = 1'b1;
+    wait_output_grid(swap_grid);
+    model.quarantine(6, start_cycle);
+    finish_swap();
+    wait_cycle(start_cycle + 40);
+    check_irq(8'h80, 8'h80, "after port 6 locked for the first time just after its release");
+    ahb_expect_value(REG_PORT_STATUS + 12'h18, 32'h33F, 32'h300 | 32'd12, "PORT_STATUS[6] after its first start");
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // watchdog
   initial begin
     wait (setup_done);
@@ -1733,6 +2223,101 @@ module halmstad_xc_tb;
     fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
     $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     $finish;
+  end
+
+  // Each run has an initial block of its own, so that Verilator makes it a
+  // separate coroutine. With every run inlined into one coroutine the C++
+  // compile takes many times longer.
+  bit run_ready = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "remap") begin
+      run_remap();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "phase") begin
+      run_phase();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "drift") begin
+      run_drift();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "underrun") begin
+      run_underrun();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_rad") begin
+      run_reset_rad();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "swap") begin
+      run_swap();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "capacity") begin
+      run_capacity();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "errors") begin
+      run_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "quarantine") begin
+      run_quarantine();
+      undone_release();
+      run_finished = 1'b1;
+    end
   end
 
   initial begin
@@ -1773,19 +2358,12 @@ module halmstad_xc_tb;
       release_valid_min[p] = FOREVER;
     end
     note($sformatf("test %s seed %0d clk_core %0.4f ns", test_name, seed, period_ns * (1.0 + real'(core_ppm) * 1.0e-6)));
-    case (test_name)
-      "workload": run_workload();
-      "remap": run_remap();
-      "phase": run_phase();
-      "drift": run_drift();
-      "underrun": run_underrun();
-      "reset_core": run_reset_core();
-      "reset_rad": run_reset_rad();
-      "swap": run_swap();
-      "capacity": run_capacity();
-      "errors": run_errors();
-      default: fail({"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "remap", "phase", "drift", "underrun", "reset_core", "reset_rad", "swap", "capacity", "errors", "quarantine"})) begin
+      fail({"unknown test ", test_name});
+      run_finished = 1'b1;
+    end
+    run_ready = 1'b1;
+    wait (run_finished);
     note($sformatf("%0d output grids checked", grids_seen));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
