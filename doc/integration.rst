@@ -5,37 +5,49 @@ Halmstad-XC integration notes
 Halmstad-XC sits between the modem and drop cluster and the hub fabric. Its
 eight ingress ports on the west edge take slot words from the cluster, its
 eight egress ports on the east edge return them to the cluster's transmit side,
-and its AHB-Lite slave on the north edge is served by the fabric. The ports and
-registers are specified in Halmstad-XC ports and registers, and the design in
-the Halmstad-XC plan.
+and its AHB-Lite slave on the north edge is served by the fabric. The block is
+one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
+The ports and registers are specified in Halmstad-XC ports and registers, and
+the design in the Halmstad-XC plan.
+
+Figures that depend on the layout are taken from run04, the latest run that was
+routed and went through sign-off, and every table that holds them has a Run
+column. They are replaced from the next routed run. The design is not signed
+off, and the open points are listed in Halmstad-XC remaining risks at hand-off.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 34 38
+   :widths: 12 10 20 30 28
 
    * - Clock
      - Frequency
-     - Source and pin
+     - Source
+     - Pin
      - Relation
    * - clk_core
      - 1.0 GHz
-     - hub clock generator, northwest corner
+     - hub clock generator
+     - west edge at its north end (the northwest corner), M4
      - main clock of the block
    * - clk_rad
      - 500 MHz
-     - modem and drop cluster, west edge middle
+     - modem and drop cluster
+     - west edge, middle, between the pins of ports 3 and 4, M4
      - asynchronous to clk_core, at most half of it
    * - hclk
      - 250 MHz
-     - fabric, north edge middle
+     - fabric
+     - north edge, middle of the AHB-Lite pins, M5
      - asynchronous to both
 
-The block is specified for these frequencies. Timing is closed at a 1.0 ns
-clk_core period, and the read-phase windows are derived for a ratio of two
-between clk_core and clk_rad, within a tolerance of parts per million.
+Timing is closed at these frequencies, and the read-phase windows are derived
+for a ratio of two between clk_core and clk_rad, within a tolerance of parts
+per million. Every crossing inside the block goes through a synchronizer, a
+Gray pointer or a handshake, and the chip needs no relation between the
+three clocks.
 
 Slip-free operation needs clk_core at or above twice clk_rad, because a grid
 takes exactly 128 core cycles. When the cluster's clock runs faster than half
@@ -44,19 +56,84 @@ to time, counts a slip and raises the SLIP interrupt. At 100 ppm this happens
 about once in 350 grids (every 40 to 50 us). Where both clocks come from free
 running sources, the hub clock should be the one set to run high.
 
+In shift mode every clock pin carries a shift clock of up to 100 MHz under its
+own name (section Scan).
+
+Clock latency
+-------------
+
+Each clock is buffered inside the block from its own pin. clk_core runs from
+the corner pin on a trunk on M6 and M7 to the middle of the macro area, where
+its balanced tree starts. The port budgets count from the mean clock arrival
+at the port registers, not from the clock pin. The chip's clock tree must
+therefore take the block's balanced latency as the insertion delay behind
+each clock pin and balance its own sinks at the other end of each interface
+against it. The Liberty views carry these latencies in their arcs.
+
+The figures below are from the project's clock check
+(``scripts/check_clock.tcl``) on the routed database, at SS with the 5% late
+derate and extracted parasitics, measured from the clock's own pin. The
+balanced latency is the mean over the flops without a skew offset, and the skew
+is the spread among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 14 14 14 18
+
+   * - Clock
+     - Flops
+     - Balanced latency
+     - Earliest flop
+     - Latest sink
+     - Skew
+     - Run
+   * - clk_core
+     - 5763
+     - 292.2 ps
+     - 282.0 ps
+     - 308.5 ps
+     - 26.4 ps
+     - run04
+   * - clk_rad
+     - 5011
+     - 237.6 ps
+     - 220.7 ps
+     - 255.7 ps
+     - 35.1 ps
+     - run04
+   * - hclk
+     - 1631
+     - 166.4 ps
+     - 149.1 ps
+     - 191.9 ps
+     - 42.8 ps
+     - run04
+
+The specification limits the clk_core insertion delay to 350 ps from the corner
+pin and the skew among flops without an offset to 80 ps. The macro clock pins
+and the loop flops carry the offsets of the skew schedule (Halmstad-XC skew
+schedule), and the port registers carry none. Latencies at FF are shorter and
+are not recorded.
+
 Resets
 ======
 
-Each domain has its own active-low reset pin, asserted asynchronously and
-released inside the block through a synchronizer. At power-on all three must
-be asserted, because the egress FIFO pointers have no reset and are cleared by
-the flush that a core or rad reset starts. After that each reset may be
-asserted alone at any time and for any length, one clock cycle included, and
-the release order is free.
+Each domain has its own active-low reset pin beside its clock pin (rst_core_n,
+rst_rad_n and rst_ahb_n). A reset is asserted asynchronously and released
+inside the block through a two-flop synchronizer on its own clock.
 
-After rst_ahb_n rises, the first address phase that is served is the one on the
-third rising hclk edge. Earlier transfers end OKAY without effect. GRID, the
-counters and PORT_STATUS end in ERROR for a few cycles more, and the first
+At power-on all three must be asserted together, because the egress FIFO
+pointers have no reset and are cleared by the flush that a core or rad reset
+starts. The release order is free. After power-on each reset may be asserted
+alone at any time and for any length, one clock cycle included. Both clk_core
+and clk_rad must run for a core or rad reset to complete, because the flush is
+a handshake between them. Once both domains are out of reset the flush takes
+about 30 ns, and the core then waits up to one grid (128 ns) for the next grid
+start. No port accepts a transfer while the logic behind it is in reset.
+
+After rst_ahb_n rises, the first address phase that is served is the one on
+the third rising hclk edge. Earlier transfers end OKAY without effect. GRID,
+the counters and PORT_STATUS end in ERROR for a few cycles more, and the first
 PORT_STATUS values can be older than the AHB reset (Halmstad-XC ports and
 registers, section Resets at the ports). Writes to the table, the standby
 capacities, the standby offsets and SWAP end in ERROR until STATUS shows
@@ -81,6 +158,10 @@ RELOAD_BUSY and CORE_BUSY clear.
        offsets are back at their reset values. Write them again before the
        next swap, or the swap will load capacities of 0 and release only the
        ports at offset 0. A pending swap was dropped without a report.
+
+In scan_mode the synchronizers are bypassed and each reset pin drives every
+flop of its domain directly. The reset pins must then be held high through
+shift and capture, and moved only between shift bursts.
 
 Software sequence
 =================
@@ -115,7 +196,7 @@ has already been released for it. The block then reports SWAP_REFUSED, and the
 port carries traffic under the old table, which was made for its previous
 offset, until the swap is requested again. After a SWAP_REFUSED, a port that
 was quarantined before the request and now reads QUARANTINED 0 shows this
-case. The block does not prevent it.
+case. The block does not prevent it (Halmstad-XC design review, D3).
 
 Interrupts
 ==========
@@ -131,8 +212,8 @@ IRQ_STATUS bit, and the matching counter tells how many events occurred.
    * - Cause
      - Meaning for the system
    * - CONFLICT
-     - the active table reads a bank more than twice in a slot, so the table
-       is wrong
+     - the active table reads a bank more than twice in a slot, which means
+       the table is wrong
    * - SLIP
      - clk_core ran below twice clk_rad and one output grid was dropped
    * - CRC_ERR, ALIGN_ERR
@@ -143,66 +224,288 @@ IRQ_STATUS bit, and the matching counter tells how many events occurred.
    * - SWAP_DONE, SWAP_REFUSED
      - outcome of a swap request
    * - QUARANTINE
-     - a port's offset changed or the rad domain was reset, so a new table is
-       needed
+     - a port's offset changed or the rad domain was reset, and a new table
+       is needed
 
 Pins
 ====
 
+Pins are placed by ``flow/floorplan.tcl`` in port order, port 0 at the north
+end of the west and east edges. The LEF view gives every pin's exact place.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 8 62 20
 
    * - Edge
-     - Pins, in order
-     - Timing
+     - Layer
+     - Pins, from north to south or from west to east
+     - Count
    * - west
-     - ig\_ buses, port 0 at the north end, clk_rad and rst_rad_n at the
-       middle
-     - input 0.8 ns max, 0.1 ns min against clk_rad
+     - M4
+     - clk_core and rst_core_n, ig\_ buses of ports 0 to 3, clk_rad and
+       rst_rad_n, ig\_ buses of ports 4 to 7
+     - 844
    * - east
-     - eg\_ buses, port 0 at the north end
-     - output 0.9 ns against clk_rad
+     - M4
+     - eg\_ buses of ports 0 to 7
+     - 840
    * - north
-     - clk_core and rst_core_n at the west end, AHB-Lite, hclk and rst_ahb_n
-       at the middle
-     - input and output 2.0 ns against hclk
+     - M5
+     - first half of the AHB-Lite pins, hclk and rst_ahb_n, second half, all
+       at the middle of the edge
+     - 96
    * - south
-     - scan_en, scan_mode, scan_in[15:0], scan_out[15:0]
-     - 2.0 ns in shift mode and 0.2 ns in func, against the clock of the
-       chain
+     - M5
+     - scan_en, scan_mode, then scan_in[i] and scan_out[i] by chain, at the
+       middle of the edge
+     - 34
 
-The port budgets are met against the clock as it arrives at the block's port
-registers, with a BUFx4_ASAP7_75t_L driving each input, clocks included, and
-10 fF on each output. In func the scan pins must be held steady. The reset
-pins are asynchronous in func. In shift they reach all flops of their domain
-directly, so the tester must change them only between shift bursts. The Liberty
-view carries the block's own clock insertion delay (at most 350 ps on
-clk_core), and the chip's clock tree must balance against it. Every port is
-registered next to its pin, so no path runs through the block from input to
-output.
+Every ig\_ and ahb\_ input is registered next to its pin and every eg\_ and
+ahb\_ output comes from a register. No path runs through the block from input
+to output. The LEF closes every layer that the block uses, M1 to M9, apart
+from its pins, and no chip wire can cross the block.
+
+Port timing
+===========
+
+The budgets below are those of the constraints (constraints/func.sdc and
+constraints/shift.sdc) and of the port entries of the sign-off configuration.
+Each counts from the mean clock arrival at the block's port registers. The
+column left inside the block is the plan's derivation (section Port timing),
+after the setup uncertainty of the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 22 22 18
+
+   * - Pins
+     - Clock
+     - Modes
+     - Input delay, max and min
+     - Output delay, max and min
+     - Left inside the block
+   * - ig\_
+     - clk_rad
+     - func, shift
+     - 0.8 ns, 0.1 ns
+     - none
+     - 1.14 ns to the port register
+   * - eg\_
+     - clk_rad
+     - func, shift
+     - none
+     - 0.9 ns, 0 ns
+     - 1.04 ns from the output register
+   * - ahb\_
+     - hclk
+     - func, shift
+     - 2.0 ns, 0 ns
+     - 2.0 ns, 0 ns
+     - 1.88 ns
+   * - scan_in, scan_out
+     - clock of the flop at the pin's end of the chain
+     - func
+     - 0.2 ns, 0 ns
+     - 0.2 ns, 0 ns
+     - pins held steady
+   * - scan_in, scan_out
+     - clock of the flop at the pin's end of the chain
+     - shift
+     - 2.0 ns, 0 ns
+     - 2.0 ns, 0 ns
+     - about 7.9 ns
+   * - rst_core_n, rst_rad_n, rst_ahb_n
+     - own clock, at 0 ns
+     - func
+     - max delay 1.0 ns, no hold check
+     - none
+     - 1.0 ns to the two synchronizer flops
+   * - rst_core_n, rst_rad_n, rst_ahb_n
+     - own clock, at 0 ns
+     - shift
+     - max delay 5.0 ns, no hold check
+     - none
+     - 5.0 ns to every flop of the domain
+
+Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_L and every
+output carries 10 fF, in both modes. scan_en and scan_mode are held by case
+analysis (0 in func, 1 in shift) and are not timed. In func the scan pins only
+have to be steady. The clock periods are 1.0, 2.0 and 4.0 ns in func and
+10 ns for all three clocks in shift. Setup uncertainty is 30, 60 and 120 ps
+(clk_core, clk_rad, hclk) and hold uncertainty 8 ps, in both modes. Timing
+uses 5% OCV on cells and nets, 10% on the macros, SS (0.63 V, 100 C) for
+setup and FF for hold.
+
+The constraints source ``/opt/signoff/sdc.tcl`` for at_mean_arrival, which
+names the port register nearest the mean clock arrival as the reference pin of
+each budget. A chip-level flow must provide that procedure or replace each call
+by the latency it returns on the routed block.
+
+The sign-off slack check times every port path with the block's own paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, whole block
+     - func
+     - shift
+     - Run
+   * - setup WNS at SS
+     - +57.3 ps
+     - +342.3 ps
+     - run04
+   * - hold WNS at FF
+     - +2.6 ps
+     - -2.2 ps (3 of 20,122 endpoints)
+     - run04
+
+The slack of each interface alone was not recorded in run04. The shift-mode
+hold miss lies on internal scan hops (align_err_gray[127] to
+align_err_gray[106] the worst).
 
 Power
 =====
 
-The block has one supply, VDD and VSS, with no power gating or retention. Its
-supply pins are the M8 and M9 straps that run across it, and the chip's grid
-connects to them from above. Routing inside the block uses M1 to M7 only. The
-block's own static IR drop is held under 2% per rail from those pins, counting
-1.5 mW for each of its ten macros. The chip's grid adds its own drop up to the
-pins, and the two must fit the chip's total.
+The block has one supply, VDD and VSS, with no power gating or retention.
+Its supply pins are the straps on M8 (horizontal) and M9 (vertical) that
+run across the core, VDD and VSS side by side in pairs. The chip's grid must
+connect to the M9 straps. Routing inside the block uses M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Flow
+     - Strap width
+     - VDD to VSS spacing
+     - Pitch of a pair
+     - Offset
+   * - run04 (flow 3688dec)
+     - 1.6 um
+     - 2.0 um
+     - 21.6 um
+     - 4.0 um
+   * - from commit a308de8 (run05 on)
+     - 1.6 um
+     - 2.0 um
+     - 10.8 um
+     - 2.0 um
+
+Static IR drop
+--------------
+
+The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This is
+the block's own share, from its M9 pins to the cells, and the drop of the
+chip's grid up to those pins comes on top of it. The two must fit the chip's
+total together. The drop is judged by the project's own script
+``scripts/check_ir.tcl``, because the sign-off command (signoff 1.6d) refuses
+the corrected macro power of the limits and does not run its power and ir
+checks. The script is part of ``scripts/run_checks.sh`` and of ``make
+signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Assumption
+     - Value
+     - Run
+   * - supply
+     - 0.7 V nominal on VDD, 0 V on VSS
+     - all
+   * - activity
+     - the testbench's workload run (test=workload, seed=1)
+     - all
+   * - power of each instance
+     - the sign-off power check's table of instances on the final database
+       (build/signoff/full/power/instances.tsv), 62.4 mW in all
+     - run04
+   * - macro power
+     - the kit view's own power on the workload, about 4.2 mW per slot bank
+       and 3.5 mW per table macro, with nothing added. The specification
+       takes 1.5 mW per macro, which makes the figure conservative.
+     - run04
+   * - sources
+     - every point of the M9 straps of each net, as if the chip's grid held
+       them at the supply
+     - all
+   * - resistance
+     - the platform's wire and via values. The platform gives none for M8
+       and M9, which take M7's sheet resistance.
+     - all
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Result
+     - VDD
+     - VSS
+     - Run
+   * - ``scripts/check_ir.tcl``, kit macro power
+     - 1.84%
+     - 1.75%
+     - run04 final database
+   * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
+       added by the former limits)
+     - 2.53% (17.7 mV)
+     - 2.41% (16.9 mV)
+     - run04 sign-off
+
+In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
+between the north macros, which drew their current along M7 from the last M8
+pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
+of the row. A chip grid that touches the M9 straps at fewer points than the
+whole strap adds drop inside the block that these figures do not contain.
 
 Scan
 ====
 
 The block has 16 scan chains from scan_in[i] to scan_out[i], each within one
-clock domain. In shift mode scan_mode and scan_en are 1 and each clock pin
-carries up to 100 MHz. The chains of a domain shift on that domain's clock
-pin, and the chain list written with the netlist gives the domain and length
-of each. In run01 there were 8 chains of 729 or 730 flops on clk_core, 6 of
-835 or 836 on clk_rad and 2 of 815 on hclk. In scan_mode the reset pins
-drive the flops directly, so they must be held high during shift and capture.
-The clock gates are transparent while scan_en is high.
+clock domain. Chains are numbered by domain in the order clk_core, clk_rad,
+hclk, and their number per domain follows the domain's share of the flops.
+The lengths within a domain differ by one flop at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 32 20
+
+   * - Chains
+     - Domain
+     - Shift clock pin
+     - Length (flops)
+     - Run
+   * - 0 to 7
+     - clk_core
+     - clk_core
+     - 729 or 730
+     - run01
+   * - 8 to 13
+     - clk_rad
+     - clk_rad
+     - 835 or 836
+     - run01
+   * - 14 and 15
+     - hclk
+     - hclk
+     - 815
+     - run01
+
+The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
+build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
+length, first and last flop of each chain. ``scripts/check_scan.sh`` reads
+that list and flushes every chain in a simulation of the routed netlist. The
+list is not among the hand-off views and must be taken from the build of the
+same run. At 100 MHz the longest chain loads in about 8.4 us.
+
+In shift mode scan_mode and scan_en are 1, and each chain shifts on its
+domain's clock pin. In capture scan_en is 0 and scan_mode stays 1. The clock
+gates are transparent while scan_en is high, the reset synchronizers pass
+their pins straight through in scan_mode, and no chain ends on the first flop
+of a synchronizer. Only the func and shift modes are timed, and capture has no
+timing of its own.
 
 The ten macros are not on any chain and have no built-in test. The table
 macros cannot be read back over AHB, so they and the banks are covered by
@@ -211,41 +514,122 @@ functional traffic.
 Hand-off views
 ==============
 
+``make views`` writes every view into build/flow/halmstad_xc/views from the
+routed database, and builds the database first if it is missing. Each file
+also has its own make target under that folder.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 28 24 36
 
    * - View
+     - File
+     - Written by
      - Contents
    * - GDS
-     - layout of the routed block
+     - halmstad_xc.gds
+     - ``make final`` (flow/stream.py in KLayout), copied by ``make views``
+     - layout of the routed block with fill. The ten macro cells are empty,
+       because the kit has no layout for fakeregfile_128x64.
    * - LEF
-     - abstract with pins, obstructions and the M8 and M9 supply pins
+     - halmstad_xc.lef
+     - flow/views.tcl
+     - abstract with the signal pins, the M8 and M9 supply pins and every
+       used layer closed
    * - Liberty
-     - timing model of the block at SS and FF
+     - halmstad_xc_SS.lib, halmstad_xc_FF.lib
+     - flow/views.tcl, one OpenROAD session per corner
+     - timing model of the block in func mode at SS and at FF
    * - netlist
-     - Verilog of the routed block with scan
+     - halmstad_xc.v
+     - flow/views.tcl
+     - Verilog of the routed block with scan, without fill, decap and taps
    * - SPEF
+     - halmstad_xc_SS.spef, halmstad_xc_FF.spef
+     - flow/views.tcl
      - parasitics of the routed block
    * - SDC
-     - constraints for the func and shift modes
-
-``make views`` writes every view into build/flow/halmstad_xc/views from the
-routed database, and ``make signoff`` rebuilds the database, the GDS and the
-views from a clean checkout before it runs the sign-off command and the
-project's checks.
+     - halmstad_xc_func.sdc, halmstad_xc_shift.sdc
+     - copied from constraints/
+     - constraints of the func and shift modes
 
 The Liberty models are written from the func constraints without the driving
 cell on the inputs, because the timing model would otherwise count that
 driver into every arc from an input, the clock pins included. Each corner is
-written in an OpenROAD session of its own with only that corner's libraries
-loaded, so the FF model does not take SS clock-to-output delays. ASAP7 has one
-set of extraction rules, so the SS and FF SPEF files hold the same parasitics.
+written in a session of its own with only that corner's libraries loaded, so
+the FF model does not take SS clock-to-output delays. There is no model of
+the shift mode. ASAP7 has one set of extraction rules, so the SS and FF SPEF
+files hold the same parasitics.
 
-The constraints source ``/opt/signoff/sdc.tcl`` for at_mean_arrival, which
-sets the port budgets against the mean clock arrival at the port registers.
-A chip-level flow must provide that procedure or replace each call by the
-latency it returns on the routed block.
+The macros have only a typical Liberty view, which stands in at SS and at FF
+with a 10% derate. Every arc of the block's Liberty that passes a macro, and
+every figure above that includes a macro, is therefore an estimate.
 
-The macros have only a typical Liberty view, so the timing in the block's
-Liberty and SPEF-based figures that include a macro are estimates.
+Rebuilding the routed database
+==============================
+
+The routed database is built from a clean checkout by make, with the installed
+tools (Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog and
+``signoff``) and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
+Every stage writes a checkpoint into build/flow/halmstad_xc, and a stage
+reruns only when its inputs or settings change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Result
+   * - ``make place``
+     - synthesis, floorplan, power grid, scan insertion and placement
+   * - ``make cts``
+     - clock trees with the skew schedule, hold repair in shift and func mode
+   * - ``make route``
+     - global routing with setup repair in func mode and hold repair in both
+       modes, then detailed routing
+   * - ``make eco``
+     - hold repair in both modes on the routed and extracted database, and
+       routing of the changed nets
+   * - ``make final``
+     - fill, the final database, SPEF, GDS, the timing reports of both modes
+       and a picture
+   * - ``make views``
+     - the hand-off views
+   * - ``make signoff``
+     - ``make final`` and ``make views``, then ``signoff run`` and the
+       project's own checks. It fails unless the verdict is SIGNOFF PASS.
+
+``make signoff THREADS=8`` is the command for a full rebuild. Its parts all
+run even after one fails, apart from the views, and it prints the state of
+each. While the items of signoff/pending stand, it ends with "make signoff:
+not signed off" and a non-zero exit, and still leaves the database, the views
+and every report. The project's IR check reads the power table of that same
+sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Step
+     - Time
+     - Run
+   * - synthesis to placement, 4 threads
+     - 1,065 s
+     - CI dry run at d7339c8
+   * - detailed routing, 8 threads
+     - 2 h 46 min, peak memory 27.8 GB
+     - run04
+   * - ``make final`` from a clean checkout, 8 threads
+     - about 4 h
+     - run04
+   * - final stage again, views, ``signoff run`` and the project's checks
+     - 49 min
+     - run04
+   * - eco stage and the three global routing passes
+     - not measured
+     - none
+
+The flow of run04 had one global routing pass, no eco stage and routed on 8
+threads. From commit a308de8 global routing runs three passes, the eco stage
+routes again, and both routing stages use ROUTE_THREADS (14 by default), so
+the times of run04 are a guide only until the next run replaces them.
