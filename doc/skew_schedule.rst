@@ -18,12 +18,12 @@ entry, taken on the same database. The intended latency of an entry is the
 balanced latency plus its offset, and the achieved latency must lie within
 15 ps of it.
 
-An offset stays within 60 ps of the balanced latency. A late offset L on
-clk_core must also keep the insertion limit of 350 ps, which with the 15 ps
-tolerance and the derate means L ≤ 318 ps - B for a balanced latency B. The
-balanced latency of clk_core is 313 ps or more (section Results), which leaves
-no useful late offset, so clk_core takes none and every correction there is
-early.
+An offset stays within 60 ps of the balanced latency, and an early offset is
+set at most 45 ps early, so that the 15 ps tolerance stays inside the window.
+A late offset L on clk_core must also keep the insertion limit of 350 ps,
+which means B + L + 15 ps ≤ 350 ps for a balanced latency B. The plan holds B
+to 310 ps (section Latency budget), and the schedule as built has no late
+offset on clk_core, so every correction there is early.
 
 Construction
 ============
@@ -46,87 +46,34 @@ schedule has none.
 Entries
 =======
 
-The achieved column is measured on the routed database and filled in there.
+Every SRAM clock pin and every loop flop has an entry. The table below is
+generated from the final database of run05 by ``scripts/schedule_paths.tcl``
+(the worst setup slack at SS and hold slack at FF of the paths launched or
+captured at each pin) and ``scripts/check_clock.tcl`` (the achieved latency),
+joined by ``scripts/schedule_table.py``. The offsets and reasons come from
+``flow/skew_schedule.tsv``. The schedule matches the routed tree where an
+entry lies within 15 ps of intended and within 60 ps of the balanced
+latency, which ``scripts/check_clock.tcl`` checks on the same database.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 8 10 10 32
-
-   * - Sinks
-     - Clock
-     - Offset (ps)
-     - Intended (ps)
-     - Achieved (ps)
-     - Reason
-   * - table0 and table1 rclk
-     - clk_core
-     - -60
-     - B - 60
-     -
-     - table read data reach the arbiters and the FIFO write enables in one
-       cycle, the least setup slack of the block
-   * - bank0 to bank7 rclk
-     - clk_core
-     - -30
-     - B - 30
-     -
-     - read address hold at FF, paid from the read address setup slack
-   * - bank0 to bank7 wclk
-     - clk_rad
-     - -60
-     - B - 60
-     -
-     - write data and address hold at FF from the port registers
-   * - table0 and table1 wclk
-     - hclk
-     - -60
-     - B - 60
-     -
-     - write data, mask and address hold at FF from the AHB registers
-   * - room flags (8)
-     - clk_core
-     - 0
-     - B
-     -
-     - start of the stall loop, no path needs an offset
-   * - slot counter and table address (table_raddr, 6)
-     - clk_core
-     - 0
-     - B
-     -
-     - no path needs an offset
-   * - word1_q (merged with word0_valid_q by synthesis)
-     - clk_core
-     - 0
-     - B
-     -
-     - no path needs an offset
-   * - ready_q
-     - clk_core
-     - 0
-     - B
-     -
-     - end of the stall loop, no path needs an offset
-   * - arbiter second_raddr_q (56)
-     - clk_core
-     - 0
-     - B
-     -
-     - no path needs an offset
+.. include:: skew_schedule_table.rst
 
 Results
 =======
 
-run04 (flow commit 3688dec) built the schedule on the frozen RTL. With
-placement parasitics after the tree, the balanced latencies at SS were
-313.2 ps on clk_core, 256.5 ps on clk_rad and 177.1 ps on hclk. Eighteen of
-the twenty SRAM clock pins were within 15 ps of intended, and every loop flop
-within 7.8 ps. Table 0 wclk was 15.8 ps early and table 1 wclk 17.1 ps late.
-The two tables sit at the east ends of the north and south macro rows, and the
-hclk tree reaches them from the middle of the north edge at very different
-depths, so the tap search finds no tree net whose arrival suits both.
+On run05's routed database, with the parasitics extracted from the wires, the
+balanced latencies are 292.7 ps on clk_core, 235.2 ps on clk_rad and 163.1 ps
+on hclk. Every entry lies within the 60 ps window. Every loop flop and 17 of
+the 20 SRAM clock pins lie within 15 ps of intended. Bank 1 rclk is 16.9 ps
+early, and table 0 and table 1 wclk are 31.7 and 32.6 ps late, so the
+schedule does not yet match the routed tree. The paths that set the offsets
+keep at least 78.2 ps of setup slack at SS (bank 0 read address) and 5.8 ps
+of hold slack at FF (bank 4 write data).
 
-The achieved latencies on the routed database are written by
-``scripts/check_clock.tcl`` to ``runs/skew_schedule_achieved.tsv``. The file
-in the repository still comes from run02 before routing, because run04 had
-not finished routing when it was last committed.
+The two tables sit at the east ends of the north and south macro rows. The
+hclk tree has no net between its port and its root in the middle of the block
+whose arrival suits their taps, so after the tree stage table 0 wclk was fed
+late from the root, and table 1 wclk was fed from the port net through 140 um
+of wire, which the placement parasitics priced 32 ps slower than the routed
+wire. A last tree step, which moves a late tap to the latest tree net still
+early for it and gives an early tap delay buffers, put both within 2 ps after
+the tree on a copy of run05's placed database. It has not been routed.
