@@ -10,10 +10,11 @@ one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
 The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
-Figures that depend on the layout are taken from run04, the latest run that was
-routed and went through sign-off, and every table that holds them has a Run
-column. They are replaced from the next routed run. The design is not signed
-off, and the open points are listed in Halmstad-XC remaining risks at hand-off.
+The routed database of release 1.0 is that of run05. Figures that depend on
+the layout are taken from run05 wherever it measured them, and from an earlier
+run, which is named, where it did not. Every table that holds them has a Run
+column. The design is not signed off, and the open points are listed in
+Halmstad-XC remaining risks at hand-off.
 
 Clocks
 ======
@@ -30,7 +31,7 @@ Clocks
    * - clk_core
      - 1.0 GHz
      - hub clock generator
-     - west edge at its north end (the northwest corner), M4
+     - north end of the west edge, beside rst_core_n, M4
      - main clock of the block
    * - clk_rad
      - 500 MHz
@@ -63,16 +64,17 @@ Clock latency
 -------------
 
 Each clock is buffered inside the block from its own pin. clk_core runs from
-the corner pin on a trunk on M6 and M7 to the middle of the macro area, where
-its balanced tree starts. The port budgets count from the mean clock arrival
-at the port registers, not from the clock pin. The chip's clock tree must
-therefore take the block's balanced latency as the insertion delay behind
-each clock pin and balance its own sinks at the other end of each interface
-against it. The Liberty views carry these latencies in their arcs.
+its pin at the north end of the west edge on a trunk on M6 and M7 to the middle
+of the macro area, where its balanced tree starts. The port budgets count from
+the mean clock arrival at the port registers, not from the clock pin. The
+chip's clock tree must therefore take the block's balanced latency as the
+insertion delay behind each clock pin and balance its own sinks at the other
+end of each interface against it. The Liberty views carry these latencies in
+their arcs.
 
 The figures below are from the project's clock check
-(``scripts/check_clock.tcl``) on the routed database, at SS with the 5% late
-derate and extracted parasitics, measured from the clock's own pin. The
+(``scripts/check_clock.tcl``) on the routed run05 database, at SS with the 5%
+late derate and extracted parasitics, measured from the clock's own pin. The
 balanced latency is the mean over the flops without a skew offset, and the skew
 is the spread among them.
 
@@ -89,31 +91,33 @@ is the spread among them.
      - Run
    * - clk_core
      - 5763
-     - 292.2 ps
-     - 282.0 ps
-     - 308.5 ps
-     - 26.4 ps
-     - run04
+     - 292.7 ps
+     - 283.2 ps
+     - 308.0 ps
+     - 24.8 ps
+     - run05
    * - clk_rad
      - 5011
-     - 237.6 ps
-     - 220.7 ps
-     - 255.7 ps
-     - 35.1 ps
-     - run04
+     - 235.2 ps
+     - 218.5 ps
+     - 255.9 ps
+     - 37.4 ps
+     - run05
    * - hclk
      - 1631
-     - 166.4 ps
-     - 149.1 ps
-     - 191.9 ps
-     - 42.8 ps
-     - run04
+     - 163.1 ps
+     - 145.7 ps
+     - 187.5 ps
+     - 41.8 ps
+     - run05
 
-The specification limits the clk_core insertion delay to 350 ps from the corner
-pin and the skew among flops without an offset to 80 ps. The macro clock pins
-and the loop flops carry the offsets of the skew schedule (Halmstad-XC skew
-schedule), and the port registers carry none. Latencies at FF are shorter and
-are not recorded.
+The specification limits the clk_core insertion delay to 350 ps from its pin
+and the skew among flops without an offset to 80 ps. The plan holds the
+clk_core balanced latency to 310 ps (Halmstad-XC plan, section Latency
+budget), which run05 meets by 17.3 ps. The macro clock pins and the loop
+flops carry the offsets of the skew schedule (Halmstad-XC skew schedule), and
+the port registers carry none. Latencies at FF are shorter and are not
+recorded.
 
 Resets
 ======
@@ -196,7 +200,19 @@ has already been released for it. The block then reports SWAP_REFUSED, and the
 port carries traffic under the old table, which was made for its previous
 offset, until the swap is requested again. After a SWAP_REFUSED, a port that
 was quarantined before the request and now reads QUARANTINED 0 shows this
-case. The block does not prevent it (Halmstad-XC design review, D3).
+case. The block does not prevent it (Halmstad-XC design review, D3). The
+bench case for it fails on the frozen RTL of release 1.0. Where hclk takes
+SWAP_DONE before the reset, the swap stands and SWAP_REFUSED is not
+reported. This can happen from about the first hclk edge after the swap
+applies, earlier than the interface gives (Halmstad-XC ports and registers,
+section Swap).
+
+Release 1.0 also keeps a port's valid bits through its quarantine (Halmstad-XC
+design review, E2 and E4). After a port restarts at another offset, the words
+of the cut grid, or of the grid written at the previous offset, can be sent a
+second time as valid words, before or after the swap that releases the port.
+The bench cases for both fail on the frozen RTL, and the fix, which clears the
+valid bits on entry to quarantine, is not in this release.
 
 Interrupts
 ==========
@@ -230,8 +246,11 @@ IRQ_STATUS bit, and the matching counter tells how many events occurred.
 Pins
 ====
 
-Pins are placed by ``flow/floorplan.tcl`` in port order, port 0 at the north
-end of the west and east edges. The LEF view gives every pin's exact place.
+Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
+the core. clk_core and rst_core_n sit at the north end of the west edge, and
+the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
+end. The abstract measures 196.128 x 153.36 um and has 1,816 pins (run05).
+The LEF view gives every pin's exact place.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +361,9 @@ names the port register nearest the mean clock arrival as the reference pin of
 each budget. A chip-level flow must provide that procedure or replace each call
 by the latency it returns on the routed block.
 
-The sign-off slack check times every port path with the block's own paths.
+The final timing reports of the flow time every port path with the block's
+own paths. The figures below are from run05, routed and with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +374,21 @@ The sign-off slack check times every port path with the block's own paths.
      - shift
      - Run
    * - setup WNS at SS
-     - +57.3 ps
-     - +342.3 ps
-     - run04
+     - +64.1 ps
+     - +348.6 ps
+     - run05
+   * - hold WNS at SS
+     - +29.6 ps
+     - +27.0 ps
+     - run05
    * - hold WNS at FF
-     - +2.6 ps
-     - -2.2 ps (3 of 20,122 endpoints)
-     - run04
+     - +5.8 ps
+     - +5.8 ps
+     - run05
 
-The slack of each interface alone was not recorded in run04. The shift-mode
-hold miss lies on internal scan hops (align_err_gray[127] to
-align_err_gray[106] the worst).
+The slack of each interface alone was not recorded in run05. The boundary
+report of the hand-off views gives the worst slack at the ports of a chip top
+through the Liberty models (section Hand-off views).
 
 Power
 =====
@@ -371,7 +396,8 @@ Power
 The block has one supply, VDD and VSS, with no power gating or retention.
 Its supply pins are the straps on M8 (horizontal) and M9 (vertical) that
 run across the core, VDD and VSS side by side in pairs. The chip's grid must
-connect to the M9 straps. Routing inside the block uses M1 to M7.
+connect to the M9 straps. Routing inside the block uses M1 to M7. In run05
+the abstract has 14 M8 and 18 M9 pin shapes for each of VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +413,7 @@ connect to the M9 straps. Routing inside the block uses M1 to M7.
      - 2.0 um
      - 21.6 um
      - 4.0 um
-   * - from commit a308de8 (run05 on)
+   * - run05 (flow a308de8)
      - 1.6 um
      - 2.0 um
      - 10.8 um
@@ -435,6 +461,11 @@ signoff``.
      - the platform's wire and via values. The platform gives none for M8
        and M9, which take M7's sheet resistance.
      - all
+
+The results below were taken on run04, with the straps at a 21.6 um pitch.
+
+.. run05 IR figures to be filled
+   run05 figures follow from the project's check after sign-off
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +596,34 @@ The macros have only a typical Liberty view, which stands in at SS and at FF
 with a 10% derate. Every arc of the block's Liberty that passes a macro, and
 every figure above that includes a macro, is therefore an estimate.
 
+``tests/open_views.sh`` reads the views as an integrator would. It fails when
+a view is missing or empty. It builds a chip top that only instantiates the
+block from the netlist's port list and gives it the clocks and port budgets
+of the func mode. In OpenROAD, one session per corner, it reads the abstract
+with the platform's LEF, counts the pin shapes by layer and the obstructions,
+requires a VDD and a VSS pin, and times the chip top through the block's
+Liberty model with slew and capacitance violations listed. In Yosys it reads
+the netlist against the cell and macro Liberty files and checks its
+hierarchy. The script needs the platform's TECH_LEF, STD_LEFS, STD_LIBS,
+CTS_LIBS_SS and MACRO_LIB in its environment, and ``make signoff`` does not
+run it. On the views of run05 it read every view and reported these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Check on the run05 views
+     - Result
+   * - abstract in OpenROAD
+     - 196.128 x 153.36 um, 1,816 pins, 14 M8 and 18 M9 pin shapes for each
+       of VDD and VSS
+   * - worst slack at the chip top's ports, SS model
+     - setup +783.9 ps, hold +101.8 ps
+   * - worst slack at the chip top's ports, FF model
+     - setup +925.2 ps, hold +67.3 ps
+   * - netlist in Yosys
+     - 78,831 cells
+
 Rebuilding the routed database
 ==============================
 
@@ -616,20 +675,22 @@ sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
    * - synthesis to placement, 4 threads
      - 1,065 s
      - CI dry run at d7339c8
-   * - detailed routing, 8 threads
-     - 2 h 46 min, peak memory 27.8 GB
-     - run04
-   * - ``make final`` from a clean checkout, 8 threads
-     - about 4 h
-     - run04
+   * - detailed routing, 14 threads
+     - 2 h 3 min, peak memory 30.5 GB
+     - run05
+   * - ``make final`` from a clean checkout, 8 threads and 14 for detailed
+       routing
+     - 3 h 30 min
+     - run05
    * - final stage again, views, ``signoff run`` and the project's checks
      - 49 min
      - run04
    * - eco stage and the three global routing passes
-     - not measured
-     - none
+     - not measured apart, inside the run05 total
+     - run05
 
-The flow of run04 had one global routing pass, no eco stage and routed on 8
-threads. From commit a308de8 global routing runs three passes, the eco stage
-routes again, and both routing stages use ROUTE_THREADS (14 by default), so
-the times of run04 are a guide only until the next run replaces them.
+The run05 total includes the three global routing passes and an eco stage
+that added no cell and did not route. An eco stage that adds cells also
+routes, and costs about as much as the last iterations of a full route. The
+time of the final stage with the views, ``signoff run`` and the project's
+checks was not recorded for run05, and the run04 figure stands for it.

@@ -2,18 +2,20 @@
 Halmstad-XC remaining risks at hand-off
 =========================================
 
-Halmstad-XC is handed over from run04, the frozen RTL (f9d228c) on the
-outline fixed at RTL freeze, routed with flow commit 3688dec and put through
-the sign-off command at commit 7e9de88. The verdict of that run was SIGNOFF
-FAIL, and the design is not signed off. The next run (run05) rebuilds the
-routed database with the flow of commit a308de8, which repairs hold in both
-modes after global routing, adds an eco stage on the routed database, places
-the M8 and M9 straps at a 10.8 um pitch (21.6 um in run04) and sets the early
-offsets of the skew schedule to -45 ps (-60 ps in run04).
+Halmstad-XC is handed over as release 1.0 from run05. It is the frozen RTL
+(f9d228c) on the outline fixed at RTL freeze, routed with the flow of commit
+a308de8 from a clean clone and put through ``make signoff`` at commit
+696f6f4, whose flow, constraints and RTL are those of a308de8. The routed
+block has 78,821 standard cells of 11,811.0 um2 at a utilization of 51.6%,
+with SLVT on 1.5% of the cells (1,157). The router left no marker. The
+design is not signed off, and the items that stand are listed below.
 
-Every figure below names the run that measured it, and the run05 figures will
-replace those of run04. Figures that rest on the typical-only macro view are
-estimates.
+Against run04, run05 repairs hold in both modes after global routing and
+again in an eco stage on the routed database, places the M8 and M9 straps at
+a 10.8 um pitch (21.6 um in run04) and sets the early offsets of the skew
+schedule to -45 ps (-60 ps in run04). Every figure below names the run that
+measured it, and a figure of an earlier run stands only where run05 has none.
+Figures that rest on the typical-only macro view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -24,24 +26,33 @@ estimates.
      - Run
      - State
    * - clock entry at the northwest corner
-     - 41.5 ps of insertion delay, 17.8 ps of balanced latency budget
-     - run04
+     - 42.0 ps of insertion delay, 17.3 ps of balanced latency budget
+     - run05
      - met
    * - crossbar wire after the macro access
-     - +57.3 ps setup at SS for the whole block, estimate
-     - run04
+     - +64.1 ps setup at SS for the whole block, estimate
+     - run05
      - met
    * - schedule offsets against hold at FF
-     - +2.6 ps in func, -2.2 ps in shift
-     - run04
-     - missed in shift
+     - +5.8 ps in func and in shift
+     - run05
+     - met
+   * - skew schedule against the routed tree
+     - 3 of 20 SRAM clock pins outside the 15 ps tolerance, every pin within
+       the 60 ps window
+     - run05
+     - missed
    * - credit loop without a spare cycle (D2)
      - none at the worst clock phase
      - derived
      - accepted
    * - core reset between a swap and SWAP_DONE (D3)
-     - none, software detects the case
-     - not run
+     - none, the bench case fails
+     - frozen RTL
+     - open
+   * - valid bits kept through a quarantine (E2, E4)
+     - none, the bench cases fail
+     - frozen RTL
      - open
    * - typical-only macro view
      - every figure through a macro is an estimate
@@ -55,11 +66,11 @@ estimates.
 Clock entry at the northwest corner
 ===================================
 
-clk_core enters at the northwest corner, while the banks sit in the middle of
-the block and the egress flops line the east edge. A one-stage trunk of SLVT
-buffers on M6 and M7, with double width and spacing, carries the clock to the
-middle of the macro area, where the balanced tree starts. The 64 gated FIFO
-row branches are balanced against the ungated registers. No late offset is
+clk_core enters at the north end of the west edge, while the banks sit in the
+middle of the block and the egress flops line the east edge. A one-stage trunk
+of SLVT buffers on M6 and M7, with double width and spacing, carries the clock
+to the middle of the macro area, where the balanced tree starts. The 64 gated
+FIFO row branches are balanced against the ungated registers. No late offset is
 scheduled on clk_core, and the far sinks alone set the insertion delay.
 
 The plan first held the balanced latency to 250 ps, to leave room for late
@@ -79,27 +90,27 @@ Latency budget).
      - Limit
      - Run
    * - insertion delay, latest sink
-     - 308.5 ps
+     - 308.0 ps
      - 350 ps
-     - run04
+     - run05
    * - balanced latency
-     - 292.2 ps
+     - 292.7 ps
      - 310 ps
-     - run04
+     - run05
    * - skew among flops without an offset
-     - 26.4 ps
+     - 24.8 ps
      - 80 ps
-     - run04
+     - run05
    * - room flags above the balanced latency
-     - 4.4 to 13.7 ps
+     - 3.6 to 13.9 ps
      - 15 ps
-     - run04
+     - run05
 
-The project's clock check ran on the routed run04 database with extracted
-parasitics at SS. Its item for the 310 ps budget was added after run04 and
-has not yet run on a routed database. Latencies at FF were not measured.
-Any late offset added on clk_core must keep B + L + 15 ps within 350 ps, which
-at the run04 balanced latency leaves at most 42.8 ps.
+The project's clock check ran on the routed run05 database with extracted
+parasitics at SS and reports the balanced latency against the 310 ps budget.
+Latencies at FF were not measured. Any late offset added on clk_core must
+keep B + L + 15 ps within 350 ps, which at the run05 balanced latency leaves
+at most 42.3 ps.
 
 Crossbar wire after the macro access
 ====================================
@@ -140,17 +151,24 @@ edge, back to the table macros at the east end of the macro rows.
      - +92.9 ps
      - run01, estimate
    * - worst setup slack of the block, global routing after repair
-     - +39.4 ps
-     - run04, estimate
+     - +45.7 ps
+     - run05, estimate
    * - worst setup slack of the block, routed and extracted
-     - +57.3 ps
-     - run04, estimate
+     - +64.1 ps
+     - run05, estimate
+   * - least setup slack at a scheduled pin, bank 0 read address
+     - +78.2 ps
+     - run05, estimate
+   * - setup slack at the table rclk pins, table 0 and table 1
+     - +91.4 and +134.1 ps
+     - run05, estimate
 
-The run04 record gives the worst slack of the whole block, not the slack of
-each of the fixed paths after routing. The skew schedule names the table read
-paths as those with the least setup slack. In run04 the table rclk pins were
-intended 60 ps early and landed 61.7 and 62.9 ps early. From run05 they are
-intended 45 ps early, so those paths get about 15 ps less time than in run04.
+The slacks at the scheduled pins are those of the Halmstad-XC skew schedule,
+the worst of the paths launched or captured at each pin on the routed run05
+database. The table read paths, which the schedule set 45 ps early for their
+setup, are not the tightest of them. The table rclk pins landed 43.2 and
+59.8 ps early, and the bank read address paths keep less. The worst path of
+the whole block does not end at a scheduled pin.
 
 Schedule offsets against hold at FF
 ===================================
@@ -158,11 +176,13 @@ Schedule offsets against hold at FF
 The early offsets that help the macro paths move margin onto hold at FF. The
 bank and table wclk pins are clocked early so that the 50 ps macro hold is met
 without hold buffers, and the bank rclk pins 30 ps early for the read address
-hold. Hold is repaired at FF in both modes after the tree (8 ps margin). From
-commit a308de8 it is repaired again in both modes during global routing
-(12 ps margin) and on the routed and extracted database by the eco stage
-(2 ps margin). The first flops of the synchronizers have no hold check, since
-they sample at any phase of their source.
+hold. In run05 hold was repaired at FF in both modes after the tree (8 ps
+margin), again in func, shift and func mode on global-route parasitics
+(12 ps margin), and checked by the eco stage on the routed and extracted
+database (2 ps margin). The eco stage found every endpoint above its margin,
+added no cell and left the routing as it was. The first flops of the
+synchronizers have no hold check, since they sample at any phase of their
+source.
 
 .. list-table::
    :header-rows: 1
@@ -173,33 +193,73 @@ they sample at any phase of their source.
      - Limit
      - Run
    * - hold WNS at FF, func
-     - +2.6 ps
+     - +5.8 ps
      - 0 ps
-     - run04
+     - run05
    * - hold WNS at FF, shift
-     - -2.2 ps on 3 of 20,122 endpoints
+     - +5.8 ps
      - 0 ps
-     - run04
+     - run05
+   * - hold WNS at SS, func and shift
+     - +29.6 and +27.0 ps
+     - 0 ps
+     - run05
    * - hold buffer area
-     - 2.52% (4,044 buffers, 294.8 of 11,721.4 um2)
+     - 3.26% (5,280 buffers, 384.9 of 11,811.0 um2)
      - 8%
-     - run04
-   * - SRAM clock pins within 15 ps of intended
-     - 15 of 20
-     - 20 of 20
-     - run04
-   * - SRAM clock pins within 60 ps of balanced
-     - 13 of 20, worst 74.4 ps early (table 0 wclk)
-     - 20 of 20
-     - run04
+     - run05
+   * - least hold slack at FF at a scheduled pin, bank 4 write data
+     - +5.8 ps
+     - 0 ps
+     - run05
 
-The shift-mode miss lies on scan hops (align_err_gray[127] to
-align_err_gray[106] the worst). In run04 the hold stage repaired shift mode on
-placement parasitics only and the repair after global routing timed func mode
-only. The -45 ps offsets of run05 give up 15 ps of early offset at the macro
-write pins, which the hold repair has to pay in buffers. Neither the hold
-slack after the eco nor the hold buffer share of run05 has been measured.
-Capture in scan mode is not a timed mode and has no hold check of its own.
+Hold at FF in shift mode, which run04 missed by 2.2 ps on scan hops, is met
+in run05 and is closed. The -45 ps offsets give up 15 ps of early offset at
+the macro write pins against run04, and the hold buffers rose from 4,044
+(2.52%) in run04 to 5,280 in run05, still well under the limit. Capture in
+scan mode is not a timed mode and has no hold check of its own.
+
+Skew schedule against the routed tree
+=====================================
+
+On run05's routed database every loop flop and 17 of the 20 SRAM clock pins
+lie within 15 ps of their intended latency, and every entry lies within the
+60 ps window (Halmstad-XC skew schedule, section Results). Three pins miss the
+tolerance, so the schedule does not yet match the routed clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 26 18
+
+   * - Pin
+     - Clock
+     - Error against intended
+     - Run
+   * - bank 1 rclk
+     - clk_core
+     - -16.9 ps
+     - run05
+   * - table 0 wclk
+     - hclk
+     - +31.7 ps
+     - run05
+   * - table 1 wclk
+     - hclk
+     - +32.6 ps
+     - run05
+
+The two tables sit at the east ends of the macro rows, and the hclk tree has
+no net between its port and its root whose arrival suits their taps. Table 0
+wclk kept a late feed from the root. Table 1 wclk was fed from the port net
+through 140 um of wire, which placement parasitics priced 32 ps slower than
+the routed wire. A last tree step that moves a late tap to an earlier net and
+gives an early tap delay buffers put both within 2 ps after the tree on a copy
+of run05's placed database. It has not been routed, and it does not address
+the shift of bank 1 rclk between placement parasitics and routed wire.
+
+The paths that set the offsets keep at least 78.2 ps of setup slack at SS and
+5.8 ps of hold slack at FF, and the three misses cost no timing in run05. Note
+that table 1 rclk landed 59.8 ps early, 0.2 ps inside the 60 ps window.
 
 Credit loop without a spare cycle (D2)
 ======================================
@@ -237,6 +297,9 @@ The phase run sweeps the clk_core to clk_rad phase over at least eight steps
 of a clk_rad period and expects a throughput of 100% at each. The gate-level
 runs use cells without delay. No simulation with back-annotated delays was
 run, and the loop is shown only by derivation and zero-delay simulation.
+These bench figures predate the quarantine run, which was added later and
+fails (section Valid bits kept through a quarantine). No bench figures of the
+run05 sign-off are recorded here.
 
 Core reset between a swap and SWAP_DONE (D3)
 ============================================
@@ -253,9 +316,33 @@ The block does not prevent this, because withdrawing a release would need a
 second handshake from the core to the rad side after its reload. Software can
 detect the case after SWAP_REFUSED, since a port that was quarantined before
 the request reads QUARANTINED 0, and must then request the swap again at once
-(Halmstad-XC integration notes, section Software sequence). The bench of
-run04 has no case that resets the core inside this window, and the behaviour
-has been found by reasoning only (Halmstad-XC design review, D3).
+(Halmstad-XC integration notes, section Software sequence).
+
+The bench case for it (undone_release in the quarantine run) resets the core
+4.5, 6.5 and 8.5 ns after the grid of the swap begins, and it fails on the
+frozen RTL (Halmstad-XC design review, D3). Where the reset undoes the swap,
+the released port sends words of two grids earlier as valid traffic. Where
+hclk takes SWAP_DONE first, from about the first hclk edge after the swap
+applies, the swap stands and SWAP_REFUSED is not reported. That is earlier
+than the 11 to 16 ns that the interface gives.
+
+Valid bits kept through a quarantine (E2, E4)
+=============================================
+
+A port that restarts at another offset is quarantined, but in release 1.0 its
+valid bits survive the quarantine. When port 3 restarts 14 slots into its
+grid, the half of the cut grid still holds the words of two grids earlier with
+their valid bits set, and the old table can read one of them before the new
+grid overwrites it (E2). When a port moves and a swap for the next grid
+releases it, the new table can read the half that still holds the grid of the
+previous offset (E4). In both cases a word is sent a second time as valid
+traffic.
+
+The bench cases for E2 and E4 are in the quarantine run and fail on the frozen
+RTL, together with that of D3. They stay in as listed misses. The fix, which
+clears a port's valid bits when it enters quarantine, was not made before the
+closure run and is not in release 1.0. While the quarantine run fails, the
+mutant and coverage checks are blocked, because both take only passing runs.
 
 Typical-only macro view
 =======================
@@ -286,12 +373,12 @@ kit has none. The figures in this table are estimates for that reason.
      - +119, +390 and +92.9 ps
      - run01
    * - setup slack at SS of every path through a macro (worst of the block)
-     - +57.3 ps
-     - run04
+     - +64.1 ps
+     - run05
    * - hold WNS at FF in func, macro pins included, and the wclk offsets set
        for it
-     - +2.6 ps
-     - run04
+     - +5.8 ps
+     - run05
    * - power on the workload run
      - 77.4 mW, 55.7 mW of it in the macros with 1.5 mW added to each
      - run04 sign-off
@@ -321,6 +408,9 @@ the table that the sign-off power check still writes, feeds each net over its
 M9 straps and takes the platform's resistances. The platform gives none for
 M8 and M9, which take M7's sheet resistance as an estimate.
 
+.. run05 IR figures to be filled
+   run05 figures follow from the project's check after sign-off
+
 .. list-table::
    :header-rows: 1
    :widths: 48 16 16 20
@@ -342,8 +432,8 @@ M8 and M9, which take M7's sheet resistance as an estimate.
      - 2.41%
      - run04 sign-off
    * - own script, 10.8 um straps
-     - not run
-     - not run
+     - not recorded
+     - not recorded
      - run05
 
 The drop with 1.5 mW per macro, as the specification takes it, has not been
@@ -363,33 +453,47 @@ Items of signoff/pending
      - Figure
      - Action
      - State
-   * - halmstad_xc:slack:hold/shift/FF
-     - -2.2 ps on 3 of 20,122 endpoints, run04
-     - hold repair in shift mode at global routing and in the eco stage from
-       commit a308de8
-     - open until run05
-   * - halmstad_xc:power:run
+   * - ``halmstad_xc:power:run``
      - the tool refuses a macro power of 0.0 mW and still writes its table
      - the table feeds the project's IR script
      - fault of the tool
-   * - halmstad_xc:ir:run
+   * - ``halmstad_xc:ir:run``
      - the tool refuses the same setting, own script 1.84% VDD and 1.75% VSS,
        run04
      - section Static IR drop
      - fault of the tool
-   * - skew_schedule
-     - 15 of 20 SRAM pins within 15 ps and 7 outside the 60 ps window, run04
-     - early offsets of -45 ps from commit a308de8
-     - open until run05
-   * - clock_budget
-     - clk_core balanced latency 292.2 ps against 250 ps, run04
-     - the plan now derives a 310 ps budget, which run04 meets by 17.8 ps
-     - row written against the former budget
-   * - ci_time
+   * - ``skew_schedule``
+     - 17 of 20 SRAM clock pins within 15 ps and all within the 60 ps window,
+       run05
+     - tree-stage step for the hclk taps, run on the placed database only
+     - open
+   * - ``halmstad_xc:bench:run/test=quarantine*``
+     - the cases of D3, E2 and E4 fail on the frozen RTL
+     - RTL fixes after release 1.0
+     - open
+   * - ``halmstad_xc:gatesim:*quarantine*``
+     - the same cases on the synthesized and final netlists
+     - as above
+     - open
+   * - ``halmstad_xc:mutants``
+     - blocked while the quarantine run fails, 27 of 30 and 19 of 20 at
+       b358ba2
+     - section Other open points
+     - blocked
+   * - ``halmstad_xc:coverage``
+     - blocked while the quarantine run fails, 98.9% of lines and 98.3% of
+       branches at a66c9a7
+     - none until the quarantine run passes
+     - blocked
+   * - ``ci_time``
      - 21.5 minutes against the 20-minute aim, dry run at d7339c8
      - CI on 8 threads for the flow and 6 for the bench from commit 100874d,
        not yet timed
      - open
+
+Hold at FF in shift mode (key halmstad_xc:slack:hold/shift/FF) and the
+clk_core balanced latency (key clock_budget) were taken off the list after
+run05, which met them with +5.8 ps and 292.7 ps against 310 ps.
 
 Other open points
 =================
@@ -401,9 +505,15 @@ Other open points
    * - Point
      - State
    * - surviving mutants
-     - Four of the current draw survive (15, 21, 26 and 94), and no input was
-       found that tells them from the design. The mutant check passed at
-       a66c9a7 with 27 of 30 and 19 of 20 in control.
+     - Four of the current draw survive (15, 21, 26 and 94).
+       ``scripts/prove_mutants.sh`` proves each of them equivalent to the
+       design by formal induction from the zero state. The mutant check
+       caught 27 of 30 and 19 of 20 in control at b358ba2, with the bench
+       before the quarantine run, and is blocked while that run fails.
+   * - statements asked for by the design review
+     - E1, E3 and E5 to E7 and E10 ask for the behaviour to be stated in the
+       plan or the interface, which has not been done. E6, E7 and E10 have
+       no bench case.
    * - views of the shift mode
      - The Liberty models hold the func mode only.
    * - scan chain list

@@ -174,7 +174,7 @@ Skew schedule, routed
 The clk_core balanced latency is 292.7 ps against the budget of 310 ps, and
 the insertion delay 308.0 ps against the limit of 350 ps. With the offsets at
 -45 ps every SRAM clock pin now lies within the 60 ps window, and 17 of the
-20 lie within 15 ps of intended, as does every loop flop (at most 13.8 ps).
+20 lie within 15 ps of intended, as does every loop flop (at most 13.9 ps).
 Three pins miss the tolerance:
 
 .. code-block:: text

@@ -58,3 +58,23 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers, drc pass
      - 11,721.4
      - run04_frozen_outline.rst
+   * - run05
+     - f9d228c (frozen), flow a308de8
+     - final database, GDS, full sign-off (release 1.0)
+     - +64.1
+     - 0
+     - +5.8 (shift +5.8)
+     - 0
+     - 0 router markers
+     - 11,811.0
+     - run05_closure.rst
+   * - run05 tree-stage fix
+     - f9d228c (frozen), run05's placed database
+     - clock tree only, not routed
+     - +93.0 (placement parasitics)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - not measured
+     - run05_closure.rst, section Tree-stage fix for the hclk taps
