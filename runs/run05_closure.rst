@@ -211,3 +211,93 @@ tree, with placement parasitics:
 It was not routed, so whether the two table wclk pins hold their place
 through routing is not known, and the bank 1 rclk shift between placement
 parasitics and the routed wires is not addressed by it.
+
+Sign-off
+========
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in the project's own
+checkout at commit 3c36db7, with build/ pointing at run05's build. make
+rebuilt no stage and wrote the views, and the sign-off command ran every
+check in about an hour:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, equiv, crossings, macros,
+         lvs, parasitics, electrical, slack, corners, routing, drc, rtl,
+         constrained, clocks, exceptions, sdc, goals
+   OPEN  bench        16 of 17 items passed   (quarantine run: E2, E4, D3)
+   OPEN  coverage     1 of 2 items passed     (needs every run to pass)
+   OPEN  mutants      0 of 1 items passed     (needs every run to pass)
+   OPEN  gatesim      22 of 24 items passed   (quarantine run on both netlists)
+   OPEN  power        0 of 1 items passed     (tool: macro_mw = 0.0 refused)
+   OPEN  ir           0 of 1 items passed     (tool: the same)
+   figures: setup_slack_ns=0.064115 hold_slack_ns=0.00575 die_area_um2=30078
+            cell_area_um2=11811 wire_length_um=5.1892e+05 synth_cells=64092
+   SIGNOFF OPEN halmstad_xc (not signed off): 22 passed; open: bench, coverage,
+   mutants, gatesim, power, ir
+
+An earlier start of the same command at 696f6f4 was stopped after its slack
+check had failed only on the pending row for shift-mode hold, under which
+nothing failed any more. The row was removed (61a50fe) and the command
+started again. A ``--release`` run at 696f6f4 on the same database ended
+SIGNOFF FAIL with 21 checks passed, since the release bars admit no open item:
+bench, coverage, mutants, gatesim, power and ir as above, slack on the same
+stale row, and record because power_mw was no longer measured.
+
+The power check still wrote its table of instances, 62.5 mW in all and
+40.7 mW in the macros. The project's checks on 6_final.odb gave:
+
+.. code-block:: text
+
+   FAIL clock     schedule: bank rclk (bank 1 -16.9 ps), table wclk (+31.7, +32.6 ps)
+   pass cells     vt_mix 1.5% SLVT, hold buffers 3.26%, utilization 51.6%
+   pass scan      all 16 chains flush (729 to 836 flops)
+   pass reset_x   no control output unknown after reset
+   pass mutants   5 of 5 proofs (four survivors equivalent, wiring)
+   pass ir        drop/VDD 0.97% (6.8 mV) at the bank 1 rclk tap
+                  drop/VSS 1.10% (7.7 mV) at the bank 4 wclk tap
+
+The drop fell from 1.84% and 1.75% on run04, with the same script and the
+kit view's macro power, to 0.97% and 1.10%. The worst point is still a clock
+tap between two macros, now at half the drop.
+
+Static IR drop
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M8 and M9 pitch
+     - Macro power
+     - VDD
+     - VSS
+     - Judged by
+   * - run04
+     - 21.6 um
+     - kit view plus 1.5 mW
+     - 2.53%
+     - 2.41%
+     - sign-off command (old limits)
+   * - run04
+     - 21.6 um
+     - kit view
+     - 1.84%
+     - 1.75%
+     - ``scripts/check_ir.tcl``
+   * - run05
+     - 10.8 um
+     - kit view
+     - 0.97%
+     - 1.10%
+     - ``scripts/check_ir.tcl``
+
+Not run or not checked
+======================
+
+The routing branch of the eco stage has not run on this design. The tree-stage
+fix for the hclk taps was judged at the tree stage only. Coverage and mutants
+were not measured, because the quarantine run fails. The hand-off views were
+opened once by ``tests/open_views.sh`` (abstract and both Liberty views in
+OpenROAD with a boundary report, netlist in Yosys), which passed. The
+sign-off command's power and ir checks did not judge anything.
