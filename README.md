@@ -17,7 +17,7 @@ convert for this page).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. Its routed database is run05: the frozen RTL
+Release 1.0 is commit e333783 (tag v1.0). Its routed database is run05: the frozen RTL
 (f9d228c) on the outline fixed at RTL freeze, built from a clean clone of
 a308de8 with build/ empty, and `make signoff` in the project's own checkout at
 commit 3c36db7, which rebuilt nothing because the flow, constraints and RTL
