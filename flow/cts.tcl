@@ -204,6 +204,7 @@ foreach entry $entries {
     set driver [[driver_of [$iterm getNet]] getInst]
     set target [expr {[dict get $balanced $clock] + $offset}]
     dict set intended [get_full_name $pin] $target
+    dict set offsets [get_full_name $pin] $offset
     if {[string match *_tap [$driver getName]]} {
         lappend moved [list $pin $clock $driver]
     } elseif {$offset < -$tolerance} {
@@ -373,6 +374,73 @@ if {!$settled} {
             feed_tap $buffer $net
             $buffer swapMaster [$db findMaster $master]
         }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# taps that no tree net brings within the tolerance
+# A small tree such as hclk has no net between its port and its root near
+# some macros, so a tap there is either far too early or too late. A tap left
+# late moves to the latest tree net that is still early for it, and every tap
+# left early then takes delay buffers at its input, one a round, until it
+# lands within the tolerance.
+foreach clock [dict keys $balanced] {
+    dict set balanced $clock [balanced_latency $clock]
+}
+set arrivals [dict create]
+foreach clock [dict keys $candidates] {
+    foreach net [dict get $candidates $clock] {
+        dict set arrivals $net [source_arrival $net]
+    }
+}
+foreach move $moved {
+    lassign $move pin clock buffer
+    set target [expr {[dict get $balanced $clock] + [dict get $offsets [get_full_name $pin]]}]
+    if {[latency $pin] - $target <= $tolerance} {
+        continue
+    }
+    set current [tap_source $buffer]
+    lassign [$buffer getLocation] x y
+    set base [expr {[latency $pin] - [dict get $arrivals $current] - $wire_delay * [separation $current $x $y] \
+        - ([needs_feed $current $x $y] ? $feed_delay : 0)}]
+    set best ""
+    foreach net [dict get $candidates $clock] {
+        set apart [separation $net $x $y]
+        if {$apart > $radius} {
+            continue
+        }
+        set predicted [expr {[dict get $arrivals $net] + $base + $wire_delay * $apart \
+            + ([needs_feed $net $x $y] ? $feed_delay : 0)}]
+        if {$predicted < $target - $tolerance && ($best eq "" || $predicted > $best_predicted)} {
+            set best $net
+            set best_predicted $predicted
+        }
+    }
+    if {$best ne ""} {
+        feed_tap $buffer $best
+    }
+}
+for {set round 0} {$round < $::env(CTS_TAP_DELAY_LIMIT)} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach clock [dict keys $balanced] {
+        dict set balanced $clock [balanced_latency $clock]
+    }
+    set added 0
+    foreach move $moved {
+        lassign $move pin clock buffer
+        set target [expr {[dict get $balanced $clock] + [dict get $offsets [get_full_name $pin]]}]
+        if {[latency $pin] - $target >= -$tolerance} {
+            continue
+        }
+        set name "[$buffer getName]_delay$round"
+        insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list [get_pins [$buffer getName]/A]] \
+            -buffer_name $name -net_name net_$name
+        incr added
+    }
+    if {!$added} {
+        break
     }
 }
 detailed_placement

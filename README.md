@@ -96,6 +96,16 @@ as listed, slack failed only on a pending row for shift-mode hold that run05
 had made stale (removed at 61a50fe), and record failed because power_mw was
 no longer measured. The record of run05 has the details.
 
+## After release 1.0
+
+The commits after release 1.0 change only documents, except one: the tree
+stage's last step for taps that no tree net brings within the tolerance
+(`flow/cts.tcl`, `CTS_TAP_DELAY_LIMIT` in `flow/config.mk`), described in the
+run05 record, section Tree-stage fix for the hclk taps. It was judged after
+the tree on a copy of run05's placed database and has not been routed, so
+`make signoff` at these commits rebuilds from the tree stage onward and has
+not been run. Every figure in this README comes from release 1.0.
+
 ## Layout of the repository
 
 | Folder | Contents |
