@@ -104,7 +104,7 @@ $(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/5_hold.md5
 		$(OPENROAD) -log $(LOG_DIR)/5_hold_func.log flow/hold.tcl
 
 $(BUILD_DIR)/6_groute.md5: $(BUILD_DIR)/5_hold.odb FORCE
-	$(call content_stamp,$< $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl flow/groute.tcl,$(call settings,TIMING_% HOLD_% GROUTE_%),openroad -version)
+	$(call content_stamp,$< $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) $(CTS_SCHEDULE) flow/common.tcl flow/groute.tcl,$(call settings,TIMING_% HOLD_% GROUTE_% CTS_%),openroad -version)
 
 # routed in the first pass, then hold in shift mode, then the functional mode
 # again so that the stage ends with its setup check
@@ -125,11 +125,13 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
 # hold repair on the routed and extracted database, then only the changed nets
 # are routed again
 $(BUILD_DIR)/6_eco.md5: $(BUILD_DIR)/6_route.odb $(TIMING_VIEWS) FORCE
-	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl flow/eco.tcl,$(call settings,TIMING_% ECO_% HOLD_MAX_BUFFER_PERCENT ROUTE_% FINAL_RC_RULES CTS_LOGIC_DONT_USE),openroad -version)
+	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) $(CTS_SCHEDULE) flow/common.tcl flow/eco.tcl,$(call settings,TIMING_% ECO_% HOLD_MAX_BUFFER_PERCENT ROUTE_% FINAL_RC_RULES CTS_%),openroad -version)
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	ECO_STEP=extract $(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco.tcl
-	ECO_STEP=shift ECO_INPUT=6_route.odb ECO_OUTPUT=6_eco_shift.odb \
+	ECO_STEP=schedule ECO_INPUT=6_route.odb ECO_OUTPUT=6_eco_schedule.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_schedule.log flow/eco.tcl
+	ECO_STEP=shift ECO_INPUT=6_eco_schedule.odb ECO_OUTPUT=6_eco_shift.odb \
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_shift.log flow/eco.tcl
 	ECO_STEP=func ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco_placed.odb \
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_func.log flow/eco.tcl

@@ -141,7 +141,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rad] -to [get_pin
 set_false_path -hold -from [get_clocks clk_rad] -to [get_pins *stage1_q*/D]
 # The valid bits are read on clk_core without a synchronizer. The read-phase
 # window keeps every read at least two slot times away from the write of its
-# bit, so one clk_core period bounds it.
+# bit, and the clears at a quarantine, a release and a withdrawal come where
+# no read selects a changing bit, so one clk_core period bounds it.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins g_bank*.u_bank.valid_q*/CLK] -to [get_clocks clk_core]
 # valid bits stay still while they are read
 set_false_path -hold -from [get_pins g_bank*.u_bank.valid_q*/CLK] -to [get_clocks clk_core]

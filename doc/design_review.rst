@@ -15,12 +15,15 @@ requirements, the specification and the interface document, with each case
 worked step by step. The tests named are runs of the top-level testbench and
 the project's own flow checks.
 
-The RTL was frozen for the closure run (run05) before the E cases were
-written, so no finding below has an RTL fix yet. The bench cases for D1, D3,
-E1 to E5 and E8 were written from the findings and run on the frozen RTL. Those
-for D3, E2 and E4 fail and stay in the quarantine run as listed misses, so
-that run fails, and the mutant check, which needs every run to pass with no
-mutant on, is blocked until they are fixed.
+The bench cases for D1, D3, E1 to E5 and E8 were written from the findings
+and run on the RTL frozen for run05, where those for D3, E2 and E4 failed.
+The RTL was then changed for D3, E2 and E4 alone, and the quarantine run
+passes with its cases unchanged. Cases for E6 and E7 were added to the
+reset_rad run. F1 to F5 and M1 to M5 come from a reading of the changed
+modules by a reader who had no part in the changes, given only the
+requirements, the specification and the interface, with each case worked
+step by step and one short simulation of the ingress port and bank. The
+serious findings F1 and F2 changed the E2 fix before it was released.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +220,13 @@ mutant on, is blocked until they are fixed.
        reloads the old table, but the release taken by the rad side stands,
        so port 2 is read under a table made for its previous offset.
      - moderate
-     - Open. Withdrawing a release would need a second handshake from the
-       core to the rad side after its reload. Software can detect the case
-       after SWAP_REFUSED, since a port that was quarantined reads
-       QUARANTINED 0, and must request the swap again at once.
+     - Fixed. The release is provisional on the rad side until the core
+       commits it, after hclk has taken SWAP_DONE. The core's flush after a
+       reset quarantines a provisionally released port again and clears its
+       valid bits. The core answers done 8 core cycles after the apply, so a
+       reset up to about 11 ns after the timer edge undoes the swap. A reset
+       between hclk taking SWAP_DONE and the commit leaves the swap standing
+       with the port quarantined, which is safe and shown by QUARANTINED.
      - quarantine (undone_release: core reset 4.5, 6.5 and 8.5 ns after the
        grid of the swap begins), fails. Where the reset undoes the swap, the
        released port sends words of two grids earlier as valid. Where hclk
@@ -249,10 +255,13 @@ mutant on, is blocked until they are fixed.
        3 slot 20 for output 5 slot 10) before the new grid writes it, so the
        word is sent as valid a second time. A late restart does the same.
      - serious
-     - Open. Entering quarantine must clear the port's valid bits. The RTL
-       change comes after the closure run.
-     - quarantine (early and late restart of port 3), fails: the word of
-       port 3 slot 20 leaves again two output grids later.
+     - Fixed. A shadow count keeps the old cadence for two grids after the
+       restart, clearing each valid bit when the old grids would have
+       written it. The words
+       beyond the cut are cleared before any read of them, and the cut
+       grid's own words stay valid within their old windows, as the model
+       expects.
+     - quarantine (early and late restart of port 3), passes
    * - E3
      - A valid start word that moves a port's offset is written with the
        lock and quarantine state from before it or after it. Judged before,
@@ -269,9 +278,12 @@ mutant on, is blocked until they are fixed.
        from the half that still holds the offset-10 grid with valid bits, and
        sends that word a second time.
      - serious
-     - Open, with the same fix as E2.
-     - quarantine (port 2 moves and a SWAP for the next grid follows), fails:
-       port 2 slot 40 leaves again one output grid later.
+     - Fixed, except a narrow case. The release clears every valid bit of
+       the port's bank and stops the shadow count, since all bits still set
+       then belong to words from before the quarantine. A read by the new table of a source slot with
+       t from 69 to 74, in the first output slots of the first grid after a
+       restart, can come before that clear, and the interface lists it.
+     - quarantine (port 2 moves and a SWAP for the next grid follows), passes
    * - E5
      - A swap is accepted far ahead and rst_ahb_n is pulsed before it
        applies. The plan does not say whether the core keeps the captured
@@ -287,18 +299,21 @@ mutant on, is blocked until they are fixed.
        swap is no longer pending at the core, while the release is not taken
        on the rad side, so every port stays quarantined.
      - moderate
-     - Open in the interface, which should state SWAP_DONE with no release
-       for this window. Traffic stays safe.
-     - not written
+     - None in the RTL. The plan and the interface state SWAP_DONE with every
+       port quarantined for a rad reset after the apply. Traffic stays safe.
+     - reset_rad (rad reset after a swap applies)
    * - E7
      - If the grid timer took the rad reset asynchronously, a first
        synchronizer stage could capture a Gray value that reads as the next
        tick, and the core would apply a pending swap and report SWAP_DONE
        instead of SWAP_REFUSED.
      - moderate
-     - The plan should state that the timer and its Gray count clear
-       synchronously. Not checked against the RTL.
-     - not written
+     - None needed. The RTL's timer and Gray count clear synchronously one
+       clk_rad edge after the rad reset is seen, and flush_req_rad rises with
+       the reset, so the core sees the restart first. The plan states it.
+     - reset_rad (rad reset at phases around the tick, swap armed for the
+       next grid). A first synchronizer stage that captures a mix of old and
+       new Gray bits cannot be produced in this simulation.
    * - E8
      - A port is released at slot 8 of grid G and quarantined again by its
        first start at slot 12. The port status snapshot on hclk may never see
@@ -319,6 +334,92 @@ mutant on, is blocked until they are fixed.
      - When a slip skips grid G, a swap applies at G+1, so the release and
        the first valid words come one grid later than the interface states.
      - minor
-     - Open in the interface, whose figures should count from the grid at
-       which the swap applies.
+     - None in the RTL. The interface counts every figure of a swap from the
+       grid at which it applies.
+     - not written. No run lets a swap fall on a slipped grid, so the case
+       rests on the text and on the swap run's refusal rules.
+   * - F1
+     - A port at offset 10 restarts at offset 40 in grid M. Its first
+       quarantined grid writes word and valid 0 at {0, 26} at 64M + 68, while
+       the old table reads that address for output slot 0 of grid M + 1
+       between 64M + 66.5 and 69.5. The macro read meets the write, and the
+       valid bit can be taken as 1 over corrupt data with a correct CRC.
+     - serious
+     - Fixed. Only valid words are written into the macro, so a quarantined
+       port writes valid bits of 0 but no data, and a read that meets such a
+       write takes a stable word, intact or as idle.
+     - quarantine (early and late restarts), passes. The macro's simulation
+       model does not mark a read that meets a write, so no run showed the
+       corruption before the fix.
+   * - F2
+     - Same restart. Grid M - 1's slot 50 sits at {1, 50} and leaves in
+       output grid M. The next write there comes at the new offset at
+       64M + 156, but the old table reads {1, 50} again for output grid
+       M + 2 at 64M + 130.5, and the word leaves a second time as valid.
+     - serious
+     - Fixed. The shadow count clears {1, 50} at 64M + 124, where the old
+       cadence would have written it.
+     - quarantine (early and late restarts), passes. No case reads that
+       address a grid later with an offset moved upward, so the fix rests
+       on the reasoning above and the E2 cases.
+   * - F3
+     - The first E2 fix cleared the cut grid's half beyond the cut at the
+       restart. A word of grid M - 2 read by a PHASE 0 entry (t = 70,
+       output slot 37) could then see its valid bit change during the read.
+     - moderate
+     - Removed with that fix. The shadow count clears each bit at its old
+       write time, which the read windows already keep 2 slot times away.
+     - as F2
+   * - F4
+     - The interface said that a rad reset more than 1 ns after the timer
+       edge that starts grid G finds the swap applied. The swap applies at
+       the core's first table read of G, up to 4 ns after the edge plus the
+       core's lag, so a later reset can still refuse it.
+     - moderate
+     - Interface corrected: refused for a reset more than one clk_core
+       period before the edge, applied for one after the first table read,
+       either in between.
+     - reset_rad (E7 phases, refusal required before the window; E6 delays
+       of 5.5, 12.5 and 19.5 ns, SWAP_DONE required)
+   * - F5
+     - The interface's core reset row said the ports are not quarantined
+       after a core reset, while a release that the core had not committed
+       is withdrawn.
+     - moderate
+     - Interface corrected.
+     - quarantine (undone_release)
+   * - M1
+     - The commit time was given as about 30 ns, with no bounds.
+     - minor
+     - Interface gives 29 to 38 ns plus the core's lag, derived and not
+       measured.
+     - not measured
+   * - M2
+     - The plan said that a rad reset drops an owed commit. A commit owed
+       after the reset is still sent.
+     - minor
+     - Plan corrected. The late commit has no effect, since the reset left
+       no release provisional.
+     - not written
+   * - M3
+     - The interface said the core decides on a SWAP write within 4 core
+       cycles. After a swap that took effect, the next request waits for
+       the commit, up to about 15 ns.
+     - minor
+     - Interface qualified. No outcome changes, since the next grid is
+       128 ns away.
+     - not written
+   * - M4
+     - The plan placed the release clear at the edge at which the port
+       leaves quarantine. The RTL clears at the next edge, with the first
+       valid word.
+     - minor
+     - Plan wording corrected.
+     - quarantine, passes
+   * - M5
+     - After a core reset that leaves the swap standing with its ports
+       quarantined again, the standby macro holds the old table, so
+       requesting the swap again needs the table written first.
+     - minor
+     - Interface states the step.
      - not written

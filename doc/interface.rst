@@ -550,22 +550,34 @@ later as one of:
 * SWAP_DONE. The standby table and all eight standby capacities are active
   from output grid G, or from the next grid sent if G was skipped by a slip.
   ACTIVE_IDX flips and ACTIVE_CAP takes the standby values. Each quarantined
-  port whose offset equals its STANDBY_OFFSET is released.
+  port whose offset equals its STANDBY_OFFSET is released. Every figure below
+  that counts from grid G counts from the grid at which the swap applies,
+  G + 1 or later after a slip.
 * SWAP_REFUSED. Nothing changes. The swap is refused when, as the core decides
   on it, (G - n) mod 65536 is 0 or at least 32768, with n the timer grid
   number, or when the core is flushing or reloading. A swap that was accepted
-  is cancelled by a core or rad reset before SWAP_DONE is set, and this is
-  also reported as SWAP_REFUSED.
+  is cancelled by a rad reset before it applies and by a core reset before
+  the core answers done, and this is also reported as SWAP_REFUSED.
+
+A rad reset that falls more than one clk_core period before the timer edge
+that starts grid G refuses a swap armed for G. One that falls after the
+core's first table read of grid G, at most 4 ns after that edge plus the
+core's lag, finds the swap applied, so SWAP_DONE is set while every port is
+quarantined. In between either outcome may occur.
 
 The core decides within 4 core cycles of the end of the SWAP write's data
 phase, on a grid number that trails the timer by up to 3 core cycles. The swap
 is therefore refused if the timer edge that starts grid G comes 1 ns or more
 before the end of the data phase, and accepted if it comes 2 ns or more after
-it. In between, either outcome may occur.
+it. In between, either outcome may occur. After a swap that took effect,
+the core takes the next request only once the release commit has ended, up
+to about 15 ns after hclk took SWAP_DONE, which cannot change an outcome
+because the next grid is 128 ns away.
 
-A swap applies at the first table read of output grid G. SWAP_DONE can be read
-in IRQ_STATUS from the third hclk edge after that, 11 to 16 ns after the timer
-edge that starts grid G when the core has no lag. At the same edge SWAP_PENDING
+A swap applies at the first table read of output grid G, and the core answers
+done 8 core cycles later. SWAP_DONE can be read in IRQ_STATUS from the third
+hclk edge after that answer, 19 to 24 ns after the timer edge that starts
+grid G when the core has no lag. At the same edge SWAP_PENDING
 clears and, for a swap that took effect, the hclk copies of ACTIVE_IDX and
 ACTIVE_CAP change, so STATUS and ACTIVE_CAP show the outcome one hclk cycle
 after IRQ_STATUS does, as ahb_irq rises. SWAP_REFUSED takes the same path from
@@ -576,7 +588,14 @@ The release of a quarantined port takes effect at most 10 clk_rad cycles after
 the timer edge that starts grid G, and the port's words are valid words from
 then on. Every valid word of a released port is therefore carried from output
 grid G + 2. In output grid G + 1, words that it sent in the first 10 slot times
-of timer grid G can still leave as idle words.
+of timer grid G can still leave as idle words. At the release the port's words
+from before its quarantine are dropped from its bank, so none of them leaves
+under the new table, except in the case given in section Where requests meet.
+
+The release is provisional until hclk has taken SWAP_DONE and the core has
+committed it on the rad side, 29 to 38 ns after the timer edge plus the
+core's lag (derived from the synchronizer latencies, not measured). A core
+reset before then quarantines the released ports again.
 
 Reload
 ------
@@ -616,7 +635,8 @@ the synchronizer's recovery time after the reset pin rises.
    * - rst_rad_n
      - Ingress words are dropped. The egress ports are idle with eg_cap and
        eg_crc at 0. PORT_STATUS reads end in ERROR once RAD_RESET is set, at
-       most 3 hclk cycles after rst_rad_n falls. A pending swap is cancelled.
+       most 3 hclk cycles after rst_rad_n falls. A pending swap that has not
+       applied is cancelled.
      - The timer holds slot 0 of grid 0 until the third rising clk_rad edge
        and counts from there, so grid M starts at edge 3 + 64M. ig\_ words
        are taken from edge 3, and a start word on that edge gets offset 0.
@@ -627,10 +647,12 @@ the synchronizer's recovery time after the reset pin rises.
    * - rst_core_n
      - CORE_BUSY is set. The egress ports send the words already in their
        FIFOs until the flush reaches them, then idle words. A pending swap is
-       cancelled.
+       cancelled unless the core has answered done.
      - The core reloads the active index and capacities from hclk, completes
        the flush and starts at the next tick with the same table. The ports
-       are not quarantined, so traffic resumes without software action.
+       keep their state, so traffic resumes without software action, except
+       a port whose release the core had not yet committed, which is
+       quarantined again with its bank's valid bits cleared.
 
 Where requests meet
 ===================
@@ -680,19 +702,34 @@ Where requests meet
      - The write ends OKAY and the swap is refused (SWAP_REFUSED).
    * - swap due at a grid that a slip skipped
      - It takes effect at the next grid sent.
-   * - core or rad reset while a swap is pending
+   * - core or rad reset while a swap is pending and has not applied
      - Cancelled on both sides, SWAP_REFUSED.
    * - AHB reset while a swap is pending
      - Cancelled if it has not applied yet. The hclk copies reload from the
        core either way, and IRQ_STATUS is cleared by the same reset, so
        nothing is reported.
-   * - core reset after a swap has applied and before SWAP_DONE is set
+   * - core reset after a swap has applied and before the core answers done,
+       8 core cycles later
      - The swap is undone. SWAP_REFUSED is set, the old table and capacities
        are active after the reload, and the two copies of the index and
-       capacities agree. A quarantine release that the rad side had already
-       taken for the swap stands, so a released port is read under the old
-       table until the swap is requested again and completes. This case is
-       open (Halmstad-XC design review, D3).
+       capacities agree. A port that the swap released is quarantined again
+       during the core's flush, with its bank's valid bits cleared.
+   * - core reset after the core has answered done and before the release
+       is committed
+     - Either as above, or the swap stands with SWAP_DONE set while the ports
+       that it released are quarantined again, whichever of the two hclk sees
+       first. Software reads QUARANTINED, writes the active table into the standby
+       macro again (it now holds the old table) and requests a swap again.
+   * - rad reset after a swap has applied
+     - SWAP_DONE is set and the swap stands. The reset quarantines every port
+       and no release is taken, so every port stays quarantined until the
+       next swap.
+   * - swap that applies in the first grid after a port restarted at a new
+       offset
+     - Words of that port from before the restart, with source slots of t
+       from 69 to 74 (Halmstad-XC plan, section Read phase and windows), can leave
+       once more as valid in the first output slots of grid G. A table made
+       by the conservative rule uses no such slot.
    * - port offset changes after software read it and before the swap
      - The change sets QUARANTINE, and the port stays quarantined after the
        swap because its offset differs from STANDBY_OFFSET.

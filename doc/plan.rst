@@ -529,6 +529,44 @@ Both halves are overwritten within two grids, so the outputs fed by the port
 turn idle once its last real words have been read, and no stale word is sent
 again.
 
+Words that came in before a port's quarantine may still leave under the table
+that was active then, but never under a table from a later swap, and never
+twice (Halmstad-XC design review, E2, E4, F1 and F2). The port therefore
+works as follows:
+
+* Only valid words are written into the macro. A quarantined port writes
+  the valid bits of its grids at the new offset (all 0) but no data, since
+  those writes are out of step with the old table's reads and would
+  otherwise change a word while it is read. A read that meets such a write
+  takes a stable word, either intact or as idle.
+* When a start word quarantines a port that was counting grids, a shadow
+  count takes over the old cadence for two grids (128 slot times) and clears
+  each valid bit at the edge at which the old grids would have written it.
+  A word then leaves at most once, within its old window, and the words
+  beyond the cut of the cut grid, which are two grids old, are cleared
+  before any read of them. A further restart while the shadow count runs
+  leaves it running, since the port has written no word in between.
+* When a swap releases the port, every valid bit of its bank is cleared and
+  the shadow count stops, at the edge that writes the first word after the
+  release, which keeps its own bit. Any bit still set then belongs to a word
+  from before the quarantine, which the new table was not made for.
+* A withdrawn release (section Quarantine) clears every bit while the core
+  flushes and reads nothing.
+
+The shadow count's clears fall exactly where the old writes would have, so
+the read-phase windows keep every read of the old table at least 2 slot times
+from them. At a release, the old table's last reads of grid G - 1 end by
+64G + 5.5 slot times plus the core's lag, and the release reaches the ports
+at least one slot time later, since both follow the same table read. The new
+table reads words from before the quarantine only for a port that restarted
+in grid G - 1 and only for source slots with t of 64 or more, whose first
+permitted output slots are read up to 10 slot times into grid G (section
+Read phase and windows). For t from 69 to 74, outside the forbidden pairs,
+such a read can come just before or at the release, so that word can leave
+once more as valid when the swap applies in the first grid after the
+restart, and the valid bit read there may be changing. The bench's
+conservative rule uses no such source slot.
+
 Swap and table writes
 ---------------------
 
@@ -549,9 +587,15 @@ request and decides on it one core cycle later:
   active index flips and the active capacities load the standby ones together.
   The table multiplexer follows the index without a register, so word 0 of
   slot 0 already comes from the new table. The core starts the quarantine
-  release (section Quarantine) and answers done. The hclk side then flips its
-  own copy of the index, copies the standby capacities to its active ones and
-  sets SWAP_DONE.
+  release (section Quarantine) and answers done 8 core cycles later. The hclk
+  side then flips its own copy of the index, copies the standby capacities to
+  its active ones and sets SWAP_DONE. Once the core sees the request fall, it
+  commits the release on the rad side.
+
+The 8 cycles place the core's answer after the window in which a core reset
+still undoes the swap, so that a reset up to about 11 ns after the timer edge
+that starts grid G always leaves hclk with the old table (Halmstad-XC design
+review, D3).
 
 The timing of the decision and of SWAP_DONE is given in the interface document
 (Halmstad-XC ports and registers, section Swap).
@@ -572,9 +616,23 @@ A reset of any domain cancels a pending swap (section Resets). The hclk side
 cancels as soon as it sees the reload request that follows a core reset, even
 when the core's done answer is already on its way. The core then reloads the
 index and capacities that hclk still holds, so a swap that applied shortly
-before a core reset is undone and reported as SWAP_REFUSED. At power-on both
-copies hold index 0 and capacities of 0, so every output sends idle grids until
-the first swap.
+before a core reset is undone and reported as SWAP_REFUSED, and the core's
+flush withdraws its release (section Quarantine). A swap whose done answer
+hclk has taken stands after a core reset. A core that sees the request fall
+(software's AHB reset drops it) after it has answered done commits as well,
+because the hclk copies then reload from the core. At power-on both copies
+hold index 0 and capacities of 0, so every output sends idle grids until the
+first swap.
+
+A rad reset after a swap has applied does not undo it, because the core's
+table no longer depends on the rad side. The core answers done, but the rad
+reset has quarantined every port and the core drops the release, so SWAP_DONE
+is reported while every port stays quarantined until the next swap
+(Halmstad-XC design review, E6). A swap that was armed and not yet applied is
+refused. The grid timer and its Gray count clear synchronously, one clk_rad
+edge after the rad reset is seen, while flush_req_rad rises with the reset
+itself, so the core sees the restart no later than the changed grid number and
+never applies an armed swap on it (Halmstad-XC design review, E7).
 
 Quarantine
 ----------
@@ -586,8 +644,8 @@ its grids. A port is therefore quarantined by a rad reset, when a start word
 arrives while it is locked at an offset that differs from the previous grid's,
 and when it locks again at an offset other than its last locked one. The first
 lock after a rad reset always counts as a change. Each case sets the
-QUARANTINE interrupt bit. A quarantined port writes all its words with a valid
-bit of 0.
+QUARANTINE interrupt bit. A quarantined port writes valid bits of 0 and no
+data, and its old words are cleared as section Source validity describes.
 
 A completed swap releases port p only if the port's offset at that moment
 equals STANDBY_OFFSET[p] as carried by the swap. A port whose offset differs
@@ -611,14 +669,30 @@ it has seen it low. A swap that completes while the previous release is still
 in its handshake waits in one slot, and the core takes no new swap request
 until that release has started. A rad reset drops the waiting release.
 
-A core reset drops the request without a release, unless the rad side has
-already sampled it. The ports are then released with the offsets of the swap
-that applied, which the core held stable. One case remains open. A core reset
-between a swap applying and SWAP_DONE reaching hclk undoes the swap, as above,
-but a release already taken by the rad side stands. The released ports are
-then read under the old table, which was made for their previous offsets,
-until the swap is requested again and completes (Halmstad-XC design review,
-D3).
+The rad side takes a release as provisional. The core commits it with a
+second four-phase handshake (release_commit), which it starts once hclk has
+taken SWAP_DONE and the release's own handshake has ended, so that the rad
+side always sees the release first. The core takes no new swap request until
+the commit has ended. A commit pulse on the rad side makes the release final.
+While the rad side sees flush_core high, which a core reset raises at once,
+a port whose release is still provisional is quarantined again and every valid
+bit of its bank is cleared, since the core reloads the table from before the
+swap (Halmstad-XC design review, D3). A release that arrives during the flush
+is not taken.
+
+A core reset therefore ends in one of three states, all consistent:
+
+* before SWAP_DONE is raised, 8 core cycles after the apply: the swap is
+  undone, SWAP_REFUSED is set and the released ports are quarantined again;
+* after hclk has taken SWAP_DONE and before the commit reaches clk_rad: the
+  swap stands and SWAP_DONE is set, but the ports are quarantined again and
+  need another swap;
+* after the commit: the swap and the release stand.
+
+Between the first two, hclk takes whichever of the done answer and the reload
+request it sees first. A rad reset drops a commit that is owed at that
+moment. One owed later, for a swap that applied before the reset, is still
+sent and has no effect, since the reset left no release provisional.
 
 Memories
 ========

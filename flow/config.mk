@@ -155,12 +155,17 @@ export GROUTE_REPAIR_MARGIN := 10
 export GROUTE_SETUP_MARGIN := 5
 # hold in both modes, with room for the step from estimates to extraction
 export GROUTE_HOLD_MARGIN := 12
+export GROUTE_SCHEDULE_TOLERANCE := 8
+export GROUTE_SCHEDULE_ROUNDS := 4
 
 # detailed route
 export ROUTE_END_ITERATION := 32
 
-# eco on the routed database, for endpoints that extraction finds short
+# eco on the routed database, for scheduled sinks and endpoints that
+# extraction finds off
 export ECO_HOLD_MARGIN := 2
+export ECO_SCHEDULE_TOLERANCE := 12
+export ECO_SCHEDULE_ROUNDS := 3
 
 # final
 # the filler takes each flavour's own cells beside that flavour's implant

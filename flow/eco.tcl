@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set step $::env(ECO_STEP)
 set summary $reports/6_eco_slack.txt
 set added_list $results/6_eco_added.txt
+set changed_list $results/6_eco_changed.txt
 
 # parasitics of the routed wires, in a session of their own
 # The extractor replaces the router's patches, so its database is never
@@ -16,7 +17,92 @@ if {$step eq "extract"} {
     if {![file exists $results/6_route.spef]} {
         error "no parasitics were extracted from 6_route.odb"
     }
-    file delete $summary $added_list
+    file delete $summary $added_list $changed_list
+    exit
+}
+
+# scheduled sinks still outside the tolerance on extracted parasitics
+# Their steps are judged by the change that placement estimates give, added
+# to the extracted error, because the changed nets have no extracted wires.
+proc lock_and_legalize {block before} {
+    set locked {}
+    set resized [dict get $::schedule_edits changed]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+if {$step eq "schedule"} {
+    read_corners
+    read_db $results/$::env(ECO_INPUT)
+    foreach corner $::env(TIMING_CORNERS) {
+        read_spef -corner $corner $results/6_route.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC_FUNC)
+    set_layers
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    set_dont_use $::env(DONT_USE)
+    set block [ord::get_db_block]
+    set entries [read_schedule]
+    set ::schedule_edits [dict create names {} added {} changed {} removed {}]
+    set extracted [schedule_errors $entries]
+    schedule_report $reports/6_eco_schedule_before.txt $entries
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set log [open $reports/6_eco_schedule_steps.txt w]
+    # moves nothing on a legal placement, but sets up the legalizer that
+    # insert_buffer calls
+    detailed_placement
+    estimate_parasitics -placement
+    set estimated [schedule_errors $entries]
+    set tolerance $::env(ECO_SCHEDULE_TOLERANCE)
+    set predicted $extracted
+    for {set round 0} {$round < $::env(ECO_SCHEDULE_ROUNDS)} {incr round} {
+        puts $log "round $round, errors predicted from the extracted ones"
+        set edits [schedule_round $entries $predicted $tolerance edelay $log]
+        if {!$edits} {
+            break
+        }
+        lock_and_legalize $block $before
+        estimate_parasitics -placement
+        set now [schedule_errors $entries]
+        foreach name [dict keys $extracted] {
+            dict set predicted $name [expr {[dict get $extracted $name] + [dict get $now $name] - [dict get $estimated $name]}]
+        }
+    }
+    puts $log "predicted after the steps"
+    dict for {name error} $predicted {
+        puts $log [format "%-60s %7.1f ps" $name $error]
+    }
+    close $log
+
+    set file [open $added_list a]
+    foreach name [dict get $::schedule_edits added] {
+        if {[$block findInst $name] ne "NULL"} {
+            puts $file $name
+        }
+    }
+    close $file
+    set file [open $changed_list a]
+    foreach name [lsort -unique [dict get $::schedule_edits changed]] {
+        if {[$block findInst $name] ne "NULL"} {
+            puts $file $name
+        }
+    }
+    close $file
+    write_db $results/$::env(ECO_OUTPUT)
     exit
 }
 
@@ -75,31 +161,37 @@ if {$step eq "shift" || $step eq "func"} {
 load_checkpoint 6_eco_placed.odb
 set_layers
 set block [ord::get_db_block]
-set added {}
-if {[file exists $added_list]} {
-    set file [open $added_list]
-    set added [split [string trim [read $file]] \n]
+proc read_names {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set file [open $path]
+    set names [split [string trim [read $file]] \n]
     close $file
+    return [lsearch -all -inline -not -exact $names ""]
 }
+set added [read_names $added_list]
+set changed [read_names $changed_list]
 set report [open $summary a]
-if {![llength $added]} {
+if {![llength $added] && ![llength $changed]} {
     # nothing to repair, the routed database stands as it is
-    puts $report "eco: no cell added, routing unchanged"
+    puts $report "eco: no cell added or changed, routing unchanged"
     close $report
     file copy -force $reports/6_route_drc.rpt $reports/6_eco_drc.rpt
     write_db $results/6_eco.odb
     exit
 }
 
-# Every net on a new cell is cleared and routed again. The repair sessions
-# ran without the global router, so each of those nets is reconnected while
-# it runs incrementally, which marks it for new guides.
+# Every net on a new, resized or reconnected cell is cleared and routed
+# again. The repair sessions ran without the global router, so each of those
+# nets is reconnected while it runs incrementally, which marks it for new
+# guides.
 global_route -start_incremental
 set cleared 0
-foreach name $added {
+foreach name [lsort -unique [concat $added $changed]] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
@@ -111,7 +203,7 @@ foreach name $added {
     }
 }
 global_route -end_incremental
-puts $report "eco: [llength $added] cells added, $cleared routed nets cleared"
+puts $report "eco: [llength $added] cells added, [llength $changed] changed, $cleared routed nets cleared"
 close $report
 detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {

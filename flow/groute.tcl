@@ -20,6 +20,36 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
 estimate_parasitics -global_routing
 slack_summary $summary "$mode mode, global route parasitics, before repair"
 
+# The schedule is judged again on routed estimates, since placement
+# estimates misprice the long tap feeds, and the taps still outside the
+# tolerance are stepped before any repair.
+set entries [read_schedule]
+if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
+    set ::schedule_edits [dict create names {} added {} changed {} removed {}]
+    schedule_errors $entries
+    schedule_report $reports/6_groute_schedule_before.txt $entries
+    set log [open $reports/6_groute_schedule_steps.txt w]
+    # moves nothing on a legal placement, but sets up the legalizer that
+    # insert_buffer calls, which otherwise crashes here
+    detailed_placement
+    for {set round 0} {$round < $::env(GROUTE_SCHEDULE_ROUNDS)} {incr round} {
+        puts $log "round $round"
+        set errors [schedule_errors $entries]
+        global_route -start_incremental
+        set edits [schedule_round $entries $errors $::env(GROUTE_SCHEDULE_TOLERANCE) gdelay $log]
+        if {$edits} {
+            detailed_placement
+        }
+        global_route -end_incremental -congestion_report_file $congestion
+        estimate_parasitics -global_routing
+        if {!$edits} {
+            break
+        }
+    }
+    close $log
+    slack_summary $summary "$mode mode, global route parasitics, after the schedule steps"
+}
+
 # repair on routed estimates, setup in the functional mode only
 global_route -start_incremental
 if {$mode eq "func"} {
@@ -35,4 +65,6 @@ slack_summary $summary "$mode mode, global route parasitics, after repair"
 if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_checks.txt
 }
+schedule_errors $entries
+schedule_report $reports/6_groute_schedule.txt $entries
 write_db $results/$::env(GROUTE_OUTPUT)

@@ -110,6 +110,35 @@ module halmstad_xc (
         end
     end
 
+    // release commit into clk_rad, four-phase like the release
+    wire        release_commit;
+    wire        commit_seen;
+    reg         commit_seen_q;
+    reg         commit_pulse_q;
+
+    xc_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1)
+    ) u_commit_sync (
+        .clk   (clk_rad),
+        .rst_n (rad_rst_n),
+        .d     (release_commit),
+        .q     (commit_seen)
+    );
+
+    always @(posedge clk_rad or negedge rad_rst_n) begin
+        if (!rad_rst_n) begin
+            commit_seen_q <= 1'b1;
+            commit_pulse_q <= 1'b0;
+        end else begin
+            commit_seen_q <= commit_seen;
+            commit_pulse_q <= commit_seen & !commit_seen_q;
+        end
+    end
+
+    // the core's flush as clk_rad sees it, set by a core reset
+    wire flush_rad;
+
     // offsets are held by the core until the acknowledge
     always @(posedge clk_rad or negedge rad_rst_n) begin
         if (!rad_rst_n) begin
@@ -124,6 +153,9 @@ module halmstad_xc (
     wire [55:0]  bank_waddr;
     wire [511:0] bank_wdata;
     wire [7:0]   bank_wvalid;
+    wire [7:0]   bank_wclear;
+    wire [7:0]   bank_wclear_all;
+    wire [55:0]  bank_wclear_address;
     wire [7:0]   bank_ren;
     wire [55:0]  bank_raddr;
     wire [511:0] bank_rdata;
@@ -150,10 +182,15 @@ module halmstad_xc (
                 .timer_grid_lsb   (timer_grid[0]),
                 .release_pulse    (release_pulse_q),
                 .release_offset   (expected_offset_q[6*port +: 6]),
+                .commit_pulse     (commit_pulse_q),
+                .withdraw         (flush_rad),
                 .bank_wen         (bank_wen[port]),
                 .bank_waddr       (bank_waddr[7*port +: 7]),
                 .bank_wdata       (bank_wdata[64*port +: 64]),
                 .bank_wvalid      (bank_wvalid[port]),
+                .bank_wclear      (bank_wclear[port]),
+                .bank_wclear_all  (bank_wclear_all[port]),
+                .bank_wclear_address (bank_wclear_address[7*port +: 7]),
                 .offset           (port_offset[6*port +: 6]),
                 .locked           (port_locked[port]),
                 .quarantined      (port_quarantined[port]),
@@ -170,6 +207,9 @@ module halmstad_xc (
                 .waddr  (bank_waddr[7*port +: 7]),
                 .wdata  (bank_wdata[64*port +: 64]),
                 .wvalid (bank_wvalid[port]),
+                .wclear      (bank_wclear[port]),
+                .wclear_all  (bank_wclear_all[port]),
+                .wclear_address (bank_wclear_address[7*port +: 7]),
                 .rclk   (clk_core),
                 .ren    (bank_ren[port]),
                 .raddr  (bank_raddr[7*port +: 7]),
@@ -241,7 +281,8 @@ module halmstad_xc (
         .eg_crc        (eg_crc),
         .conflict_gray (conflict_gray),
         .slip_gray     (slip_gray),
-        .underrun_gray (underrun_gray)
+        .underrun_gray (underrun_gray),
+        .flush_rad     (flush_rad)
     );
 
     // registers, swap and counters
@@ -279,6 +320,8 @@ module halmstad_xc (
         .quarantine_release     (quarantine_release),
         .release_offset         (release_offset),
         .quarantine_release_ack (release_seen),
+        .release_commit         (release_commit),
+        .release_commit_ack     (commit_seen),
         .grid_gray              (timer_grid_gray),
         .port_offset            (port_offset),
         .port_locked            (port_locked),

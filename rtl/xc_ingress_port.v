@@ -10,10 +10,15 @@ module xc_ingress_port (
     input  wire        timer_grid_lsb,
     input  wire        release_pulse,
     input  wire [5:0]  release_offset,
+    input  wire        commit_pulse,
+    input  wire        withdraw,
     output wire        bank_wen,
     output wire [6:0]  bank_waddr,
     output wire [63:0] bank_wdata,
     output wire        bank_wvalid,
+    output wire        bank_wclear,
+    output wire        bank_wclear_all,
+    output wire [6:0]  bank_wclear_address,
     output wire [5:0]  offset,
     output wire        locked,
     output wire        quarantined,
@@ -53,6 +58,7 @@ module xc_ingress_port (
     reg [5:0]  offset_q;
     reg        offset_known_q;
     reg        quarantined_q;
+    reg        provisional_q;
 
     // The timer outputs are taken in the same cycle as the pin registers, so
     // a word registered at edge e gets the timer value loaded at edge e.
@@ -69,7 +75,17 @@ module xc_ingress_port (
     wire       locked_next = pin_start_q | (locked_q & !last_slot);
     wire       quarantine_set = pin_start_q & offset_change;
     wire       release_match = release_pulse & (offset_q == release_offset);
-    wire       quarantined_next = quarantine_set | (quarantined_q & !release_match);
+    // A release stays provisional until the core commits it. The core's
+    // flush, which a core reset starts, withdraws a provisional release: the
+    // port is quarantined again, since the core reloads the table from
+    // before the swap. Both a release and a withdrawal clear every valid bit
+    // of the port. At a release the bits still set belong to words from
+    // before the quarantine, which the new table must never send, and at a
+    // withdrawal to words that the old table was not made for.
+    wire       withdrawn = withdraw & provisional_q;
+    wire       released = quarantined_q & release_match & !withdraw;
+    wire       quarantined_next = quarantine_set | withdrawn | (quarantined_q & !(release_match & !withdraw));
+    wire       provisional_next = !quarantine_set & !withdraw & !commit_pulse & (released | provisional_q);
 
     wire       counted = pin_valid_q & ({1'b0, slot_next} < cap_next);
     wire       early_start = pin_start_q & locked_q & !last_slot;
@@ -92,6 +108,7 @@ module xc_ingress_port (
             offset_q <= 6'd0;
             offset_known_q <= 1'b0;
             quarantined_q <= 1'b1;
+            provisional_q <= 1'b0;
         end else begin
             started_q <= advance;
             locked_q <= locked_next;
@@ -100,6 +117,7 @@ module xc_ingress_port (
                 offset_known_q <= 1'b1;
             end
             quarantined_q <= quarantined_next;
+            provisional_q <= provisional_next;
         end
     end
 
@@ -149,17 +167,56 @@ module xc_ingress_port (
     );
 
     // bank write, applied at the macro one edge later
+    // For two grids after a restart that quarantines the port, a shadow
+    // count keeps the old cadence and clears each valid bit when the old
+    // grids would have written it, so a word is never read after its old
+    // window, and the clears keep the timing that the read-phase windows
+    // were derived for.
     reg        write_q;
-    reg        write_valid_q;
-    reg [63:0] write_data_q;
+    reg        clear_q;
+    reg        clear_all_q;
+    reg [7:0]  shadow_left_q;
+    reg [5:0]  shadow_slot_q;
+    reg        shadow_half_q;
+
+    wire shadow_on = shadow_left_q != 8'd0;
+    wire shadow_start = quarantine_set & started_q & !shadow_on;
+    wire shadow_stop = released | withdrawn;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_q <= 1'b0;
+            clear_q <= 1'b0;
+            clear_all_q <= 1'b0;
+            shadow_left_q <= 8'd0;
         end else begin
             write_q <= advance;
+            clear_q <= !shadow_stop & (shadow_start | (shadow_left_q > 8'd1));
+            clear_all_q <= released | withdrawn;
+            if (shadow_stop) begin
+                shadow_left_q <= 8'd0;
+            end else if (shadow_start) begin
+                shadow_left_q <= 8'd128;
+            end else if (shadow_on) begin
+                shadow_left_q <= shadow_left_q - 8'd1;
+            end
         end
     end
+
+    always @(posedge clk) begin
+        if (shadow_start) begin
+            shadow_slot_q <= slot_q + 6'd1;
+            shadow_half_q <= last_slot ? timer_grid_lsb : half_q;
+        end else begin
+            shadow_slot_q <= shadow_slot_q + 6'd1;
+            if (shadow_slot_q == 6'd63) begin
+                shadow_half_q <= timer_grid_lsb;
+            end
+        end
+    end
+
+    reg        write_valid_q;
+    reg [63:0] write_data_q;
 
     always @(posedge clk) begin
         write_valid_q <= counted & locked_next & !quarantined_next;
@@ -170,6 +227,9 @@ module xc_ingress_port (
     assign bank_waddr = {half_q, slot_q};
     assign bank_wdata = write_data_q;
     assign bank_wvalid = write_valid_q;
+    assign bank_wclear = clear_q;
+    assign bank_wclear_all = clear_all_q;
+    assign bank_wclear_address = {shadow_half_q, shadow_slot_q};
 
     assign offset = offset_q;
     assign locked = locked_q;

@@ -5,6 +5,9 @@ module xc_slot_bank (
     input  wire [6:0]  waddr,
     input  wire [63:0] wdata,
     input  wire        wvalid,
+    input  wire        wclear,
+    input  wire        wclear_all,
+    input  wire [6:0]  wclear_address,
     input  wire        rclk,
     input  wire        ren,
     input  wire [6:0]  raddr,
@@ -12,9 +15,12 @@ module xc_slot_bank (
     output wire        rvalid
 );
 
+    // Only valid words reach the macro. A quarantined port writes at its new
+    // offset, out of step with the old table's reads, and must not change a
+    // word that the old table may still be reading.
     xc_ram_128x64 u_ram (
         .wclk  (wclk),
-        .wen   (wen),
+        .wen   (wen & wvalid),
         .waddr (waddr),
         .wdata (wdata),
         .wmask ({64{1'b1}}),
@@ -25,13 +31,22 @@ module xc_slot_bank (
     );
 
     // validity store
+    // The write of an edge keeps its bit over a clear, which at a release
+    // is the first valid word.
     reg [127:0] valid_q;
 
     always @(posedge wclk or negedge wrst_n) begin
         if (!wrst_n) begin
             valid_q <= 128'd0;
-        end else if (wen) begin
-            valid_q[waddr] <= wvalid;
+        end else begin
+            if (wclear_all) begin
+                valid_q <= 128'd0;
+            end else if (wclear) begin
+                valid_q[wclear_address] <= 1'b0;
+            end
+            if (wen) begin
+                valid_q[waddr] <= wvalid;
+            end
         end
     end
 

@@ -15,10 +15,12 @@ module xc_swap_core (
     input  wire        timer_restart,
     input  wire        core_busy,
     input  wire        quarantine_release_ack,
+    input  wire        release_commit_ack,
     output wire        active_idx,
     output wire [55:0] active_cap,
     output wire        quarantine_release,
     output wire [47:0] release_offset,
+    output wire        release_commit,
     output wire        swap_done,
     output wire        swap_refused,
     output wire        reload_req,
@@ -26,17 +28,20 @@ module xc_swap_core (
     output wire        status_busy
 );
 
-    localparam [1:0] SWAP_IDLE = 2'd0;
-    localparam [1:0] SWAP_CHECK = 2'd1;
-    localparam [1:0] SWAP_ARMED = 2'd2;
-    localparam [1:0] SWAP_ANSWER = 2'd3;
+    localparam [2:0] SWAP_IDLE = 3'd0;
+    localparam [2:0] SWAP_CHECK = 3'd1;
+    localparam [2:0] SWAP_ARMED = 3'd2;
+    localparam [2:0] SWAP_COMMIT = 3'd3;
+    localparam [2:0] SWAP_ANSWER = 3'd4;
 
     wire swap_req_seen;
     wire host_req_seen;
     wire host_ack_seen;
     wire release_ack_seen;
+    wire commit_ack_seen;
 
-    reg  [1:0]  swap_state_q;
+    reg  [2:0]  swap_state_q;
+    reg  [2:0]  commit_count_q;
     reg  [15:0] swap_grid_q;
     reg  [55:0] swap_cap_q;
     reg  [47:0] swap_offset_q;
@@ -47,6 +52,8 @@ module xc_swap_core (
     reg         release_q;
     reg         release_waiting_q;
     reg  [47:0] release_offset_q;
+    reg         commit_owed_q;
+    reg         commit_q;
     reg         reload_req_q;
     reg         reloading_q;
     reg         reload_ack_q;
@@ -87,6 +94,16 @@ module xc_swap_core (
         .q     (release_ack_seen)
     );
 
+    xc_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1)
+    ) u_commit_ack_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (release_commit_ack),
+        .q     (commit_ack_seen)
+    );
+
     // grid arithmetic, modulo 65536
     wire [15:0] grids_ahead = swap_grid_q - grid_now;
     wire [15:0] grids_behind = grid_number - swap_grid_q;
@@ -95,7 +112,10 @@ module xc_swap_core (
 
     // an AHB reset drops the request line
     wire swap_dropped = !swap_req_seen;
-    wire swap_take = swap_req_seen & !release_waiting_q;
+    // A new request waits until the release of the last swap has been
+    // committed, so that releases and commits reach clk_rad in turn.
+    wire commit_idle = !commit_q & !commit_ack_seen;
+    wire swap_take = swap_req_seen & !release_waiting_q & !commit_owed_q & commit_idle;
     wire swap_capture = (swap_state_q == SWAP_IDLE) & swap_take;
     wire swap_refuse_now = reloading_q | core_busy | timer_restart | grid_passed;
     wire swap_armed = (swap_state_q == SWAP_ARMED) & !swap_dropped;
@@ -105,9 +125,15 @@ module xc_swap_core (
     wire reload_apply = reload_req_q & host_ack_seen & (!grid_running_q | grid_begin);
 
     // swap agent
+    // SWAP_DONE is raised towards hclk 8 core cycles after the swap applies.
+    // A core reset before that leaves hclk with the old table, which the core
+    // reloads, so the swap is undone and reported as SWAP_REFUSED. The
+    // request data are no longer needed once the swap has applied, so a
+    // dropped request does not stop it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             swap_state_q <= SWAP_IDLE;
+            commit_count_q <= 3'd0;
             swap_done_q <= 1'b0;
             swap_refused_q <= 1'b0;
         end else begin
@@ -134,6 +160,13 @@ module xc_swap_core (
                         swap_refused_q <= 1'b1;
                         swap_state_q <= SWAP_ANSWER;
                     end else if (swap_apply) begin
+                        commit_count_q <= 3'd0;
+                        swap_state_q <= SWAP_COMMIT;
+                    end
+                end
+                SWAP_COMMIT: begin
+                    commit_count_q <= commit_count_q + 3'd1;
+                    if (commit_count_q == 3'd7) begin
                         swap_done_q <= 1'b1;
                         swap_state_q <= SWAP_ANSWER;
                     end
@@ -177,6 +210,10 @@ module xc_swap_core (
     end
 
     // quarantine release, four-phase towards clk_rad
+    // The rad side takes a release as provisional. It becomes final with the
+    // commit below, sent once hclk has taken SWAP_DONE. A core reset before
+    // the commit reaches clk_rad withdraws it there (during the flush), so a
+    // swap that the reset undoes leaves its ports quarantined.
     wire release_idle = !release_q & !release_ack_seen;
     wire release_start = release_idle & (swap_apply | (release_waiting_q & !timer_restart));
 
@@ -200,6 +237,31 @@ module xc_swap_core (
             release_waiting_q <= 1'b0;
         end else if (swap_apply) begin
             release_waiting_q <= 1'b1;
+        end
+    end
+
+    // commit, four-phase towards clk_rad, after the release's own handshake
+    // has ended, so that clk_rad sees the release first
+    wire hclk_took_done = (swap_state_q == SWAP_ANSWER) & swap_done_q & !swap_req_seen;
+    wire commit_start = commit_idle & commit_owed_q & !release_waiting_q & release_idle & !timer_restart;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_owed_q <= 1'b0;
+        end else if (commit_start | timer_restart) begin
+            commit_owed_q <= 1'b0;
+        end else if (hclk_took_done) begin
+            commit_owed_q <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_q <= 1'b0;
+        end else if (commit_start) begin
+            commit_q <= 1'b1;
+        end else if (commit_ack_seen) begin
+            commit_q <= 1'b0;
         end
     end
 
@@ -260,6 +322,7 @@ module xc_swap_core (
     assign active_cap = active_cap_q;
     assign quarantine_release = release_q;
     assign release_offset = release_offset_q;
+    assign release_commit = commit_q;
     assign swap_done = swap_done_q;
     assign swap_refused = swap_refused_q;
     assign reload_req = reload_req_q;

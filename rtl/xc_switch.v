@@ -27,7 +27,8 @@ module xc_switch (
     output wire [255:0] eg_crc,
     output wire [127:0] conflict_gray,
     output wire [15:0]  slip_gray,
-    output wire [127:0] underrun_gray
+    output wire [127:0] underrun_gray,
+    output wire         flush_rad
 );
 
     wire flush_core;
@@ -144,5 +145,8 @@ module xc_switch (
             );
         end
     endgenerate
+
+    // the core's flush as clk_rad sees it, for the ports' release state
+    assign flush_rad = read_clear;
 
 endmodule

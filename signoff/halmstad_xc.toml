@@ -69,8 +69,8 @@ reason = "Gray event counts, kept in their own domains and read on hclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_release_sync.d"]
-reason = "single-bit levels of the flush, quarantine release, swap, reload and snapshot handshakes, and the rad reset state"
+from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_release_sync.d", "u_commit_sync.d"]
+reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, and the rad reset state"
 
 [[crossing]]
 scheme = "reset"
@@ -93,7 +93,7 @@ reason = "egress FIFO words, read only behind the synchronized Gray write pointe
 scheme = "other"
 from = ["g_bank[*].u_bank.valid_q"]
 to = ["u_switch.g_egress[*].u_egress_port.g_row[*].entry_q"]
-reason = "validity store, read on clk_core without a synchronizer. The read-phase window keeps every read at least two slot times away from the write of its bit."
+reason = "validity store, read on clk_core without a synchronizer. The read-phase window keeps every read at least two slot times away from the write of its bit, and the clears at a quarantine, a release and a withdrawal are placed where no read selects a changing bit (plan, section Source validity)."
 
 [[crossing]]
 scheme = "qualified"

@@ -91,6 +91,7 @@ module halmstad_xc_tb;
   int core_ppm = 0;
   real core_scale = 1.0;
   real core_advance_ns = 0.0;
+  real hclk_advance_ns = 0.0;
   real watchdog_us = 30.0;
   bit setup_done = 1'b0;
   bit verbose = 1'b0;
@@ -133,14 +134,18 @@ module halmstad_xc_tb;
     end
   end
 
+  // hclk_advance_ns shortens one low phase
   initial begin
+    real low_ns;
     wait (setup_done);
     #(real'(hclk_start_ps) / 1000.0);
     forever begin
+      low_ns = 2.0 - hclk_advance_ns;
+      hclk_advance_ns = 0.0;
       hclk = 1'b1;
       #2.0;
       hclk = 1'b0;
-      #2.0;
+      #(low_ns);
     end
   end
 
@@ -1456,6 +1461,7 @@ module halmstad_xc_tb;
     int capacity [PORTS];
     xc_map map;
     logic [31:0] value;
+    watchdog_us = 100.0;
     fill_capacity(capacity, FULL_CAPACITY);
     bring_up(capacity);
     wait_grids(2);
@@ -1512,6 +1518,235 @@ module halmstad_xc_tb;
     capacity[1] = 33;
     swap_now(new_table("last", capacity), 2);
     wait_grids(2);
+  endtask
+
+  // The outcome of the open swap as software reads it while rst_rad_n is
+  // still low. The bench takes over a swap that stood, so that the eg_cap and
+  // traffic checks after the reset follow what the block reports.
+  task automatic take_outcome(input bit adopt, output bit done);
+    logic [31:0] irq;
+    wait_swap_idle();
+    ahb_read(REG_IRQ_STATUS, irq);
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0060);
+    done = irq[IRQ_SWAP_DONE];
+    if (irq[IRQ_SWAP_DONE] == irq[IRQ_SWAP_REFUSED])
+      fail($sformatf("swap for grid %0d: IRQ_STATUS %h, expected exactly one of SWAP_DONE and SWAP_REFUSED", swap_grid, irq));
+    if (!adopt && !done)
+      fail($sformatf("swap for grid %0d refused after output grid %0d left under table %s", swap_grid, swap_applied_grid, swap_map.name));
+    if (adopt && done) begin
+      standby_words = active_map.words;
+      make_active(swap_map);
+      active_index ^= 1;
+    end
+    check_active_registers();
+  endtask
+
+  // release times, in slot times after the timer edge that starts the swap's grid
+  int release_idle_low = 1000;
+  int release_idle_high = -1000;
+  int release_valid_low = 1000;
+  int release_valid_high = -1000;
+  int release_ports = 0;
+  int release_swaps = 0;
+
+  function automatic void record_release(longint grid);
+    longint begin_cycle;
+    int slot;
+    begin_cycle = model.timer_base + 64 * grid;
+    for (int p = 0; p < PORTS; p++) begin
+      if (release_idle_max[p] != -FOREVER) begin
+        slot = int'(release_idle_max[p] - begin_cycle);
+        if (slot < release_idle_low) release_idle_low = slot;
+        if (slot > release_idle_high) release_idle_high = slot;
+        release_ports++;
+      end
+      if (release_valid_min[p] != FOREVER) begin
+        slot = int'(release_valid_min[p] - begin_cycle);
+        if (slot < release_valid_low) release_valid_low = slot;
+        if (slot > release_valid_high) release_valid_high = slot;
+      end
+    end
+    release_swaps++;
+  endfunction
+
+  // The bench's own windows never read the first six slot times of a grid,
+  // so output p reads port p at timer slots 0 to 11 in output slots 4 to 15,
+  // with the phases of the permitted pairs. This shows when a release
+  // reaches the port.
+  function automatic void read_grid_start(xc_map map);
+    int t;
+    for (int p = 0; p < PORTS; p++)
+      for (int slot = 0; slot < 12; slot++) begin
+        t = slot >= port_offset[p] ? slot : slot + SLOTS;
+        place_source(map, rng, port_offset, p, slot + 4, p, t - port_offset[p]);
+        map.set_entry(p, slot + 4, encode_entry(1'b1, 1'(t < 66), p, t - port_offset[p], 5'd0));
+      end
+  endfunction
+
+  // after a rad reset every port comes back quarantined and sends idle
+  // words until a table made for its new offset releases it
+  task automatic resume_after_rad_reset(int port, string name);
+    xc_map fresh;
+    rad_reset(6, port);
+    synchronize();
+    for (int p = 0; p < PORTS; p++)
+      ahb_expect_value(REG_PORT_STATUS + 12'(4 * p), 32'h33F, 32'h300 | 32'(port_offset[p]), $sformatf("PORT_STATUS[%0d] after a rad reset", p));
+    wait_grids(1);
+    fresh = new_table(name, active_map.capacity);
+    read_grid_start(fresh);
+    step_capacity(fresh);
+    swap_now(fresh, 2);
+    wait_output_grid(swap_applied_grid + 3);
+    record_release(swap_applied_grid);
+  endtask
+
+  // A swap is armed for the next grid and rst_rad_n falls at twelve phases
+  // from 5.9 ns before to 2.9 ns after the timer edge that would start it
+  // (Halmstad-XC design review, E7). The flush request rises with the reset
+  // and the timer clears one clk_rad edge later, so the core sees the restart
+  // no later than the grid change. A reset more than one clk_core period
+  // before the edge must refuse the swap, and one after the core's first
+  // table read of the grid, within 4 ns of the edge without lag, finds the
+  // swap applied, which then stands (E6). The metastable capture of
+  // a mixed Gray value by a first synchronizer stage cannot be produced in
+  // this simulation.
+  task automatic rad_reset_across_tick();
+    real phases [12] = '{-5.9, -4.5, -3.2, -1.9, -1.45, -1.05, -0.6, -0.15, 0.3, 1.2, 2.1, 2.9};
+    xc_map armed;
+    longint boundary;
+    bit done;
+    int refused;
+    refused = 0;
+    for (int i = 0; i < 12; i++) begin
+      armed = active_map.copy($sformatf("armed %0d", i));
+      step_capacity(armed);
+      load_config(armed);
+      wait_timer_slot(8);
+      request_swap(armed, timer_now() + 1, 1'b1);
+
+      // the timer edge that starts grid G ends cycle timer_base + 64G
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 5) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(8.0 + phases[i]);
+      swap_open = 1'b0;
+      rst_rad_n = 1'b0;
+      note($sformatf("rst_rad_n %0.2f ns from the timer edge that starts grid %0d, with a swap armed for it", phases[i], swap_grid));
+      take_outcome(1'b1, done);
+      if (done && phases[i] < -period_ns)
+        fail($sformatf("rst_rad_n %0.2f ns from the timer edge that starts grid %0d: SWAP_DONE, expected SWAP_REFUSED", phases[i], swap_grid));
+      if (!done && phases[i] > 4.0)
+        fail($sformatf("rst_rad_n %0.2f ns from the timer edge that starts grid %0d: SWAP_REFUSED, expected SWAP_DONE", phases[i], swap_grid));
+      if (!done) refused++;
+      resume_after_rad_reset(i % PORTS, $sformatf("after rad reset %0d", i));
+    end
+    note($sformatf("rst_rad_n across the tick: %0d of 12 swaps refused", refused));
+  endtask
+
+  // A rad reset 5.5 to 19.5 ns after the timer edge that starts the grid of a
+  // swap, once the swap has applied in the core (Halmstad-XC design review,
+  // E6). SWAP_DONE is reported and the swap stands, as ACTIVE_IDX, ACTIVE_CAP
+  // and eg_cap must show, while every port stays quarantined until the next
+  // swap.
+  task automatic rad_reset_after_apply();
+    real delays [3] = '{5.5, 12.5, 19.5};
+    xc_map armed;
+    longint boundary;
+    bit pending;
+    bit done;
+    for (int trial = 0; trial < 3; trial++) begin
+      armed = active_map.copy($sformatf("applied %0d", trial));
+      step_capacity(armed);
+      load_config(armed);
+      wait_timer_slot(8);
+      request_swap(armed, timer_now() + 1, 1'b1);
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(delays[trial]);
+
+      // output grid G may have begun under the new table already
+      pending = swap_open;
+      swap_open = 1'b0;
+      rst_rad_n = 1'b0;
+      take_outcome(pending, done);
+      if (pending && !done)
+        fail($sformatf("rst_rad_n %0.1f ns after the timer starts grid %0d: SWAP_REFUSED, expected SWAP_DONE", delays[trial], swap_grid));
+      note($sformatf("rst_rad_n %0.1f ns after the timer starts grid %0d: %s%s", delays[trial], swap_grid,
+                     done ? string'("SWAP_DONE") : string'("SWAP_REFUSED"), pending ? string'("") : string'(", grid sent under the new table")));
+      resume_after_rad_reset((trial + 3) % PORTS, $sformatf("after applied %0d", trial));
+    end
+  endtask
+
+  // IRQ_STATUS read back to back from the tick, giving the time from the tick
+  // to the hclk edge that ends the first address phase that sees SWAP_DONE
+  task automatic poll_swap_done(input realtime tick, output real delay);
+    realtime seen_at;
+    bit seen;
+    int reads;
+    seen = 1'b0;
+    reads = 0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = REG_IRQ_STATUS;
+    while (!seen && reads < 40) begin
+      @(posedge hclk);
+      seen_at = $realtime;
+      reads++;
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail("IRQ_STATUS read ended with ERROR");
+        break;
+      end
+      seen = ahb_hrdata[IRQ_SWAP_DONE];
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (!seen) fail($sformatf("SWAP_DONE not read within %0d hclk cycles of the tick", reads));
+    if (seen && reads == 1) fail("bench: SWAP_DONE already set when polling began");
+    delay = seen_at - tick;
+  endtask
+
+  // ten swaps at the next boundary, each with hclk 0.4 ns and clk_core 0.1 ns
+  // further along against the timer, and the release times of the swaps above
+  task automatic swap_done_window();
+    xc_map tables [2];
+    xc_map target;
+    longint boundary;
+    realtime tick;
+    real delay;
+    real delay_min;
+    real delay_max;
+    delay_min = 1000.0;
+    delay_max = -1000.0;
+    tables[0] = active_map;
+    tables[1] = new_table("window", active_map.capacity);
+    step_capacity(tables[1]);
+    for (int i = 0; i < 10; i++) begin
+      target = tables[(i + 1) % 2];
+      load_config(target);
+      wait_timer_slot(8);
+      hclk_advance_ns = 0.4;
+      core_advance_ns = 0.1;
+      request_swap(target, timer_now() + 1, 1'b1);
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      tick = $realtime;
+      poll_swap_done(tick, delay);
+      finish_swap();
+      if (delay < delay_min) delay_min = delay;
+      if (delay > delay_max) delay_max = delay;
+    end
+    note($sformatf("SWAP_DONE read from %0.2f to %0.2f ns after the timer edge that starts the swap's grid, %0d swaps", delay_min, delay_max, 10));
+    note($sformatf("released ports sent idle words up to slot %0d to %0d and valid words from slot %0d to %0d of the swap's grid, %0d ports in %0d swaps",
+                   release_idle_low, release_idle_high, release_valid_low, release_valid_high, release_ports, release_swaps));
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
   endtask
 
   // rst_ahb_n swept across the grid boundary at which a pending swap applies
@@ -2283,6 +2518,9 @@ module halmstad_xc_tb;
     wait (run_ready);
     if (test_name == "reset_rad") begin
       run_reset_rad();
+      rad_reset_across_tick();
+      rad_reset_after_apply();
+      swap_done_window();
       run_finished = 1'b1;
     end
   end
