@@ -135,7 +135,9 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_shift.log flow/eco.tcl
 	ECO_STEP=func ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco_placed.odb \
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_func.log flow/eco.tcl
-	ECO_STEP=route $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+	ECO_STEP=route $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco.log flow/eco.tcl || \
+		{ grep -q 'DRT-1231' $(LOG_DIR)/6_eco.log && ECO_STEP=reroute ECO_ROUTE_LOG=$(LOG_DIR)/6_eco.log \
+		$(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco_reroute.log flow/eco.tcl; }
 
 $(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call content_stamp,$< flow/common.tcl flow/final.tcl,$(call settings,FINAL_%),openroad -version)

@@ -157,6 +157,67 @@ if {$step eq "shift" || $step eq "func"} {
     exit
 }
 
+# Every wire on a net is cleared, and each of its pins is reconnected while
+# the global router runs incrementally, which marks the net for new guides.
+proc clear_net {net} {
+    set cleared 0
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        set cleared 1
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $cleared
+}
+
+# The router can stop with DRT-1231 on pins beside the new cells, on nets
+# that were not changed. Those nets are cleared too and the router runs
+# again from the guided database.
+if {$step eq "reroute"} {
+    load_checkpoint 6_eco_guided.odb
+    set_layers
+    set block [ord::get_db_block]
+    set file [open $::env(ECO_ROUTE_LOG)]
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+        lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
+    close $file
+    set nets {}
+    foreach pin $pins {
+        set divider [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, which the database does not hold"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$divider + 1}] end]] getNet]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} {
+        error "the eco route failed without a pin that lacks access"
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach net [lsort -unique $nets] {
+        incr cleared [clear_net $net]
+    }
+    global_route -end_incremental
+    set report [open $summary a]
+    puts $report "eco: router stopped with DRT-1231 on [llength $pins] pins, [llength [lsort -unique $nets]] nets cleared ($cleared had wires) and routed again"
+    close $report
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
+    if {![design_is_routed -verbose]} {
+        error "the eco left nets unrouted"
+    }
+    write_db $results/6_eco.odb
+    exit
+}
+
 # routing of the changed nets
 load_checkpoint 6_eco_placed.odb
 set_layers
@@ -183,28 +244,25 @@ if {![llength $added] && ![llength $changed]} {
 }
 
 # Every net on a new, resized or reconnected cell is cleared and routed
-# again. The repair sessions ran without the global router, so each of those
-# nets is reconnected while it runs incrementally, which marks it for new
-# guides.
+# again. The repair sessions ran without the global router.
 global_route -start_incremental
 set cleared 0
+set nets {}
 foreach name [lsort -unique [concat $added $changed]] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-        $iterm disconnect
-        $iterm connect $net
     }
+}
+foreach net [lsort -unique $nets] {
+    incr cleared [clear_net $net]
 }
 global_route -end_incremental
 puts $report "eco: [llength $added] cells added, [llength $changed] changed, $cleared routed nets cleared"
 close $report
+write_db $results/6_eco_guided.odb
 detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
     error "the eco left nets unrouted"
