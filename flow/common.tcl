@@ -158,10 +158,10 @@ proc schedule_report {file entries} {
 }
 
 # skew schedule correction after the tree
-# An early tap gets a delay buffer at its input. A late tap tries, in turn,
-# losing such a buffer, a repeater halfway along its feed and the other sizes
-# of its tap and feed, and keeps the first that placement estimates show
-# earlier. The estimates misprice long feeds, but seldom the sign of a change.
+# An early tap gets a delay buffer at its input, and a late one loses such a
+# buffer. Sizing a tap or splitting its feed was tried too, judged by
+# placement estimates, and made late taps later on routed estimates as often
+# as earlier, so a late tap without a delay buffer is only reported.
 proc tap_of {pin} {
     set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
     if {$driver ne "" && [string match *_tap [[$driver getInst] getName]]} {
@@ -212,66 +212,8 @@ proc drop_buffer {inst} {
     }
 }
 
-proc try_step {pin kind inst} {
-    set db [ord::get_db]
-    set sizes $::env(CTS_TAP_SIZES)
-    switch $kind {
-        drop {
-            set name [$inst getName]
-            drop_buffer $inst
-            return [list "delay buffer $name removed" [list restore_delay $name]]
-        }
-        split {
-            set net [[$inst findITerm A] getNet]
-            set feeder [input_driver $inst]
-            if {$feeder eq ""} {
-                return ""
-            }
-            lassign [$feeder getLocation] x0 y0
-            lassign [$inst getLocation] x1 y1
-            if {abs($x1 - $x0) + abs($y1 - $y0) < [dbu $::env(CTS_TAP_REACH)]} {
-                return ""
-            }
-            set count [llength [lsearch -all [dict get $::schedule_edits names] [$inst getName]_split*]]
-            set name [$inst getName]_split$count
-            insert_buffer -buffer_cell $::env(CTS_TAP_FEED_CELL) -net [$net getName] -buffer_name $name -net_name net_$name
-            set repeater [input_driver $inst]
-            $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-            $repeater setPlacementStatus PLACED
-            set name [$repeater getName]
-            dict lappend ::schedule_edits names $name
-            return [list "repeater $name halfway along the feed" [list undo_split $name]]
-        }
-        up - down {
-            set master [[$inst getMaster] getName]
-            set size [lsearch $sizes $master]
-            set size [expr {$kind eq "up" ? $size - 1 : $size + 1}]
-            if {$size < 0 || $size >= [llength $sizes] || [lsearch $sizes $master] < 0} {
-                return ""
-            }
-            $inst swapMaster [$db findMaster [lindex $sizes $size]]
-            return [list "[$inst getName] sized to [lindex $sizes $size]" [list resize [$inst getName] $master]]
-        }
-    }
-    return ""
-}
-
-proc undo_step {undo} {
-    set block [ord::get_db_block]
-    lassign $undo kind name master
-    switch $kind {
-        undo_split {
-            drop_buffer [$block findInst $name]
-        }
-        resize {
-            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-        }
-    }
-}
-
 # one step for each sink outside the tolerance, returning the number taken
 proc schedule_round {entries errors tolerance tag log} {
-    set block [ord::get_db_block]
     set edits 0
     foreach entry $entries {
         set pin [lindex $entry 0]
@@ -288,9 +230,8 @@ proc schedule_round {entries errors tolerance tag log} {
         set name [$tap getName]
         if {$error < 0} {
             set count [llength [lsearch -all [dict get $::schedule_edits names] ${name}_${tag}*]]
-            set buffer ${name}_${tag}$count
             insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list [get_pins $name/A]] \
-                -buffer_name $buffer -net_name net_$buffer
+                -buffer_name ${name}_${tag}$count -net_name net_${name}_${tag}$count
             set delay [input_driver $tap]
             $delay setLocation {*}[$tap getLocation]
             $delay setPlacementStatus PLACED
@@ -302,54 +243,15 @@ proc schedule_round {entries errors tolerance tag log} {
             continue
         }
         set feeder [input_driver $tap]
-        set trials {}
         if {$feeder ne "" && [string match *delay* [$feeder getName]]} {
-            lappend trials [list drop $feeder]
-        }
-        lappend trials [list split $tap] [list up $tap] [list down $tap]
-        if {$feeder ne "" && [string match *_feed [$feeder getName]]} {
-            lappend trials [list up $feeder] [list down $feeder]
-        }
-        set before [latency $pin]
-        set taken ""
-        foreach trial $trials {
-            lassign $trial kind inst
-            set step [try_step $pin $kind $inst]
-            if {$step eq ""} {
-                continue
-            }
-            lassign $step text undo
-            estimate_parasitics -placement
-            set gain [expr {$before - [latency $pin]}]
-            puts $log [format "%-60s %7s    trial: %s, %.1f ps earlier by estimate" $pin_name "" $text $gain]
-            # Placement estimates underprice a long feed, so a repeater on one
-            # is kept unless they show it clearly later.
-            if {$gain > ($kind eq "split" ? -2.0 : 1.0)} {
-                set taken "$text, [format %.1f $gain] ps earlier by estimate"
-                if {[lindex $undo 0] eq "undo_split"} {
-                    dict lappend ::schedule_edits added [lindex $undo 1]
-                } elseif {[lindex $undo 0] eq "resize"} {
-                    dict lappend ::schedule_edits changed [lindex $undo 1]
-                }
-                if {$kind eq "drop"} {
-                    dict lappend ::schedule_edits changed $name
-                }
-                break
-            }
-            if {$kind eq "drop"} {
-                # a removed delay buffer that gained nothing stays removed only if nothing else helps
-                set taken "$text, [format %.1f $gain] ps by estimate"
-                dict lappend ::schedule_edits changed $name
-                break
-            }
-            undo_step $undo
-        }
-        if {$taken eq ""} {
-            puts $log [format "%-60s %7.1f ps, no step left" $pin_name $error]
-        } else {
-            puts $log [format "%-60s %7.1f ps, %s" $pin_name $error $taken]
+            set buffer [$feeder getName]
+            drop_buffer $feeder
+            dict lappend ::schedule_edits changed $name
+            puts $log [format "%-60s %7.1f ps, delay buffer %s removed" $pin_name $error $buffer]
             incr edits
+            continue
         }
+        puts $log [format "%-60s %7.1f ps, late with no delay buffer to remove" $pin_name $error]
     }
     return $edits
 }

@@ -26,9 +26,9 @@ if {$step eq "extract"} {
 # to the extracted error, because the changed nets have no extracted wires.
 proc lock_and_legalize {block before} {
     set locked {}
-    set resized [dict get $::schedule_edits changed]
+    set reconnected [dict get $::schedule_edits changed]
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before [$inst getName]] && [$inst getName] ni $reconnected && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
