@@ -243,7 +243,7 @@ serious findings F1 and F2 changed the E2 fix before it was released.
      - None needed as built: the write pointers clear one core cycle before
        flush_core falls, and the read side resumes only after its registered
        flush acknowledge falls one clk_rad cycle later. The plan's flush steps
-       do not state this order and should.
+       state the order.
      - reset_core (core reset at eight phases of clk_core 0.25 ns apart, no
        grid may start before the first one issued after the flush), passes.
        The late resolution of single synchronizer bits cannot be produced in
@@ -269,7 +269,7 @@ serious findings F1 and F2 changed the E2 fix before it was released.
        word from the wrong grid.
      - serious
      - None in the RTL, which judges the start word by the state that the
-       word itself produces. The interface should state it.
+       word itself produces. The interface states it.
      - quarantine (port 1 restarts at timer slot 40 and relocks 10 slots
        late, output 4 slot 20 of the next grid is idle), passes
    * - E4
@@ -291,8 +291,8 @@ serious findings F1 and F2 changed the E2 fix before it was released.
        rewriting after the reset, and table writes reach live traffic.
      - serious
      - None in the RTL, which drops the request with the AHB reset and never
-       applies it. The plan should state that the core cancels when the
-       request level falls.
+       applies it. The plan states that the core cancels when the request
+       level falls.
      - swap (ahb_reset_far_swap and ahb_reset_after_apply), passes
    * - E6
      - A rad reset a few ns after a swap applies gives SWAP_DONE, since the

@@ -152,8 +152,9 @@ RELOAD_BUSY and CORE_BUSY clear.
    * - rst_core_n
      - Nothing, unless a swap was pending. Traffic resumes at the next grid
        with the same table. A pending swap is reported as SWAP_REFUSED and
-       must be requested again at once, because a port may already have been
-       released for it (section Software sequence).
+       can be requested again. If SWAP_DONE was reported just before, read
+       PORT_STATUS: a port that the swap released may be quarantined again
+       (section Software sequence).
    * - rst_rad_n
      - The port offsets are new and every port is quarantined. Run the software
        sequence below again from the wait for lock.
@@ -195,24 +196,22 @@ A swap releases a quarantined port only if its offset is still the one written
 to STANDBY_OFFSET, so a table is not applied to a port at another offset.
 From output grid G + 2 on, every valid word of a released port is carried.
 
-A core reset just after a swap has taken effect can undo the swap while a port
-has already been released for it. The block then reports SWAP_REFUSED, and the
-port carries traffic under the old table, which was made for its previous
-offset, until the swap is requested again. After a SWAP_REFUSED, a port that
-was quarantined before the request and now reads QUARANTINED 0 shows this
-case. The block does not prevent it (Halmstad-XC design review, D3). The
-bench case for it fails on the frozen RTL of release 1.0. Where hclk takes
-SWAP_DONE before the reset, the swap stands and SWAP_REFUSED is not
-reported. This can happen from about the first hclk edge after the swap
-applies, earlier than the interface gives (Halmstad-XC ports and registers,
-section Swap).
+A core reset up to about 11 ns after the timer edge that starts grid G
+undoes a swap that applied there. The block reports SWAP_REFUSED, the old
+table stays active, and a port that the swap had released is quarantined
+again, so software repeats the sequence from step 6. A core reset after hclk
+has taken SWAP_DONE and before the release is committed, about 29 to 38 ns
+after that edge, leaves the swap standing with the released ports
+quarantined again. Software then sees QUARANTINED 1 in step 8, writes the
+active table into the standby macro, which now holds the previous one, and
+requests the swap again (Halmstad-XC design review, D3).
 
-Release 1.0 also keeps a port's valid bits through its quarantine (Halmstad-XC
-design review, E2 and E4). After a port restarts at another offset, the words
-of the cut grid, or of the grid written at the previous offset, can be sent a
-second time as valid words, before or after the swap that releases the port.
-The bench cases for both fail on the frozen RTL, and the fix, which clears the
-valid bits on entry to quarantine, is not in this release.
+After a port restarts at another offset, its words from before the restart
+leave at most once, under the table that was active then, and never under the
+table of a later swap, with one narrow exception: a swap that applies in the
+first grid after the restart can send a word of source slots with t from 69
+to 74 once more, which a table made by the conservative rule avoids
+(Halmstad-XC design review, E2, E4, F1 and F2).
 
 Interrupts
 ==========

@@ -207,6 +207,9 @@ traffic.
        swap that carries 0, and is quarantined again by its first start word.
    * - offset change and release in the same clk_rad cycle
      - The port stays quarantined.
+   * - valid start word that moves the offset
+     - Judged by the state that the word itself produces: it is quarantined,
+       so it is not a valid word (Halmstad-XC design review, E3).
 
 The CRC comparison uses the words that the sender counted, whatever the lock
 and quarantine state. A grid with a CRC error has already been forwarded when

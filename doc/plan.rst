@@ -880,7 +880,11 @@ reset.
    * - rst_ahb_n
      - AHB registers, interrupt status and enables are reset. The hclk copies
        of the active index and capacities reload from the core, and a pending
-       swap is dropped with its request line. Traffic is untouched and the
+       swap is dropped with its request line. The core cancels a swap it has
+       captured but not applied as soon as it sees the request level fall, so
+       a swap never applies to a standby table that software is rewriting
+       after the reset (Halmstad-XC design review, E5). Traffic is untouched
+       and the
        counters, kept in their own domains, keep their values.
 
 Flush
@@ -900,7 +904,8 @@ flush_core from the core, and flush_req_rad and flush_ack_rad from the rad side.
 #. The rad side, seeing flush_core high, stops reading, sends idle words,
    clears its read pointers and CRC state and raises flush_ack_rad.
 #. The core, seeing flush_ack_rad high, clears its write pointers and credits
-   and drops flush_core.
+   and drops flush_core one cycle later, so the rad side never sees flush_core
+   low before the cleared pointers (Halmstad-XC design review, E1).
 #. The rad side, seeing flush_core low, drops flush_ack_rad and waits for a
    start entry.
 #. The core, seeing flush_ack_rad low, leaves the flush and waits for the next

@@ -47,13 +47,13 @@ Figures that rest on the typical-only macro view are estimates.
      - derived
      - accepted
    * - core reset between a swap and SWAP_DONE (D3)
-     - none, the bench case fails
-     - frozen RTL
-     - open
-   * - valid bits kept through a quarantine (E2, E4)
-     - none, the bench cases fail
-     - frozen RTL
-     - open
+     - a safe window after SWAP_DONE that leaves the ports quarantined
+     - bench
+     - closed, window listed
+   * - valid bits kept through a quarantine (E2, E4, F1, F2)
+     - source slots with t from 69 to 74 in the first grid after a restart
+     - bench
+     - closed, narrow case listed
    * - typical-only macro view
      - every figure through a macro is an estimate
      - all runs
@@ -304,45 +304,46 @@ run05 sign-off are recorded here.
 Core reset between a swap and SWAP_DONE (D3)
 ============================================
 
-A swap applies at the first table read of its grid and can release quarantined
-ports. With no lag in the core, SWAP_DONE can be read from 11 to 16 ns after
-the timer edge that starts that grid (Halmstad-XC ports and registers, section
-Swap). A core reset in between makes the hclk side cancel the swap and the core
-reload the old table, while a release already taken by the rad side stands. The
-released port is then read under a table made for its previous offset, which
-can read inside the forbidden bands and send a corrupt word with a valid CRC.
+A swap applies at the first table read of its grid and can release
+quarantined ports. Release 1.0 let a core reset undo the swap while a release
+that the rad side had already taken stood, so a released port was read under
+a table made for its previous offset. From release 1.1 a release is
+provisional on the rad side until the core commits it, after hclk has taken
+SWAP_DONE, and the core's flush after a reset quarantines a provisionally
+released port again and clears its valid bits. The core answers done 8 core
+cycles after the apply, so a reset up to about 11 ns after the timer edge
+always undoes the swap, and SWAP_DONE can be read 19 to 24 ns after that edge
+(measured over 10 swaps in the reset_rad run).
 
-The block does not prevent this, because withdrawing a release would need a
-second handshake from the core to the rad side after its reload. Software can
-detect the case after SWAP_REFUSED, since a port that was quarantined before
-the request reads QUARANTINED 0, and must then request the swap again at once
-(Halmstad-XC integration notes, section Software sequence).
+One window remains, which is safe: a core reset after hclk has taken
+SWAP_DONE and before the commit reaches clk_rad, about 29 to 38 ns after the
+timer edge, leaves the swap standing with its released ports quarantined
+again. Software sees QUARANTINED 1 after SWAP_DONE, writes the active table
+into the standby macro again and requests the swap again. The bench case
+(undone_release in the quarantine run, core reset 4.5, 6.5 and 8.5 ns after
+the grid begins) passes. No case resets the core inside the remaining window.
 
-The bench case for it (undone_release in the quarantine run) resets the core
-4.5, 6.5 and 8.5 ns after the grid of the swap begins, and it fails on the
-frozen RTL (Halmstad-XC design review, D3). Where the reset undoes the swap,
-the released port sends words of two grids earlier as valid traffic. Where
-hclk takes SWAP_DONE first, from about the first hclk edge after the swap
-applies, the swap stands and SWAP_REFUSED is not reported. That is earlier
-than the 11 to 16 ns that the interface gives.
+Valid bits kept through a quarantine (E2, E4, F1, F2)
+=====================================================
 
-Valid bits kept through a quarantine (E2, E4)
-=============================================
+A port that restarts at another offset is quarantined. In release 1.0 its
+valid bits survived the quarantine, so a word could be sent a second time
+(E2, E4), and its grids at the new offset overwrote words that the old table
+was still reading (F1). From release 1.1 only valid words are written into
+the macro, a shadow count clears the valid bits at the old cadence for two
+grids after the restart, and a release clears every valid bit of the port's
+bank (Halmstad-XC plan, section Source validity). The quarantine run's cases
+for E2 and E4 pass unchanged.
 
-A port that restarts at another offset is quarantined, but in release 1.0 its
-valid bits survive the quarantine. When port 3 restarts 14 slots into its
-grid, the half of the cut grid still holds the words of two grids earlier with
-their valid bits set, and the old table can read one of them before the new
-grid overwrites it (E2). When a port moves and a swap for the next grid
-releases it, the new table can read the half that still holds the grid of the
-previous offset (E4). In both cases a word is sent a second time as valid
-traffic.
-
-The bench cases for E2 and E4 are in the quarantine run and fail on the frozen
-RTL, together with that of D3. They stay in as listed misses. The fix, which
-clears a port's valid bits when it enters quarantine, was not made before the
-closure run and is not in release 1.0. While the quarantine run fails, the
-mutant and coverage checks are blocked, because both take only passing runs.
+A narrow case remains. When a swap applies in the first grid after a port
+restarted, the new table can read a word from before the restart for source
+slots with t from 69 to 74 in the first output slots of that grid, before the
+release clears it, so that word can leave once more as valid, and the valid
+bit read there may be changing. A table made by the conservative rule of the
+plan uses no such source slot, and no bench case produces it. The macro's
+simulation model does not mark a read that meets a write, so the F1 collision
+was shown by reasoning and a short simulation of the ingress port and bank,
+not by a failing bench run.
 
 Typical-only macro view
 =======================
