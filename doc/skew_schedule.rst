@@ -50,7 +50,7 @@ Placement parasitics misprice long wires, so the schedule is judged twice
 more. After global routing, on its parasitics, a tap more than 8 ps early
 takes a delay buffer and a tap more than 8 ps late loses one, in up to four
 rounds, each followed by incremental global routing. The eco stage repeats
-this on the routed and extracted database for taps more than 12 ps off, with
+this on the routed and extracted database for taps more than 15 ps off, with
 the effect of each step taken from placement estimates and added to the
 extracted error, and routes the changed nets. A late tap with no delay
 buffer at its input is only reported. Sizing the tap or its feed and a

@@ -162,9 +162,10 @@ export GROUTE_SCHEDULE_ROUNDS := 4
 export ROUTE_END_ITERATION := 32
 
 # eco on the routed database, for scheduled sinks and endpoints that
-# extraction finds off
+# extraction finds off. A routing eco reworks the whole die (about two hours
+# here), so the schedule is stepped only where it misses its own tolerance.
 export ECO_HOLD_MARGIN := 2
-export ECO_SCHEDULE_TOLERANCE := 12
+export ECO_SCHEDULE_TOLERANCE := 15
 export ECO_SCHEDULE_ROUNDS := 3
 
 # final
