@@ -1387,6 +1387,79 @@ module halmstad_xc_tb;
     end
   endtask
 
+  // Every port is quarantined and a swap made for the new offsets is undone by
+  // a core reset 4.5 to 10.5 ns after the timer edge that starts its grid,
+  // before SWAP_DONE can be raised (Halmstad-XC design review, D3). From about
+  // 6.5 ns on, the release reaches the ports before the core's flush does, so
+  // the flush has to withdraw it. The outcome is fixed: SWAP_REFUSED, the old
+  // table active, every port quarantined and only idle words from it.
+  task automatic withdrawn_release();
+    real delays [5] = '{4.5, 6.5, 7.5, 8.5, 10.5};
+    xc_map earlier;
+    xc_map quiet;
+    xc_map stale;
+    xc_map fresh;
+    int previous [PORTS];
+    longint start_cycle;
+    longint latest;
+    longint boundary;
+    logic [31:0] value;
+
+    // every port moves while no table reads it
+    earlier = active_map;
+    previous = port_offset;
+    quiet = active_map.copy("without any port");
+    for (int p = 0; p < PORTS; p++) drop_source(quiet, p);
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    latest = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      move_port(p, (port_offset[p] + rng.range(1, SLOTS - 1)) % SLOTS, 1'b1, start_cycle);
+      if (start_cycle > latest) latest = start_cycle;
+    end
+    wait_cycle(latest + 130);
+
+    // the table from before reads every port again, which stays quarantined
+    stale = earlier.copy("previous offsets");
+    stale.offset = previous;
+    swap_now(stale, 2);
+    wait_grids(1);
+
+    fresh = new_table("new offsets", stale.capacity);
+    step_capacity(fresh);
+    foreach (delays[i]) begin
+      load_config(fresh);
+      wait_timer_slot(8);
+      request_swap(fresh, timer_now() + 2, 1'b1);
+      boundary = model.timer_base + 64 * swap_grid + 1;
+      while (rad_cycle < boundary - 1) @(negedge clk_rad);
+      @(posedge clk_rad);
+      #(delays[i]);
+      note($sformatf("rst_core_n %0.1f ns after the timer starts grid %0d, with a swap that releases every port", delays[i], swap_grid));
+      swap_undone = 1'b1;
+      core_reset(10);
+
+      wait_swap_idle();
+      ahb_read(REG_IRQ_STATUS, value);
+      ahb_write(REG_IRQ_STATUS, 32'h0000_0060);
+      if (value[IRQ_SWAP_DONE] || !value[IRQ_SWAP_REFUSED])
+        fail($sformatf("rst_core_n %0.1f ns after grid %0d began: IRQ_STATUS %h, expected SWAP_REFUSED", delays[i], swap_grid, value));
+      if (swap_applied_grid > swap_grid)
+        fail($sformatf("rst_core_n %0.1f ns after grid %0d began: table %s stays active, expected the swap undone", delays[i], swap_grid, fresh.name));
+      swap_undone = 1'b0;
+      swap_open = 1'b0;
+      check_active_registers();
+      for (int p = 0; p < PORTS; p++)
+        ahb_expect_value(REG_PORT_STATUS + 12'(4 * p), 32'h33F, 32'h300 | 32'(port_offset[p]),
+                         $sformatf("PORT_STATUS[%0d] after rst_core_n %0.1f ns into the grid of an undone swap", p, delays[i]));
+      wait_grids(2);
+    end
+
+    swap_now(fresh, 2);
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // a start at the second clk_rad edge after release is dropped and one at the third is taken
   task automatic rad_reset(int hold_cycles, int port);
     logic [31:0] rdata;
@@ -2317,6 +2390,73 @@ module halmstad_xc_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // Picks an early restart cut slots into the port's grid and a source slot
+  // beyond the cut, which the active table next reads from the half that the
+  // cut grid left unwritten. That takes phase 0 when the restart falls in the
+  // next timer grid and phase 1 when it falls in the same one. The output slot
+  // puts the read after the old cadence's write of the slot and at least 3
+  // slot times before the new cadence writes it with its valid bit at 0.
+  function automatic bit cut_source(int offset, output int cut, output int slot, output int out_slot);
+    int t;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      cut = rng.range(4, SLOTS - 1);
+      slot = rng.range(cut, SLOTS - 1);
+      t = offset + slot;
+      if (read_phase(offset, slot) != (offset + cut >= SLOTS ? 0 : 1) || t + cut < 71) continue;
+      out_slot = rng.below(t + cut - 70 < 60 ? t + cut - 70 : 60);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every port restarts early at a new offset while a table made for its old
+  // offset reads it (Halmstad-XC design review, E2). Output p reads a source
+  // slot of port p beyond the cut, where the bank still holds the word of two
+  // grids before. Only the shadow count clears that word before the read, so
+  // without it the word would leave a second time.
+  task automatic restart_every_port();
+    xc_map reading;
+    xc_map settled;
+    int cut [PORTS];
+    int slot [PORTS];
+    int out_slot [PORTS];
+    longint start_cycle;
+    longint latest;
+    reading = active_map.copy("one source of each port");
+    foreach (reading.capacity[o]) reading.capacity[o] = FULL_CAPACITY;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!cut_source(port_offset[p], cut[p], slot[p], out_slot[p]))
+        fail($sformatf("bench: no cut of port %0d at offset %0d leaves a source slot to read", p, port_offset[p]));
+      drop_source(reading, p);
+    end
+    for (int p = 0; p < PORTS; p++) place_source(reading, rng, port_offset, p, out_slot[p], p, slot[p]);
+    reading.offset = port_offset;
+    step_capacity(reading);
+    swap_now(reading, 2);
+    wait_grids(1);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    latest = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("output %0d slot %0d reads port %0d slot %0d with phase %0d, and the port restarts %0d slots into its grid",
+                     p, out_slot[p], p, slot[p], read_phase(port_offset[p], slot[p]), cut[p]));
+      move_port(p, (port_offset[p] + cut[p]) % SLOTS, 1'b0, start_cycle);
+      if (start_cycle > latest) latest = start_cycle;
+    end
+    wait_output_grid(model.timer_grid(latest) + 3);
+    for (int p = 0; p < PORTS; p++)
+      ahb_expect_value(REG_PORT_STATUS + 12'(4 * p), 32'h33F, 32'h300 | 32'(port_offset[p]), $sformatf("PORT_STATUS[%0d] after an early restart", p));
+    check_irq(8'h88, 8'h88, "after an early restart on every port");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // a table made for the new offsets releases every port
+    settled = new_table("after the restarts", reading.capacity);
+    step_capacity(settled);
+    swap_now(settled, 2);
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // Start words and truncated grids around a change of offset, and a swap
   // that releases a port in the grid after it moved. The table entries that
   // read ports 1 to 3 are placed by hand so that each port's old words are read
@@ -2510,6 +2650,7 @@ module halmstad_xc_tb;
     wait (run_ready);
     if (test_name == "reset_core") begin
       run_reset_core();
+      withdrawn_release();
       run_finished = 1'b1;
     end
   end
@@ -2545,6 +2686,7 @@ module halmstad_xc_tb;
     wait (run_ready);
     if (test_name == "errors") begin
       run_errors();
+      restart_every_port();
       run_finished = 1'b1;
     end
   end
