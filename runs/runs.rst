@@ -78,3 +78,23 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - not measured
      - run05_closure.rst, section Tree-stage fix for the hclk taps
+   * - run06
+     - 66c4574, flow 09d91f3 (cf6f021 from the eco stage)
+     - global route recorded, detailed route running
+     - +57.5 (global route parasitics)
+     - 0
+     - +12.0 (shift +12.0, global route parasitics)
+     - 0
+     - not yet routed
+     - not measured
+     - run06_release.rst
+   * - eco routing trial
+     - f9d228c (frozen), a copy of run05's routed database, stage of 66c4574
+     - eco routing, stopped by DRT-1231 in the third iteration
+     - +64.1 (run05 extraction, before the eco)
+     - 0
+     - +15.0 (repair estimate on run05's wires)
+     - not routed
+     - 963 markers after the second iteration
+     - not measured
+     - run06_release.rst, section Routing branch of the eco stage

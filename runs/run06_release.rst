@@ -1,0 +1,169 @@
+=======================================================
+run06: the changed RTL, the schedule steps, release 1.1
+=======================================================
+
+run06 took the RTL changed for design review D3, E2 and E4 and for the
+review of those changes (F1, F2), with the flow of commit 09d91f3, from a
+clean clone with build/ empty, on 8 threads and 14 for detailed routing,
+through ``make final``. Before its eco stage the clone was moved to cf6f021,
+whose only flow change is the eco stage's schedule tolerance (12 to 15 ps),
+and make was started again, so that the eco stage ran with it and nothing
+before it was rebuilt. ``make signoff`` is to run in the project's own
+checkout at a commit with the same flow, constraints and RTL, so that make
+rebuilds nothing by the content stamps and the lock check compares the limits
+with the specification's.
+
+RTL changes
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Finding
+     - Cause in release 1.0
+     - Change
+   * - D3
+     - A core reset after a swap applied undid the swap at hclk, while a
+       quarantine release that the rad side had taken stood.
+     - A release is provisional until the core commits it, after hclk has
+       taken SWAP_DONE (second four-phase handshake, release_commit). The
+       core's flush withdraws a provisional release. The core answers done
+       8 core cycles after the apply.
+   * - E2, F2
+     - A restart at another offset left words of earlier grids valid at
+       addresses that the old table reads again.
+     - A shadow count keeps the old cadence for two grids and clears each
+       valid bit where the old grids would have written it.
+   * - E4
+     - A swap soon after a restart read words from before the quarantine
+       under the new table.
+     - A release clears every valid bit of the port's bank.
+   * - F1
+     - A quarantined port wrote its new-offset grids into the macro while the
+       old table read it.
+     - Only valid words are written into the macro.
+
+Synthesis gave 68,204 cells and 12,633 flops for 9,882.7 um2 (run05:
+64,092 cells, 12,477 flops, 9,485.8 um2), 4.2% more cell area, mostly the
+clear logic of the 1,024 valid flops and the eight shadow counts.
+
+Clock trees and the schedule
+============================
+
+After the tree stage, with placement parasitics, every SRAM clock pin lay
+within 8.4 ps of intended (bank 1 rclk +8.4 ps, table 0 and table 1 wclk +6.5
+and +7.5 ps), where run05 had table 0 wclk 36.3 ps late. The tree stage's
+last step, the one that 6052fc7 added after release 1.0, did this. The
+balanced latencies were 312.3 ps on clk_core, 253.7 ps on clk_rad and
+172.1 ps on hclk, and the clk_core insertion delay 331.4 ps.
+
+After global routing, on its parasitics, four SRAM pins were more than 8 ps
+early and took one delay buffer each, and one was 8.1 ps late with no delay
+buffer to remove:
+
+.. code-block:: text
+
+   u_slot_table.u_table0.u_macro/rclk        -9.5 ps, delay buffer
+   g_bank[0].u_bank.u_ram.u_macro/rclk       -8.1 ps, delay buffer
+   g_bank[3].u_bank.u_ram.u_macro/rclk        8.1 ps, late with no delay buffer to remove
+   g_bank[7].u_bank.u_ram.u_macro/rclk      -12.4 ps, delay buffer
+   u_slot_table.u_table1.u_macro/wclk       -15.6 ps, delay buffer
+
+After the three repair passes every SRAM pin lay within 9.0 ps on global
+route parasitics (table 1 wclk +9.0 ps, bank 3 rclk +8.1 ps). The loop flops
+have no tap, and the worst of them stayed at +12.3 ps (room flags of
+egress 2 and 4).
+
+Repair and global route
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS (func)
+     - Hold WNS FF (func)
+     - Hold WNS FF (shift)
+     - Hold buffers added
+   * - after offsets
+     - +84.6
+     - -20.1
+     - -20.1
+     -
+   * - hold stage (placement parasitics, 8 ps margin)
+     - +84.6
+     - +8.0
+     - +7.9
+     - 3,553 (shift) + 25 (func)
+   * - global route, before repair
+     - +57.5
+     - -7.8
+     - +0.2 (before the shift pass)
+     -
+   * - global route, after the func, shift and func passes (12 ps margin)
+     - +57.5
+     - +12.0
+     - +12.0
+     - 1,541 + 97 + 0
+
+Global routing ended with no overflow and 680,980 um of wire (run05:
+657,603 um).
+
+Detailed routing
+================
+
+Detailed routing ran on 14 threads. Its first iteration left 28,512 markers
+after 28 minutes (run05: 27,731), and the run was still in its later
+iterations when this record was first written.
+
+Routing branch of the eco stage
+===============================
+
+The eco stage's routing branch had not run on this design. It was tried
+once, before run06's route and with no other route running, on a copy of
+run05's routed database with a hold margin of 15 ps (``ECO_HOLD_MARGIN=15``,
+commit 66c4574 of the stage, 10 threads). The repair added 1,167 hold
+buffers in shift mode and 17 in func mode, which lifted hold at FF from
++5.8 to +15.0 ps on the extracted parasitics of the old wires, with setup at
+SS unchanged (+64.1 ps func, +348.6 ps shift). The hold sessions had already
+taken the wires off the nets they split, so the stage cleared 9 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Markers after it
+     - Memory
+   * - extraction, hold repair in shift and func
+     - 9 min
+     - -
+     - -
+   * - pin access, track assignment
+     - 8 min
+     - -
+     - 3.1 GB
+   * - first router iteration (the whole die)
+     - 37.7 min
+     - 1,852
+     - 29.0 GB
+   * - second iteration
+     - 35.3 min
+     - 963
+     - 29.6 GB
+   * - third iteration
+     - stopped after 12 min
+     - DRT-1231
+     - 29.1 GB
+
+The router stopped in its third iteration with DRT-1231 on the SE pin of
+``u_switch.g_egress[0].u_egress_port.g_row[0].entry_q[66]`` and the SI pin of
+``u_switch.g_egress[7].u_egress_port.g_row[4].entry_q[14]``, scan flops whose
+neighbours had moved for new hold buffers. The stage now writes the database
+with its guides before the router runs, and when the router stops with
+DRT-1231 it clears the nets of the pins named, reconnects them for new guides
+and routes again from that database (``ECO_STEP=reroute``). That path has
+not run yet: a second trial takes about two hours and 30 GB, which could not
+run beside run06's route on this machine, so the routing branch has not yet
+ended with 0 markers and stays listed.

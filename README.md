@@ -96,15 +96,47 @@ as listed, slack failed only on a pending row for shift-mode hold that run05
 had made stale (removed at 61a50fe), and record failed because power_mw was
 no longer measured. The record of run05 has the details.
 
-## After release 1.0
+## Release 1.1 in preparation
 
-The commits after release 1.0 change only documents, except one: the tree
-stage's last step for taps that no tree net brings within the tolerance
-(`flow/cts.tcl`, `CTS_TAP_DELAY_LIMIT` in `flow/config.mk`), described in the
-run05 record, section Tree-stage fix for the hclk taps. It was judged after
-the tree on a copy of run05's placed database and has not been routed, so
-`make signoff` at these commits rebuilds from the tree stage onward and has
-not been run. Every figure in this README comes from release 1.0.
+Release 1.0 remains the latest release, and the table above gives its figures.
+The work for release 1.1 has landed up to run06, which is running:
+
+- RTL: the changes for design review D3, E2 and E4 and for findings F1 and F2
+  of the review of those changes (Halmstad-XC design review). A quarantine
+  release is provisional until the core commits it after hclk has taken
+  SWAP_DONE, and a core reset withdraws it. The core answers done 8 core
+  cycles after a swap applies. A restart at another offset clears the port's
+  valid bits at the old cadence for two grids, a release clears the port's
+  bank, and only valid words are written into the macros. The RTL is frozen
+  again at 66c4574 (rtl/ unchanged since).
+- Bench: 12 of 12 runs pass on the RTL, the quarantine run with its cases
+  unchanged, and new cases cover E6 and E7 (reset_rad run), every port
+  restarting beyond its cut (errors run) and a core reset withdrawing the
+  release of every port (reset_core run). `signoff run --only
+  lock,design,bench,coverage,mutants` at 66c4574: coverage 99.3% of lines and
+  98.4% of branches, mutants 27 of 30 and 16 of 20 in control, both above
+  their thresholds. Survivors 90 and 92 are killed by the new cases on
+  hand-mutated copies (f413337). Survivor 93 (a shadow count without reset)
+  is equivalent at the ports by reasoning and a probe, and its formal proof
+  is not yet in `scripts/prove_mutants.sh`, whose four proofs pass on the
+  changed RTL.
+- Limits: the specification's limits no longer give `[power] macro_mw`, so
+  the power and ir checks count the kit's macro view alone, and their 'tool:'
+  rows are gone from `signoff/pending`.
+- Flow: the skew schedule is judged again after global routing and in the eco
+  stage, where an early tap takes a delay buffer and a late one loses one
+  (Halmstad-XC skew schedule, section Construction). The eco stage clears and
+  routes again the nets of pins that the router reports without access
+  (DRT-1231), and steps the schedule only where it misses 15 ps.
+- run06 (clean clone of 09d91f3, moved to cf6f021 before its eco stage for the
+  eco setting alone): after global routing, setup +57.5 ps at SS and hold
+  +12.0 ps at FF in both modes, no overflow, every SRAM clock pin within
+  9.0 ps of intended on global-route parasitics. Detailed routing was running
+  when this landed. Its figures and `make signoff` are not yet recorded.
+- The eco stage's routing branch was tried once on a copy of run05's routed
+  database with a 15 ps hold margin (1,184 cells): the router reworked the
+  whole die and stopped in its third iteration with DRT-1231 after 94
+  minutes, which the stage now handles. The handling has not run yet.
 
 ## Layout of the repository
 
@@ -138,7 +170,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and a timing report |
 | `make final` | clock trees, hold repair, global and detailed routing, the eco stage, fill, the final database and the GDS |
-| `make eco` | hold repair in both modes on the routed and extracted database, with incremental routing where cells were added |
+| `make eco` | schedule steps and hold repair in both modes on the routed and extracted database, with routing of the changed nets |
 | `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in build/flow/halmstad_xc/views |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and the project's checks; fails unless SIGNOFF PASS |
 | `make picture` | a PNG of the placed design |
