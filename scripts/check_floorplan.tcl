@@ -1,6 +1,32 @@
 set failures 0
 
+# A miss listed in signoff/pending under the item's own name (a project row,
+# without a colon) is reported as open and lets the check pass, as the sign-off
+# command does for its own rows. A listed item that passes fails, since its
+# row must then be removed.
+set listed [dict create]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key ne "" && [string first : $key] < 0} {
+            dict set listed $key 1
+        }
+    }
+    close $handle
+}
+
 proc result {item passed detail} {
+    if {[dict exists $::listed $item]} {
+        if {$passed} {
+            puts [format "%-4s %-20s %s" FAIL $item "$detail; it passes, so its row in signoff/pending must be removed"]
+            incr ::failures
+        } else {
+            puts [format "%-4s %-20s %s" open $item "$detail (listed in signoff/pending)"]
+        }
+        return
+    }
     puts [format "%-4s %-20s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
     if {!$passed} {
         incr ::failures

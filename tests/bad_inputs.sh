@@ -48,6 +48,8 @@ for fault in rotated_macro moved_pin; do
 done
 DATABASE=$out/rotated_macro.odb expect_failure scripts/check_floorplan.tcl orientation rotated_macro
 DATABASE=$out/moved_pin.odb expect_failure scripts/check_floorplan.tcl pin_side moved_pin
+printf 'aspect          a row for an item that passes\n' >"$out/stale_pending"
+DATABASE=$good PENDING=$out/stale_pending expect_failure scripts/check_floorplan.tcl aspect stale_pending_row
 
 # placed-database check
 for fault in overlapping_macro floating_supply; do
