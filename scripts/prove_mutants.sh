@@ -21,8 +21,9 @@ declare -A view=(
     [grid_q5_inverted]=grid_timer
     [count12_parity_bit13]=status_sync
     [word1_no_reset]=scheduler
+    [shadow_left_no_reset]=ingress
 )
-order=(grid_q14_inverted grid_q5_inverted count12_parity_bit13 word1_no_reset)
+order=(grid_q14_inverted grid_q5_inverted count12_parity_bit13 word1_no_reset shadow_left_no_reset)
 
 requests=("$@")
 if [ "${#requests[@]}" -eq 0 ]; then
