@@ -117,9 +117,9 @@ The work for release 1.1 has landed up to run06, which is running:
   98.4% of branches, mutants 27 of 30 and 16 of 20 in control, both above
   their thresholds. Survivors 90 and 92 are killed by the new cases on
   hand-mutated copies (f413337). Survivor 93 (a shadow count without reset)
-  is equivalent at the ports by reasoning and a probe, and its formal proof
-  is not yet in `scripts/prove_mutants.sh`, whose four proofs pass on the
-  changed RTL.
+  is proved equivalent from the zero state by a new proof in
+  `scripts/prove_mutants.sh` (5f46745), whose six checks pass on the changed
+  RTL.
 - Limits: the specification's limits no longer give `[power] macro_mw`, so
   the power and ir checks count the kit's macro view alone, and their 'tool:'
   rows are gone from `signoff/pending`.
