@@ -113,9 +113,147 @@ Global routing ended with no overflow and 680,980 um of wire (run05:
 Detailed routing
 ================
 
-Detailed routing ran on 14 threads. Its first iteration left 28,512 markers
-after 28 minutes (run05: 27,731), and the run was still in its later
-iterations when this record was first written.
+The router took 1 h 46 min on 14 threads with a peak of 31.1 GB. The markers
+fell from 28,512 after the first iteration (28 minutes) to 4,307, 3,394, 172,
+9 and none, for 536,055 um of wire and 884,534 vias (run05: 518,923 um and
+837,268 vias).
+
+Skew schedule by stage
+======================
+
+The latency of each SRAM clock pin at SS with the late derate, and its error
+against the intended latency (the balanced latency of its clock plus its
+offset), after the tree (placement parasitics), after global routing and its
+schedule steps (global route parasitics) and on the routed database before
+the eco stage (extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock, offset
+     - Tree: latency, error (ps)
+     - Global route: latency, error (ps)
+     - Extracted: latency, error (ps)
+   * - u_table0/rclk
+     - clk_core, -45
+     - 262.5, -4.9
+     - 286.0, +1.6
+     - 249.2, +4.6
+   * - u_table1/rclk
+     - clk_core, -45
+     - 269.3, +1.9
+     - 285.7, +1.3
+     - 246.4, +1.8
+   * - g_bank[0]/rclk
+     - clk_core, -30
+     - 281.0, -1.3
+     - 306.8, +7.4
+     - 275.0, +15.5
+   * - g_bank[1]/rclk
+     - clk_core, -30
+     - 290.7, +8.4
+     - 302.0, +2.6
+     - 273.2, +13.6
+   * - g_bank[2]/rclk
+     - clk_core, -30
+     - 282.8, +0.5
+     - 299.9, +0.5
+     - 257.6, -2.0
+   * - g_bank[3]/rclk
+     - clk_core, -30
+     - 287.4, +5.1
+     - 307.5, +8.1
+     - 263.5, +3.9
+   * - g_bank[4]/rclk
+     - clk_core, -30
+     - 289.4, +7.1
+     - 304.9, +5.5
+     - 274.3, +14.7
+   * - g_bank[5]/rclk
+     - clk_core, -30
+     - 286.3, +3.9
+     - 302.0, +2.6
+     - 264.2, +4.7
+   * - g_bank[6]/rclk
+     - clk_core, -30
+     - 276.9, -5.5
+     - 294.1, -5.3
+     - 255.3, -4.2
+   * - g_bank[7]/rclk
+     - clk_core, -30
+     - 277.4, -4.9
+     - 306.2, +6.8
+     - 271.3, +11.7
+   * - g_bank[0]/wclk
+     - clk_rad, -45
+     - 209.9, +1.2
+     - 222.3, -3.2
+     - 192.9, +6.2
+   * - g_bank[1]/wclk
+     - clk_rad, -45
+     - 206.6, -2.1
+     - 218.1, -7.4
+     - 187.9, +1.2
+   * - g_bank[2]/wclk
+     - clk_rad, -45
+     - 213.3, +4.6
+     - 225.0, -0.5
+     - 189.0, +2.4
+   * - g_bank[3]/wclk
+     - clk_rad, -45
+     - 208.7, +0.0
+     - 220.5, -5.0
+     - 186.9, +0.3
+   * - g_bank[4]/wclk
+     - clk_rad, -45
+     - 212.0, +3.4
+     - 226.5, +0.9
+     - 193.2, +6.6
+   * - g_bank[5]/wclk
+     - clk_rad, -45
+     - 209.9, +1.2
+     - 222.7, -2.8
+     - 194.6, +8.0
+   * - g_bank[6]/wclk
+     - clk_rad, -45
+     - 208.8, +0.1
+     - 222.4, -3.1
+     - 189.3, +2.6
+   * - g_bank[7]/wclk
+     - clk_rad, -45
+     - 208.5, -0.2
+     - 222.0, -3.5
+     - 189.2, +2.5
+   * - u_table0/wclk
+     - hclk, -45
+     - 133.6, +6.5
+     - 135.7, -0.2
+     - 123.7, +10.4
+   * - u_table1/wclk
+     - hclk, -45
+     - 134.6, +7.5
+     - 145.0, +9.0
+     - 138.7, +25.5
+
+Global route parasitics put most pins earlier than the tree's estimate did
+(by up to 7.5 ps, and table 1 wclk by 23.1 ps), and extraction put them later
+again (by up to 11.0 ps, and table 1 wclk by 16.5 ps). Two pins missed the
+15 ps tolerance on the routed database, bank 0 rclk (+15.5 ps) and table 1
+wclk (+25.5 ps), and both had taken a delay buffer at global routing for an
+error of -8.1 and -15.6 ps that the extraction does not show. Without those
+buffers they would have landed at about 0.0 and +0.9 ps, taking the effect
+of each buffer as global routing measured it. The other two buffers (table 0
+rclk and bank 7 rclk) moved their pins from about -6.5 and -7.5 ps to +4.6 and
++11.7 ps, within the tolerance either way. On this design the global route parasitics of the clock taps are
+a worse guide than the tree's placement parasitics.
+
+Eco stage
+=========
+
+The eco stage found both late pins behind a delay buffer added at global
+routing and removed both buffers, which placement estimates put at -0.3 ps
+and +7.1 ps. It then repaired hold and routed the changed nets.
 
 Routing branch of the eco stage
 ===============================

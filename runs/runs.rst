@@ -80,12 +80,12 @@ clock tree use ideal clocks, so their hold column is empty.
      - run05_closure.rst, section Tree-stage fix for the hclk taps
    * - run06
      - 66c4574, flow 09d91f3 (cf6f021 from the eco stage)
-     - global route recorded, detailed route running
-     - +57.5 (global route parasitics)
+     - detailed route, eco stage routing two changed taps
+     - +53.1 (extracted, before the eco)
      - 0
-     - +12.0 (shift +12.0, global route parasitics)
+     - +3.5 (shift +3.5, extracted, before the eco)
      - 0
-     - not yet routed
+     - 0 router markers
      - not measured
      - run06_release.rst
    * - eco routing trial

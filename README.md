@@ -130,9 +130,15 @@ The work for release 1.1 has landed up to run06, which is running:
   (DRT-1231), and steps the schedule only where it misses 15 ps.
 - run06 (clean clone of 09d91f3, moved to cf6f021 before its eco stage for the
   eco setting alone): after global routing, setup +57.5 ps at SS and hold
-  +12.0 ps at FF in both modes, no overflow, every SRAM clock pin within
-  9.0 ps of intended on global-route parasitics. Detailed routing was running
-  when this landed. Its figures and `make signoff` are not yet recorded.
+  +12.0 ps at FF in both modes, no overflow. Detailed routing ended with 0
+  markers after six iterations (1 h 46 min on 14 threads, 31.1 GB). On the
+  extracted wires setup was +53.1 ps at SS and hold +3.5 ps at FF in both
+  modes, and two SRAM clock pins missed the schedule's 15 ps tolerance
+  (bank 0 rclk +15.5 ps, table 1 wclk +25.5 ps), both behind a delay buffer
+  that the global-route step had added. The eco stage removed both buffers
+  and was routing the four changed nets when this landed, the first run of
+  its routing branch on this design. The final database and `make signoff`
+  are not yet recorded.
 - The eco stage's routing branch was tried once on a copy of run05's routed
   database with a 15 ps hold margin (1,184 cells): the router reworked the
   whole die and stopped in its third iteration with DRT-1231 after 94
