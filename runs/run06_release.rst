@@ -253,7 +253,30 @@ Eco stage
 
 The eco stage found both late pins behind a delay buffer added at global
 routing and removed both buffers, which placement estimates put at -0.3 ps
-and +7.1 ps. It then repaired hold and routed the changed nets.
+and +7.1 ps. On the extracted parasitics, before the removal, setup was
++53.1 ps at SS (func) and hold +3.5 ps at FF in both modes, so the hold
+repair added no cell. Four clock nets were cleared and the router ran on the
+routed database, the first run of the stage's routing branch on a real run:
+
+.. code-block:: text
+
+   pin access 5 min, track assignment 0.5 min
+   first iteration  24.3 min, 755 markers (Metal Spacing: M1 380, M2 375)
+   second iteration 22.0 min, 755 markers
+   peak 31.7 GB on 14 threads
+
+M1 carries no routed wire here, so the markers sit at cell pins, and the
+second iteration cleared none of them. The earlier attempt on run04's
+database had left the same class (854 of its 889 markers were metal spacing
+on M1 and M2). The route was stopped after the second iteration as not
+converging, with the session near its end. The cause has not been found:
+the router was given a database whose wires it had itself finished clean,
+and the four cleared nets do not account for 755 spacing markers at pins.
+
+The eco stage was then set to report the schedule without stepping it
+(``ECO_SCHEDULE_ROUNDS = 0``, commit 34ee321), and make was started again in
+the clone at that commit, so that the final database is the routed one with
+the two late pins. The skew schedule stays listed with its best figures.
 
 Routing branch of the eco stage
 ===============================

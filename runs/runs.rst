@@ -79,8 +79,8 @@ clock tree use ideal clocks, so their hold column is empty.
      - not measured
      - run05_closure.rst, section Tree-stage fix for the hclk taps
    * - run06
-     - 66c4574, flow 09d91f3 (cf6f021 from the eco stage)
-     - detailed route, eco stage routing two changed taps
+     - 66c4574, flow 09d91f3 (cf6f021, then 34ee321, from the eco stage)
+     - detailed route; eco routing stopped at 755 markers; final stage from the routed database
      - +53.1 (extracted, before the eco)
      - 0
      - +3.5 (shift +3.5, extracted, before the eco)

@@ -128,21 +128,29 @@ The work for release 1.1 has landed up to run06, which is running:
   (Halmstad-XC skew schedule, section Construction). The eco stage clears and
   routes again the nets of pins that the router reports without access
   (DRT-1231), and steps the schedule only where it misses 15 ps.
-- run06 (clean clone of 09d91f3, moved to cf6f021 before its eco stage for the
-  eco setting alone): after global routing, setup +57.5 ps at SS and hold
-  +12.0 ps at FF in both modes, no overflow. Detailed routing ended with 0
-  markers after six iterations (1 h 46 min on 14 threads, 31.1 GB). On the
-  extracted wires setup was +53.1 ps at SS and hold +3.5 ps at FF in both
-  modes, and two SRAM clock pins missed the schedule's 15 ps tolerance
-  (bank 0 rclk +15.5 ps, table 1 wclk +25.5 ps), both behind a delay buffer
-  that the global-route step had added. The eco stage removed both buffers
-  and was routing the four changed nets when this landed, the first run of
-  its routing branch on this design. The final database and `make signoff`
-  are not yet recorded.
-- The eco stage's routing branch was tried once on a copy of run05's routed
-  database with a 15 ps hold margin (1,184 cells): the router reworked the
-  whole die and stopped in its third iteration with DRT-1231 after 94
-  minutes, which the stage now handles. The handling has not run yet.
+- run06 (clean clone of 09d91f3; moved to cf6f021 and then 34ee321 at its eco
+  stage, whose settings alone changed): after global routing, setup +57.5 ps
+  at SS and hold +12.0 ps at FF in both modes, no overflow. Detailed routing
+  ended with 0 markers after six iterations (1 h 46 min on 14 threads,
+  31.1 GB). On the extracted wires setup was +53.1 ps at SS and hold +3.5 ps
+  at FF in both modes, and 18 of the 20 SRAM clock pins met the schedule's
+  15 ps tolerance (bank 0 rclk +15.5 ps, table 1 wclk +25.5 ps, both behind a
+  delay buffer that the global-route step had added).
+- The eco stage removed those two buffers and routed the four changed clock
+  nets, the first run of its routing branch on a real run. The router stayed
+  at 755 markers (metal spacing at cell pins on M1 and M2) after two passes
+  of 24 and 22 minutes and was stopped. An earlier trial on a copy of run05's
+  routed database with a 15 ps hold margin (1,184 cells) stopped with
+  DRT-1231 after 94 minutes; the stage now handles DRT-1231, which has not
+  run. The eco stage now reports the schedule without stepping it (34ee321),
+  and run06's final stage was running from its routed database when this
+  landed. Its final figures and `make signoff` are not yet recorded, so
+  release 1.1 is not declared.
+- Open, in `signoff/pending`: the skew schedule (three attempts), the eco
+  routing branch, the placed utilization projection in the floorplan check
+  (56.6% with the flow's 16% allowance; the routed figure of run06 is not yet
+  measured), and CI time. The runs record run06 in
+  `runs/run06_release.rst`.
 
 ## Layout of the repository
 
