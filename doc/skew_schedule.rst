@@ -46,18 +46,18 @@ brings within the tolerance: a late tap moves to the latest tree net still
 early for it, and an early tap takes BUFx2 delay buffers at its input, one a
 round.
 
-Placement parasitics misprice long wires, so the schedule is judged twice
-more. After global routing, on its parasitics, a tap more than 8 ps early
-takes a delay buffer and a tap more than 8 ps late loses one, in up to four
-rounds, each followed by incremental global routing. The eco stage repeats
-this on the routed and extracted database for taps more than 15 ps off, with
-the effect of each step taken from placement estimates and added to the
-extracted error, and routes the changed nets. A late tap with no delay
-buffer at its input is only reported. Sizing the tap or its feed and a
-repeater halfway along a long feed were tried in both places and judged by
-placement estimates, and on a copy of run05's database after hold repair they made late
-taps later on routed estimates as often as earlier (bank 2 wclk went from
-13.0 to 18.7 ps late in two rounds), so they are not used.
+Placement parasitics misprice long wires, so the schedule is judged again
+after global routing, on its parasitics: a tap more than 8 ps early takes a
+delay buffer and a tap more than 8 ps late loses one, in up to four rounds,
+each followed by incremental global routing. A late tap with no delay buffer
+at its input is only reported. Sizing the tap or its feed and a repeater
+halfway along a long feed were tried and judged by placement estimates, and
+on a copy of run05's database after hold repair they made late taps later on
+routed estimates as often as earlier (bank 2 wclk went from 13.0 to 18.7 ps
+late in two rounds), so they are not used. The eco stage reports the schedule
+on the extracted parasitics. It can step it in the same way
+(``ECO_SCHEDULE_ROUNDS``), but its routing of the changed nets did not
+converge in run06, so it does not.
 
 Entries
 =======
