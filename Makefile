@@ -232,12 +232,15 @@ signoff:
 	fi
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 		echo "signoff run	$$?	$$(grep -o 'SIGNOFF [A-Z]*' $(LOG_DIR)/signoff.log | tail -n 1)" >>$(SIGNOFF_PARTS)
-	DATABASE=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) scripts/run_checks.sh $(BUILD_DIR); \
-		echo "project checks	$$?" >>$(SIGNOFF_PARTS)
+	DATABASE=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) scripts/run_checks.sh $(BUILD_DIR) | tee $(LOG_DIR)/checks.log; \
+		echo "project checks	$$?	$$(grep -Eo '^[0-9]+ passed, [0-9]+ open' $(LOG_DIR)/checks.log | tail -n 1)" >>$(SIGNOFF_PARTS)
 	@echo
 	@awk -F '\t' ' \
 		{ state = $$2 == "0" ? "done" : $$2 == "-" ? "not run" : "FAIL (exit " $$2 ")" } \
 		$$3 != "" { state = state ", " $$3 } \
 		{ printf "%-16s %s\n", $$1, state } \
 		$$2 != "0" || ($$1 == "signoff run" && $$3 != "SIGNOFF PASS") { missed++ } \
-		END { if (NR != 4) missed++; print missed ? "make signoff: not signed off" : "make signoff: signed off"; exit missed > 0 }' $(SIGNOFF_PARTS)
+		$$1 == "project checks" && $$3 !~ / 0 open$$/ { listed = 1 } \
+		END { if (NR != 4) missed++; \
+			print missed ? "make signoff: not signed off" : listed ? "make signoff: signed off, with project items open as listed in signoff/pending" : "make signoff: signed off"; \
+			exit missed > 0 }' $(SIGNOFF_PARTS)

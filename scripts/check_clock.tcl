@@ -9,20 +9,57 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 set failures 0
+set open 0
 set items 0
 
+# A miss of an item whose project row stands in signoff/pending (PENDING) is
+# reported as open, as the sign-off command does for its own rows. The row
+# must go once every item under it passes.
+set row_of [dict create schedule skew_schedule]
+set listed [dict create]
+set judged [dict create]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key ne "" && [string first : $key] < 0} {
+            dict set listed $key 0
+        }
+    }
+    close $handle
+}
+
 proc result {item passed detail} {
-    puts [format "%-4s %-16s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
     incr ::items
+    set row [expr {[dict exists $::row_of $item] ? [dict get $::row_of $item] : $item}]
+    dict set ::judged $row 1
+    if {!$passed && [dict exists $::listed $row]} {
+        puts [format "%-4s %-16s %s" open $item "$detail (listed in signoff/pending as $row)"]
+        dict incr ::listed $row
+        incr ::open
+        return
+    }
+    puts [format "%-4s %-16s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
     if {!$passed} {
         incr ::failures
     }
 }
 
 proc verdict {} {
+    dict for {row misses} $::listed {
+        if {$misses == 0 && [dict exists $::judged $row]} {
+            puts [format "%-4s %-16s %s" FAIL $row "every item passes, so its row in signoff/pending must be removed"]
+            incr ::failures
+        }
+    }
     if {$::failures} {
         puts "verdict: FAIL, $::failures of $::items items missed"
         exit 1
+    }
+    if {$::open} {
+        puts "verdict: OPEN, $::open of $::items items missed, each listed in signoff/pending"
+        exit 0
     }
     puts "verdict: PASS, $::items items"
     exit 0
@@ -281,7 +318,7 @@ result insertion [expr {[dict get $latency $latest] <= $insertion_limit}] \
 # latency of the other flops of their clock instead
 set entries {}
 if {![file exists $schedule_file]} {
-    result schedule 0 "no skew schedule at $schedule_file"
+    result schedule_file 0 "no skew schedule at $schedule_file"
 } else {
     set handle [open $schedule_file]
     set line_number 0
@@ -296,7 +333,7 @@ if {![file exists $schedule_file]} {
             set columns $fields
             foreach column {pattern clock offset_ps reason} {
                 if {$column ni $columns} {
-                    result schedule 0 "$schedule_file has no column $column"
+                    result schedule_file 0 "$schedule_file has no column $column"
                 }
             }
             continue
@@ -309,14 +346,14 @@ if {![file exists $schedule_file]} {
         if {[llength $fields] != [llength $columns] || [dict get $entry clock] ni $clocks
             || ![string is double -strict [dict get $entry offset_ps]]
             || ($intended ne "" && ![string is double -strict $intended])} {
-            result schedule 0 "$schedule_file line $line_number not understood: $line"
+            result schedule_file 0 "$schedule_file line $line_number not understood: $line"
             continue
         }
         lappend entries [list [dict get $entry pattern] [dict get $entry clock] [dict get $entry offset_ps] $intended]
     }
     close $handle
     if {[llength $entries] == 0} {
-        result schedule 0 "no entry in $schedule_file"
+        result schedule_file 0 "no entry in $schedule_file"
     }
 }
 
@@ -374,11 +411,11 @@ set rows {}
 foreach entry $entries found $entry_pins {
     lassign $entry pin clock offset intended
     if {[llength $found] == 0} {
-        result schedule 0 "$pin on $clock matches no clock pin of $clock"
+        result schedule_match 0 "$pin on $clock matches no clock pin of $clock"
         continue
     }
     if {![dict exists $balanced $clock]} {
-        result schedule 0 "$pin: $clock has no balanced latency to compare with"
+        result schedule_match 0 "$pin: $clock has no balanced latency to compare with"
         continue
     }
     set base [dict get $balanced $clock]

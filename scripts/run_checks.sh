@@ -27,6 +27,7 @@ with_flow_settings() {
 openroad_script="openroad -no_init -no_splash -exit -threads $threads"
 
 passed=0
+open=0
 failed=0
 summary=()
 
@@ -35,8 +36,13 @@ check() {
     shift
     local start=$SECONDS
     echo "== $name"
-    "$@" 2>&1 | tee "$out/$name.log" | grep -E '^(pass|FAIL|info|verdict)'
-    if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+    "$@" 2>&1 | tee "$out/$name.log" | grep -E '^(pass|FAIL|open|info|verdict)'
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ] && grep -q '^open ' "$out/$name.log"; then
+        # misses that signoff/pending lists
+        open=$((open + 1))
+        summary+=("$(printf 'open %-8s %5d s  (%s)' "$name" $((SECONDS - start)) "$out/$name.log")")
+    elif [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         summary+=("$(printf 'pass %-8s %5d s' "$name" $((SECONDS - start)))")
     else
@@ -55,5 +61,5 @@ POWER_TABLE=${POWER_TABLE:-build/signoff/full/power/instances.tsv} WORK=$out/ir 
     check ir with_flow_settings "$openroad_script scripts/check_ir.tcl"
 
 printf '%s\n' "${summary[@]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -62,8 +62,17 @@ else
         !moved { $column += 30; moved = 1 }
         { print }' "$schedule" >"$out/late_schedule.tsv"
     first=$(awk -F '\t' '!/^#/ && NF { if (seen++) { print $1; exit } }' "$schedule")
-    DATABASE=$tree SKEW_SCHEDULE=$out/late_schedule.tsv ACHIEVED_TABLE=$out/achieved_late.tsv \
+    : >"$out/no_pending"
+    DATABASE=$tree SKEW_SCHEDULE=$out/late_schedule.tsv ACHIEVED_TABLE=$out/achieved_late.tsv PENDING=$out/no_pending \
         expect_failure clock_schedule schedule " $first," with_flow_settings "$openroad_script scripts/check_clock.tcl"
+
+    # a schedule row left standing while every pin meets the schedule, on a
+    # schedule asking for the latencies that the database gives
+    awk -F '\t' 'BEGIN { OFS = "\t" } !/^#/ && NF && !header { header = 1; print "pattern", "clock", "offset_ps", "intended_ps", "reason"; next }
+        !/^#/ && NF { print $1, $2, $6, $5, "achieved" }' "$out/achieved_late.tsv" >"$out/met_schedule.tsv"
+    printf 'skew_schedule   a row for a schedule that is met\n' >"$out/stale_pending"
+    DATABASE=$tree SKEW_SCHEDULE=$out/met_schedule.tsv ACHIEVED_TABLE=$out/achieved_met.tsv PENDING=$out/stale_pending \
+        expect_failure clock_stale_row skew_schedule "must be removed" with_flow_settings "$openroad_script scripts/check_clock.tcl"
 fi
 
 # cell census
