@@ -161,13 +161,12 @@ export GROUTE_SCHEDULE_ROUNDS := 4
 # detailed route
 export ROUTE_END_ITERATION := 32
 
-# eco on the routed database, for endpoints that extraction finds short of
-# hold. Routing on the routed database has not converged here (run06: 755
-# markers after each of two passes for four changed clock nets), so the
-# schedule is only reported on the extracted parasitics and not stepped.
+# eco on the routed database, for scheduled sinks and endpoints that
+# extraction finds off. A routing eco reworks the whole die, so the schedule
+# is stepped only where it misses its own tolerance.
 export ECO_HOLD_MARGIN := 2
 export ECO_SCHEDULE_TOLERANCE := 15
-export ECO_SCHEDULE_ROUNDS := 0
+export ECO_SCHEDULE_ROUNDS := 3
 
 # final
 # the filler takes each flavour's own cells beside that flavour's implant

@@ -172,6 +172,34 @@ proc clear_net {net} {
     return $cleared
 }
 
+# The router reads the pin vias of a routed net without their taper flag, so
+# on a net under a tree rule (CTS_NDR_*, doubled spacing) it flags every
+# clock pin with a spacing marker that no iteration clears (run06: 755 on M1
+# and M2). Those rules are lifted from routed nets while the router runs and
+# put back after it. They keep the default widths, so no wire changes.
+proc lift_tree_rules {block} {
+    set lifted {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL" && [string match CTS_NDR* [$rule getName]]} {
+            lappend lifted $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $lifted
+}
+
+proc route_changed_nets {block summary} {
+    set lifted [lift_tree_rules $block]
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::reports/6_eco_drc.rpt -verbose 1
+    foreach {net rule} $lifted {
+        $net setNonDefaultRule $rule
+    }
+    set report [open $summary a]
+    puts $report "eco: tree rules lifted from [expr {[llength $lifted] / 2}] routed nets while the router ran"
+    close $report
+}
+
 # The router can stop with DRT-1231 on pins beside the new cells, on nets
 # that were not changed. Those nets are cleared too and the router runs
 # again from the guided database.
@@ -210,7 +238,7 @@ if {$step eq "reroute"} {
     set report [open $summary a]
     puts $report "eco: router stopped with DRT-1231 on [llength $pins] pins, [llength [lsort -unique $nets]] nets cleared ($cleared had wires) and routed again"
     close $report
-    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
+    route_changed_nets $block $summary
     if {![design_is_routed -verbose]} {
         error "the eco left nets unrouted"
     }
@@ -263,7 +291,7 @@ global_route -end_incremental
 puts $report "eco: [llength $added] cells added, [llength $changed] changed, $cleared routed nets cleared"
 close $report
 write_db $results/6_eco_guided.odb
-detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $reports/6_eco_drc.rpt -verbose 1
+route_changed_nets $block $summary
 if {![design_is_routed -verbose]} {
     error "the eco left nets unrouted"
 }
