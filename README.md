@@ -99,7 +99,7 @@ no longer measured. The record of run05 has the details.
 ## Release 1.1 in preparation
 
 Release 1.0 remains the latest release, and the table above gives its figures.
-The work for release 1.1 has landed up to run06, which is running:
+The work for release 1.1 has landed up to run07, which is running:
 
 - RTL: the changes for design review D3, E2 and E4 and for findings F1 and F2
   of the review of those changes (Halmstad-XC design review). A quarantine
@@ -137,19 +137,29 @@ The work for release 1.1 has landed up to run06, which is running:
   15 ps tolerance (bank 0 rclk +15.5 ps, table 1 wclk +25.5 ps, both behind a
   delay buffer that the global-route step had added).
 - The eco stage removed those two buffers and routed the four changed clock
-  nets, the first run of its routing branch on a real run. The router stayed
-  at 755 markers (metal spacing at cell pins on M1 and M2) after two passes
-  of 24 and 22 minutes and was stopped. An earlier trial on a copy of run05's
-  routed database with a 15 ps hold margin (1,184 cells) stopped with
-  DRT-1231 after 94 minutes; the stage now handles DRT-1231, which has not
-  run. The eco stage now reports the schedule without stepping it (34ee321),
-  and run06's final stage was running from its routed database when this
-  landed. Its final figures and `make signoff` are not yet recorded, so
-  release 1.1 is not declared.
+  nets. The router stayed at 755 markers (metal spacing at cell pins on M1
+  and M2) after two passes of 24 and 22 minutes and was stopped, and run06's
+  final stage was not completed before the machine was replaced, so run06 has
+  no final database or sign-off.
+- Cause of the 755 markers, found on the kit's small gcd design: the router
+  reads the pin vias of a routed net without their taper flag, so on a net
+  under a tree spacing rule (CTS_NDR_*) it flags every clock pin, and no
+  early iteration clears them. The tree stage of run07 puts such rules on
+  about 140 nets with about 770 pins. The eco stage now lifts those rules
+  from routed nets while its router runs (a3cb67f), and steps the schedule
+  again.
+- run07 (clean clone of 2e63a84 with build/ empty, 8 threads and 14 for
+  detailed routing, moved to a3cb67f at its eco stage) is running. It
+  synthesized 68,204 cells, as run06 did.
+- The project's clock check now reports a schedule miss listed in
+  `signoff/pending` as open and fails the row once every pin meets the
+  schedule (6974df2). A dry run of `.ci/run` at 2e63a84 from a clean clone
+  with an empty HOME passed 5 of 5 steps in 18.9 minutes, with 4 flow and 3
+  bench threads beside run07: mutants 27 of 30 and 18 of 20 in control,
+  coverage 99.3% of lines and 98.4% of branches.
 - Open, in `signoff/pending`: the skew schedule (three attempts), the eco
   routing branch, the placed utilization projection in the floorplan check
-  (56.6% with the flow's 16% allowance; the routed figure of run06 is not yet
-  measured), and CI time. The runs record run06 in
+  (56.6% with the flow's 16% allowance), and CI time. The runs record run06 in
   `runs/run06_release.rst`.
 
 ## Layout of the repository
