@@ -2,28 +2,29 @@
 Halmstad-XC design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it and
-were given only the requirements and the plan. Each finding below comes with a
-concrete failing case. R1 to R9 come from the first review and S1 to S6 from a
-second reading of the revised plan, and the plan was changed for them before
+The plan was reviewed before design work against the requirements and the plan
+alone, independently of the work that wrote it. Each finding below comes with
+a concrete failing case. R1 to R9 come from the first review and S1 to S6 from
+a second review of the revised plan, and the plan was changed for them before
 the RTL was written. D1 to D3 were found later, by working cases through the
-RTL as built. E1 to E10 come from a reading of the specification after the
+RTL as built. E1 to E10 come from a review of the specification after the
 architecture changed (one valid bit per word, slip restart at the next tick,
-port quarantine released by STANDBY_OFFSET, the four-phase flush with the
-core as master, a pending swap cancelled by a rad reset), given only the
-requirements, the specification and the interface document, with each case
-worked step by step. The tests named are runs of the top-level testbench and
-the project's own flow checks.
+port quarantine released by STANDBY_OFFSET, the four-phase flush with the core
+as master, a pending swap cancelled by a rad reset), against the requirements,
+the specification and the interface document alone, with each case worked step
+by step. The tests named are runs of the top-level testbench and the project's
+own flow checks.
 
-The bench cases for D1, D3, E1 to E5 and E8 were written from the findings
-and run on the RTL frozen for run05, where those for D3, E2 and E4 failed.
-The RTL was then changed for D3, E2 and E4 alone, and the quarantine run
-passes with its cases unchanged. Cases for E6 and E7 were added to the
-reset_rad run. F1 to F5 and M1 to M5 come from a reading of the changed
-modules by a reader who had no part in the changes, given only the
-requirements, the specification and the interface, with each case worked
-step by step and one short simulation of the ingress port and bank. The
-serious findings F1 and F2 changed the E2 fix before it was released.
+The bench cases for D1, D3, E1 to E5 and E8 were written from the findings and
+run on the RTL frozen for run05 (release 1.0), where those for D3, E2 and E4
+failed. The RTL was then changed for D3, E2, E4, F1 and F2 and frozen again at
+66c4574 for release 1.1, and on it the quarantine run passes with its cases
+unchanged. Cases for E6 and E7 were added to the reset_rad run. The changed
+modules were reviewed against the requirements, the specification and the
+interface alone, independently of the work that changed them, with each case
+worked step by step and one short simulation of the ingress port and bank. F1
+to F5 and M1 to M5 come from that review. The serious findings F1 and F2
+changed the E2 fix before it was released.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +110,14 @@ serious findings F1 and F2 changed the E2 fix before it was released.
        after the 5% derate, over the 350 ps insertion limit before the 15 ps
        tolerance.
      - serious
-     - The balanced latency at SS is held to 250 ps, a late offset is limited
-       to 318 ps minus the balanced latency, and larger corrections are made
-       early on the launching sink.
+     - The balanced latency at SS is held to 310 ps, re-derived from the
+       schedule as built (Halmstad-XC plan, section Latency budget). A late
+       offset L must keep B + L + 15 ps within 350 ps, and larger corrections
+       are made early on the launching sink.
      - insertion-delay and skew-schedule checks on the routed database at SS.
-       The 250 ps budget was missed in run02 to run04 (313.2 ps at best), so
-       no late offset is scheduled on clk_core.
+       The first budget of 250 ps was missed in run02 to run04 (292.2 ps at
+       best, routed run04), so no late offset is scheduled on clk_core.
+       run05 measured 292.7 ps balanced and 308.0 ps insertion delay.
    * - R8
      - About 72 unbalanced clock gates, each adding 68 to 118 ps at SS, push
        the skew among unscheduled flops to 84 ps.
@@ -131,8 +134,8 @@ serious findings F1 and F2 changed the E2 fix before it was released.
        of 1.299 for scan, tree and repair, and run01 placed it at 47.3%.
        The final outline is fixed at RTL freeze from run03 after global
        routing and its repair, both sides rounded up (191.808 x 149.040 um).
-     - run04 at 51.3% after global routing; utilization check on the routed
-       database still to run
+     - utilization check of the project's scripts, 51.6% on the routed
+       run05 database
    * - S1
      - A port at offset 32 drops its capacity from 64 to 36. With one
        capacity per bank half, the new grid's capacity is applied to words of
@@ -228,11 +231,13 @@ serious findings F1 and F2 changed the E2 fix before it was released.
        between hclk taking SWAP_DONE and the commit leaves the swap standing
        with the port quarantined, which is safe and shown by QUARANTINED.
      - quarantine (undone_release: core reset 4.5, 6.5 and 8.5 ns after the
-       grid of the swap begins), fails. Where the reset undoes the swap, the
-       released port sends words of two grids earlier as valid. Where hclk
-       takes SWAP_DONE first (from about the first hclk edge after the apply,
-       earlier than the 11 to 16 ns the interface gives), the swap stands and
-       SWAP_REFUSED is not reported, which also departs from the interface.
+       grid of the swap begins), passes on the RTL of release 1.1. It failed
+       on the RTL of release 1.0: where the reset undid the swap, the
+       released port sent words of two grids earlier as valid, and where hclk
+       took SWAP_DONE first (from about the first hclk edge after the apply,
+       earlier than the 11 to 16 ns the interface then gave), the swap stood
+       and SWAP_REFUSED was not reported. The interface now gives 19 to 24 ns
+       for SWAP_DONE.
    * - E1
      - At a core edge the core clears the Gray write pointers and drops
        flush_core. If the rad side resolves flush_core before the pointer

@@ -10,8 +10,11 @@ one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
 The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
-The routed database of release 1.0 is that of run05. Figures that depend on
-the layout are taken from run05 wherever it measured them, and from an earlier
+The routed database of release 1.0 is that of run05. The behaviour described
+here is that of the RTL frozen again at 66c4574 for release 1.1. Release 1.0
+lets a core reset undo a swap while a release that the rad side has taken
+stands (Halmstad-XC design review, section D3). Figures that depend on the
+layout are taken from run05 wherever it measured them, and from an earlier
 run, which is named, where it did not. Every table that holds them has a Run
 column. The design is not signed off, and the open points are listed in
 Halmstad-XC remaining risks at hand-off.
@@ -248,7 +251,8 @@ Pins
 Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
 the core. clk_core and rst_core_n sit at the north end of the west edge, and
 the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
-end. The abstract measures 196.128 x 153.36 um and has 1,816 pins (run05).
+end. The abstract measures 196.128 x 153.36 um and has 1,816 pins, VDD and
+VSS included (run05).
 The LEF view gives every pin's exact place.
 
 .. list-table::
@@ -424,10 +428,10 @@ Static IR drop
 The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This is
 the block's own share, from its M9 pins to the cells, and the drop of the
 chip's grid up to those pins comes on top of it. The two must fit the chip's
-total together. The drop is judged by the project's own script
-``scripts/check_ir.tcl``, because the sign-off command (signoff 1.6d) refuses
-the corrected macro power of the limits and does not run its power and ir
-checks. The script is part of ``scripts/run_checks.sh`` and of ``make
+total together. The limits give no macro power, so the power and ir checks
+of the sign-off command take the power of each macro from the kit's view
+alone. The project's own script ``scripts/check_ir.tcl`` checks the drop in
+the same way, and is part of ``scripts/run_checks.sh`` and of ``make
 signoff``.
 
 .. list-table::
@@ -445,8 +449,9 @@ signoff``.
      - all
    * - power of each instance
      - the sign-off power check's table of instances on the final database
-       (build/signoff/full/power/instances.tsv), 62.4 mW in all
-     - run04
+       (build/signoff/full/power/instances.tsv), 62.5 mW in all, 40.7 mW of
+       it in the macros
+     - run05
    * - macro power
      - the kit view's own power on the workload, about 4.2 mW per slot bank
        and 3.5 mW per table macro, with nothing added. The specification
@@ -461,10 +466,8 @@ signoff``.
        and M9, which take M7's sheet resistance.
      - all
 
-The results below were taken on run04, with the straps at a 21.6 um pitch.
-
-.. run05 IR figures to be filled
-   run05 figures follow from the project's check after sign-off
+The results below were taken on run04, with the straps at a 21.6 um pitch,
+and on run05, with the straps at a 10.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +481,10 @@ The results below were taken on run04, with the straps at a 21.6 um pitch.
      - 1.84%
      - 1.75%
      - run04 final database
+   * - ``scripts/check_ir.tcl``, kit macro power
+     - 0.97% (6.8 mV)
+     - 1.10% (7.7 mV)
+     - run05 final database
    * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
        added by the former limits)
      - 2.53% (17.7 mV)
@@ -487,8 +494,10 @@ The results below were taken on run04, with the straps at a 21.6 um pitch.
 In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
 between the north macros, which drew their current along M7 from the last M8
 pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
-of the row. A chip grid that touches the M9 straps at fewer points than the
-whole strap adds drop inside the block that these figures do not contain.
+of the row. In run05 the worst points were the clock tap of bank 1 rclk on VDD
+and that of bank 4 wclk on VSS. A chip grid that touches the M9 straps at
+fewer points than the whole strap adds drop inside the block that these
+figures do not contain.
 
 Scan
 ====
@@ -643,11 +652,11 @@ reruns only when its inputs or settings change.
    * - ``make cts``
      - clock trees with the skew schedule, hold repair in shift and func mode
    * - ``make route``
-     - global routing with setup repair in func mode and hold repair in both
-       modes, then detailed routing
+     - global routing with skew schedule steps, setup repair in func mode
+       and hold repair in both modes, then detailed routing
    * - ``make eco``
-     - hold repair in both modes on the routed and extracted database, and
-       routing of the changed nets
+     - skew schedule steps and hold repair in both modes on the routed and
+       extracted database, and routing of the changed nets
    * - ``make final``
      - fill, the final database, SPEF, GDS, the timing reports of both modes
        and a picture
@@ -671,9 +680,10 @@ sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
    * - Step
      - Time
      - Run
-   * - synthesis to placement, 4 threads
-     - 1,065 s
-     - CI dry run at d7339c8
+   * - whole CI run from a clean clone, 5 of 5 steps, 4 flow and 3 bench
+       threads, beside run07
+     - 18.9 min
+     - CI dry run at 2e63a84
    * - detailed routing, 14 threads
      - 2 h 3 min, peak memory 30.5 GB
      - run05
@@ -689,7 +699,9 @@ sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
      - run05
 
 The run05 total includes the three global routing passes and an eco stage
-that added no cell and did not route. An eco stage that adds cells also
-routes, and costs about as much as the last iterations of a full route. The
-time of the final stage with the views, ``signoff run`` and the project's
-checks was not recorded for run05, and the run04 figure stands for it.
+that added no cell and did not route. An eco stage that adds cells or steps
+the schedule also routes, and its router works the whole die again. In the
+trial on run05's database and in run06 that took 22 to 38 minutes an
+iteration and 29 to 32 GB on 10 to 14 threads. The time of the final stage
+with the views, ``signoff run`` and the project's checks was not recorded for
+run05, and the run04 figure stands for it.

@@ -719,7 +719,9 @@ project's own simulation model, because the kit's model has the wrong ports.
    * - Liberty views
      - typical only, so every figure that rests on them is an estimate
    * - power taken for IR drop
-     - 1.5 mW per macro
+     - the kit view's own power on the workload run, about 4.2 mW per slot
+       bank and 3.5 mW per table, above the 1.5 mW per macro that the
+       specification takes
 
 The eight slot banks are written on clk_rad with the write mask tied to all
 ones and read on clk_core at address {half, slot}, half in bit 6. Each bank's
@@ -1008,18 +1010,17 @@ east edges. Each clock pin has its reset pin beside it.
      - Count
      - Edge length
    * - west
-     - ig_data, ig_valid, ig_start, ig_cap, ig_crc, clk_rad at the middle,
-       rst_rad_n
-     - 842
+     - clk_core and rst_core_n at the north end, ig_data, ig_valid,
+       ig_start, ig_cap, ig_crc, clk_rad at the middle, rst_rad_n
+     - 844
      - 155.5 um
    * - east
      - eg_data, eg_valid, eg_start, eg_cap, eg_crc
      - 840
      - 155.5 um
    * - north
-     - AHB-Lite (94 pins), hclk at the middle, rst_ahb_n, clk_core at the
-       west end, rst_core_n
-     - 98
+     - AHB-Lite (94 pins), hclk at the middle, rst_ahb_n
+     - 96
      - 201.3 um
    * - south
      - scan_en, scan_mode, scan_in, scan_out
@@ -1113,13 +1114,14 @@ Schedule as built
 
 The offsets as built are listed in the Halmstad-XC skew schedule, with the
 reason for each and its intended and achieved latency at SS. That document is
-the reference for them. On the routed run04, with parasitics extracted from the wires, the balanced
-latencies were 292.2 ps on clk_core, 237.6 ps on clk_rad and 166.4 ps on
-hclk, and the clk_core insertion delay was 308.5 ps. Every loop flop landed
-within 13.7 ps of intended and 15 of the 20 SRAM clock pins within 15 ps. The
-early offsets were then -60 ps, on the edge of the 60 ps window, and seven
-SRAM pins ended outside it. From run05 on they are -45 ps, which leaves the
-15 ps tolerance inside the window.
+the reference for them. On the routed run05, with parasitics extracted from
+the wires, the balanced latencies were 292.7 ps on clk_core, 235.2 ps on
+clk_rad and 163.1 ps on hclk, and the clk_core insertion delay was 308.0 ps.
+Every loop flop landed within 15 ps of intended (13.9 ps at most), as did 17
+of the 20 SRAM clock pins, and every pin lay inside the 60 ps window. In run04
+the early offsets were -60 ps, on the edge of that window, and seven SRAM pins
+ended outside it. From run05 on they are -45 ps, which leaves the 15 ps
+tolerance inside the window.
 
 Clock gates
 -----------
@@ -1141,10 +1143,10 @@ power across the block and are its supply pins. Signals route on M2 to M7.
 
 Static IR drop must stay under 2% on VDD and on VSS (14 mV at the nominal
 0.7 V) at the power of the workload run. The kit's macro view draws about
-4.2 mW per macro on the workload from its clock pins, more than the 1.5 mW per
-macro that the specification takes, so nothing is added to it and the figure
-is conservative. The limit is the block's own share, from its M9 pins to the
-cells, and the chip's grid adds its drop on top.
+4.2 mW per slot bank and 3.5 mW per table on the workload from its clock
+pins, more than the 1.5 mW per macro that the specification takes, so nothing
+is added to it and the figure is conservative. The limit is the block's own
+share, from its M9 pins to the cells, and the chip's grid adds its drop on top.
 
 M8 and M9 carry no signal, so their straps are dense (1.6 um wide at a
 10.8 um pitch). In run04, at a 21.6 um pitch, the last M8 pair lay 14 um below

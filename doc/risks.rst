@@ -5,7 +5,7 @@ Halmstad-XC remaining risks at hand-off
 Halmstad-XC is handed over as release 1.0 from run05. It is the frozen RTL
 (f9d228c) on the outline fixed at RTL freeze, routed with the flow of commit
 a308de8 from a clean clone and put through ``make signoff`` at commit
-696f6f4, whose flow, constraints and RTL are those of a308de8. The routed
+3c36db7, whose flow, constraints and RTL are those of a308de8. The routed
 block has 78,821 standard cells of 11,811.0 um2 at a utilization of 51.6%,
 with SLVT on 1.5% of the cells (1,157). The router left no marker. The
 design is not signed off, and the items that stand are listed below.
@@ -49,19 +49,21 @@ Figures that rest on the typical-only macro view are estimates.
    * - core reset between a swap and SWAP_DONE (D3)
      - a safe window after SWAP_DONE that leaves the ports quarantined
      - bench
-     - closed, window listed
+     - open in release 1.0, fixed in the RTL for release 1.1 (66c4574)
    * - valid bits kept through a quarantine (E2, E4, F1, F2)
      - source slots with t from 69 to 74 in the first grid after a restart
      - bench
-     - closed, narrow case listed
+     - open in release 1.0, fixed in the RTL for release 1.1 (66c4574),
+       narrow case listed
    * - typical-only macro view
      - every figure through a macro is an estimate
      - all runs
      - open
    * - static IR drop
-     - 0.16 points on VDD, 0.25 points on VSS, by the project's own script
-     - run04
-     - met by the project's script, not judged by sign-off
+     - 1.03 points on VDD, 0.90 points on VSS, by the project's own script
+     - run05
+     - met by the project's script, the sign-off ir check's result comes
+       with run07
 
 Clock entry at the northwest corner
 ===================================
@@ -254,8 +256,11 @@ wclk kept a late feed from the root. Table 1 wclk was fed from the port net
 through 140 um of wire, which placement parasitics priced 32 ps slower than
 the routed wire. A last tree step that moves a late tap to an earlier net and
 gives an early tap delay buffers put both within 2 ps after the tree on a copy
-of run05's placed database. It has not been routed, and it does not address
-the shift of bank 1 rclk between placement parasitics and routed wire.
+of run05's placed database. It was routed in run06, on the changed RTL,
+where on the extracted wires table 0 wclk lay at +10.4 ps and table 1 wclk
+at +25.5 ps, the latter behind a delay buffer that the global-route step had
+added. It does not address the shift of bank 1 rclk between placement
+parasitics and routed wire.
 
 The paths that set the offsets keep at least 78.2 ps of setup slack at SS and
 5.8 ps of hold slack at FF, and the three misses cost no timing in run05. Note
@@ -285,21 +290,23 @@ up at exactly twice clk_rad.
      - derived
    * - sustained throughput on the workload run
      - 100%
-     - run04 sign-off
+     - run05 sign-off
    * - bench runs on the RTL, phase sweep included
-     - 11 of 11 pass
-     - run04 sign-off
+     - 11 of 12 pass, the quarantine run fails
+     - run05 sign-off
    * - gate-level runs, synthesized and final netlist
-     - 22 of 22 pass
-     - run04 sign-off
+     - 22 of 24 items pass
+     - run05 sign-off
+   * - bench runs on the RTL for release 1.1, phase sweep included
+     - 12 of 12 pass
+     - sign-off bench check at 66c4574
 
 The phase run sweeps the clk_core to clk_rad phase over at least eight steps
 of a clk_rad period and expects a throughput of 100% at each. The gate-level
 runs use cells without delay. No simulation with back-annotated delays was
 run, and the loop is shown only by derivation and zero-delay simulation.
-These bench figures predate the quarantine run, which was added later and
-fails (section Valid bits kept through a quarantine). No bench figures of the
-run05 sign-off are recorded here.
+The quarantine run fails on the RTL of release 1.0 and passes on the RTL of
+release 1.1 (section Valid bits kept through a quarantine).
 
 Core reset between a swap and SWAP_DONE (D3)
 ============================================
@@ -381,14 +388,14 @@ kit has none. The figures in this table are estimates for that reason.
      - +5.8 ps
      - run05
    * - power on the workload run
-     - 77.4 mW, 55.7 mW of it in the macros with 1.5 mW added to each
-     - run04 sign-off
+     - 62.5 mW, 40.7 mW of it in the macros
+     - run05 sign-off, power table
    * - macro power from the kit view, without an addition
      - about 4.2 mW per bank, 3.5 mW per table
      - run04
    * - static IR drop by the project's script
-     - 1.84% VDD, 1.75% VSS
-     - run04
+     - 0.97% VDD, 1.10% VSS
+     - run05
    * - arcs of the block's Liberty views that pass a macro
      - SS and FF models
      - every run
@@ -398,19 +405,17 @@ Static IR drop
 
 The specification allows 2% of the 0.7 V supply (14 mV) on each rail, as the
 block's share from its M9 pins to the cells. The chip's grid adds its own drop
-on top. The corrected limits take the kit view's power for each macro, about
-4.2 mW per bank on the workload run, with nothing added, because that is
+on top. The limits give no macro power, so the power and ir checks of the
+sign-off command take the power of each macro from the kit's view alone,
+about 4.2 mW per bank and 3.5 mW per table on the workload run, which is
 already above the 1.5 mW per macro that the specification takes. The sign-off
-command (signoff 1.6d) refuses a macro power of 0.0 mW in its power and ir
-checks ("fakeregfile_128x64 must be a macro of the layout, with a power above
-zero") and does not judge the drop. The project's own script
-``scripts/check_ir.tcl`` stands in. It takes the power of every instance from
-the table that the sign-off power check still writes, feeds each net over its
-M9 straps and takes the platform's resistances. The platform gives none for
-M8 and M9, which take M7's sheet resistance as an estimate.
-
-.. run05 IR figures to be filled
-   run05 figures follow from the project's check after sign-off
+ir check now judges the drop. In the run05 sign-off it stopped on the former
+setting of 0.0 mW per macro, and its first result comes with run07. The
+project's own script ``scripts/check_ir.tcl`` checks the drop in the same way.
+It takes the power of every instance from the table that the sign-off power
+check writes, feeds each net over its M9 straps and takes the platform's
+resistances. The platform gives none for M8 and M9, which take M7's sheet
+resistance as an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -424,77 +429,63 @@ M8 and M9, which take M7's sheet resistance as an estimate.
      - 1.84%
      - 1.75%
      - run04 final database
-   * - margin to 2%
-     - 0.16 points (1.1 mV)
-     - 0.25 points (1.75 mV)
-     - run04
    * - sign-off ir check, 5.57 mW per macro, 21.6 um straps
      - 2.53%
      - 2.41%
      - run04 sign-off
-   * - own script, 10.8 um straps
-     - not recorded
-     - not recorded
+   * - own script, kit macro power, 10.8 um straps
+     - 0.97% (6.8 mV)
+     - 1.10% (7.7 mV)
+     - run05 final database
+   * - margin to 2%
+     - 1.03 points (7.2 mV)
+     - 0.90 points (6.3 mV)
      - run05
 
-The drop with 1.5 mW per macro, as the specification takes it, has not been
-computed. Current density is not judged by either check. The figures assume
-that the chip holds every point of the M9 straps at the supply. A chip grid
-that reaches the straps at fewer points adds drop inside the block that the
-figures do not contain.
+In run05 the worst points were the clock tap of bank 1 rclk on VDD and that
+of bank 4 wclk on VSS. The drop with 1.5 mW per macro, as the specification
+takes it, has not been computed. Current density is not judged by either
+check. The figures assume that the chip holds every point of the M9 straps at
+the supply. A chip grid that reaches the straps at fewer points adds drop
+inside the block that the figures do not contain.
 
 Items of signoff/pending
 ========================
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 34 14
+   :widths: 18 36 32 14
 
    * - Key
      - Figure
      - Action
      - State
-   * - ``halmstad_xc:power:run``
-     - the tool refuses a macro power of 0.0 mW and still writes its table
-     - the table feeds the project's IR script
-     - fault of the tool
-   * - ``halmstad_xc:ir:run``
-     - the tool refuses the same setting, own script 1.84% VDD and 1.75% VSS,
-       run04
-     - section Static IR drop
-     - fault of the tool
    * - ``skew_schedule``
-     - 17 of 20 SRAM clock pins within 15 ps and all within the 60 ps window,
-       run05
-     - tree-stage step for the hclk taps, run on the placed database only
+     - missed in three attempts, best in run06 with 18 of 20 SRAM clock pins
+       within 15 ps on the extracted wires and every pin within the 60 ps
+       window
+     - the eco stage steps the schedule again, with the tree's spacing rules
+       lifted while its router runs (a3cb67f)
      - open
-   * - ``halmstad_xc:bench:run/test=quarantine*``
-     - the cases of D3, E2 and E4 fail on the frozen RTL
-     - RTL fixes after release 1.0
+   * - ``eco_route``
+     - two trials did not converge, on a copy of run05's routed database
+       (stopped by DRT-1231) and in run06 (755 markers after two passes)
+     - cause found and fixed in a3cb67f, not yet run
      - open
-   * - ``halmstad_xc:gatesim:*quarantine*``
-     - the same cases on the synthesized and final netlists
-     - as above
-     - open
-   * - ``halmstad_xc:mutants``
-     - blocked while the quarantine run fails, 27 of 30 and 19 of 20 at
-       b358ba2
-     - section Other open points
-     - blocked
-   * - ``halmstad_xc:coverage``
-     - blocked while the quarantine run fails, 98.9% of lines and 98.3% of
-       branches at a66c9a7
-     - none until the quarantine run passes
-     - blocked
-   * - ``ci_time``
-     - 21.5 minutes against the 20-minute aim, dry run at d7339c8
-     - CI on 8 threads for the flow and 6 for the bench from commit 100874d,
-       not yet timed
+   * - ``utilization``
+     - placed projection of 56.6% with the flow's 16% allowance, against the
+       band of 49 to 55% (run06). run05's growth of 6.3% from placement to
+       routing would give 52.8%.
+     - the outline stays as fixed at RTL freeze
      - open
 
 Hold at FF in shift mode (key halmstad_xc:slack:hold/shift/FF) and the
 clk_core balanced latency (key clock_budget) were taken off the list after
-run05, which met them with +5.8 ps and 292.7 ps against 310 ps.
+run05, which met them with +5.8 ps and 292.7 ps against 310 ps. The bench,
+gate-level, coverage and mutant rows of the run05 sign-off were taken off
+once every bench run passed on the RTL for release 1.1, and the power and ir
+rows once the limits no longer gave a macro power. CI time is no longer
+listed, since the CI dry run at 2e63a84 took 18.9 minutes.
 
 Other open points
 =================
@@ -506,15 +497,17 @@ Other open points
    * - Point
      - State
    * - surviving mutants
-     - Four of the current draw survive (15, 21, 26 and 94).
-       ``scripts/prove_mutants.sh`` proves each of them equivalent to the
-       design by formal induction from the zero state. The mutant check
-       caught 27 of 30 and 19 of 20 in control at b358ba2, with the bench
-       before the quarantine run, and is blocked while that run fails.
+     - At 66c4574 the mutant check caught 27 of 30 and 16 of 20 in control.
+       The bench cases of f413337 kill survivors 90 and 92, and
+       ``scripts/prove_mutants.sh`` proves survivor 93 equivalent from the
+       zero state (5f46745), beside the four survivors of release 1.0 (15,
+       21, 26 and 94). The CI dry run at 2e63a84 caught 27 of 30 and 18 of
+       20 in control, with coverage at 99.3% of lines and 98.4% of branches.
    * - statements asked for by the design review
-     - E1, E3 and E5 to E7 and E10 ask for the behaviour to be stated in the
-       plan or the interface, which has not been done. E6, E7 and E10 have
-       no bench case.
+     - E1, E3 and E5 to E7 and E10 are stated in the plan or the
+       interface. E6 and E7 are covered by the reset_rad run. E10 has no
+       bench case, because no run lets a swap fall on a slipped grid, and
+       rests on the text and on the swap run's refusal rules.
    * - views of the shift mode
      - The Liberty models hold the func mode only.
    * - scan chain list

@@ -54,10 +54,11 @@ at its input is only reported. Sizing the tap or its feed and a repeater
 halfway along a long feed were tried and judged by placement estimates, and
 on a copy of run05's database after hold repair they made late taps later on
 routed estimates as often as earlier (bank 2 wclk went from 13.0 to 18.7 ps
-late in two rounds), so they are not used. The eco stage reports the schedule
-on the extracted parasitics. It can step it in the same way
-(``ECO_SCHEDULE_ROUNDS``), but its routing of the changed nets did not
-converge in run06, so it does not.
+late in two rounds), so they are not used. The eco stage repeats the step on
+the extracted parasitics for taps more than 15 ps off, in up to three rounds,
+and routes the changed nets with the tree's spacing rules (CTS_NDR_*) lifted
+while its router runs. With those rules on, the router flagged every clock pin
+of a routed net (755 markers in run06).
 
 Entries
 =======
@@ -92,4 +93,7 @@ late from the root, and table 1 wclk was fed from the port net through 140 um
 of wire, which the placement parasitics priced 32 ps slower than the routed
 wire. A last tree step, which moves a late tap to the latest tree net still
 early for it and gives an early tap delay buffers, put both within 2 ps after
-the tree on a copy of run05's placed database. It has not been routed.
+the tree on a copy of run05's placed database. It was routed in run06, on
+the changed RTL, where table 0 wclk lay at +10.4 ps on the extracted wires and
+table 1 wclk at +25.5 ps, the latter behind a delay buffer that the
+global-route step had added.

@@ -5,9 +5,10 @@ run05: closure of the run04 sign-off misses
 run05 took the frozen RTL (f9d228c) on the outline fixed at RTL freeze from a
 clean clone of commit a308de8 with build/ empty, with 8 threads and 14 for
 detailed routing, through ``make final``. ``make signoff`` then ran in the
-project's own checkout at commit 696f6f4, whose flow, constraints and RTL are
-those of a308de8, so that make rebuilt nothing by the content stamps and the
-lock check compared the limits with the specification's.
+project's own checkout at commit 3c36db7 (a first start at 696f6f4 was
+stopped, section Sign-off), whose flow, constraints and RTL are those of
+a308de8, so that make rebuilt nothing by the content stamps and the lock
+check compared the limits with the specification's.
 
 The run carried one fix for each class that run04 missed:
 

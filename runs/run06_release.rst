@@ -1,6 +1,6 @@
-=======================================================
-run06: the changed RTL, the schedule steps, release 1.1
-=======================================================
+=============================================
+run06: the changed RTL and the schedule steps
+=============================================
 
 run06 took the RTL changed for design review D3, E2 and E4 and for the
 review of those changes (F1, F2), with the flow of commit 09d91f3, from a
@@ -8,10 +8,8 @@ clean clone with build/ empty, on 8 threads and 14 for detailed routing,
 through ``make final``. Before its eco stage the clone was moved to cf6f021,
 whose only flow change is the eco stage's schedule tolerance (12 to 15 ps),
 and make was started again, so that the eco stage ran with it and nothing
-before it was rebuilt. ``make signoff`` is to run in the project's own
-checkout at a commit with the same flow, constraints and RTL, so that make
-rebuilds nothing by the content stamps and the lock check compares the limits
-with the specification's.
+before it was rebuilt. ``make signoff`` did not run, because run06 reached
+no final database.
 
 RTL changes
 ===========
@@ -269,14 +267,22 @@ M1 carries no routed wire here, so the markers sit at cell pins, and the
 second iteration cleared none of them. The earlier attempt on run04's
 database had left the same class (854 of its 889 markers were metal spacing
 on M1 and M2). The route was stopped after the second iteration as not
-converging, with the session near its end. The cause has not been found:
-the router was given a database whose wires it had itself finished clean,
-and the four cleared nets do not account for 755 spacing markers at pins.
+converging, with the session near its end. The cause was found later by an
+experiment on the kit's gcd design, which the run07 record holds. The router
+reads the pin vias of a routed net without their taper flag, so on a net
+under a tree spacing rule (CTS_NDR_*, doubled spacing) it flags every clock
+pin with a spacing marker that no early iteration clears. Commit a3cb67f
+lifts those rules from routed nets while the eco router runs and puts them
+back after it.
 
 The eco stage was then set to report the schedule without stepping it
 (``ECO_SCHEDULE_ROUNDS = 0``, commit 34ee321), and make was started again in
-the clone at that commit, so that the final database is the routed one with
-the two late pins. The skew schedule stays listed with its best figures.
+the clone at that commit, so that the final database would be the routed one
+with the two late pins. The final stage was not completed before the machine
+was replaced, so run06 has no final database, views or sign-off. Commit
+a3cb67f set the eco stage to step the schedule again
+(``ECO_SCHEDULE_ROUNDS = 3``). The skew schedule stays listed with its best
+figures.
 
 Routing branch of the eco stage
 ===============================
@@ -328,3 +334,9 @@ and routes again from that database (``ECO_STEP=reroute``). That path has
 not run yet: a second trial takes about two hours and 30 GB, which could not
 run beside run06's route on this machine, so the routing branch has not yet
 ended with 0 markers and stays listed.
+
+Not run
+=======
+
+run06 has no final database, no hand-off views and no sign-off. The
+DRT-1231 reroute path of the eco stage has not run.

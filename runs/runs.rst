@@ -27,7 +27,7 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - not routed
      - 9,634 (synthesis)
-     - run01_placement.rst
+     - run01: first placement of the full RTL
    * - run02
      - working copy before 9a50f34
      - global route (detailed route running)
@@ -37,7 +37,7 @@ clock tree use ideal clocks, so their hold column is empty.
      - none reported
      - not routed
      - not measured
-     - run02_clock_tree.rst
+     - run02: clock trees, skew schedule, hold repair, global route
    * - run03
      - f9d228c (frozen)
      - global route; detailed route stopped in its first iteration
@@ -47,7 +47,7 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0
      - not routed
      - 11,731.7 (global route)
-     - run03_slvt_tree.rst
+     - run03: SLVT clock buffers, global route and the outline
    * - run04
      - f9d228c (frozen), flow 3688dec
      - final database, GDS, full sign-off
@@ -57,7 +57,7 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0
      - 0 router markers, drc pass
      - 11,721.4
-     - run04_frozen_outline.rst
+     - run04: the frozen RTL on its outline, to GDS
    * - run05
      - f9d228c (frozen), flow a308de8
      - final database, GDS, full sign-off (release 1.0)
@@ -67,7 +67,7 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0
      - 0 router markers
      - 11,811.0
-     - run05_closure.rst
+     - run05: closure of the run04 sign-off misses
    * - run05 tree-stage fix
      - f9d228c (frozen), run05's placed database
      - clock tree only, not routed
@@ -77,17 +77,20 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - not routed
      - not measured
-     - run05_closure.rst, section Tree-stage fix for the hclk taps
+     - run05: closure of the run04 sign-off misses, section Tree-stage fix
+       for the hclk taps
    * - run06
      - 66c4574, flow 09d91f3 (cf6f021, then 34ee321, from the eco stage)
-     - detailed route; eco routing stopped at 755 markers; final stage from the routed database
+     - detailed route, eco routing stopped at 755 markers, final stage not
+       completed before the machine was replaced, so no final database or
+       sign-off
      - +53.1 (extracted, before the eco)
      - 0
      - +3.5 (shift +3.5, extracted, before the eco)
      - 0
      - 0 router markers
-     - not measured
-     - run06_release.rst
+     - 11,522 (placement)
+     - run06: the changed RTL and the schedule steps
    * - eco routing trial
      - f9d228c (frozen), a copy of run05's routed database, stage of 66c4574
      - eco routing, stopped by DRT-1231 in the third iteration
@@ -97,4 +100,5 @@ clock tree use ideal clocks, so their hold column is empty.
      - not routed
      - 963 markers after the second iteration
      - not measured
-     - run06_release.rst, section Routing branch of the eco stage
+     - run06: the changed RTL and the schedule steps, section Routing branch
+       of the eco stage
