@@ -158,9 +158,10 @@ The work for release 1.1 has landed up to run07, which is running:
   bench threads beside run07: mutants 27 of 30 and 18 of 20 in control,
   coverage 99.3% of lines and 98.4% of branches.
 - Open, in `signoff/pending`: the skew schedule (three attempts), the eco
-  routing branch, the placed utilization projection in the floorplan check
-  (56.6% with the flow's 16% allowance), and CI time. The runs record run06 in
-  `runs/run06_release.rst`.
+  routing branch and the placed utilization projection in the floorplan
+  check (56.6% with the flow's 16% allowance). CI time met its aim in the
+  dry run at 2e63a84, and its row is removed. The run06 record gives the
+  details of run06.
 
 ## Layout of the repository
 
