@@ -16,7 +16,7 @@ set items 0
 # reported as open, as the sign-off command does for its own rows. The row
 # must go once every item under it passes.
 set row_of [dict create schedule skew_schedule]
-set listed [dict create]
+set pending_rows [dict create]
 set judged [dict create]
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 if {[file exists $pending_file]} {
@@ -24,7 +24,7 @@ if {[file exists $pending_file]} {
     foreach line [split [read $handle] \n] {
         set key [lindex [split [string trim $line]] 0]
         if {$key ne "" && [string first : $key] < 0} {
-            dict set listed $key 0
+            dict set pending_rows $key 0
         }
     }
     close $handle
@@ -34,9 +34,9 @@ proc result {item passed detail} {
     incr ::items
     set row [expr {[dict exists $::row_of $item] ? [dict get $::row_of $item] : $item}]
     dict set ::judged $row 1
-    if {!$passed && [dict exists $::listed $row]} {
+    if {!$passed && [dict exists $::pending_rows $row]} {
         puts [format "%-4s %-16s %s" open $item "$detail (listed in signoff/pending as $row)"]
-        dict incr ::listed $row
+        dict incr ::pending_rows $row
         incr ::open
         return
     }
@@ -47,7 +47,7 @@ proc result {item passed detail} {
 }
 
 proc verdict {} {
-    dict for {row misses} $::listed {
+    dict for {row misses} $::pending_rows {
         if {$misses == 0 && [dict exists $::judged $row]} {
             puts [format "%-4s %-16s %s" FAIL $row "every item passes, so its row in signoff/pending must be removed"]
             incr ::failures
