@@ -69,8 +69,8 @@ reason = "Gray event counts, kept in their own domains and read on hclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_release_sync.d", "u_commit_sync.d"]
-reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, and the rad reset state"
+from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_release_sync.d", "u_commit_sync.d", "u_commit_sync.q"]
+reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, and the rad reset state. The commit acknowledge returns to clk_core straight from the rad side's commit synchroniser"
 
 [[crossing]]
 scheme = "reset"
