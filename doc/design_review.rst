@@ -117,7 +117,8 @@ changed the E2 fix before it was released.
      - insertion-delay and skew-schedule checks on the routed database at SS.
        The first budget of 250 ps was missed in run02 to run04 (292.2 ps at
        best, routed run04), so no late offset is scheduled on clk_core.
-       run05 measured 292.7 ps balanced and 308.0 ps insertion delay.
+       run05 measured 292.7 ps balanced and 308.0 ps insertion delay, and
+       run07 289.6 ps and 311.0 ps.
    * - R8
      - About 72 unbalanced clock gates, each adding 68 to 118 ps at SS, push
        the skew among unscheduled flops to 84 ps.
@@ -134,8 +135,8 @@ changed the E2 fix before it was released.
        of 1.299 for scan, tree and repair, and run01 placed it at 47.3%.
        The final outline is fixed at RTL freeze from run03 after global
        routing and its repair, both sides rounded up (191.808 x 149.040 um).
-     - utilization check of the project's scripts, 51.6% on the routed
-       run05 database
+     - utilization check of the project's scripts, 53.0% on the routed
+       run07 database (51.6% in run05)
    * - S1
      - A port at offset 32 drops its capacity from 64 to 36. With one
        capacity per bank half, the new grid's capacity is applied to words of

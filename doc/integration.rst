@@ -10,14 +10,14 @@ one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
 The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
-The routed database of release 1.0 is that of run05. The behaviour described
-here is that of the RTL frozen again at 66c4574 for release 1.1. Release 1.0
-lets a core reset undo a swap while a release that the rad side has taken
-stands (Halmstad-XC design review, section D3). Figures that depend on the
-layout are taken from run05 wherever it measured them, and from an earlier
-run, which is named, where it did not. Every table that holds them has a Run
-column. The design is not signed off, and the open points are listed in
-Halmstad-XC remaining risks at hand-off.
+The routed database of release 1.1 is that of run07, the RTL frozen at
+66c4574 built with the flow of a3cb67f. Release 1.0 (run05) let a core
+reset undo a swap while a release that the rad side had taken stood
+(Halmstad-XC design review, section D3). Figures that depend on the layout are taken from run07
+wherever it measured them, and from an earlier run, which is named, where it
+did not. Every table that holds them has a Run column. The design is not
+signed off, and the open points are listed in Halmstad-XC remaining risks at
+hand-off.
 
 Clocks
 ======
@@ -76,7 +76,7 @@ end of each interface against it. The Liberty views carry these latencies in
 their arcs.
 
 The figures below are from the project's clock check
-(``scripts/check_clock.tcl``) on the routed run05 database, at SS with the 5%
+(``scripts/check_clock.tcl``) on the final run07 database, at SS with the 5%
 late derate and extracted parasitics, measured from the clock's own pin. The
 balanced latency is the mean over the flops without a skew offset, and the skew
 is the spread among them.
@@ -93,34 +93,36 @@ is the spread among them.
      - Skew
      - Run
    * - clk_core
-     - 5763
-     - 292.7 ps
-     - 283.2 ps
-     - 308.0 ps
-     - 24.8 ps
-     - run05
+     - 5771
+     - 289.6 ps
+     - 279.0 ps
+     - 311.0 ps
+     - 32.0 ps
+     - run07
    * - clk_rad
-     - 5011
-     - 235.2 ps
-     - 218.5 ps
-     - 255.9 ps
-     - 37.4 ps
-     - run05
+     - 5159
+     - 231.7 ps
+     - 216.2 ps
+     - 256.5 ps
+     - 40.3 ps
+     - run07
    * - hclk
      - 1631
-     - 163.1 ps
-     - 145.7 ps
-     - 187.5 ps
-     - 41.8 ps
-     - run05
+     - 158.3 ps
+     - 148.2 ps
+     - 170.0 ps
+     - 21.8 ps
+     - run07
 
 The specification limits the clk_core insertion delay to 350 ps from its pin
 and the skew among flops without an offset to 80 ps. The plan holds the
 clk_core balanced latency to 310 ps (Halmstad-XC plan, section Latency
-budget), which run05 meets by 17.3 ps. The macro clock pins and the loop
-flops carry the offsets of the skew schedule (Halmstad-XC skew schedule), and
-the port registers carry none. Latencies at FF are shorter and are not
-recorded.
+budget), which run07 meets by 20.4 ps. The earliest of the 5,853 clk_core
+sinks, macro clock pins included, is table 1 rclk at 246.4 ps. The macro
+clock pins and the loop flops carry the offsets of the skew schedule
+(Halmstad-XC skew schedule), and in run07 every one of them lies within 15 ps
+of its intended latency. The port registers carry no offset. Latencies at FF
+are shorter and are not recorded.
 
 Resets
 ======
@@ -252,7 +254,7 @@ Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
 the core. clk_core and rst_core_n sit at the north end of the west edge, and
 the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
 end. The abstract measures 196.128 x 153.36 um and has 1,816 pins, VDD and
-VSS included (run05).
+VSS included (run07).
 The LEF view gives every pin's exact place.
 
 .. list-table::
@@ -365,7 +367,7 @@ each budget. A chip-level flow must provide that procedure or replace each call
 by the latency it returns on the routed block.
 
 The final timing reports of the flow time every port path with the block's
-own paths. The figures below are from run05, routed and with extracted
+own paths. The figures below are from run07, routed and with extracted
 parasitics.
 
 .. list-table::
@@ -377,21 +379,24 @@ parasitics.
      - shift
      - Run
    * - setup WNS at SS
-     - +64.1 ps
-     - +348.6 ps
-     - run05
+     - +53.1 ps
+     - +377.2 ps
+     - run07
    * - hold WNS at SS
-     - +29.6 ps
-     - +27.0 ps
-     - run05
+     - +18.5 ps
+     - +18.5 ps
+     - run07
    * - hold WNS at FF
-     - +5.8 ps
-     - +5.8 ps
-     - run05
+     - +3.5 ps
+     - +3.5 ps
+     - run07
 
-The slack of each interface alone was not recorded in run05. The boundary
-report of the hand-off views gives the worst slack at the ports of a chip top
-through the Liberty models (section Hand-off views).
+The worst setup path in func runs from the read data of table 1 to the
+crossbar's second_pending_q[7] and passes a macro, so it is an estimate. The
+worst hold path at FF, in both modes, ends at the read address of bank 4.
+Neither touches a port. The slack of each interface alone was not recorded
+in run07. The boundary report of the hand-off views gives the worst slack at
+the ports of a chip top through the Liberty models (section Hand-off views).
 
 Power
 =====
@@ -684,24 +689,30 @@ sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
        threads, beside run07
      - 18.9 min
      - CI dry run at 2e63a84
+   * - global routing, schedule steps and repair
+     - 29 min
+     - run07
    * - detailed routing, 14 threads
-     - 2 h 3 min, peak memory 30.5 GB
-     - run05
+     - 1 h 40 min, peak memory 31.3 GB
+     - run07
+   * - eco stage, two schedule steps and the routing of four clock nets
+     - 33 min, of which 16.1 min for one router iteration, peak memory
+       30.0 GB
+     - run07
    * - ``make final`` from a clean checkout, 8 threads and 14 for detailed
        routing
-     - 3 h 30 min
-     - run05
+     - 3 h 27 min
+     - run07
    * - final stage again, views, ``signoff run`` and the project's checks
      - 49 min
      - run04
-   * - eco stage and the three global routing passes
-     - not measured apart, inside the run05 total
-     - run05
 
-The run05 total includes the three global routing passes and an eco stage
-that added no cell and did not route. An eco stage that adds cells or steps
-the schedule also routes, and its router works the whole die again. In the
-trial on run05's database and in run06 that took 22 to 38 minutes an
-iteration and 29 to 32 GB on 10 to 14 threads. The time of the final stage
-with the views, ``signoff run`` and the project's checks was not recorded for
-run05, and the run04 figure stands for it.
+An eco stage that adds cells or steps the schedule also routes, and its
+router works over the whole die again. In run07 its pin access alone took
+5.6 min, and the single iteration found no marker. In the trial on run05's
+database and in run06, before the tree's spacing rules were lifted during
+the eco route, an iteration took 22 to 38 minutes and 29 to 32 GB on 10 to 14
+threads. run05 took 3 h 30 min for ``make final`` on an earlier machine. The
+time of the final stage with the views, ``signoff run`` and the project's
+checks was not recorded for run05 or run07, and the run04 figure stands for
+it.

@@ -1114,11 +1114,11 @@ Schedule as built
 
 The offsets as built are listed in the Halmstad-XC skew schedule, with the
 reason for each and its intended and achieved latency at SS. That document is
-the reference for them. On the routed run05, with parasitics extracted from
-the wires, the balanced latencies were 292.7 ps on clk_core, 235.2 ps on
-clk_rad and 163.1 ps on hclk, and the clk_core insertion delay was 308.0 ps.
-Every loop flop landed within 15 ps of intended (13.9 ps at most), as did 17
-of the 20 SRAM clock pins, and every pin lay inside the 60 ps window. In run04
+the reference for them. On the final run07 database, with parasitics
+extracted from the wires, the balanced latencies are 289.6 ps on clk_core,
+231.7 ps on clk_rad and 158.3 ps on hclk, and the clk_core insertion delay is
+311.0 ps. Every SRAM clock pin and every loop flop lies within 15 ps of
+intended (14.7 ps at most, bank 4 rclk) and inside the 60 ps window. In run04
 the early offsets were -60 ps, on the edge of that window, and seven SRAM pins
 ended outside it. From run05 on they are -45 ps, which leaves the 15 ps
 tolerance inside the window.

@@ -2,20 +2,22 @@
 Halmstad-XC remaining risks at hand-off
 =========================================
 
-Halmstad-XC is handed over as release 1.0 from run05. It is the frozen RTL
-(f9d228c) on the outline fixed at RTL freeze, routed with the flow of commit
-a308de8 from a clean clone and put through ``make signoff`` at commit
-3c36db7, whose flow, constraints and RTL are those of a308de8. The routed
-block has 78,821 standard cells of 11,811.0 um2 at a utilization of 51.6%,
-with SLVT on 1.5% of the cells (1,157). The router left no marker. The
-design is not signed off, and the items that stand are listed below.
+Halmstad-XC is handed over as release 1.1 from run07. It is the RTL frozen
+at 66c4574 on the outline fixed at RTL freeze, built from a clean clone with
+the flow of a3cb67f and put through ``make signoff`` at ebdee79, whose flow,
+constraints and RTL are those of a3cb67f. The routed block has 82,880
+standard cells of 12,218.5 um2 at a utilization of 53.0%, with SLVT on 1.4%
+of the cells (1,171). The router left no marker. The design is not signed
+off, and the items that stand are listed below.
 
-Against run04, run05 repairs hold in both modes after global routing and
-again in an eco stage on the routed database, places the M8 and M9 straps at
-a 10.8 um pitch (21.6 um in run04) and sets the early offsets of the skew
-schedule to -45 ps (-60 ps in run04). Every figure below names the run that
-measured it, and a figure of an earlier run stands only where run05 has none.
-Figures that rest on the typical-only macro view are estimates.
+Release 1.0 was run05, the RTL frozen at f9d228c routed with the flow of
+a308de8. Against it, release 1.1 changes the RTL for D3, E2, E4, F1 and F2 of
+the Halmstad-XC design review, steps the skew schedule again after global
+routing and on the extracted wires in the eco stage, and lifts the tree's
+spacing rules from routed nets while the eco stage routes. Every figure below
+names the run that measured it, and a figure of an earlier run stands only
+where run07 has none. Figures that rest on the typical-only macro view are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +28,22 @@ Figures that rest on the typical-only macro view are estimates.
      - Run
      - State
    * - clock entry at the northwest corner
-     - 42.0 ps of insertion delay, 17.3 ps of balanced latency budget
-     - run05
+     - 39.0 ps of insertion delay, 20.4 ps of balanced latency budget
+     - run07
      - met
    * - crossbar wire after the macro access
-     - +64.1 ps setup at SS for the whole block, estimate
-     - run05
+     - +53.1 ps setup at SS for the whole block, estimate
+     - run07
      - met
    * - schedule offsets against hold at FF
-     - +5.8 ps in func and in shift
-     - run05
+     - +3.5 ps in func and in shift
+     - run07
      - met
    * - skew schedule against the routed tree
-     - 3 of 20 SRAM clock pins outside the 15 ps tolerance, every pin within
-       the 60 ps window
-     - run05
-     - missed
+     - every SRAM clock pin and loop flop within the 15 ps tolerance, the
+       closest 0.3 ps inside it (bank 4 rclk)
+     - run07
+     - met
    * - credit loop without a spare cycle (D2)
      - none at the worst clock phase
      - derived
@@ -49,12 +51,11 @@ Figures that rest on the typical-only macro view are estimates.
    * - core reset between a swap and SWAP_DONE (D3)
      - a safe window after SWAP_DONE that leaves the ports quarantined
      - bench
-     - open in release 1.0, fixed in the RTL for release 1.1 (66c4574)
+     - fixed in release 1.1, the quarantine run passes
    * - valid bits kept through a quarantine (E2, E4, F1, F2)
      - source slots with t from 69 to 74 in the first grid after a restart
      - bench
-     - open in release 1.0, fixed in the RTL for release 1.1 (66c4574),
-       narrow case listed
+     - fixed in release 1.1, the quarantine run passes, narrow case listed
    * - typical-only macro view
      - every figure through a macro is an estimate
      - all runs
@@ -92,27 +93,28 @@ Latency budget).
      - Limit
      - Run
    * - insertion delay, latest sink
-     - 308.0 ps
+     - 311.0 ps
      - 350 ps
-     - run05
+     - run07
    * - balanced latency
-     - 292.7 ps
+     - 289.6 ps
      - 310 ps
-     - run05
+     - run07
    * - skew among flops without an offset
-     - 24.8 ps
+     - 32.0 ps
      - 80 ps
-     - run05
+     - run07
    * - room flags above the balanced latency
-     - 3.6 to 13.9 ps
+     - 5.3 to 13.5 ps
      - 15 ps
-     - run05
+     - run07
 
-The project's clock check ran on the routed run05 database with extracted
+The project's clock check ran on the final run07 database with extracted
 parasitics at SS and reports the balanced latency against the 310 ps budget.
+run05 measured 308.0 ps of insertion delay and 292.7 ps of balanced latency.
 Latencies at FF were not measured. Any late offset added on clk_core must
-keep B + L + 15 ps within 350 ps, which at the run05 balanced latency leaves
-at most 42.3 ps.
+keep B + L + 15 ps within 350 ps, which at the run07 balanced latency leaves
+at most 45.4 ps.
 
 Crossbar wire after the macro access
 ====================================
@@ -153,24 +155,39 @@ edge, back to the table macros at the east end of the macro rows.
      - +92.9 ps
      - run01, estimate
    * - worst setup slack of the block, global routing after repair
-     - +45.7 ps
-     - run05, estimate
-   * - worst setup slack of the block, routed and extracted
-     - +64.1 ps
-     - run05, estimate
-   * - least setup slack at a scheduled pin, bank 0 read address
-     - +78.2 ps
-     - run05, estimate
+     - +57.5 ps
+     - run07, estimate
+   * - worst setup slack of the block, routed and extracted, table 1 read
+       data to the crossbar's second_pending_q[7]
+     - +53.1 ps
+     - run07, estimate
    * - setup slack at the table rclk pins, table 0 and table 1
-     - +91.4 and +134.1 ps
-     - run05, estimate
+     - +101.8 and +53.1 ps
+     - run07, estimate
+   * - table read to bank read address (table 1 to bank 0 raddr_in[0])
+     - +91.7 ps
+     - run07, estimate
+   * - bank read through the crossbar to a FIFO row (bank 1 to egress 7
+       row 2)
+     - +354.7 ps
+     - run07, estimate
+   * - stall loop from the room flags (egress 3 room to egress 7 issued_q[3])
+     - +322.5 ps
+     - run07
+   * - stall loop into the table read address (grid_sync_gray[5] to
+       table_raddr[4])
+     - +361.4 ps
+     - run07
 
-The slacks at the scheduled pins are those of the Halmstad-XC skew schedule,
-the worst of the paths launched or captured at each pin on the routed run05
-database. The table read paths, which the schedule set 45 ps early for their
-setup, are not the tightest of them. The table rclk pins landed 43.2 and
-59.8 ps early, and the bank read address paths keep less. The worst path of
-the whole block does not end at a scheduled pin.
+The slacks at the table rclk pins are those of the Halmstad-XC skew
+schedule, the worst of the paths launched or captured at each pin on the
+final run07 database. The last four rows are the worst setup paths of the
+paths that the plan names as risks, as ``scripts/risk_margins.tcl`` reports
+them on the same database. run05 kept
++151.0, +397.9, +378.9 and +338.9 ps on them, and +64.1 ps for the whole
+block at a path that ended at no scheduled pin. In run07 the worst path of
+the block starts at table 1 rclk, which landed 43.2 ps early (table 0 rclk
+40.4 ps), and runs from its read data through the crossbar's select logic.
 
 Schedule offsets against hold at FF
 ===================================
@@ -178,13 +195,13 @@ Schedule offsets against hold at FF
 The early offsets that help the macro paths move margin onto hold at FF. The
 bank and table wclk pins are clocked early so that the 50 ps macro hold is met
 without hold buffers, and the bank rclk pins 30 ps early for the read address
-hold. In run05 hold was repaired at FF in both modes after the tree (8 ps
-margin), again in func, shift and func mode on global-route parasitics
-(12 ps margin), and checked by the eco stage on the routed and extracted
-database (2 ps margin). The eco stage found every endpoint above its margin,
-added no cell and left the routing as it was. The first flops of the
-synchronizers have no hold check, since they sample at any phase of their
-source.
+hold. In run07 hold was repaired at FF in shift and func mode after the tree
+(8 ps margin, 3,553 and 25 buffers), again in func, shift and func mode on
+global-route parasitics (12 ps margin, 1,541, 97 and 0 buffers), and checked
+by the eco stage on the routed and extracted database (2 ps margin). The eco
+stage found every endpoint above its margin and added no hold buffer. The
+first flops of the synchronizers have no hold check, since they sample at any
+phase of their source.
 
 .. list-table::
    :header-rows: 1
@@ -195,39 +212,47 @@ source.
      - Limit
      - Run
    * - hold WNS at FF, func
-     - +5.8 ps
+     - +3.5 ps
      - 0 ps
-     - run05
+     - run07
    * - hold WNS at FF, shift
-     - +5.8 ps
+     - +3.5 ps
      - 0 ps
-     - run05
+     - run07
    * - hold WNS at SS, func and shift
-     - +29.6 and +27.0 ps
+     - +18.5 and +18.5 ps
      - 0 ps
-     - run05
+     - run07
    * - hold buffer area
-     - 3.26% (5,280 buffers, 384.9 of 11,811.0 um2)
+     - 3.11% (5,216 buffers, 380.2 of 12,218.5 um2)
      - 8%
-     - run05
-   * - least hold slack at FF at a scheduled pin, bank 4 write data
-     - +5.8 ps
+     - run07
+   * - least hold slack at FF at a scheduled pin, bank 4 read address
+     - +3.5 ps
      - 0 ps
-     - run05
+     - run07
 
-Hold at FF in shift mode, which run04 missed by 2.2 ps on scan hops, is met
-in run05 and is closed. The -45 ps offsets give up 15 ps of early offset at
-the macro write pins against run04, and the hold buffers rose from 4,044
-(2.52%) in run04 to 5,280 in run05, still well under the limit. Capture in
-scan mode is not a timed mode and has no hold check of its own.
+Hold at FF in shift mode, which run04 missed by 2.2 ps on scan hops, has
+been met since run05 (+5.8 ps in both modes). The -45 ps offsets give up
+15 ps of early offset at the macro write pins against run04, and the hold
+buffers rose from 4,044 (2.52%) in run04 to 5,280 (3.26%) in run05 and stand
+at 5,216 in run07, well under the limit. Capture in scan mode is not a timed
+mode and has no hold check of its own.
+
+The margin of +3.5 ps rests on the typical-only macro view at the bank read
+address. An eco trial with a 15 ps hold margin on a copy of run07's routed
+database added 1,264 cells and lifted hold at FF to +15.0 ps in both modes,
+on the parasitics of the old wires. Its router was stopped by the project's
+memory guard at 20% of its first iteration, with no marker so far, when two
+sign-off runs ran beside it. The trial is to be run again.
 
 Skew schedule against the routed tree
 =====================================
 
-On run05's routed database every loop flop and 17 of the 20 SRAM clock pins
-lie within 15 ps of their intended latency, and every entry lies within the
-60 ps window (Halmstad-XC skew schedule, section Results). Three pins miss the
-tolerance, so the schedule does not yet match the routed clock tree.
+On run07's final database every SRAM clock pin and loop flop lies within
+15 ps of its intended latency and within the 60 ps window (Halmstad-XC skew
+schedule, section Results), so the schedule matches the routed clock tree.
+The pins closest to the tolerance are these.
 
 .. list-table::
    :header-rows: 1
@@ -237,34 +262,31 @@ tolerance, so the schedule does not yet match the routed clock tree.
      - Clock
      - Error against intended
      - Run
+   * - bank 4 rclk
+     - clk_core
+     - +14.7 ps
+     - run07
    * - bank 1 rclk
      - clk_core
-     - -16.9 ps
-     - run05
-   * - table 0 wclk
-     - hclk
-     - +31.7 ps
-     - run05
-   * - table 1 wclk
-     - hclk
-     - +32.6 ps
-     - run05
+     - +13.6 ps
+     - run07
+   * - room flags of egress 6 and 7
+     - clk_core
+     - +13.5 ps
+     - run07
 
-The two tables sit at the east ends of the macro rows, and the hclk tree has
-no net between its port and its root whose arrival suits their taps. Table 0
-wclk kept a late feed from the root. Table 1 wclk was fed from the port net
-through 140 um of wire, which placement parasitics priced 32 ps slower than
-the routed wire. A last tree step that moves a late tap to an earlier net and
-gives an early tap delay buffers put both within 2 ps after the tree on a copy
-of run05's placed database. It was routed in run06, on the changed RTL,
-where on the extracted wires table 0 wclk lay at +10.4 ps and table 1 wclk
-at +25.5 ps, the latter behind a delay buffer that the global-route step had
-added. It does not address the shift of bank 1 rclk between placement
-parasitics and routed wire.
+The eco stage of run07 removed the delay buffers that the global-route step
+had put ahead of bank 0 rclk (+15.5 ps on the extracted wires before it) and
+table 1 wclk (+25.5 ps), which then landed at -0.2 and +4.9 ps. run05 had
+missed the tolerance on three SRAM clock pins and run06 on two. Bank 4 and
+bank 1 rclk are late taps without a delay buffer, and the room flags sit on
+leaf nets without a tap, so no schedule step can make them earlier. A later
+change that reroutes their clock nets (a hold ECO, for example) can take them
+past 15 ps, and the schedule must be checked again after it.
 
-The paths that set the offsets keep at least 78.2 ps of setup slack at SS and
-5.8 ps of hold slack at FF, and the three misses cost no timing in run05. Note
-that table 1 rclk landed 59.8 ps early, 0.2 ps inside the 60 ps window.
+The paths that set the offsets keep at least 53.1 ps of setup slack at SS and
+3.5 ps of hold slack at FF in run07. Table 1 rclk landed 43.2 ps early, 16.8
+ps inside the 60 ps window (59.8 ps early in run05).
 
 Credit loop without a spare cycle (D2)
 ======================================
@@ -381,12 +403,12 @@ kit has none. The figures in this table are estimates for that reason.
      - +119, +390 and +92.9 ps
      - run01
    * - setup slack at SS of every path through a macro (worst of the block)
-     - +64.1 ps
-     - run05
+     - +53.1 ps
+     - run07
    * - hold WNS at FF in func, macro pins included, and the wclk offsets set
        for it
-     - +5.8 ps
-     - run05
+     - +3.5 ps
+     - run07
    * - power on the workload run
      - 62.5 mW, 40.7 mW of it in the macros
      - run05 sign-off, power table
@@ -460,32 +482,29 @@ Items of signoff/pending
      - Figure
      - Action
      - State
-   * - ``skew_schedule``
-     - missed in three attempts, best in run06 with 18 of 20 SRAM clock pins
-       within 15 ps on the extracted wires and every pin within the 60 ps
-       window
-     - the eco stage steps the schedule again, with the tree's spacing rules
-       lifted while its router runs (a3cb67f)
-     - open
    * - ``eco_route``
-     - two trials did not converge, on a copy of run05's routed database
-       (stopped by DRT-1231) and in run06 (755 markers after two passes)
-     - cause found and fixed in a3cb67f, not yet run
+     - the eco stage's routing converged in run07 for its two schedule steps
+       (no marker after one iteration of 16.1 min). A trial with a 15 ps hold
+       margin on a copy of run07's routed database was stopped by the memory
+       guard at 20% of its first iteration.
+     - the 15 ps trial is to run again
      - open
    * - ``utilization``
-     - placed projection of 56.6% with the flow's 16% allowance, against the
-       band of 49 to 55% (run06). run05's growth of 6.3% from placement to
-       routing would give 52.8%.
+     - placed projection of 56.6% with the flow's 16% allowance (run07,
+       11,522 um2 placed), against the band of 49 to 55%. The routed run07
+       block is at 53.0%, after cell area grew 6.0% from placement.
      - the outline stays as fixed at RTL freeze
      - open
 
 Hold at FF in shift mode (key halmstad_xc:slack:hold/shift/FF) and the
 clk_core balanced latency (key clock_budget) were taken off the list after
-run05, which met them with +5.8 ps and 292.7 ps against 310 ps. The bench,
-gate-level, coverage and mutant rows of the run05 sign-off were taken off
-once every bench run passed on the RTL for release 1.1, and the power and ir
-rows once the limits no longer gave a macro power. CI time is no longer
-listed, since the CI dry run at 2e63a84 took 18.9 minutes.
+run05, which met them with +5.8 ps and 292.7 ps against 310 ps. The skew
+schedule (key skew_schedule) was taken off after run07, in which every SRAM
+clock pin and loop flop met it. The bench, gate-level, coverage and mutant
+rows of the run05 sign-off were taken off once every bench run passed on the
+RTL for release 1.1, and the power and ir rows once the limits no longer gave
+a macro power. CI time is no longer listed, since the CI dry run at 2e63a84
+took 18.9 minutes.
 
 Other open points
 =================

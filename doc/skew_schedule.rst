@@ -64,7 +64,7 @@ Entries
 =======
 
 Every SRAM clock pin and every loop flop has an entry. The table below is
-generated from the final database of run05 by ``scripts/schedule_paths.tcl``
+generated from the final database of run07 by ``scripts/schedule_paths.tcl``
 (the worst setup slack at SS and hold slack at FF of the paths launched or
 captured at each pin) and ``scripts/check_clock.tcl`` (the achieved latency),
 joined by ``scripts/schedule_table.py``. The offsets and reasons come from
@@ -77,23 +77,69 @@ latency, which ``scripts/check_clock.tcl`` checks on the same database.
 Results
 =======
 
-On run05's routed database, with the parasitics extracted from the wires, the
-balanced latencies are 292.7 ps on clk_core, 235.2 ps on clk_rad and 163.1 ps
-on hclk. Every entry lies within the 60 ps window. Every loop flop and 17 of
-the 20 SRAM clock pins lie within 15 ps of intended. Bank 1 rclk is 16.9 ps
-early, and table 0 and table 1 wclk are 31.7 and 32.6 ps late, so the
-schedule does not yet match the routed tree. The paths that set the offsets
-keep at least 78.2 ps of setup slack at SS (bank 0 read address) and 5.8 ps
-of hold slack at FF (bank 4 write data).
+On run07's final database, with the parasitics extracted from the routed
+wires, the balanced latencies are 289.6 ps on clk_core, 231.7 ps on clk_rad
+and 158.3 ps on hclk. Every one of the 20 SRAM clock pins and 72 loop flops
+lies within 15 ps of its intended latency and within 60 ps of the balanced
+latency, so the schedule matches the routed tree.
 
-The two tables sit at the east ends of the north and south macro rows. The
-hclk tree has no net between its port and its root in the middle of the block
-whose arrival suits their taps, so after the tree stage table 0 wclk was fed
-late from the root, and table 1 wclk was fed from the port net through 140 um
-of wire, which the placement parasitics priced 32 ps slower than the routed
-wire. A last tree step, which moves a late tap to the latest tree net still
-early for it and gives an early tap delay buffers, put both within 2 ps after
-the tree on a copy of run05's placed database. It was routed in run06, on
-the changed RTL, where table 0 wclk lay at +10.4 ps on the extracted wires and
-table 1 wclk at +25.5 ps, the latter behind a delay buffer that the
-global-route step had added.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 20 22 20
+
+   * - Group (run07)
+     - Pins
+     - Intended (ps)
+     - Achieved (ps)
+     - Error (ps)
+   * - table rclk
+     - 2
+     - 244.6
+     - 246.4 and 249.2
+     - +1.8 and +4.6
+   * - bank rclk
+     - 8
+     - 259.6
+     - 255.4 to 274.3
+     - -4.3 to +14.7
+   * - bank wclk
+     - 8
+     - 186.7
+     - 186.9 to 194.6
+     - +0.3 to +8.0
+   * - table wclk
+     - 2
+     - 113.3
+     - 118.2 to 123.7
+     - +4.9 and +10.4
+   * - loop flops
+     - 72
+     - 289.6
+     - 293.7 to 303.1
+     - +4.1 to +13.5
+
+The largest errors are those of bank 4 rclk (+14.7 ps) and bank 1 rclk
+(+13.6 ps), which no schedule step moved, and of the room flags of
+egress 6 and 7 (+13.5 ps). On the extracted parasitics of the routed
+database, before the eco stage, bank 0 rclk lay 15.5 ps late and table 1 wclk
+25.5 ps late, each behind a delay buffer that the global-route step had
+added. The eco stage removed both buffers, for which it predicted -0.3 and
++7.1 ps, and routed the four cleared clock nets without a marker. On the
+final database the two pins lie at -0.2 and +4.9 ps. The latency of every
+SRAM clock pin after each stage is tabled in the run07 record, section Skew
+schedule by stage.
+
+run05 missed the tolerance on three SRAM clock pins (bank 1 rclk and both
+table wclk pins) and run06 on two (bank 0 rclk and table 1 wclk, the two that
+the eco stage of run07 corrected). The table wclk pins sit at the east ends of the
+north and south macro rows, where the hclk tree has no net between its port
+and its root whose arrival suits them. The last tree step, which moves a late
+tap to the latest tree net still early for it and gives an early tap delay
+buffers, put them at +6.5 and +7.5 ps after the tree of run07, on placement
+parasitics.
+
+In run07 the paths that set the offsets keep at least 53.1 ps of setup slack
+at SS (table 1 read data to the crossbar's second_pending_q[7], also the worst
+setup path of the block) and 3.5 ps of hold slack at FF (arbiter 4
+second_raddr_q[6] to the bank 4 read address). Both pass a macro and are
+estimates.

@@ -91,6 +91,16 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers
      - 11,522 (placement)
      - run06: the changed RTL and the schedule steps
+   * - run07
+     - 66c4574, flow 2e63a84 (a3cb67f from the eco stage)
+     - final database, eco stage routed with 0 markers, sign-off
+     - +53.1 (extracted)
+     - 0
+     - +3.5 (shift +3.5, extracted)
+     - 0
+     - 0 router markers
+     - 12,218.5 (routed)
+     - run07: the eco stage routed, release 1.1
    * - eco routing trial
      - f9d228c (frozen), a copy of run05's routed database, stage of 66c4574
      - eco routing, stopped by DRT-1231 in the third iteration
