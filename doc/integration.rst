@@ -454,9 +454,9 @@ signoff``.
      - all
    * - power of each instance
      - the sign-off power check's table of instances on the final database
-       (build/signoff/full/power/instances.tsv), 62.5 mW in all, 40.7 mW of
+       (build/signoff/full/power/instances.tsv), 62.8 mW in all, 40.7 mW of
        it in the macros
-     - run05
+     - run07
    * - macro power
      - the kit view's own power on the workload, about 4.2 mW per slot bank
        and 3.5 mW per table macro, with nothing added. The specification
@@ -472,7 +472,7 @@ signoff``.
      - all
 
 The results below were taken on run04, with the straps at a 21.6 um pitch,
-and on run05, with the straps at a 10.8 um pitch.
+and on run05 and run07, with the straps at a 10.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +490,14 @@ and on run05, with the straps at a 10.8 um pitch.
      - 0.97% (6.8 mV)
      - 1.10% (7.7 mV)
      - run05 final database
+   * - ``scripts/check_ir.tcl``, kit macro power
+     - 0.88% (6.1 mV)
+     - 1.27% (8.9 mV)
+     - run07 final database
+   * - sign-off ir check, kit macro power
+     - 0.93% (6.5 mV)
+     - 1.27% (8.9 mV)
+     - run07 sign-off
    * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
        added by the former limits)
      - 2.53% (17.7 mV)
@@ -500,7 +508,8 @@ In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
 between the north macros, which drew their current along M7 from the last M8
 pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
 of the row. In run05 the worst points were the clock tap of bank 1 rclk on VDD
-and that of bank 4 wclk on VSS. A chip grid that touches the M9 straps at
+and that of bank 4 wclk on VSS, and in run07 the clock taps of bank 5 on both
+rails. A chip grid that touches the M9 straps at
 fewer points than the whole strap adds drop inside the block that these
 figures do not contain.
 
@@ -703,16 +712,15 @@ sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
        routing
      - 3 h 27 min
      - run07
-   * - final stage again, views, ``signoff run`` and the project's checks
-     - 49 min
-     - run04
+   * - ``make signoff`` after ``make final``: ``signoff run`` (views already
+       built) and the project's checks, 8 threads, a ``--release`` run beside it
+     - 68 min and 16 min
+     - run07
 
 An eco stage that adds cells or steps the schedule also routes, and its
 router works over the whole die again. In run07 its pin access alone took
 5.6 min, and the single iteration found no marker. In the trial on run05's
 database and in run06, before the tree's spacing rules were lifted during
 the eco route, an iteration took 22 to 38 minutes and 29 to 32 GB on 10 to 14
-threads. run05 took 3 h 30 min for ``make final`` on an earlier machine. The
-time of the final stage with the views, ``signoff run`` and the project's
-checks was not recorded for run05 or run07, and the run04 figure stands for
-it.
+threads. run05 took 3 h 30 min for ``make final`` on an earlier machine. The views
+take about 6 minutes when they are not yet built.

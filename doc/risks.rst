@@ -4,11 +4,11 @@ Halmstad-XC remaining risks at hand-off
 
 Halmstad-XC is handed over as release 1.1 from run07. It is the RTL frozen
 at 66c4574 on the outline fixed at RTL freeze, built from a clean clone with
-the flow of a3cb67f and put through ``make signoff`` at ebdee79, whose flow,
+the flow of a3cb67f and put through ``make signoff`` at 474a55c, whose flow,
 constraints and RTL are those of a3cb67f. The routed block has 82,880
 standard cells of 12,218.5 um2 at a utilization of 53.0%, with SLVT on 1.4%
-of the cells (1,171). The router left no marker. The design is not signed
-off, and the items that stand are listed below.
+of the cells (1,171). The router left no marker. ``make signoff`` ended with SIGNOFF PASS and
+every project check passing, and the risks that remain are listed below.
 
 Release 1.0 was run05, the RTL frozen at f9d228c routed with the flow of
 a308de8. Against it, release 1.1 changes the RTL for D3, E2, E4, F1 and F2 of
@@ -61,10 +61,9 @@ estimates.
      - all runs
      - open
    * - static IR drop
-     - 1.03 points on VDD, 0.90 points on VSS, by the project's own script
-     - run05
-     - met by the project's script, the sign-off ir check's result comes
-       with run07
+     - 1.07 points on VDD, 0.73 points on VSS, by the sign-off ir check
+     - run07
+     - met
 
 Clock entry at the northwest corner
 ===================================
@@ -312,16 +311,13 @@ up at exactly twice clk_rad.
      - derived
    * - sustained throughput on the workload run
      - 100%
-     - run05 sign-off
+     - run07 sign-off
    * - bench runs on the RTL, phase sweep included
-     - 11 of 12 pass, the quarantine run fails
-     - run05 sign-off
+     - 12 of 12 pass (11 of 12 in the run05 sign-off)
+     - run07 sign-off
    * - gate-level runs, synthesized and final netlist
-     - 22 of 24 items pass
-     - run05 sign-off
-   * - bench runs on the RTL for release 1.1, phase sweep included
-     - 12 of 12 pass
-     - sign-off bench check at 66c4574
+     - 24 of 24 items pass (22 of 24 in the run05 sign-off)
+     - run07 sign-off
 
 The phase run sweeps the clk_core to clk_rad phase over at least eight steps
 of a clk_rad period and expects a throughput of 100% at each. The gate-level
@@ -410,14 +406,14 @@ kit has none. The figures in this table are estimates for that reason.
      - +3.5 ps
      - run07
    * - power on the workload run
-     - 62.5 mW, 40.7 mW of it in the macros
-     - run05 sign-off, power table
+     - 62.8 mW at TT, 40.7 mW of it in the macros
+     - run07 sign-off
    * - macro power from the kit view, without an addition
      - about 4.2 mW per bank, 3.5 mW per table
      - run04
-   * - static IR drop by the project's script
-     - 0.97% VDD, 1.10% VSS
-     - run05
+   * - static IR drop by the sign-off ir check
+     - 0.93% VDD, 1.27% VSS
+     - run07 sign-off
    * - arcs of the block's Liberty views that pass a macro
      - SS and FF models
      - every run
@@ -431,9 +427,8 @@ on top. The limits give no macro power, so the power and ir checks of the
 sign-off command take the power of each macro from the kit's view alone,
 about 4.2 mW per bank and 3.5 mW per table on the workload run, which is
 already above the 1.5 mW per macro that the specification takes. The sign-off
-ir check now judges the drop. In the run05 sign-off it stopped on the former
-setting of 0.0 mW per macro, and its first result comes with run07. The
-project's own script ``scripts/check_ir.tcl`` checks the drop in the same way.
+ir check judges the drop from run07 on. In the run05 sign-off it stopped on
+the former setting of 0.0 mW per macro. The project's own script ``scripts/check_ir.tcl`` checks the drop in the same way.
 It takes the power of every instance from the table that the sign-off power
 check writes, feeds each net over its M9 straps and takes the platform's
 resistances. The platform gives none for M8 and M9, which take M7's sheet
@@ -459,13 +454,23 @@ resistance as an estimate.
      - 0.97% (6.8 mV)
      - 1.10% (7.7 mV)
      - run05 final database
-   * - margin to 2%
-     - 1.03 points (7.2 mV)
-     - 0.90 points (6.3 mV)
-     - run05
+   * - sign-off ir check, kit macro power, 10.8 um straps
+     - 0.93% (6.5 mV)
+     - 1.27% (8.9 mV)
+     - run07 sign-off
+   * - own script, kit macro power, 10.8 um straps
+     - 0.88% (6.1 mV)
+     - 1.27% (8.9 mV)
+     - run07 final database
+   * - margin to 2%, sign-off ir check
+     - 1.07 points (7.5 mV)
+     - 0.73 points (5.1 mV)
+     - run07
 
 In run05 the worst points were the clock tap of bank 1 rclk on VDD and that
-of bank 4 wclk on VSS. The drop with 1.5 mW per macro, as the specification
+of bank 4 wclk on VSS. In run07 both rails peak at the clock taps of bank 5,
+and the project's script reads 0.05 points less than the ir check on VDD and
+the same on VSS. The drop with 1.5 mW per macro, as the specification
 takes it, has not been computed. Current density is not judged by either
 check. The figures assume that the chip holds every point of the M9 straps at
 the supply. A chip grid that reaches the straps at fewer points adds drop
@@ -521,7 +526,11 @@ Other open points
        ``scripts/prove_mutants.sh`` proves survivor 93 equivalent from the
        zero state (5f46745), beside the four survivors of release 1.0 (15,
        21, 26 and 94). The CI dry run at 2e63a84 caught 27 of 30 and 18 of
-       20 in control, with coverage at 99.3% of lines and 98.4% of branches.
+       20 in control, with coverage at 99.3% of lines and 98.4% of branches,
+       and the run07 sign-off gave the same figures. Its five survivors (16,
+       21, 26, 93 and 97) are proved equivalent by
+       ``scripts/prove_mutants.sh`` (6 of 6 checks in run07's project
+       checks).
    * - statements asked for by the design review
      - E1, E3 and E5 to E7 and E10 are stated in the plan or the
        interface. E6 and E7 are covered by the reset_rad run. E10 has no
