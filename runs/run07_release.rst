@@ -404,8 +404,26 @@ wires' parasitics, with setup unchanged (+53.1 ps func, +377.2 ps shift).
 It cleared 19 routed nets. Its first router start was stopped by a memory
 guard at 20% of the first iteration, with 0 markers so far, while both
 sign-off runs ran beside it (3 GB free). Its routing step was started again
-from the legalized database on 8 threads once they had ended, and it had not
-finished when this record landed.
+from the legalized database on 8 threads once they had ended:
+
+.. code-block:: text
+
+   pin access and track assignment  about 6 min
+   first iteration   24.9 min, 1,037 markers (run05's trial: 1,852)
+   second iteration  23.8 min, 139 markers (run05's trial: 963)
+   third iteration   stopped by DRT-1231 after about 7 min, peak 28.7 GB
+   [ERROR DRT-1231] Pin u_switch.g_egress\[6\].u_egress_port.g_row\[0\].entry_q\[49\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_switch.g_egress\[5\].u_egress_port.g_row\[3\].entry_q\[13\]$_DFF_P_/SE does not have access point
+
+With the tree rules lifted, the first two iterations left about 800 markers
+fewer than run05's trial, close to the 755 that the rules had held there.
+The third iteration stopped as run05's trial did, on the scan pins of two
+egress FIFO flops beside new hold buffers. The stage's DRT-1231 branch then
+ran for the first time: it cleared the two nets of those pins and started
+the router again from the database written with its guides
+(``eco: router stopped with DRT-1231 on 2 pins, 2 nets cleared (2 had wires)
+and routed again``). That route was running when this record was last
+updated.
 
 Not run
 =======
