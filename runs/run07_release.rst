@@ -422,8 +422,25 @@ egress FIFO flops beside new hold buffers. The stage's DRT-1231 branch then
 ran for the first time: it cleared the two nets of those pins and started
 the router again from the database written with its guides
 (``eco: router stopped with DRT-1231 on 2 pins, 2 nets cleared (2 had wires)
-and routed again``). That route was running when this record was last
-updated.
+and routed again``). That route ran as follows:
+
+.. code-block:: text
+
+   pin access 2.2 min, track assignment 0.4 min
+   first iteration   1,054 markers
+   second iteration  133 markers
+   third iteration   0 markers, 51 min for the three, peak 28.9 GB
+   [WARNING ODB-0232] Net net13809 is not routed.
+   ... 17 nets, net13809 to net13825
+   Error: eco.tcl, 247 the eco left nets unrouted
+
+The router ended with no marker, but the stage's own check found 17 nets
+without wires, so the stage failed and wrote no database. Seventeen is the
+number of cells that the func-mode repair added; that these are their nets,
+and why they got no guides, has not been traced. The routing branch has
+therefore ended with 0 markers after a schedule step (run07), not yet after
+inserting cells, and stays listed. The trial took 2 h 6 min from the
+legalized database to the failure, on 8 threads.
 
 Not run
 =======

@@ -60,7 +60,7 @@ were already built. Every check of the command and every project check that
 | Hold-buffer area | under 8% of cell area | 3.11% (5,216 buffers, 380.2 of 12,218.5 um2) | `scripts/check_cells.tcl` | met |
 | Scan flush | 16 chains | all 16 chains flush on the routed netlist (737 to 835 flops) | `scripts/check_scan.sh` | met |
 | No unknown control output after reset | none | none over 5.1 us after reset | `scripts/check_reset_x.sh` | met |
-| Eco stage routing | 0 markers | 0 after one iteration in run07 (two buffers removed, four clock nets); a trial with a 15 ps hold margin on a copy of the routed database (1,264 cells added) fell to 139 markers in two iterations, stopped with DRT-1231 in the third, and was routing again through the stage's DRT-1231 branch | run07 and the trial, flow logs | met in run07, trial listed |
+| Eco stage routing | 0 markers | 0 after one iteration in run07 (two buffers removed, four clock nets); a trial with a 15 ps hold margin on a copy of the routed database (1,264 cells added) stopped with DRT-1231 in its third iteration, and the stage's DRT-1231 branch routed it to 0 markers, but 17 nets were left without wires, so the stage failed (listed) | run07 and the trial, flow logs | met in run07, trial listed |
 | CI time | about 20 minutes | 18.9 minutes, 5 of 5 steps pass, 4 flow and 3 bench threads with run07 beside it | dry run of `.ci/run` from a clean clone at 2e63a84; 27.7 minutes at 9f0db3e with the eco trial's router on 8 threads beside it | met |
 
 Changed from release 1.0:
