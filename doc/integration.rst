@@ -652,8 +652,27 @@ Rebuilding the routed database
 The routed database is built from a clean checkout by make, with the installed
 tools (Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog and
 ``signoff``) and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
-Every stage writes a checkpoint into build/flow/halmstad_xc, and a stage
-reruns only when its inputs or settings change.
+A stage reruns only when its inputs or settings change.
+
+Release 1.2 is made as an eco on the routed database of release 1.1, so make
+builds both. ``RELEASE`` selects the one that a command works on, and the
+default is 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Release
+     - Sources
+     - Checkpoints and sign-off
+   * - 1.1 (``make RELEASE=1.1 ...``)
+     - rtl/, tb/, model/, constraints/ and the stages in flow/, unchanged
+       since release 1.1
+     - build/flow/halmstad_xc, signoff/halmstad_xc.toml
+   * - 1.2 (the default)
+     - release 1.1's sources with eco/release_1.2.patch applied to a copy in
+       build/eco/source (``make eco-source``), and the eco scripts in eco/
+     - build/flow/halmstad_xc_eco, signoff/halmstad_xc_eco.toml
 
 .. list-table::
    :header-rows: 1
@@ -668,17 +687,36 @@ reruns only when its inputs or settings change.
    * - ``make route``
      - global routing with skew schedule steps, setup repair in func mode
        and hold repair in both modes, then detailed routing
-   * - ``make eco``
+   * - ``make RELEASE=1.1 eco``
      - skew schedule steps and hold repair in both modes on the routed and
        extracted database, and routing of the changed nets
+   * - ``make eco``
+     - release 1.1's eco stage if it is not yet built, then the change of
+       release 1.2 on its database (``eco/change.tcl``), hold repair in both
+       modes and setup repair where the change misses (``eco/repair.tcl``),
+       and routing of every net on a new cell (``eco/route.tcl``)
    * - ``make final``
      - fill, the final database, SPEF, GDS, the timing reports of both modes
-       and a picture
+       and a picture; in release 1.2 also the synthesized netlist of the
+       changed RTL, with which the sign-off compares the final netlist
    * - ``make views``
      - the hand-off views
    * - ``make signoff``
      - ``make final`` and ``make views``, then ``signoff run`` and the
        project's own checks. It fails unless the verdict is SIGNOFF PASS.
+
+``make place``, ``make cts`` and ``make route`` always work on release 1.1,
+whose stages release 1.2 shares. Settings given on the command line for
+release 1.2 are not passed to release 1.1's stages, so that they are built
+exactly as release 1.1 built them.
+
+Release 1.1's eco stage (flow/eco.tcl) is kept as it was built. Its route
+step takes the pins of each changed net off and puts them back, which the
+incremental global router does not count as a change, so a net that the
+stage creates gets no new guide. In release 1.1 the stage added no cell and
+this did not arise. A later eco that adds cells uses eco/route.tcl, which
+replaces each such net by a new one and checks that every one of them has a
+guide before detailed routing.
 
 ``make signoff THREADS=8`` is the command for a full rebuild. Its parts all
 run even after one fails, apart from the views, and it prints the state of

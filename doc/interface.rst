@@ -357,8 +357,9 @@ Register map
    * - 0x400
      - ID
      - R
-     - 0x48580001
-     - block identifier
+     - 0x48580002
+     - [31:16] block code 0x4858, [15:0] revision (2 in release 1.2, 1 in
+       release 1.1)
    * - 0x404
      - STATUS
      - R
@@ -516,17 +517,23 @@ written 1 in the cycle in which its cause sets it stays set.
 A counter bit is set when the value of a counter of its kind changes in hclk.
 The change is detected from the count modulo 4 and from a change of the count
 from nonzero to zero, so a counter cleared by its own domain's reset sets the
-bit if it was nonzero. An AHB reset clears IRQ_STATUS and sets no bit for
-counts that were already nonzero, nor for events that reach hclk before the
-AHB side has left its reset.
+bit if it was nonzero. A counter held at 0xFFFF does not change, so the events
+that it no longer counts set no bit. An AHB reset clears IRQ_STATUS and sets
+no bit for counts that were already nonzero, nor for events that reach hclk
+before the AHB side has left its reset.
 
 Counters
 --------
 
-Each counter is 16 bits wide, wraps, is kept in the domain of its event and is
-reset by that domain's reset. It is published in Gray code and synchronized
-into hclk. A read returns a value that includes every event more than 4 hclk
-cycles old and may or may not include newer ones.
+Each counter is 16 bits wide, is kept in the domain of its event and is
+cleared only by that domain's reset. It is published in Gray code and
+synchronized into hclk. A read returns a value that includes every event more
+than 4 hclk cycles old and may or may not include newer ones.
+
+A counter stops at 0xFFFF and holds that value, whatever further events
+arrive, until its domain's reset clears it. A read of 0xFFFF therefore means
+at least 65,535 events. In release 1.1 the counters wrapped from 0xFFFF to 0,
+and software tells the two releases apart by the revision in ID.
 
 Table writes
 ------------
@@ -671,7 +678,8 @@ Where requests meet
    * - a third or further request for one bank in one slot
      - The two lowest-numbered outputs are served and the others send idle
        words. CONFLICT_COUNT[b] increments once for the slot and CONFLICT is
-       set.
+       set. A CONFLICT_COUNT[b] that holds 0xFFFF stays there and does not
+       set CONFLICT.
    * - two outputs name the same source word
      - Both are served and they use both reads of the bank.
    * - a disabled entry, or an output slot at or beyond the capacity

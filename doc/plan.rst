@@ -130,8 +130,9 @@ An output requests a bank when its entry is enabled and the output slot j is
 below the output's active capacity. For each bank the lowest-numbered
 requesting output is served at c2 and the next one at c3. Any further request
 is a conflict, so its output gets an idle entry, the bank's conflict counter
-increments once for the slot, and the CONFLICT interrupt bit is set. Two
-outputs that read the same source word use both reads of the bank.
+increments once for the slot, and the CONFLICT interrupt bit is set while the
+counter is below 0xFFFF (section Event counters). Two outputs that read the
+same source word use both reads of the bank.
 
 A FIFO entry holds 73 bits: the 64 data bits, an idle bit, a start bit (set
 for slot 0) and the output's 7-bit capacity for the grid, clamped to 64. The
@@ -693,6 +694,33 @@ Between the first two, hclk takes whichever of the done answer and the reload
 request it sees first. A rad reset drops a commit that is owed at that
 moment. One owed later, for a swap that applied before the reset, is still
 sent and has no effect, since the reset left no release provisional.
+
+Event counters
+==============
+
+The block keeps 33 event counters of 16 bits. The CRC and alignment error
+counters of each ingress port and the underrun counter of each output count
+on clk_rad, and the conflict counter of each bank and the slip counter count
+on clk_core. Each is an xc_event_counter in the domain of its events, is
+cleared only by that domain's reset and publishes its count in Gray code, which
+hclk synchronizes for the registers and the interrupt bits.
+
+The counters saturate at 0xFFFF. A count that wraps cannot tell N events from
+N + 65,536. At one event per grid a count would wrap after 65,536 grids of
+128 ns, which is 8.4 ms, and a conflict count, at one event per slot time of
+2 ns, after 131 us. A read of 0xFFFF therefore means at least 65,535 events.
+The binary count and its Gray copy both hold at 0xFFFF, so the value seen in
+hclk stops, and the interrupt bit, which is set by a change of that value, is
+not set again until a reset clears the count.
+
+Release 1.1 wrapped its counters and its ID reads 0x48580001. Release 1.2
+saturates them and reads 0x48580002. It is made as an ECO on the routed
+database of release 1.1, with the RTL change applied to a copy of the frozen
+sources. The errors run of the testbench drives two conflict counters past
+0xFFFF and checks the held count, the interrupt bit and the clear by a core
+reset. A testbench of xc_event_counter alone takes four counters through
+0xFFFF with different event spacings and checks the Gray output in every
+cycle.
 
 Memories
 ========

@@ -395,7 +395,7 @@ written.
 Eco routing trial
 =================
 
-The issue's trial of the routing branch with inserted cells ran on a copy of
+A trial of the routing branch with inserted cells ran on a copy of
 run07's routed database with a 15 ps hold margin (``ECO_HOLD_MARGIN=15``,
 stage of a3cb67f, 6 threads). The stage removed the same two delay buffers,
 and the hold repair added 1,247 cells in shift mode and 17 in func mode,

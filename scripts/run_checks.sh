@@ -2,6 +2,7 @@
 # usage: scripts/run_checks.sh [BUILD_FOLDER]
 # DATABASE and SPEF override the folder's latest, and logs go to CHECKS_DIR (default BUILD_FOLDER/checks).
 # POWER_TABLE is the sign-off power check's table of instances (default build/signoff/full/power/instances.tsv).
+# SOURCE_DIR holds the rtl/ and scripts/ that the RTL checks run on (default the checkout; for an eco, its patched copy).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -55,8 +56,9 @@ export DATABASE=$database SPEF=$spef
 WORK=$out/clock check clock with_flow_settings "$openroad_script scripts/check_clock.tcl"
 check cells with_flow_settings "$openroad_script scripts/check_cells.tcl"
 WORK=$out/scan THREADS=$threads check scan scripts/check_scan.sh "$flow_dir"
-WORK=$out/reset_x check reset_x scripts/check_reset_x.sh rtl
-WORK=$out/mutant_proofs check mutants scripts/prove_mutants.sh
+source_dir=${SOURCE_DIR:-.}
+WORK=$out/reset_x check reset_x scripts/check_reset_x.sh "$source_dir/rtl"
+WORK=$out/mutant_proofs check mutants "$source_dir/scripts/prove_mutants.sh"
 POWER_TABLE=${POWER_TABLE:-build/signoff/full/power/instances.tsv} WORK=$out/ir \
     check ir with_flow_settings "$openroad_script scripts/check_ir.tcl"
 

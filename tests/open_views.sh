@@ -1,16 +1,23 @@
 #!/usr/bin/env bash
-# usage: tests/open_views.sh [VIEWS_FOLDER]
+# usage: make open-views, or tests/open_views.sh [VIEWS_FOLDER] with the flow's settings in the environment
 # Reads the hand-off views as an integrator would and fails on any step that
 # cannot read them.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-views=${1:-build/flow/halmstad_xc/views}
+views=${1:-build/flow/halmstad_xc_eco/views}
 out=${OPEN_VIEWS_DIR:-build/tests/open_views}
 name=halmstad_xc
 mkdir -p "$out"
 failed=0
+
+for setting in TECH_LEF STD_LEFS STD_LIBS CTS_LIBS_SS MACRO_LIB; do
+    if [ -z "${!setting:-}" ]; then
+        echo "FAIL settings: $setting is not set (run it as make open-views)"
+        exit 1
+    fi
+done
 
 step() {
     local label=$1
