@@ -263,6 +263,24 @@ $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(BUILD_DIR)/picture_route.md5
 clean:
 	rm -rf $(BUILD_DIR)
 
+# Release 1.1's sources stay as they were released, since release 1.2 is
+# made on its database. eco/release_1.1.md5 is written by make frozen-sums
+# from the release commit, and make check-frozen compares the checkout with it.
+FROZEN_COMMIT := 9f0db3e
+FROZEN_PATHS := rtl tb model constraints flow design.json
+
+.PHONY: frozen-sums check-frozen
+frozen-sums:
+	rm -rf build/frozen && mkdir -p build/frozen
+	git archive $(FROZEN_COMMIT) $(FROZEN_PATHS) | tar -x -C build/frozen
+	cd build/frozen && find $(FROZEN_PATHS) -type f | LC_ALL=C sort | xargs md5sum >$(CURDIR)/eco/release_1.1.md5
+
+check-frozen:
+	md5sum --check --quiet --strict eco/release_1.1.md5
+	@test "$$(find $(FROZEN_PATHS) -type f | LC_ALL=C sort)" = "$$(cut -c35- eco/release_1.1.md5)" || \
+		{ echo "check-frozen: files were added to or removed from release 1.1's sources"; exit 1; }
+	@echo "check-frozen: release 1.1's sources are unchanged"
+
 # hand-off views
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_DATABASE ?= $(BUILD_DIR)/6_final.odb

@@ -15,9 +15,11 @@ The routed database of release 1.1 is that of run07, the RTL frozen at
 reset undo a swap while a release that the rad side had taken stood
 (Halmstad-XC design review, section D3). Figures that depend on the layout are taken from run07
 wherever it measured them, and from an earlier run, which is named, where it
-did not. Every table that holds them has a Run column. The design is not
+did not. Every table that holds them has a Run column. Release 1.1 is
 signed off, and the open points are listed in Halmstad-XC remaining risks at
-hand-off.
+hand-off. Release 1.2, which saturates the event counters and reads 2 as
+the revision in ID, is made as an eco on release 1.1's routed database and
+is not yet signed off (section Rebuilding the routed database).
 
 Clocks
 ======
@@ -667,7 +669,8 @@ default is 1.2.
      - Checkpoints and sign-off
    * - 1.1 (``make RELEASE=1.1 ...``)
      - rtl/, tb/, model/, constraints/ and the stages in flow/, unchanged
-       since release 1.1
+       since release 1.1 (``make check-frozen`` compares them with
+       eco/release_1.1.md5)
      - build/flow/halmstad_xc, signoff/halmstad_xc.toml
    * - 1.2 (the default)
      - release 1.1's sources with eco/release_1.2.patch applied to a copy in

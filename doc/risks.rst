@@ -487,13 +487,6 @@ Items of signoff/pending
      - Figure
      - Action
      - State
-   * - ``eco_route``
-     - the eco stage's routing converged in run07 for its two schedule steps
-       (no marker after one iteration of 16.1 min). A trial with a 15 ps hold
-       margin on a copy of run07's routed database was stopped by the memory
-       guard at 20% of its first iteration.
-     - the 15 ps trial is to run again
-     - open
    * - ``utilization``
      - placed projection of 56.6% with the flow's 16% allowance (run07,
        11,522 um2 placed), against the band of 49 to 55%. The routed run07
@@ -509,7 +502,10 @@ clock pin and loop flop met it. The bench, gate-level, coverage and mutant
 rows of the run05 sign-off were taken off once every bench run passed on the
 RTL for release 1.1, and the power and ir rows once the limits no longer gave
 a macro power. CI time is no longer listed, since the CI dry run at 2e63a84
-took 18.9 minutes.
+took 18.9 minutes. The eco routing row (key eco_route) was taken off once the
+eco of release 1.2 routed its inserted cells to 0 markers with every net
+routed, on a copy of run07's database (the run08 record, sections
+Eco routing and Second trial).
 
 Other open points
 =================

@@ -112,3 +112,37 @@ clock tree use ideal clocks, so their hold column is empty.
      - not measured
      - run06: the changed RTL and the schedule steps, section Routing branch
        of the eco stage
+   * - release 1.2 trial 1
+     - 66c4574 with eco/ of ee9d8d9 before its fixes, a copy of run07's
+       build folder
+     - eco on run07's routed database (733 gates), final database,
+       sign-off
+     - +53.2 (extracted)
+     - 0
+     - +3.6 (shift +3.6, extracted)
+     - 0
+     - 0 router markers, drc pass
+     - 12,284.2 (routed)
+     - run08: release 1.2, section First trial
+   * - release 1.2 trial 2
+     - 66c4574 with eco/ of ee9d8d9, a copy of run07's build folder
+     - eco on run07's routed database (1,723 gates), final database,
+       sign-off (SIGNOFF PASS)
+     - +53.3 (extracted)
+     - 0
+     - +3.7 (shift +3.7, extracted)
+     - 0
+     - 0 router markers, drc pass
+     - 12,370.7 (routed)
+     - run08: release 1.2, section Second trial
+   * - run08
+     - 66c4574 with eco/ of ee9d8d9, clean clone of ee9d8d9
+     - release 1.1 repeated byte for byte through global routing; detailed
+       routing running when this table was last written
+     - not yet measured
+     - 
+     - 
+     - 
+     - 
+     - 
+     - run08: release 1.2, section run08

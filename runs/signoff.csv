@@ -13,3 +13,17 @@ halmstad_xc,setup_slack_ns,0.053067
 halmstad_xc,synth_cells,68204
 halmstad_xc,timed_endpoints,54297
 halmstad_xc,wire_length_um,536053
+halmstad_xc_eco,bench_throughput_pct,100
+halmstad_xc_eco,cell_area_um2,12370.7
+halmstad_xc_eco,core_area_um2,28587.1
+halmstad_xc_eco,die_area_um2,30078.2
+halmstad_xc_eco,excepted_endpoints,15956
+halmstad_xc_eco,exceptions,30
+halmstad_xc_eco,hold_slack_ns,0.00366
+halmstad_xc_eco,max_delays_ns,8
+halmstad_xc_eco,period_ns,1
+halmstad_xc_eco,power_mw,62.8317
+halmstad_xc_eco,setup_slack_ns,0.053263
+halmstad_xc_eco,synth_cells,65027
+halmstad_xc_eco,timed_endpoints,54297
+halmstad_xc_eco,wire_length_um,540109

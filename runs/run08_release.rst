@@ -1,0 +1,301 @@
+=================================================
+run08: release 1.2, a functional eco on run07
+=================================================
+
+Release 1.2 changes the function of the signed-off release 1.1 on its
+layout instead of in a new run. Every event counter saturates at 0xFFFF and
+ID reads 0x48580002 (Halmstad-XC ports and registers, section Counters).
+The requirements for an eco keep the frozen design's RTL and scripts as they
+are, so rtl/, tb/, model/, constraints/ and flow/ still build release 1.1,
+and the change is a patch in eco/ that make applies to a copy
+(build/eco/source), with its own scripts and sign-off configuration
+(signoff/halmstad_xc_eco.toml, with a ``[frozen]`` table).
+
+This record has three parts: the cause of the failed eco routing trial of
+run07 and its fix, a trial of the whole eco on a copy of run07's build
+folder, and run08 itself, a clean rebuild of both releases from one commit.
+
+Eco routing: why the 15 ps trial left 17 nets unrouted
+======================================================
+
+The trial of run07's eco stage with a 15 ps hold margin (run07 record,
+section Eco routing trial) added 1,247 cells in its shift step and 17 in
+its functional step. Its DRT-1231 branch routed to 0 markers but left 17
+nets without wires, net13809 to net13825. These are the output nets of the
+17 buffers of the functional step (hold13825 to hold13841).
+
+The stage's route step clears every net on a new or reconnected cell, and
+takes its pins off and puts them back while the incremental global router
+runs, so that the router gives the net new guides. The global router of
+this OpenROAD reroutes only nets whose pins change while it runs, and a pin
+taken off and put back on the same net is no change. It rerouted none of the
+2,529 nets of the trial, and the detailed router worked from the guides that
+the nets already had. Nets that the shift step's repair had made carried
+guides, and some of them wires, taken over from the nets that they were
+split from (net12000, for example, had 3 guides and a wire before the route
+step), so they were routed within guides drawn for another topology. The 17
+nets of the functional step had none, so the detailed router never routed
+them, and the stage's check found them.
+
+The eco's route (``eco/route.tcl``) replaces each such net by a new net of
+the same name that takes over its pins, which the incremental router counts
+as a change, and stops before detailed routing if any of these nets has no
+guide. ``tests/eco_guides.tcl`` shows both methods on the trial's database
+before its route step (6_eco_placed.odb, 1,264 cells added and 2
+reconnected):
+
+.. code-block:: text
+
+   METHOD=reconnect
+   1266 cells, 2529 nets, 17 without a global route
+   [INFO GRT-0009] rerouting 0 nets.
+   [INFO GRT-0014] Routed nets: 0
+   reconnect: 17 nets without a global route after it: net13809 ... net13825
+
+   METHOD=renew
+   1266 cells, 2529 nets, 17 without a global route
+   [INFO GRT-0009] rerouting 2529 nets.
+   [INFO GRT-0014] Routed nets: 2529
+   renew: 0 nets without a global route after it
+
+Release 1.1's eco stage (flow/eco.tcl) is frozen with the design and keeps
+the reconnecting step. In run07 it added no cell, and its two reconnected
+clock cells' nets were routed within their old guides with 0 markers.
+
+The full route of the 15 ps trial with the new step was started on the
+trial's database (the 1,264 cells plus the 2 reconnected clock cells, 2,529
+nets renewed, every one with a guide) and stopped by hand in its first
+iteration (438 markers at 50%, 27 GB), because the sign-off of the first
+trial below needed the memory. It has not been run to its end. The
+global-route case above shows the 17-of-17 pattern and its fix, and the two
+trials below show the new step routing to 0 markers with every net routed
+after inserting 734 and 1,723 cells.
+
+Trials of the eco on run07's database
+=====================================
+
+Before run08, the eco ran twice on a copy of run07's build folder, which
+make found up to date with the flow of ee9d8d9 (``make RELEASE=1.1 eco``
+rebuilt nothing). The router ran on 9 threads, beside other work, where
+run08 uses 14.
+
+The change
+----------
+
+``eco/change.tcl`` edits the netlist by hand, from the change itself, and
+not from a comparison of two synthesized netlists. Each register keeps its
+cell, its name and its scan mux, and a new gate goes between the scan mux's
+functional input and the net that fed it:
+
+- Each of the 33 counters gets an all-ones detector on the inverted outputs
+  of its 16 count bits (four OR4 gates, an OR4 and an inverter), and an OR2
+  that holds each count bit at one when the count is full. Synthesis merged
+  bit 15 of each count with bit 15 of its Gray copy. The script finds the
+  Gray registers by name and checks that the fan-in of each holds that
+  counter's count bits and no other's.
+- Each of the Gray copy's bits 0 to 14 gets a NOR2 and an OR2 that add the
+  present bit to its next state while the count is full. The Gray code of 0
+  has these bits at 0, so their old next state at a full count is 0 or the
+  present bit, and with the present bit added they hold.
+- ID: bit 0 of the read data register is cleared, and bit 1 set, when a
+  read is accepted at word 0x400, from a decode of ahb_haddr[11:2] (seven
+  gates).
+
+That is 33 x 52 + 7 = 1,723 gates. They are placed at the mean of their
+neighbours' places and legalized with every start cell locked.
+
+First trial: two faults of the edit, found by the sign-off
+----------------------------------------------------------
+
+The first trial added 733 gates, with two faults:
+
+- The ID decode took ahb_haddr[8] as the bit that selects word 0x400, which
+  is ahb_haddr[10], so ID still read 0x48580001.
+- Gray bits 0 to 14 kept their old next state. At a full count that is the
+  Gray code of 0, which equals holding only while the Gray copy is the code
+  of the count, as it always is in operation. The sign-off compares next
+  states from any matching start, where the two registers can disagree.
+
+Hold repair added one buffer on ahb_haddr[8], whose new path to
+ahb_hrdata[0] stood at +0.1 ps. The route renewed 1,803 nets, all with
+guides, and the router ended with 0 markers and every net routed:
+
+.. code-block:: text
+
+   pin access 8.7 min
+   first iteration   20.1 min, 1,146 markers
+   second iteration  20.4 min, 88 markers
+   third iteration    0.9 min, 55 markers
+   fourth iteration   0.5 min, 0 markers, peak 28.9 GB
+   every net routed, 891,874 vias
+   tree rules lifted from 141 routed clock nets, 0 of them rerouted
+
+``make signoff`` on it ended SIGNOFF FAIL with 26 checks passed. frozen
+passed (734 cells added, 0 removed, 0 resized, 0 moved, 1,844 nets
+rerouted), as did slack (setup +53.2 ps at SS, hold +3.6 ps at FF), drc,
+lvs, routing and the bench. equiv and rtl failed on 497 and 496 registers
+(ahb_hrdata[0] and [1] and the Gray bits), gatesim failed on the final
+netlist in the errors run ("ID reads 48580001, expected 48580002"), and
+record had no row for the new configuration. The project's clock, cells,
+scan and reset checks passed on that database.
+
+Second trial
+------------
+
+With both faults fixed, the edit added 1,723 gates, and ``signoff run
+--only equiv`` on the edited database alone, before any repair or routing,
+passed 6 of 6 items in 81 s. Hold repair added no cell in either mode:
+
+.. code-block:: text
+
+   shift mode, after the edit   setup SS +377.2   hold FF +3.5
+   func mode, after the edit    setup SS +53.1    hold FF +3.5
+
+The route renewed the 3,781 nets on the new cells (2,058 of them had
+wires), every one with a guide, and lifted the tree rules from 141 routed
+clock nets, of which the router changed none:
+
+.. code-block:: text
+
+   pin access and track assignment   11.5 min
+   first iteration    20.6 min, 2,038 markers
+   second iteration   18.8 min, 176 markers
+   third iteration     1.7 min, 133 markers
+   fourth iteration    1.3 min, 4 markers
+   fifth iteration     0.1 min, 0 markers, peak 29.6 GB
+   every net routed, 900,142 vias
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - extraction of the start database
+     - 1.8 min
+     - SPEF of run07's routed database before fill
+   * - edit and placement of the new cells
+     - 0.3 min
+     - 1,723 gates, none of the start cells moved
+   * - hold and setup repair, shift then func
+     - 6.5 min
+     - no cell
+   * - global and detailed routing, 9 threads
+     - 55 min
+     - 0 markers, every net routed
+   * - fill, final database, GDS, reports
+     - 5 min
+     - setup +53.3 ps at SS and hold +3.7 ps at FF in func mode (shift
+       +377.2 and +3.6 ps), 84,603 cells, 12,370.7 um2, utilization 53.6%
+
+The eco took about 69 minutes from run07's routed database to its GDS,
+against 3 h 27 min for ``make final`` of run07 from a clean checkout.
+
+Sign-off of the second trial
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the project's checkout at
+ee9d8d9, with build/ holding the trial, ended SIGNOFF PASS with 29 checks
+passed, and antenna, rebuilt, levels, faults and record with nothing to
+judge (record because that run wrote the rows of halmstad_xc_eco into
+``runs/signoff.csv``). The sign-off command took 44 minutes on 8 threads
+beside run08.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 480 s
+   PASS  frozen       6 of 6 items passed, 548 s
+   PASS  gatesim      24 of 24 items passed, 1787 s
+   PASS  rtl          6 of 6 items passed, 1986 s
+   PASS  mutants      2 of 2 items passed, 2190 s
+   SIGNOFF PASS halmstad_xc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 2
+     - run07 (release 1.1)
+   * - cells added, removed, resized, moved (frozen)
+     - 1,723, 0, 0, 0
+     - 
+   * - nets rerouted (frozen)
+     - 3,878
+     - 
+   * - setup at SS, func and shift
+     - +53.3 ps, +377.2 ps
+     - +53.1 ps, +377.2 ps
+   * - hold at FF, func and shift
+     - +3.7 ps, +3.7 ps
+     - +3.5 ps, +3.5 ps
+   * - placed cells, cell area
+     - 84,603, 12,370.7 um2
+     - 82,880, 12,218.5 um2
+   * - utilization
+     - 53.6%
+     - 53.0%
+   * - power on the workload run, at TT
+     - 62.8 mW
+     - 62.8 mW
+   * - static IR drop, worst rail
+     - 1.27% (8.9 mV)
+     - 1.27% (8.9 mV)
+   * - router markers, DRC
+     - 0, pass
+     - 0, pass
+   * - synthesis of the RTL alone (for information)
+     - 65,027 cells, 9,567.3 um2
+     - 68,204 cells, 9,882.7 um2
+
+Synthesized alone, the changed RTL maps to 3,177 fewer cells than release
+1.1's. The difference is spread over the whole netlist (OAI21, NAND2 and
+AOI21 gates for the most part), as the mapper answers a small change in
+the netlist, and the layout keeps release 1.1's placement. The sign-off
+compares the final netlist with this synthesized netlist (equiv) and with
+the changed RTL (rtl).
+
+The project's checks in that ``make signoff`` gave 6 passed, 0 open and 0
+failed, and it ended "make signoff: signed off":
+
+.. code-block:: text
+
+   pass insertion   clk_core 311.8 ps at most, 247.0 ps at least, limit 350 ps
+   pass skew        clk_core 32.2 ps, clk_rad 40.9 ps, hclk 21.6 ps, limit 80 ps
+   pass budget      clk_core balanced latency 290.3 ps, budget 310 ps
+   pass schedule    20 of 20 SRAM clock pins and every loop flop within 15 ps
+   pass vt_mix      SLVT 1.4% of 84603 cells
+   pass hold_buffers 5216 buffers, 380.2 of 12370.7 um2 (3.07%)
+   pass utilization 53.6%, planned 52% within 3 points
+   verdict: PASS, all 16 chains flush
+   verdict: PASS, no control output unknown after reset
+   verdict: PASS, 6 of 6 checks (survivors 16, 21, 26, 93 and 99)
+   pass drop/VDD    0.88% (6.1 mV), drop/VSS 1.27% (8.9 mV), limit 2.0%
+
+The eco added no clock cell. clk_core's insertion and balanced latency
+(311.8 and 290.3 ps) lie within a picosecond of run07's (311.0 and 289.6
+ps), and the latest bank rclk pin stays at +14.7 ps from intended.
+``tests/open_views.sh``, run with the flow's settings, read the views of
+the first trial back (abstract, both Liberty views and the netlist in
+Yosys, 0 failed). It had passed without those settings while skipping its
+OpenROAD steps, so it now fails when they are missing. It was not run on
+the second trial's views.
+
+run08
+=====
+
+run08 started at 21:32 from a clean clone of ee9d8d9 with build/ empty, on
+8 threads and 14 for detailed routing, with ``make final`` (release 1.2,
+which makes release 1.1's stages up to its eco stage first), then
+``make RELEASE=1.1 final`` and ``make views``. Its ``make signoff`` is to
+run in the project's own checkout on the same build folder, so that the
+lock check compares the limits with the specification's.
+
+Up to global routing run08 repeats run07 byte for byte: ``cmp`` finds its
+1_synth.v (68,204 cells) and every database from 2_floorplan.odb to
+6_groute.odb equal to run07's. The synthesized netlist of the changed RTL
+has 65,027 cells, as in the trials.
+
+At this record's landing run08's detailed routing of release 1.1 was
+running. run08 goes on from its kept build folder at the same commit, and
+its results, ``make signoff`` and the ``--release`` run are added here when
+they are in.
