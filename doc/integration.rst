@@ -226,6 +226,10 @@ Interrupts
 ahb_irq is a level, active high and synchronous to hclk. It is the OR of the
 IRQ_STATUS bits enabled in IRQ_ENABLE. A cause is cleared by writing 1 to its
 IRQ_STATUS bit, and the matching counter tells how many events occurred.
+From release 1.2 a counter holds at 0xFFFF, which reads as at least 65,535
+events, and a held counter sets no further bit until its domain's reset
+clears it. Release 1.1's counters wrap. Software tells the two apart by the
+revision in ID (1 or 2).
 
 .. list-table::
    :header-rows: 1
@@ -721,12 +725,15 @@ this did not arise. A later eco that adds cells uses eco/route.tcl, which
 replaces each such net by a new one and checks that every one of them has a
 guide before detailed routing.
 
-``make signoff THREADS=8`` is the command for a full rebuild. Its parts all
-run even after one fails, apart from the views, and it prints the state of
-each. While the items of signoff/pending stand, it ends with "make signoff:
-not signed off" and a non-zero exit, and still leaves the database, the views
-and every report. The project's IR check reads the power table of that same
-sign-off run, and a different SIGNOFF_OUT needs POWER_TABLE set to match.
+``make signoff THREADS=8`` is the command for a full rebuild of release
+1.2, and ``make RELEASE=1.1 signoff THREADS=8`` that of release 1.1. Its
+parts all run even after one fails, apart from the views, and it prints the
+state of each. It ends with "make signoff: signed off" only if the verdict
+is SIGNOFF PASS and the project's checks pass, and otherwise with "make
+signoff: not signed off" and a non-zero exit, and it still leaves the
+database, the views and every report. The project's IR check reads the
+power table of that same sign-off run (build/signoff/full for release 1.2,
+build/signoff/release_1.1 for release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -299,3 +299,20 @@ At this record's landing run08's detailed routing of release 1.1 was
 running. run08 goes on from its kept build folder at the same commit, and
 its results, ``make signoff`` and the ``--release`` run are added here when
 they are in.
+
+Not run, and weaknesses
+=======================
+
+- The full route of the 15 ps trial with the new route step was stopped in
+  its first iteration and not run again (section Eco routing).
+- At the top level only the conflict counters are driven past 0xFFFF (the
+  errors run). The other kinds are instances of the same module, which the
+  counter's own bench takes through 0xFFFF with four event spacings and an
+  asynchronous reset at 0xFFFF and in mid-count.
+- The views of the second trial were not read back; those of run08 are to
+  be.
+- Release 1.1's eco stage keeps the reconnecting route step that gives new
+  cells' nets no guide. It added no cell in run07, and an eco that adds
+  cells uses eco/route.tcl.
+- Both trials ran their router on 9 threads beside other work, so their
+  times are not those of run08, which uses 14.
