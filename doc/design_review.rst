@@ -26,6 +26,14 @@ worked step by step and one short simulation of the ingress port and bank. F1
 to F5 and M1 to M5 come from that review. The serious findings F1 and F2
 changed the E2 fix before it was released.
 
+Release 1.2 makes the event counters hold at 0xFFFF and changes the revision
+in ID. It changes no clock, crossing, memory, data path or interface timing,
+and was not taken as an architecture change, so it had no review of its own.
+The specification and the interface state the held count and the interrupt
+rule, the bench and the counter's own bench test them, and the sign-off
+compares the edited netlist with the changed RTL (Halmstad-XC plan, section
+Event counters).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 33 20

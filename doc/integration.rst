@@ -11,7 +11,8 @@ The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
 The routed database of release 1.1 is that of run07, the RTL frozen at
-66c4574 built with the flow of a3cb67f. Release 1.0 (run05) let a core
+66c4574 built from a clean clone of 2e63a84 and moved to a3cb67f at its eco
+stage. Release 1.0 (run05) let a core
 reset undo a swap while a release that the rad side had taken stood
 (Halmstad-XC design review, section D3). Figures that depend on the layout are taken from run07
 wherever it measured them, and from an earlier run, which is named, where it
@@ -460,7 +461,7 @@ signoff``.
      - all
    * - power of each instance
      - the sign-off power check's table of instances on the final database
-       (build/signoff/full/power/instances.tsv), 62.8 mW in all, 40.7 mW of
+       (power/instances.tsv in the sign-off run's folder), 62.8 mW in all, 40.7 mW of
        it in the macros
      - run07
    * - macro power
@@ -573,8 +574,10 @@ functional traffic.
 Hand-off views
 ==============
 
-``make views`` writes every view into build/flow/halmstad_xc/views from the
-routed database, and builds the database first if it is missing. Each file
+``make views`` writes every view of release 1.2 into
+build/flow/halmstad_xc_eco/views from its routed database, and builds the
+database first if it is missing. ``make RELEASE=1.1 views`` writes those of
+release 1.1 into build/flow/halmstad_xc/views. Each file
 also has its own make target under that folder.
 
 .. list-table::
@@ -746,6 +749,10 @@ build/signoff/release_1.1 for release 1.1).
        threads, beside run07
      - 18.9 min
      - CI dry run at 2e63a84
+   * - whole CI run of release 1.2 (its bench on the patched sources), 5 of
+       5 steps, 4 flow and 3 bench threads, beside run08's detailed routing
+     - 24.4 min
+     - CI dry run at 81ee143
    * - global routing, schedule steps and repair
      - 29 min
      - run07

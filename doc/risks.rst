@@ -3,9 +3,14 @@ Halmstad-XC remaining risks at hand-off
 =========================================
 
 Halmstad-XC is handed over as release 1.1 from run07. It is the RTL frozen
-at 66c4574 on the outline fixed at RTL freeze, built from a clean clone with
-the flow of a3cb67f and put through ``make signoff`` at 474a55c, whose flow,
-constraints and RTL are those of a3cb67f. The routed block has 82,880
+at 66c4574 on the outline fixed at RTL freeze, built from a clean clone of
+2e63a84, moved to a3cb67f at its eco stage, and put through ``make signoff``
+at 474a55c, whose flow, constraints and RTL are those of a3cb67f. Release
+1.2, which saturates the event counters and reads 2 as the revision in ID,
+is made as an eco on run07's routed database and is not yet signed off. Its
+own open points are those of the run08 record, section Not run, and
+weaknesses, and its figures will replace run07's here once run08 is signed
+off. The routed block has 82,880
 standard cells of 12,218.5 um2 at a utilization of 53.0%, with SLVT on 1.4%
 of the cells (1,171). The router left no marker. ``make signoff`` ended with SIGNOFF PASS and
 every project check passing, and the risks that remain are listed below.
@@ -241,9 +246,11 @@ mode and has no hold check of its own.
 The margin of +3.5 ps rests on the typical-only macro view at the bank read
 address. An eco trial with a 15 ps hold margin on a copy of run07's routed
 database added 1,264 cells and lifted hold at FF to +15.0 ps in both modes,
-on the parasitics of the old wires. Its router was stopped by the project's
-memory guard at 20% of its first iteration, with no marker so far, when two
-sign-off runs ran beside it. The trial is to be run again.
+on the parasitics of the old wires. Its routing left 17 nets without wires,
+because release 1.1's eco stage gives the nets of cells that it adds no new
+guides (run08 record, section Eco routing). The eco route of release 1.2
+renews those nets, and a larger hold margin can be bought by an eco that
+uses it.
 
 Skew schedule against the routed tree
 =====================================
@@ -501,8 +508,10 @@ schedule (key skew_schedule) was taken off after run07, in which every SRAM
 clock pin and loop flop met it. The bench, gate-level, coverage and mutant
 rows of the run05 sign-off were taken off once every bench run passed on the
 RTL for release 1.1, and the power and ir rows once the limits no longer gave
-a macro power. CI time is no longer listed, since the CI dry run at 2e63a84
-took 18.9 minutes. The eco routing row (key eco_route) was taken off once the
+a macro power. CI time is not listed. The CI run after the landing of
+f8a8d60 took 19.8 minutes on its own, and the dry runs of release 1.2's CI
+took 25.9 minutes (ee9d8d9) and 24.4 minutes (81ee143) beside run08's
+routing. The eco routing row (key eco_route) was taken off once the
 eco of release 1.2 routed its inserted cells to 0 markers with every net
 routed, on a copy of run07's database (the run08 record, sections
 Eco routing and Second trial).

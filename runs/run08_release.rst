@@ -11,10 +11,6 @@ and the change is a patch in eco/ that make applies to a copy
 (build/eco/source), with its own scripts and sign-off configuration
 (signoff/halmstad_xc_eco.toml, with a ``[frozen]`` table).
 
-This record has three parts: the cause of the failed eco routing trial of
-run07 and its fix, a trial of the whole eco on a copy of run07's build
-folder, and run08 itself, a clean rebuild of both releases from one commit.
-
 Eco routing: why the 15 ps trial left 17 nets unrouted
 ======================================================
 
@@ -132,7 +128,8 @@ guides, and the router ended with 0 markers and every net routed:
 
 ``make signoff`` on it ended SIGNOFF FAIL with 26 checks passed. frozen
 passed (734 cells added, 0 removed, 0 resized, 0 moved, 1,844 nets
-rerouted), as did slack (setup +53.2 ps at SS, hold +3.6 ps at FF), drc,
+rerouted), as did slack (setup +53.2 ps at SS, hold +3.6 ps at FF, 83,614
+cells of 12,284.2 um2 at a utilization of 53.3%), drc,
 lvs, routing and the bench. equiv and rtl failed on 497 and 496 registers
 (ahb_hrdata[0] and [1] and the Gray bits), gatesim failed on the final
 netlist in the errors run ("ID reads 48580001, expected 48580002"), and
@@ -185,8 +182,9 @@ clock nets, of which the router changed none:
      - 0 markers, every net routed
    * - fill, final database, GDS, reports
      - 5 min
-     - setup +53.3 ps at SS and hold +3.7 ps at FF in func mode (shift
-       +377.2 and +3.6 ps), 84,603 cells, 12,370.7 um2, utilization 53.6%
+     - the flow's final report: setup +53.3 ps at SS and hold +3.7 ps at FF
+       in func mode (shift +377.2 and +3.6 ps, where the sign-off reads
+       +3.7), 84,603 cells, 12,370.7 um2, utilization 53.6%
 
 The eco took about 69 minutes from run07's routed database to its GDS,
 against 3 h 27 min for ``make final`` of run07 from a clean checkout.
@@ -299,6 +297,15 @@ At this record's landing run08's detailed routing of release 1.1 was
 running. run08 goes on from its kept build folder at the same commit, and
 its results, ``make signoff`` and the ``--release`` run are added here when
 they are in.
+
+CI
+==
+
+Dry runs of ``.ci/run`` from clean clones with an empty HOME, on 4 flow and
+3 bench threads, passed 5 of 5 steps at ee9d8d9 in 25.9 minutes and at
+81ee143 in 24.4 minutes, beside the trials and run08's routing on 14
+threads. Their bench step runs release 1.2's bench, coverage and mutants on
+the patched sources after ``make check-frozen``. Neither was measured alone.
 
 Not run, and weaknesses
 =======================

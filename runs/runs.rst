@@ -112,9 +112,21 @@ clock tree use ideal clocks, so their hold column is empty.
      - not measured
      - run06: the changed RTL and the schedule steps, section Routing branch
        of the eco stage
+   * - 15 ps eco trial on run07
+     - 66c4574, a copy of run07's routed database, eco stage of a3cb67f
+     - eco routing, 0 markers after the DRT-1231 branch, 17 nets without
+       wires, so the stage failed
+     - +53.1 (run07 extraction, before the eco)
+     - 0
+     - +15.0 (repair estimate on run07's wires)
+     - not routed
+     - 0 markers, 17 nets unrouted
+     - not measured
+     - run07: the eco stage routed, release 1.1, section Eco routing trial,
+       and run08: release 1.2, section Eco routing
    * - release 1.2 trial 1
-     - 66c4574 with eco/ of ee9d8d9 before its fixes, a copy of run07's
-       build folder
+     - 66c4574 with a working copy of eco/ that preceded ee9d8d9 (ID decode
+       and Gray bits not yet fixed), a copy of run07's build folder
      - eco on run07's routed database (733 gates), final database,
        sign-off
      - +53.2 (extracted)

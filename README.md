@@ -48,7 +48,7 @@ another run.
 
 | Target | Limit | Measured | Run, source | State |
 |---|---|---|---|---|
-| Bench runs on the changed RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items) | `signoff` bench, trial 2 and CI dry run at ee9d8d9 | met |
+| Bench runs on the changed RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items) | `signoff` bench in trial 2, and in the CI dry runs at ee9d8d9 and 81ee143 | met |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 items | `signoff` gatesim, trial 2 | met |
 | Coverage | 90% of lines and of branches | 99.3% of lines, 98.4% of branches | `signoff` coverage, trial 2 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff` mutants, trial 2 | met |
@@ -60,8 +60,8 @@ another run.
 | Eco routing after inserting cells | 0 markers, every net routed | 0 markers after five iterations, every net routed, no clock net changed while its spacing rule was lifted | trial 2 (trial 1: four iterations) | met |
 | All other checks of the command | pass | SIGNOFF PASS, 29 checks passed ("make signoff: signed off") | `make signoff SIGNOFF_ARGS=--record`, trial 2 | met |
 | Project checks | pass | 6 passed, 0 open: clk_core insertion 311.8 ps and balanced 290.3 ps, skew 32.2 / 40.9 / 21.6 ps, all 20 SRAM clock pins and loop flops within 15 ps of the schedule, utilization 53.6%, SLVT 1.4%, hold buffers 3.07%, 16 chains flush, no unknown control output, 6 of 6 proofs, IR 0.88% / 1.27% | `make signoff`, trial 2 | met |
-| CI time | about 20 minutes, under 30 | 24.4 minutes, 5 of 5 steps pass, 4 flow and 3 bench threads beside run08's detailed routing on 14; not measured alone | dry run of `.ci/run` from a clean clone at 81ee143 with an empty HOME | met under 30 |
-| Rebuild of both releases from one commit | run08 | started from a clean clone of ee9d8d9; byte for byte equal to run07 through global routing; detailed routing running at this landing | run08 | open |
+| CI time | about 20 minutes | 24.4 minutes with 5 of 5 steps passing, on 4 flow and 3 bench threads beside run08's detailed routing on 14 | dry run of `.ci/run` from a clean clone at 81ee143 with an empty HOME | not measured alone |
+| Rebuild of both releases from one commit | run08 | started from a clean clone of ee9d8d9, and equal to run07 byte for byte through global routing, with detailed routing running at this landing | run08 | open |
 
 The cause of the earlier eco routing failure (17 unrouted nets in a trial
 with inserted cells) is found and fixed: the incremental global router
@@ -70,13 +70,15 @@ route now replaces such nets so that each gets a new guide. It is shown on
 that trial's database by `tests/eco_guides.tcl` (the run08 record, section
 Eco routing). The first trial's hand edit had two faults, an ID decode on
 the wrong address bit and Gray bits that held only while the Gray copy
-matched the count, which the sign-off's equiv, rtl and gatesim checks
-found; the second trial has neither.
+matched the count. The sign-off's equiv, rtl and gatesim checks found
+both, and the second trial has neither.
 
 Open for release 1.2: run08 to its end and `make signoff` on it, the
-`--release` run, the views read back by `make open-views` on run08's
-views, and the documents' figures (skew schedule table, risk margins,
-remaining risks, integration notes) brought to run08. The full route of
+`--release` run of `signoff/halmstad_xc_eco.toml`, the views read back by
+`make open-views` on run08's views, and the figures that the documents take
+from run07 (the plan's schedule as built, the skew schedule and its table,
+the risk margins here, the remaining risks, the integration notes and
+design review R7 and R9), to be brought to run08. The full route of
 the 15 ps trial with the new step was stopped in its first iteration to
 free memory and has not been rerun. The utilization projection, design
 review D2 and E10 and the typical-only macro view stay as listed under
@@ -127,7 +129,7 @@ were already built. Every check of the command and every project check that
 | Hold-buffer area | under 8% of cell area | 3.11% (5,216 buffers, 380.2 of 12,218.5 um2) | `scripts/check_cells.tcl` | met |
 | Scan flush | 16 chains | all 16 chains flush on the routed netlist (737 to 835 flops) | `scripts/check_scan.sh` | met |
 | No unknown control output after reset | none | none over 5.1 us after reset | `scripts/check_reset_x.sh` | met |
-| Eco stage routing | 0 markers | 0 after one iteration in run07 (two buffers removed, four clock nets); a trial with a 15 ps hold margin on a copy of the routed database (1,264 cells added) stopped with DRT-1231 in its third iteration, and the stage's DRT-1231 branch routed it to 0 markers, but 17 nets were left without wires, so the stage failed | run07 and the trial, flow logs | met in run07; the trial's cause is found and fixed in release 1.2's eco route |
+| Eco stage routing | 0 markers | 0 after one iteration in run07 (two buffers removed, four clock nets). A trial with a 15 ps hold margin on a copy of the routed database (1,264 cells added) stopped with DRT-1231 in its third iteration, and the stage's DRT-1231 branch routed it to 0 markers but left 17 nets without wires, so the stage failed | run07 and the trial, flow logs | met in run07. The trial's cause is found and fixed in release 1.2's eco route |
 | CI time | about 20 minutes | 18.9 minutes, 5 of 5 steps pass, 4 flow and 3 bench threads with run07 beside it | dry run of `.ci/run` from a clean clone at 2e63a84; 27.7 minutes at 9f0db3e with the eco trial's router on 8 threads beside it | met |
 
 Changed from release 1.0:
@@ -246,7 +248,7 @@ Other targets:
 | `make open-views` | reads the views as an integrator would (abstract and Liberty in OpenROAD with a boundary report, netlist in Yosys) |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and the project's checks; fails unless SIGNOFF PASS |
 | `make picture` | a PNG of the placed design |
-| `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on the latest database (`make signoff` runs them with the settings of its release) |
+| `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on release 1.1's latest database. `make signoff` runs them on its release's final database, for release 1.2 with the patched sources and release 1.1's scan chain map |
 | `scripts/prove_mutants.sh` | the formal proofs of the surviving mutants (build/eco/source/scripts/prove_mutants.sh for release 1.2) |
 
 `build/` holds every result and is not part of the repository. In run07,
