@@ -288,14 +288,70 @@ which makes release 1.1's stages up to its eco stage first), then
 run in the project's own checkout on the same build folder, so that the
 lock check compares the limits with the specification's.
 
-Up to global routing run08 repeats run07 byte for byte: ``cmp`` finds its
-1_synth.v (68,204 cells) and every database from 2_floorplan.odb to
-6_groute.odb equal to run07's. The synthesized netlist of the changed RTL
-has 65,027 cells, as in the trials.
+Through release 1.1's eco stage run08 repeats run07 byte for byte:
+``cmp`` finds its 1_synth.v (68,204 cells) and every database from
+2_floorplan.odb to 6_route.odb and 6_eco.odb equal to run07's. The router's
+markers fell 28,512, 4,307, 3,394, 172, 9 and none as in run07, in 1 h 35
+min, and the eco stage again removed the two delay buffers, added no cell
+and routed with no marker, in 25 min. The eco of release 1.2 therefore
+starts from run07's routed database itself, and release 1.1's eco stage,
+which this commit leaves as it was, does what it did in run07. The
+synthesized netlist of the changed RTL has 65,027 cells, as in the trials.
 
-At this record's landing run08's detailed routing of release 1.1 was
-running. run08 goes on from its kept build folder at the same commit, and
-its results, ``make signoff`` and the ``--release`` run are added here when
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - run08
+     - run07
+   * - synthesis, floorplan, grid, placement
+     - 21:32 to 21:53, 21 min, with the synthesis of the changed RTL
+     - 15 min
+   * - clock trees, hold repair in both modes
+     - 21:53 to 22:15, 22 min
+     - 17 min
+   * - global route, schedule steps, repair
+     - 22:15 to 22:49, 34 min
+     - 29 min
+   * - detailed route, 14 threads
+     - 22:49 to 00:25, 1 h 36 min
+     - 1 h 40 min
+   * - release 1.1's eco stage
+     - 00:26 to 00:51, 25 min
+     - 33 min
+
+Its first stages ran beside the second trial's routing and sign-off and two
+CI dry runs, so their times are longer than run07's.
+
+The eco of release 1.2 then ran on 8 threads and 14 for its router:
+
+.. code-block:: text
+
+   extraction of the start database      00:51 to 00:52
+   edit, 1,723 gates                     0.2 min
+   repair, shift then func               4.4 min, no cell
+   route, 3,781 nets renewed             33 min, peak 31.5 GB
+     markers 2,038, 176, 133, 4, 0; every net routed;
+     tree rules lifted from 141 clock nets, none rerouted
+   fill, final database, GDS, reports    01:30 to 01:35
+
+The router gave the same markers as in the second trial, and ``cmp``
+finds run08's 6_eco.odb and 6_final.odb equal to the second trial's, so
+that trial's sign-off was made on the database that run08 rebuilds. The
+eco took 39 minutes from run07's routed database to the routed eco, and 44
+to its GDS, against 3 h 27 min for run07's ``make final``. ``make final``
+of release 1.2 from a clean clone took 4 h 2 min in all (21:32 to 01:35),
+with its first stages beside other runs.
+
+The flow's final report on run08's eco: setup +53.3 ps at SS and hold +3.7
+ps at FF in func mode, +377.2 and +3.7 ps in shift mode, 84,603 cells of
+12,370.7 um2, utilization 53.6%, hold buffers 3.07%, SLVT 1.4%, no router
+marker.
+
+``make signoff`` in the project's checkout at 7b210d5, with build/ linked
+to run08's build folder, started at 01:37 and found everything up to the
+final database of release 1.2 built. ``make RELEASE=1.1 final`` ran beside
+it for release 1.1's own final database. Their results are added here when
 they are in.
 
 CI

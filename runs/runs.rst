@@ -149,12 +149,13 @@ clock tree use ideal clocks, so their hold column is empty.
      - run08: release 1.2, section Second trial
    * - run08
      - 66c4574 with eco/ of ee9d8d9, clean clone of ee9d8d9
-     - release 1.1 repeated byte for byte through global routing; detailed
-       routing running when this table was last written
-     - not yet measured
-     - 
-     - 
-     - 
-     - 
-     - 
+     - release 1.1 repeated byte for byte through its eco stage, then the
+       eco of release 1.2 (equal to trial 2's), final database; sign-off
+       running when this table was last written
+     - +53.3 (flow's final report)
+     - 0
+     - +3.7 (shift +3.7, flow's final report)
+     - 0
+     - 0 router markers
+     - 12,370.7 (routed)
      - run08: release 1.2, section run08
