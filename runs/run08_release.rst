@@ -348,11 +348,15 @@ ps at FF in func mode, +377.2 and +3.7 ps in shift mode, 84,603 cells of
 12,370.7 um2, utilization 53.6%, hold buffers 3.07%, SLVT 1.4%, no router
 marker.
 
+``make RELEASE=1.1 final`` then gave release 1.1's own final database,
+which ``cmp`` finds equal to run07's 6_final.odb, with setup +53.1 ps at SS
+and hold +3.5 ps at FF in both modes (+377.2 ps setup in shift mode), as in
+run07.
+
 ``make signoff`` in the project's checkout at 7b210d5, with build/ linked
 to run08's build folder, started at 01:37 and found everything up to the
-final database of release 1.2 built. ``make RELEASE=1.1 final`` ran beside
-it for release 1.1's own final database. Their results are added here when
-they are in.
+final database of release 1.2 built. Its result is added here when it is
+in.
 
 CI
 ==
