@@ -355,8 +355,25 @@ run07.
 
 ``make signoff`` in the project's checkout at 7b210d5, with build/ linked
 to run08's build folder, started at 01:37 and found everything up to the
-final database of release 1.2 built. Its result is added here when it is
-in.
+final database of release 1.2 built. After the views, the sign-off command
+took 40 minutes on 8 threads and ended SIGNOFF PASS with 30 checks passed,
+record among them (every figure within its margin of the second trial's
+rows), and antenna, rebuilt, levels and faults with nothing to judge:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 352 s
+   PASS  frozen       6 of 6 items passed, 465 s
+   PASS  gatesim      24 of 24 items passed, 1695 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS halmstad_xc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+frozen gave 1,723 cells added, 0 removed, 0 resized, 0 moved and 3,878 nets
+rerouted, and slack +53.3 ps of setup at SS and +3.7 ps of hold at FF in
+both modes (+377.2 ps setup in shift mode). Power on the workload run is
+62.8 mW and the worst static IR drop 1.27%, utilization 53.6%.
+
+PROJECT08_PLACEHOLDER
 
 CI
 ==
