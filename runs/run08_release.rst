@@ -373,7 +373,7 @@ rerouted, and slack +53.3 ps of setup at SS and +3.7 ps of hold at FF in
 both modes (+377.2 ps setup in shift mode). Power on the workload run is
 62.8 mW and the worst static IR drop 1.27%, utilization 53.6%.
 
-PROJECT08_PLACEHOLDER
+The project's checks of that ``make signoff`` were running when this was written.
 
 CI
 ==
