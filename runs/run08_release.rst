@@ -373,7 +373,7 @@ rerouted, and slack +53.3 ps of setup at SS and +3.7 ps of hold at FF in
 both modes (+377.2 ps setup in shift mode). Power on the workload run is
 62.8 mW and the worst static IR drop 1.27%, utilization 53.6%.
 
-The project's checks of that ``make signoff`` were running when this was written.
+Of the project's checks of that ``make signoff``, clock (20 items: insertion 311.8 ps, balanced latency 290.3 ps, all 20 SRAM clock pins in the schedule within 15 ps), cells (SLVT 1.4%, hold buffers 3.07%, utilization 53.6%), scan (all 16 chains flush) and reset_x passed. The mutant proofs and the IR check were still running when this was written.
 
 CI
 ==
