@@ -373,7 +373,12 @@ rerouted, and slack +53.3 ps of setup at SS and +3.7 ps of hold at FF in
 both modes (+377.2 ps setup in shift mode). Power on the workload run is
 62.8 mW and the worst static IR drop 1.27%, utilization 53.6%.
 
-Of the project's checks of that ``make signoff``, clock (20 items: insertion 311.8 ps, balanced latency 290.3 ps, all 20 SRAM clock pins in the schedule within 15 ps), cells (SLVT 1.4%, hold buffers 3.07%, utilization 53.6%), scan (all 16 chains flush) and reset_x passed. The mutant proofs and the IR check were still running when this was written.
+The project's checks of that ``make signoff`` gave 6 passed, 0 open and 0
+failed: clock (insertion 311.8 ps, balanced latency 290.3 ps, all 20 SRAM
+clock pins within 15 ps of the schedule), cells (SLVT 1.4%, hold buffers
+3.07%, utilization 53.6%), scan (all 16 chains flush), reset_x, the
+mutant proofs (6 of 6) and IR, and it ended "make signoff: signed off".
+The ``--release`` run and the views read back are still to run.
 
 CI
 ==

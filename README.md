@@ -61,7 +61,7 @@ another run.
 | All other checks of the command | pass | SIGNOFF PASS, 29 checks passed ("make signoff: signed off") | `make signoff SIGNOFF_ARGS=--record`, trial 2 | met |
 | Project checks | pass | 6 passed, 0 open: clk_core insertion 311.8 ps and balanced 290.3 ps, skew 32.2 / 40.9 / 21.6 ps, all 20 SRAM clock pins and loop flops within 15 ps of the schedule, utilization 53.6%, SLVT 1.4%, hold buffers 3.07%, 16 chains flush, no unknown control output, 6 of 6 proofs, IR 0.88% / 1.27% | `make signoff`, trial 2 | met |
 | CI time | about 20 minutes | 24.4 minutes with 5 of 5 steps passing, on 4 flow and 3 bench threads beside run08's detailed routing on 14 | dry run of `.ci/run` from a clean clone at 81ee143 with an empty HOME | not measured alone |
-| Rebuild of both releases from one commit | run08 | from a clean clone of ee9d8d9 with build/ empty: release 1.1 equal to run07 byte for byte through its eco stage (6_eco.odb), and the eco's routed and final databases equal to trial 2's; `make final` 4 h 2 min. Its `make signoff` gave SIGNOFF PASS with 30 checks (frozen, equiv and record among them), and its project checks were running at this landing | run08 | open |
+| Rebuild of both releases from one commit | run08 | from a clean clone of ee9d8d9 with build/ empty: release 1.1 equal to run07 byte for byte through its eco stage (6_eco.odb), and the eco's routed and final databases equal to trial 2's; `make final` 4 h 2 min. Its `make signoff` gave SIGNOFF PASS with 30 checks (frozen, equiv and record among them) and 6 of 6 project checks, "make signoff: signed off". The `--release` run is still to run | run08 | met but for the `--release` run |
 
 The cause of the earlier eco routing failure (17 unrouted nets in a trial
 with inserted cells) is found and fixed: the incremental global router
