@@ -8,24 +8,9 @@ ROUTE_THREADS ?= 14
 
 include flow/config.mk
 
-# Release 1.1 is the frozen design, built from rtl/ and the flow's stages.
-# Release 1.2 is the functional eco of eco/ on release 1.1's routed
-# database, and it is the default.
-RELEASE ?= 1.2
-BASE_BUILD_DIR ?= build/flow/$(DESIGN_NAME)
-ifeq ($(RELEASE),1.1)
-BUILD_DIR ?= $(BASE_BUILD_DIR)
+BUILD_DIR ?= build/flow/$(DESIGN_NAME)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
-SIGNOFF_OUT ?= build/signoff/release_1.1
-CHECK_SETTINGS :=
-else ifeq ($(RELEASE),1.2)
-BUILD_DIR ?= build/flow/$(DESIGN_NAME)_eco
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)_eco.toml
 SIGNOFF_OUT ?= build/signoff/full
-CHECK_SETTINGS = SOURCE_DIR=$(CHANGE_SOURCE_DIR) CHAIN_MAP=$(BASE_BUILD_DIR)/reports/scan_chains.txt
-else
-$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
-endif
 export RESULTS_DIR := $(BUILD_DIR)
 export TIMING_LIB_DIR := $(BUILD_DIR)/lib
 export REPORTS_DIR := $(BUILD_DIR)/reports
@@ -47,14 +32,12 @@ eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.gds $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt \
 	$(BUILD_DIR)/$(DESIGN_NAME)_route.png
 gds: final
-ifeq ($(RELEASE),1.1)
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(REPORTS_DIR)/4_place_timing.txt
 cts: $(BUILD_DIR)/5_hold.odb
 route: $(BUILD_DIR)/6_route.odb
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
-endif
 
 # each stage depends on a stamp holding the md5 of its inputs and settings,
 # rewritten only when the sum changes, so new file dates rerun nothing
@@ -64,7 +47,6 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ifeq ($(RELEASE),1.1)
 $(BUILD_DIR)/1_synth.md5: FORCE
 	$(call content_stamp,$(SYNTH_RTL) flow/synth.tcl,$(call settings,SYNTH_%),yosys -V)
 
@@ -90,8 +72,6 @@ $(BUILD_DIR)/4_place.md5: $(BUILD_DIR)/3_pdn.odb FORCE
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
-endif
-
 .PRECIOUS: $(BUILD_DIR)/%_report.md5
 $(BUILD_DIR)/%_report.md5: $(BUILD_DIR)/%.odb FORCE
 	$(call content_stamp,$< $(FLOW_SDC) flow/common.tcl flow/report.tcl,$(call settings,FLOW_SDC FLOORPLAN_TAP_CELL),openroad -version)
@@ -106,7 +86,6 @@ TIMING_VIEWS := $(foreach corner,$(TIMING_CORNERS),$(addprefix $(TIMING_LIB_DIR)
 $(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< >$@
 
-ifeq ($(RELEASE),1.1)
 $(BUILD_DIR)/5_cts.md5: $(BUILD_DIR)/4_place.odb $(TIMING_VIEWS) FORCE
 	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(CTS_SCHEDULE) flow/common.tcl flow/cts.tcl,$(call settings,TIMING_% CTS_%),openroad -version)
 
@@ -162,72 +141,6 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 		{ grep -q 'DRT-1231' $(LOG_DIR)/6_eco.log && ECO_STEP=reroute ECO_ROUTE_LOG=$(LOG_DIR)/6_eco.log \
 		$(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco_reroute.log flow/eco.tcl; }
 
-else
-# the eco's sources are rtl/, tb/, model/, scripts/ and tests/ with the
-# patch applied, in a copy under build/
-CHANGE_SOURCE_DIR := build/eco/source
-CHANGE_PATCH := eco/release_1.2.patch
-CHANGE_SOURCES := $(sort $(shell find rtl tb model scripts tests -type f)) design.json
-CHANGE_START ?= $(BASE_BUILD_DIR)/6_eco.odb
-CHANGE_ROUTE_THREADS ?= $(ROUTE_THREADS)
-export CHANGE_START
-
-.PHONY: eco-source
-eco-source: $(CHANGE_SOURCE_DIR)/patched
-
-$(CHANGE_SOURCE_DIR)/patched: $(CHANGE_PATCH) $(CHANGE_SOURCES)
-	rm -rf $(CHANGE_SOURCE_DIR)
-	mkdir -p $(CHANGE_SOURCE_DIR)
-	cp -r --parents $(CHANGE_SOURCES) $(CHANGE_SOURCE_DIR)/
-	cd $(CHANGE_SOURCE_DIR) && patch -p1 --batch --forward --no-backup-if-mismatch <$(CURDIR)/$(CHANGE_PATCH)
-	touch $@
-
-# the changed RTL, synthesized alone, is what the eco's netlist is compared with
-SYNTH_RTL := $(patsubst rtl/%,$(CHANGE_SOURCE_DIR)/rtl/%,$(SYNTH_RTL))
-
-$(BUILD_DIR)/1_synth.md5: $(CHANGE_SOURCE_DIR)/patched FORCE
-	$(call content_stamp,$(SYNTH_RTL) flow/synth.tcl,$(call settings,SYNTH_%),yosys -V)
-
-$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.md5
-	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
-	@cat $(REPORTS_DIR)/synth_summary.txt
-
-# release 1.1's stages up to its eco are made in their own folder
-.PHONY: base-eco
-# Settings given on the command line are not passed on to release 1.1's
-# stages, so they are made exactly as release 1.1 makes them. Make passes
-# them both in MAKEFLAGS and in the environment, so both are cleared.
-COMMAND_LINE_VARIABLES = $(sort $(foreach word,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(word)))))
-BASE_FLAGS = $(filter-out --%,$(if $(findstring =,$(firstword $(MAKEFLAGS))),,$(firstword $(MAKEFLAGS))))
-BASE_MAKE = env $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) MAKEFLAGS="$(BASE_FLAGS)" \
-	$(MAKE) --no-print-directory RELEASE=1.1 BUILD_DIR=$(BASE_BUILD_DIR) THREADS=$(THREADS)
-
-floorplan pdn place cts route picture:
-	$(BASE_MAKE) $@
-
-base-eco:
-	$(BASE_MAKE) eco
-
-$(CHANGE_START): base-eco ;
-
-# the change on the routed database, then hold and setup where it needs
-# them, and only the nets on new cells are routed again
-$(BUILD_DIR)/6_eco.md5: $(CHANGE_START) $(TIMING_VIEWS) FORCE
-	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) flow/common.tcl eco/change.tcl eco/repair.tcl eco/route.tcl,$(call settings,TIMING_% CHANGE_START CHANGE_ROUTE_THREADS ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT ROUTE_END_ITERATION FINAL_RC_RULES),openroad -version)
-
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
-	CHANGE_MODE=extract $(OPENROAD) -log $(LOG_DIR)/6_change_extract.log eco/repair.tcl
-	$(OPENROAD) -log $(LOG_DIR)/6_change_edit.log eco/change.tcl
-	CHANGE_MODE=shift CHANGE_INPUT=6_change_edit.odb CHANGE_OUTPUT=6_change_shift.odb \
-		$(OPENROAD) -log $(LOG_DIR)/6_change_shift.log eco/repair.tcl
-	CHANGE_MODE=func CHANGE_INPUT=6_change_shift.odb CHANGE_OUTPUT=6_change_placed.odb \
-		$(OPENROAD) -log $(LOG_DIR)/6_change_func.log eco/repair.tcl
-	CHANGE_STEP=route $(OPENROAD:$(THREADS)=$(CHANGE_ROUTE_THREADS)) -log $(LOG_DIR)/6_change_route.log eco/route.tcl || \
-		{ grep -q 'DRT-1231' $(LOG_DIR)/6_change_route.log && CHANGE_STEP=reroute CHANGE_ROUTE_LOG=$(LOG_DIR)/6_change_route.log \
-		$(OPENROAD:$(THREADS)=$(CHANGE_ROUTE_THREADS)) -log $(LOG_DIR)/6_change_reroute.log eco/route.tcl; }
-	cp $(REPORTS_DIR)/6_change_drc.rpt $(REPORTS_DIR)/6_eco_drc.rpt
-
-endif
 
 $(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call content_stamp,$< flow/common.tcl flow/final.tcl,$(call settings,FINAL_%),openroad -version)
@@ -262,24 +175,6 @@ $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(BUILD_DIR)/picture_route.md5
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# Release 1.1's sources stay as they were released, since release 1.2 is
-# made on its database. eco/release_1.1.md5 is written by make frozen-sums
-# from the release commit, and make check-frozen compares the checkout with it.
-FROZEN_COMMIT := 9f0db3e
-FROZEN_PATHS := rtl tb model constraints flow design.json
-
-.PHONY: frozen-sums check-frozen
-frozen-sums:
-	rm -rf build/frozen && mkdir -p build/frozen
-	git archive $(FROZEN_COMMIT) $(FROZEN_PATHS) | tar -x -C build/frozen
-	cd build/frozen && find $(FROZEN_PATHS) -type f | LC_ALL=C sort | xargs md5sum >$(CURDIR)/eco/release_1.1.md5
-
-check-frozen:
-	md5sum --check --quiet --strict eco/release_1.1.md5
-	@test "$$(find $(FROZEN_PATHS) -type f | LC_ALL=C sort)" = "$$(cut -c35- eco/release_1.1.md5)" || \
-		{ echo "check-frozen: files were added to or removed from release 1.1's sources"; exit 1; }
-	@echo "check-frozen: release 1.1's sources are unchanged"
 
 # hand-off views
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -343,7 +238,7 @@ signoff:
 	fi
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 		echo "signoff run	$$?	$$(grep -o 'SIGNOFF [A-Z]*' $(LOG_DIR)/signoff.log | tail -n 1)" >>$(SIGNOFF_PARTS)
-	DATABASE=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv $(CHECK_SETTINGS) \
+	DATABASE=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv \
 		scripts/run_checks.sh $(BUILD_DIR) | tee $(LOG_DIR)/checks.log; \
 		echo "project checks	$$?	$$(grep -Eo '^[0-9]+ passed, [0-9]+ open' $(LOG_DIR)/checks.log | tail -n 1)" >>$(SIGNOFF_PARTS)
 	@echo

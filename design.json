@@ -18,7 +18,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 11,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=remap +seed=2",

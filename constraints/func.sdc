@@ -122,7 +122,8 @@ set_max_delay 2000 -ignore_clock_latency -from [get_pins u_switch.g_egress*.u_eg
 # rows stay still while the read side can see them
 set_false_path -hold -from [get_pins u_switch.g_egress*.u_egress_port.g_row*.entry_q*/CLK] -to [get_clocks clk_rad]
 # The core's active index and capacities are held while its reload answer is
-# up, and hclk takes them two synchronizer stages later, so one clk_core period bounds them.
+# up. hclk samples them after the answer's synchronizer and keeps the sample
+# only if the answer is still up a cycle later, so one clk_core period bounds them.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins {active_idx*/CLK active_cap*/CLK}] -to [get_clocks hclk]
 # held reload data
 set_false_path -hold -from [get_pins {active_idx*/CLK active_cap*/CLK}] -to [get_clocks hclk]
@@ -134,8 +135,10 @@ set_false_path -hold -from [get_pins release_offset*/CLK] -to [get_clocks clk_ra
 
 # crossings from clk_rad
 # Gray read pointers, event counts and timer grid number, and the flush,
-# snapshot, release and reset levels enter two-flop synchronizers. One
-# clk_core period keeps a Gray bus within one source cycle.
+# snapshot, release, quarantine and reset levels enter two-flop synchronizers.
+# One clk_core period keeps a Gray bus within one source cycle. A Gray bus
+# that its domain's reset clears in one step is used on hclk only behind the
+# reset level, which takes one stage less.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rad] -to [get_pins *stage1_q*/D]
 # a first synchronizer stage samples at any phase of the source
 set_false_path -hold -from [get_clocks clk_rad] -to [get_pins *stage1_q*/D]
@@ -146,8 +149,8 @@ set_false_path -hold -from [get_clocks clk_rad] -to [get_pins *stage1_q*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_pins g_bank*.u_bank.valid_q*/CLK] -to [get_clocks clk_core]
 # valid bits stay still while they are read
 set_false_path -hold -from [get_pins g_bank*.u_bank.valid_q*/CLK] -to [get_clocks clk_core]
-# The port status snapshot is held while its acknowledge is up, and hclk uses
-# it two synchronizer stages later, so one clk_core period bounds it.
+# The port status snapshot has no reset and is held while its acknowledge is
+# up, and hclk uses it two synchronizer stages later, so one clk_core period bounds it.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_control.snapshot*/CLK] -to [get_clocks hclk]
 # held snapshot data
 set_false_path -hold -from [get_pins u_control.snapshot*/CLK] -to [get_clocks hclk]
@@ -158,8 +161,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins *
 # a first synchronizer stage samples at any phase of the source
 set_false_path -hold -from [get_clocks hclk] -to [get_pins *stage1_q*/D]
 # The swap grid, standby capacities and offsets and the hclk active copy are
-# held while their request is up, and the core takes them two synchronizer
-# stages later, so one clk_core period bounds them.
+# held while their request or answer is up, and the core takes them two
+# synchronizer stages later. An AHB reset clears them with the level, so the
+# core uses them only while the level, sampled a cycle later, still shows it.
+# One clk_core period bounds them.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_control.swap_grid*/CLK u_control.standby_cap*/CLK u_control.standby_offset*/CLK u_control.host_active_*/CLK}] -to [get_clocks clk_core]
 # held swap and reload data
 set_false_path -hold -from [get_pins {u_control.swap_grid*/CLK u_control.standby_cap*/CLK u_control.standby_offset*/CLK u_control.host_active_*/CLK}] -to [get_clocks clk_core]

@@ -157,19 +157,53 @@ if {$step eq "shift" || $step eq "func"} {
     exit
 }
 
-# Every wire on a net is cleared, and each of its pins is reconnected while
-# the global router runs incrementally, which marks the net for new guides.
-proc clear_net {net} {
-    set cleared 0
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        set cleared 1
+# The incremental global router counts a pin taken off a net and put back as
+# no change, so such a net would get no guides. Each changed net is replaced
+# by a new net of the same name that takes its pins, which the router routes
+# anew, and the stage stops if one of them is left without guides.
+proc renew_net {block net} {
+    set name [$net getName]
+    set had_wire [expr {[$net getWire] ne "NULL"}]
+    set successor [odb::dbNet_create $block "${name}__renewed"]
+    $successor setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $successor setNonDefaultRule [$net getNonDefaultRule]
+    }
+    if {[$net isDoNotTouch]} {
+        $successor setDoNotTouch 1
     }
     foreach iterm [$net getITerms] {
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $successor
     }
-    return $cleared
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $successor
+    }
+    odb::dbNet_destroy $net
+    $successor rename $name
+    return $had_wire
+}
+
+proc renew_nets {block nets} {
+    set names [lsort -unique [lmap net $nets {$net getName}]]
+    global_route -start_incremental
+    set cleared 0
+    foreach name $names {
+        incr cleared [renew_net $block [$block findNet $name]]
+    }
+    global_route -end_incremental
+    set unguided {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "[llength $unguided] renewed nets have no global route, among them [lrange $unguided 0 4]"
+    }
+    return [list [llength $names] $cleared]
 }
 
 # The router reads the pin vias of a routed net without their taper flag, so
@@ -229,14 +263,9 @@ if {$step eq "reroute"} {
     if {![llength $nets]} {
         error "the eco route failed without a pin that lacks access"
     }
-    global_route -start_incremental
-    set cleared 0
-    foreach net [lsort -unique $nets] {
-        incr cleared [clear_net $net]
-    }
-    global_route -end_incremental
+    lassign [renew_nets $block $nets] renewed cleared
     set report [open $summary a]
-    puts $report "eco: router stopped with DRT-1231 on [llength $pins] pins, [llength [lsort -unique $nets]] nets cleared ($cleared had wires) and routed again"
+    puts $report "eco: router stopped with DRT-1231 on [llength $pins] pins, $renewed nets renewed ($cleared had wires) and routed again"
     close $report
     route_changed_nets $block $summary
     if {![design_is_routed -verbose]} {
@@ -271,10 +300,8 @@ if {![llength $added] && ![llength $changed]} {
     exit
 }
 
-# Every net on a new, resized or reconnected cell is cleared and routed
+# Every net on a new, resized or reconnected cell is renewed and routed
 # again. The repair sessions ran without the global router.
-global_route -start_incremental
-set cleared 0
 set nets {}
 foreach name [lsort -unique [concat $added $changed]] {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -284,11 +311,8 @@ foreach name [lsort -unique [concat $added $changed]] {
         }
     }
 }
-foreach net [lsort -unique $nets] {
-    incr cleared [clear_net $net]
-}
-global_route -end_incremental
-puts $report "eco: [llength $added] cells added, [llength $changed] changed, $cleared routed nets cleared"
+lassign [renew_nets $block $nets] renewed cleared
+puts $report "eco: [llength $added] cells added, [llength $changed] changed, $renewed nets renewed ($cleared had wires)"
 close $report
 write_db $results/6_eco_guided.odb
 route_changed_nets $block $summary

@@ -163,6 +163,8 @@ module halmstad_xc (
     wire [47:0]  port_offset;
     wire [7:0]   port_locked;
     wire [7:0]   port_quarantined;
+    wire [7:0]   port_stale;
+    wire [7:0]   port_quarantine_toggle;
     wire [127:0] crc_err_gray;
     wire [127:0] align_err_gray;
 
@@ -194,6 +196,8 @@ module halmstad_xc (
                 .offset           (port_offset[6*port +: 6]),
                 .locked           (port_locked[port]),
                 .quarantined      (port_quarantined[port]),
+                .stale            (port_stale[port]),
+                .quarantine_toggle (port_quarantine_toggle[port]),
                 .crc_err_gray     (crc_err_gray[16*port +: 16]),
                 .align_err_gray   (align_err_gray[16*port +: 16])
             );
@@ -229,6 +233,7 @@ module halmstad_xc (
     wire [63:0]  table_wmask;
     wire         active_idx;
     wire [55:0]  active_cap;
+    wire [7:0]   source_blocked;
 
     xc_slot_table u_slot_table (
         .wclk       (hclk),
@@ -269,6 +274,7 @@ module halmstad_xc (
         .bank_rvalid   (bank_rvalid),
         .active_idx    (active_idx),
         .active_cap    (active_cap),
+        .source_blocked (source_blocked),
         .grid_begin    (grid_begin),
         .grid_number   (grid_number),
         .grid_now      (grid_now),
@@ -326,6 +332,9 @@ module halmstad_xc (
         .port_offset            (port_offset),
         .port_locked            (port_locked),
         .port_quarantined       (port_quarantined),
+        .port_stale             (port_stale),
+        .port_quarantine_toggle (port_quarantine_toggle),
+        .source_blocked         (source_blocked),
         .crc_err_gray           (crc_err_gray),
         .align_err_gray         (align_err_gray),
         .underrun_gray          (underrun_gray),

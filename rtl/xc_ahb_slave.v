@@ -34,7 +34,7 @@ module xc_ahb_slave (
     input  wire [7:0]   irq_set
 );
 
-    localparam [31:0] ID_VALUE = 32'h4858_0001;
+    localparam [31:0] ID_VALUE = 32'h4858_0002;
 
     reg         hreadyout_q;
     reg         hresp_q;

@@ -38,6 +38,9 @@ module xc_control (
     input  wire [47:0]  port_offset,
     input  wire [7:0]   port_locked,
     input  wire [7:0]   port_quarantined,
+    input  wire [7:0]   port_stale,
+    input  wire [7:0]   port_quarantine_toggle,
+    output wire [7:0]   source_blocked,
     input  wire [127:0] crc_err_gray,
     input  wire [127:0] align_err_gray,
     input  wire [127:0] underrun_gray,
@@ -61,6 +64,7 @@ module xc_control (
     wire        core_reload_req;
     wire        core_reload_ack;
     wire        core_status_busy;
+    wire        core_alive;
 
     // rad and hclk status
     wire        snapshot_req;
@@ -168,6 +172,7 @@ module xc_control (
         .core_busy              (core_busy),
         .quarantine_release_ack (quarantine_release_ack),
         .release_commit_ack     (release_commit_ack),
+        .port_stale             (port_stale),
         .active_idx             (active_idx),
         .active_cap             (active_cap),
         .quarantine_release     (quarantine_release),
@@ -177,7 +182,9 @@ module xc_control (
         .swap_refused           (core_swap_refused),
         .reload_req             (core_reload_req),
         .reload_ack             (core_reload_ack),
-        .status_busy            (core_status_busy)
+        .status_busy            (core_status_busy),
+        .source_blocked         (source_blocked),
+        .alive                  (core_alive)
     );
 
     xc_status_rad u_status_rad (
@@ -197,6 +204,8 @@ module xc_control (
         .rst_n             (ahb_rst_n),
         .grid_gray         (grid_gray),
         .rad_alive         (rad_alive),
+        .core_alive        (core_alive),
+        .quarantine_toggle (port_quarantine_toggle),
         .snapshot_ack      (snapshot_ack),
         .snapshot          (snapshot),
         .crc_err_gray      (crc_err_gray),

@@ -13,7 +13,7 @@ module xc_event_counter (
         if (!rst_n) begin
             count <= 16'd0;
             count_gray <= 16'd0;
-        end else if (event_pulse) begin
+        end else if (event_pulse & (count != 16'hFFFF)) begin
             count <= count_next;
             count_gray <= count_next ^ (count_next >> 1);
         end

@@ -22,6 +22,8 @@ module xc_ingress_port (
     output wire [5:0]  offset,
     output wire        locked,
     output wire        quarantined,
+    output wire        stale,
+    output wire        quarantine_toggle,
     output wire [15:0] crc_err_gray,
     output wire [15:0] align_err_gray
 );
@@ -118,6 +120,30 @@ module xc_ingress_port (
             end
             quarantined_q <= quarantined_next;
             provisional_q <= provisional_next;
+        end
+    end
+
+    // quarantine causes for the QUARANTINE bit, one toggle each
+    reg quarantine_toggle_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quarantine_toggle_q <= 1'b0;
+        end else if (quarantine_set | withdrawn) begin
+            quarantine_toggle_q <= !quarantine_toggle_q;
+        end
+    end
+
+    // The core keeps a swap's table away from this bank while the flag is
+    // up. It falls with the clear of a release, not before, and comes from
+    // one flop because clk_core samples it.
+    reg stale_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stale_q <= 1'b1;
+        end else begin
+            stale_q <= quarantined_next | released | withdrawn;
         end
     end
 
@@ -234,5 +260,7 @@ module xc_ingress_port (
     assign offset = offset_q;
     assign locked = locked_q;
     assign quarantined = quarantined_q;
+    assign stale = stale_q;
+    assign quarantine_toggle = quarantine_toggle_q;
 
 endmodule

@@ -15,6 +15,7 @@ module xc_scheduler #(
     output wire [6:0]   table_raddr,
     input  wire [63:0]  table_rdata,
     input  wire [55:0]  active_cap,
+    input  wire [7:0]   source_blocked,
     output wire [7:0]   bank_ren,
     output wire [55:0]  bank_raddr,
     output wire         slot_load,
@@ -329,7 +330,7 @@ module xc_scheduler #(
             assign source_address[7*output_index +: 7] = {parity_q ^ entry[9], entry[5:0]};
 
             for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin : g_bank
-                assign request_by_output[8*output_index + bank_index] = request[output_index] & (entry[8:6] == bank_index);
+                assign request_by_output[8*output_index + bank_index] = request[output_index] & (entry[8:6] == bank_index) & !source_blocked[bank_index];
                 assign request_by_bank[8*bank_index + output_index] = request_by_output[8*output_index + bank_index];
             end
         end
@@ -383,7 +384,17 @@ module xc_scheduler #(
     assign slot_load = arbitrate_q;
     assign slot_select = request_by_output;
     assign slot_second = second_by_output;
-    assign slot_idle = ~request | lost_by_output;
+    // an entry whose source is blocked sends an idle word and counts no conflict
+    reg [7:0] requested_by_output;
+    integer   request_output;
+
+    always @(*) begin
+        for (request_output = 0; request_output < 8; request_output = request_output + 1) begin
+            requested_by_output[request_output] = |request_by_output[8*request_output +: 8];
+        end
+    end
+
+    assign slot_idle = ~requested_by_output | lost_by_output;
     assign slot_start = slot_zero_q;
 
 endmodule

@@ -10,9 +10,6 @@ module xc_status_rad (
     output wire        alive
 );
 
-    // per port {quarantined, locked, offset}, as the ports leave a rad reset
-    localparam [63:0] RESET_SNAPSHOT = {8{8'h80}};
-
     wire req_seen;
 
     reg        ack_q;
@@ -38,21 +35,36 @@ module xc_status_rad (
     endgenerate
 
     // two-phase answer: a new request level takes a new snapshot
+    // The data have no reset, so a rad reset leaves an answer in flight intact
+    // while hclk may be loading it. hclk keeps its request up while it sees
+    // the rad reset, so the first answer after the reset is a new snapshot.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_q <= 1'b0;
-            snapshot_q <= RESET_SNAPSHOT;
         end else if (req_seen != ack_q) begin
             ack_q <= req_seen;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (req_seen != ack_q) begin
             snapshot_q <= port_status;
         end
     end
 
+    // Alive stays low for three edges after the reset ends, so hclk sees every
+    // rad reset, however short, for longer than one of its cycles.
+    reg [1:0] alive_count_q;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            alive_count_q <= 2'd0;
             alive_q <= 1'b0;
         end else begin
-            alive_q <= 1'b1;
+            if (alive_count_q != 2'd3) begin
+                alive_count_q <= alive_count_q + 2'd1;
+            end
+            alive_q <= alive_count_q == 2'd3;
         end
     end
 

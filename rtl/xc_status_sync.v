@@ -3,6 +3,8 @@ module xc_status_sync (
     input  wire         rst_n,
     input  wire [15:0]  grid_gray,
     input  wire         rad_alive,
+    input  wire         core_alive,
+    input  wire [7:0]   quarantine_toggle,
     input  wire         snapshot_ack,
     input  wire [63:0]  snapshot,
     input  wire [127:0] crc_err_gray,
@@ -31,23 +33,39 @@ module xc_status_sync (
     wire        rad_alive_seen;
     wire        ack_seen;
 
-    reg  [1:0]  settle_q;
+    reg  [2:0]  settle_q;
     reg         snapshot_req_q;
     reg  [63:0] port_status_q;
     reg         first_snapshot_q;
     reg         port_status_valid_q;
 
-    // synchronizers refill for two cycles after an AHB reset
+    // synchronizers refill after an AHB reset, the counts with their third stage
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            settle_q <= 2'd0;
-        end else if (settle_q != 2'd3) begin
-            settle_q <= settle_q + 2'd1;
+            settle_q <= 3'd0;
+        end else if (settle_q != 3'd4) begin
+            settle_q <= settle_q + 3'd1;
         end
     end
 
-    wire refilled = settle_q[1];
-    wire compare_ready = (settle_q == 2'd3);
+    wire refilled = settle_q >= 3'd2;
+    wire counts_refilled = settle_q >= 3'd3;
+    wire compare_ready = (settle_q == 3'd4);
+
+    // reset levels of the source domains
+    // A Gray bus clears in one step when its domain's reset is asserted, and
+    // the alive level falls at the same moment. The buses pass one more stage
+    // than the levels, so a sample that caught any part of the clear is used
+    // only while the level already shows the reset, and then reads as 0. The
+    // levels stay low for more than one hclk cycle after any reset.
+    wire core_alive_seen;
+
+    xc_sync u_core_alive_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (core_alive),
+        .q     (core_alive_seen)
+    );
 
     // timer grid number
     xc_sync #(
@@ -59,15 +77,28 @@ module xc_status_sync (
         .q     (grid_seen)
     );
 
+    reg [15:0] grid_late_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_late_q <= 16'd0;
+        end else begin
+            grid_late_q <= grid_seen;
+        end
+    end
+
+    wire [15:0] grid_gray_seen = {16{rad_alive_seen}} & grid_late_q;
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_grid_bit
-            assign grid[bit_index] = ^grid_seen[15:bit_index];
+            assign grid[bit_index] = ^grid_gray_seen[15:bit_index];
         end
     endgenerate
 
     // event counters
     wire [527:0] count_source = {slip_gray, underrun_gray, conflict_gray, align_err_gray, crc_err_gray};
+    wire [32:0]  count_alive = {core_alive_seen, {8{rad_alive_seen}}, {8{core_alive_seen}}, {16{rad_alive_seen}}};
     wire [32:0]  count_moved;
 
     genvar counter;
@@ -77,14 +108,27 @@ module xc_status_sync (
             wire [1:0]  low = {^gray[15:1], ^gray};
             wire        nonzero = |gray;
 
+            wire [15:0] count_seen;
+            reg  [15:0] count_late_q;
+
             xc_sync #(
                 .WIDTH (16)
             ) u_count_sync (
                 .clk   (clk),
                 .rst_n (rst_n),
                 .d     (count_source[16*counter+15:16*counter]),
-                .q     (count_gray[16*counter+15:16*counter])
+                .q     (count_seen)
             );
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count_late_q <= 16'd0;
+                end else begin
+                    count_late_q <= count_seen;
+                end
+            end
+
+            assign count_gray[16*counter+15:16*counter] = {16{count_alive[counter]}} & count_late_q;
 
             reg [1:0] low_q;
             reg       nonzero_q;
@@ -130,9 +174,13 @@ module xc_status_sync (
     wire status_load = !rad_alive_seen | snapshot_take;
     wire [63:0] status_next = rad_alive_seen ? snapshot : RESET_SNAPSHOT;
 
+    // The request stays up while the rad domain is in reset, whose answer
+    // level restarts at 0, so the first snapshot taken after the reset is new.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            snapshot_req_q <= 1'b0;
+            snapshot_req_q <= 1'b1;
+        end else if (!rad_alive_seen) begin
+            snapshot_req_q <= 1'b1;
         end else if (snapshot_take) begin
             snapshot_req_q <= !snapshot_req_q;
         end
@@ -172,12 +220,36 @@ module xc_status_sync (
         end
     endgenerate
 
-    assign quarantine_event = status_load & port_status_valid_q & (|(quarantined_next & ~quarantined_now));
+    // each quarantine cause on a port toggles its own level
+    wire [7:0] toggle_seen;
+    reg  [7:0] toggle_last_q;
+
+    xc_sync #(
+        .WIDTH (8)
+    ) u_quarantine_toggle_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (quarantine_toggle),
+        .q     (toggle_seen)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            toggle_last_q <= 8'd0;
+        end else begin
+            toggle_last_q <= toggle_seen;
+        end
+    end
+
+    wire quarantine_caused = compare_ready & (|(toggle_seen ^ toggle_last_q));
+    wire quarantine_reset = status_load & port_status_valid_q & (|(quarantined_next & ~quarantined_now));
+
+    assign quarantine_event = quarantine_caused | quarantine_reset;
 
     assign snapshot_req = snapshot_req_q;
     assign port_status = port_status_q;
     assign port_status_valid = port_status_valid_q;
     assign rad_reset = !rad_alive_seen;
-    assign counts_ready = refilled;
+    assign counts_ready = counts_refilled;
 
 endmodule

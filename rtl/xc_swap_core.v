@@ -16,6 +16,7 @@ module xc_swap_core (
     input  wire        core_busy,
     input  wire        quarantine_release_ack,
     input  wire        release_commit_ack,
+    input  wire [7:0]  port_stale,
     output wire        active_idx,
     output wire [55:0] active_cap,
     output wire        quarantine_release,
@@ -25,7 +26,9 @@ module xc_swap_core (
     output wire        swap_refused,
     output wire        reload_req,
     output wire        reload_ack,
-    output wire        status_busy
+    output wire        status_busy,
+    output wire [7:0]  source_blocked,
+    output wire        alive
 );
 
     localparam [2:0] SWAP_IDLE = 3'd0;
@@ -121,8 +124,43 @@ module xc_swap_core (
     wire swap_armed = (swap_state_q == SWAP_ARMED) & !swap_dropped;
     wire swap_apply = swap_armed & !timer_restart & grid_begin & grid_due;
 
+    // hclk's answer is sampled into a stage and used from two cycles later,
+    // once the answer level sampled after the data still shows it, so a
+    // sample that an AHB reset cleared in part is never used
+    reg        staged_q;
+    reg [1:0]  stage_age_q;
+    reg        stage_idx_q;
+    reg [55:0] stage_cap_q;
+
+    wire stage_start = reload_req_q & host_ack_seen & !staged_q;
+    wire stage_ready = staged_q & (stage_age_q == 2'd2) & host_ack_seen;
+
     // a reload that lands while a grid runs waits for the next grid_begin
-    wire reload_apply = reload_req_q & host_ack_seen & (!grid_running_q | grid_begin);
+    wire reload_apply = reload_req_q & stage_ready & (!grid_running_q | grid_begin);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_q <= 1'b0;
+            stage_age_q <= 2'd0;
+        end else if (stage_start) begin
+            staged_q <= 1'b1;
+            stage_age_q <= 2'd0;
+        end else if (staged_q) begin
+            if (!host_ack_seen | reload_apply) begin
+                staged_q <= 1'b0;
+            end
+            if (stage_age_q != 2'd2) begin
+                stage_age_q <= stage_age_q + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stage_start) begin
+            stage_idx_q <= host_active_idx;
+            stage_cap_q <= host_active_cap;
+        end
+    end
 
     // swap agent
     // SWAP_DONE is raised towards hclk 8 core cycles after the swap applies.
@@ -201,8 +239,8 @@ module xc_swap_core (
             active_idx_q <= 1'b0;
             active_cap_q <= 56'd0;
         end else if (reload_apply) begin
-            active_idx_q <= host_active_idx;
-            active_cap_q <= host_active_cap;
+            active_idx_q <= stage_idx_q;
+            active_cap_q <= stage_cap_q;
         end else if (swap_apply) begin
             active_idx_q <= !active_idx_q;
             active_cap_q <= swap_cap_q;
@@ -318,6 +356,52 @@ module xc_swap_core (
         end
     end
 
+    // sources held back from a new table
+    // A swap blocks every port that the core sees quarantined when it
+    // applies, which covers every quarantine up to the timer edge that starts
+    // the grid, because the flags cross as the grid number does and the apply
+    // comes two edges later. A port stays blocked until its flag falls, which
+    // a release does at the clear of its bank, so no word from before the
+    // quarantine reaches the new table. A core reset blocks every port that
+    // is still quarantined.
+    wire [7:0] stale_seen;
+
+    xc_sync #(
+        .WIDTH       (8),
+        .RESET_VALUE (8'hFF)
+    ) u_stale_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (port_stale),
+        .q     (stale_seen)
+    );
+
+    reg [7:0] source_blocked_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_blocked_q <= 8'hFF;
+        end else begin
+            source_blocked_q <= stale_seen & (source_blocked_q | {8{swap_apply}});
+        end
+    end
+
+    // reset state for hclk, held low long enough for hclk to see every core reset
+    reg [2:0] alive_count_q;
+    reg       alive_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alive_count_q <= 3'd0;
+            alive_q <= 1'b0;
+        end else begin
+            if (alive_count_q != 3'd7) begin
+                alive_count_q <= alive_count_q + 3'd1;
+            end
+            alive_q <= alive_count_q == 3'd7;
+        end
+    end
+
     assign active_idx = active_idx_q;
     assign active_cap = active_cap_q;
     assign quarantine_release = release_q;
@@ -328,5 +412,7 @@ module xc_swap_core (
     assign reload_req = reload_req_q;
     assign reload_ack = reload_ack_q;
     assign status_busy = status_busy_q;
+    assign source_blocked = source_blocked_q;
+    assign alive = alive_q;
 
 endmodule

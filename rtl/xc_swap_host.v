@@ -101,9 +101,44 @@ module xc_swap_host (
     end
 
     // reload and answer
+    // The core's answer is sampled into a stage and taken two cycles later,
+    // once the answer level sampled after the data still shows it. A core
+    // reset clears the data and the level together, so a sample that caught
+    // part of that clear is never taken, and the request stays up for the
+    // core's next answer.
+    reg        staged_q;
+    reg [1:0]  stage_age_q;
+    reg        stage_idx_q;
+    reg [55:0] stage_cap_q;
+
     wire answer_start = core_req_seen & !reload_ack_q;
-    wire reload_capture = reload_req_q & core_ack_seen;
+    wire stage_start = reload_req_q & core_ack_seen & !staged_q;
+    wire reload_capture = staged_q & (stage_age_q == 2'd2) & core_ack_seen;
     wire reload_commit = reload_capture & !discard_q & !answer_start;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_q <= 1'b0;
+            stage_age_q <= 2'd0;
+        end else if (stage_start) begin
+            staged_q <= 1'b1;
+            stage_age_q <= 2'd0;
+        end else if (staged_q) begin
+            if (!core_ack_seen | reload_capture) begin
+                staged_q <= 1'b0;
+            end
+            if (stage_age_q != 2'd2) begin
+                stage_age_q <= stage_age_q + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stage_start) begin
+            stage_idx_q <= core_active_idx;
+            stage_cap_q <= core_active_cap;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,8 +183,8 @@ module xc_swap_host (
             active_idx_q <= 1'b0;
             active_cap_q <= 56'd0;
         end else if (reload_commit) begin
-            active_idx_q <= core_active_idx;
-            active_cap_q <= core_active_cap;
+            active_idx_q <= stage_idx_q;
+            active_cap_q <= stage_cap_q;
         end else if (swap_finish_done) begin
             active_idx_q <= !active_idx_q;
             active_cap_q <= standby_cap;

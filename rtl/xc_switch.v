@@ -15,6 +15,7 @@ module xc_switch (
     // active_idx is used only by the table multiplexer
     input  wire         active_idx,
     input  wire [55:0]  active_cap,
+    input  wire [7:0]   source_blocked,
     output wire         grid_begin,
     output wire [15:0]  grid_number,
     output wire [15:0]  grid_now,
@@ -59,6 +60,7 @@ module xc_switch (
         .table_raddr   (table_raddr),
         .table_rdata   (table_rdata),
         .active_cap    (active_cap),
+        .source_blocked (source_blocked),
         .bank_ren      (bank_ren),
         .bank_raddr    (bank_raddr),
         .slot_load     (slot_load),

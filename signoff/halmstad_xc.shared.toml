@@ -51,17 +51,17 @@ reason = "Gray write and read pointers of the egress FIFOs, each through its own
 [[crossing]]
 scheme = "synchroniser"
 from = ["timer_grid_gray", "timer_grid[15]"]
-reason = "Gray grid number of the timer, read by the scheduler and the GRID register. Synthesis shares its top bit with the binary count."
+reason = "Gray grid number of the timer, read by the scheduler and the GRID register. Synthesis shares its top bit with the binary count. The rad reset clears it in one step, so the scheduler takes any change other than the next number as a timer restart, and the GRID register passes one stage more than the rad reset level and reads 0 while that level shows the reset."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["crc_err_gray", "align_err_gray", "conflict_gray", "slip_gray", "u_control.u_status_sync.count_source"]
-reason = "Gray event counts, kept in their own domains and read on hclk"
+reason = "Gray event counts, kept in their own domains and read on hclk. A domain reset clears a count in one step, so each count passes one stage more than its domain's reset level and reads 0 while that level shows the reset."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_release_sync.d", "u_commit_sync.d", "u_commit_sync.q"]
-reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, and the rad reset state. The commit acknowledge returns to clk_core straight from the rad side's commit synchroniser"
+from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_control.u_status_sync.u_core_alive_sync.d", "u_control.u_status_sync.u_quarantine_toggle_sync.d", "u_release_sync.d", "u_commit_sync.d", "u_commit_sync.q"]
+reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, the rad and core reset states, and per port the quarantine flag for the core and a toggle per quarantine cause for hclk. The commit acknowledge returns to clk_core straight from the rad side's commit synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -89,12 +89,12 @@ reason = "validity store, read on clk_core without a synchronizer. The read-phas
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.swap_grid", "u_control.standby_cap", "u_control.standby_offset", "u_control.host_active_idx", "u_control.host_active_cap"]
-reason = "swap grid, standby capacities and offsets and the hclk active copy, held while the swap or reload request is up and taken after its synchronizer"
+reason = "swap grid, standby capacities and offsets and the hclk active copy, held while the swap request or reload answer is up and taken after its synchronizer. An AHB reset clears them with the level, so the core applies a swap or a reload only while the level, sampled a cycle after the data, still shows it."
 
 [[crossing]]
 scheme = "qualified"
 from = ["active_idx", "active_cap"]
-reason = "the core active copy, held while the reload answer is up and taken after its synchronizer"
+reason = "the core active copy, held while the reload answer is up and sampled after its synchronizer. A core reset clears it with the answer, so hclk keeps the sample only if the answer, sampled a cycle after the data, still shows it."
 
 [[crossing]]
 scheme = "qualified"
@@ -104,7 +104,7 @@ reason = "offsets of a quarantine release, held by the core until clk_rad acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.snapshot"]
-reason = "port status snapshot, held while its acknowledge is up and taken after its synchronizer"
+reason = "port status snapshot, held while its acknowledge is up and taken after its synchronizer. It has no reset, so a rad reset leaves an answer in flight unchanged, and hclk keeps its request up while it sees the rad reset so that the first answer after it is new."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

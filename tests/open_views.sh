@@ -6,7 +6,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-views=${1:-build/flow/halmstad_xc_eco/views}
+views=${1:-build/flow/halmstad_xc/views}
 out=${OPEN_VIEWS_DIR:-build/tests/open_views}
 name=halmstad_xc
 mkdir -p "$out"
