@@ -199,7 +199,8 @@ traffic.
    * - first start word after a rad reset, a start word at an offset that
        differs from the previous grid's, or locking again at an offset other
        than the last locked one
-     - The port becomes quarantined (QUARANTINE interrupt bit).
+     - The port becomes quarantined and QUARANTINE is set, also when the
+       port was quarantined already.
    * - swap completed
      - The quarantine is released if the port's offset equals the
        STANDBY_OFFSET[p] carried by the swap, and stays set otherwise. A port
@@ -375,12 +376,15 @@ Register map
      - RW
      - 0
      - [15:0] output grid G at which the standby table and capacities take
-       effect. Reads return the last G accepted.
+       effect. Reads return the last G written with OKAY, whatever the
+       outcome of that swap.
    * - 0x410
      - GRID
      - R
      -
-     - [15:0] timer grid number, synchronized into hclk
+     - [15:0] timer grid number, synchronized into hclk, at most 5 hclk
+       cycles behind the timer at the edge that ends the read's address
+       phase. 0 while RAD_RESET is set.
    * - 0x414
      - IRQ_STATUS
      - RW1C
@@ -405,7 +409,9 @@ Register map
      - PORT_STATUS[p]
      - R
      -
-     - [5:0] OFFSET, [8] LOCKED, [9] QUARANTINED of ingress port p
+     - [5:0] OFFSET, [8] LOCKED, [9] QUARANTINED of ingress port p, as
+       sampled on clk_rad at most 32 ns (8 hclk cycles) before the edge that
+       ends the read's address phase
    * - 0x480 + 4p
      - CRC_ERR_COUNT[p]
      - R
@@ -452,8 +458,9 @@ STATUS
      - Meaning
    * - 0
      - ACTIVE_IDX
-     - table macro that is active, as held in hclk (0 after an AHB reset
-       until the reload ends)
+     - table macro that is active, as held in hclk. After an AHB reset it
+       reads 0 until the reloaded value arrives, which can be up to 3 hclk
+       cycles before RELOAD_BUSY clears.
    * - 1
      - SWAP_PENDING
      - a SWAP write has been accepted and its outcome has not arrived
@@ -467,7 +474,7 @@ STATUS
    * - 4
      - RAD_RESET
      - the rad domain is in reset, as seen in hclk through a synchronizer. It
-       clears at most 4.5 hclk cycles after rst_rad_n rises.
+       clears at most 6 hclk cycles after rst_rad_n rises.
 
 PORT_STATUS returns ERROR while RAD_RESET is set. Writes to TABLE,
 STANDBY_CAP, STANDBY_OFFSET and SWAP return ERROR while SWAP_PENDING,
@@ -507,12 +514,20 @@ IRQ_STATUS and IRQ_ENABLE
      - a swap was refused or cancelled
    * - 7
      - QUARANTINE
-     - a port became quarantined
+     - a quarantine cause of section Ingress, on a port that was quarantined
+       already too, a withdrawn release (section Swap), or a rad reset
 
 ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a
 change of either register by one hclk cycle. A read of IRQ_STATUS also returns
 a bit that is being set at the edge that ends the read's address phase. A bit
 written 1 in the cycle in which its cause sets it stays set.
+
+QUARANTINE is set at the third hclk edge after the clk_rad edge at which the
+cause quarantines the port, which is the edge after the start word is
+registered, so a read of IRQ_STATUS shows it at most 14 ns after that
+registration (one hclk cycle more when a synchronizer flop resolves late).
+Each cause sets the bit, including one on a port that is quarantined already.
+A rad reset sets it once RAD_RESET is seen.
 
 A counter bit is set when the value of a counter of its kind changes in hclk.
 The change is detected from the count modulo 4 and from a change of the count
@@ -527,8 +542,13 @@ Counters
 
 Each counter is 16 bits wide, is kept in the domain of its event and is
 cleared only by that domain's reset. It is published in Gray code and
-synchronized into hclk. A read returns a value that includes every event more
-than 4 hclk cycles old and may or may not include newer ones.
+synchronized into hclk. A read returns a value that includes every event that
+its domain counted 5 hclk cycles or more before the edge that ends the read's
+address phase, and may or may not include newer ones. While hclk sees the
+counter's domain in reset, a read returns 0. For the CRC, alignment and
+underrun counters that is while RAD_RESET is set. For the conflict and slip
+counters it is from at most 3 hclk cycles after rst_core_n falls to at most
+6 hclk cycles after it rises.
 
 A counter stops at 0xFFFF and holds that value, whatever further events
 arrive, until its domain's reset clears it. A read of 0xFFFF therefore means

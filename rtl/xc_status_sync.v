@@ -208,18 +208,6 @@ module xc_status_sync (
         end
     end
 
-    // newly quarantined ports
-    wire [7:0] quarantined_now;
-    wire [7:0] quarantined_next;
-
-    genvar port;
-    generate
-        for (port = 0; port < 8; port = port + 1) begin : g_port
-            assign quarantined_now[port] = port_status_q[8*port+7];
-            assign quarantined_next[port] = status_next[8*port+7];
-        end
-    endgenerate
-
     // each quarantine cause on a port toggles its own level
     wire [7:0] toggle_seen;
     reg  [7:0] toggle_last_q;
@@ -233,16 +221,21 @@ module xc_status_sync (
         .q     (toggle_seen)
     );
 
+    // a rad reset quarantines every port
+    reg rad_alive_last_q;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_last_q <= 8'd0;
+            rad_alive_last_q <= 1'b0;
         end else begin
             toggle_last_q <= toggle_seen;
+            rad_alive_last_q <= rad_alive_seen;
         end
     end
 
     wire quarantine_caused = compare_ready & (|(toggle_seen ^ toggle_last_q));
-    wire quarantine_reset = status_load & port_status_valid_q & (|(quarantined_next & ~quarantined_now));
+    wire quarantine_reset = compare_ready & rad_alive_last_q & !rad_alive_seen;
 
     assign quarantine_event = quarantine_caused | quarantine_reset;
 
