@@ -16,8 +16,22 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
     global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion -verbose
 }
 
+# After some incremental rounds this OpenROAD's estimator stops with EST-0104
+# (inconsistent parasitics state). The design is then routed globally again
+# in full, which gives the estimator a consistent state.
+proc estimate_global {congestion} {
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        if {![string match *EST-0104* $message]} {
+            error $message
+        }
+        puts "groute: $message, routing globally again in full"
+        global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion
+        estimate_parasitics -global_routing
+    }
+}
+
 # later passes take the routes from the database
-estimate_parasitics -global_routing
+estimate_global $congestion
 slack_summary $summary "$mode mode, global route parasitics, before repair"
 
 # The schedule is judged again on routed estimates, since placement
@@ -41,7 +55,7 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
             detailed_placement
         }
         global_route -end_incremental -congestion_report_file $congestion
-        estimate_parasitics -global_routing
+        estimate_global $congestion
         if {!$edits} {
             break
         }
@@ -60,7 +74,7 @@ repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_buffer_percent 
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
-estimate_parasitics -global_routing
+estimate_global $congestion
 slack_summary $summary "$mode mode, global route parasitics, after repair"
 if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_checks.txt
