@@ -27,12 +27,13 @@ to F5 and M1 to M5 come from that review. The serious findings F1 and F2
 changed the E2 fix before it was released.
 
 Release 1.2 makes the event counters hold at 0xFFFF and changes the revision
-in ID. It changes no clock, crossing, memory, data path or interface timing,
-and was not taken as an architecture change, so it had no review of its own.
-The specification and the interface state the held count and the interrupt
-rule, the bench and the counter's own bench test them, and the sign-off
-compares the edited netlist with the changed RTL (Halmstad-XC plan, section
-Event counters).
+in ID. That change alone touches no clock, crossing, memory, data path or
+interface timing. G1 to G5 were found in release 1.1's RTL by simulation at
+the ports (G1, G2) and by reading the RTL (G3 to G5), and release 1.2 mends
+them. Those mends add crossings and change the swap, so the changed modules
+were reviewed again against the requirements, the specification and the
+interface alone, with each case worked step by step, and the findings of
+that review follow from G6.
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +293,15 @@ Event counters).
        from the half that still holds the offset-10 grid with valid bits, and
        sends that word a second time.
      - serious
-     - Fixed, except a narrow case. The release clears every valid bit of
-       the port's bank and stops the shadow count, since all bits still set
-       then belong to words from before the quarantine. A read by the new table of a source slot with
-       t from 69 to 74, in the first output slots of the first grid after a
-       restart, can come before that clear, and the interface lists it.
-     - quarantine (port 2 moves and a SWAP for the next grid follows), passes
+     - Fixed. A swap blocks every port that the core sees quarantined when
+       it applies, which includes every port quarantined by the timer edge
+       that starts its grid, until the release has cleared the port's bank,
+       and a port that it does not release stays blocked until a later swap
+       releases it.
+     - quarantine (port 2 moves and a SWAP for the next grid follows;
+       blocked_sources: a swap that does not release the port, a table made
+       for the old offset, and a release in the first grid after the
+       restart), passes
    * - E5
      - A swap is accepted far ahead and rst_ahb_n is pulsed before it
        applies. The plan does not say whether the core keeps the captured
@@ -405,8 +409,10 @@ Event counters).
    * - M1
      - The commit time was given as about 30 ns, with no bounds.
      - minor
-     - Interface gives 29 to 38 ns plus the core's lag, derived and not
-       measured.
+     - Interface gives the window from hclk taking SWAP_DONE: a core reset
+       less than 3 ns after it withdraws the release, one 8 ns or more after
+       it finds it committed (22 to 32 ns after the timer edge plus the
+       core's lag), derived and not measured.
      - not measured
    * - M2
      - The plan said that a rad reset drops an owed commit. A commit owed
@@ -437,3 +443,48 @@ Event counters).
      - minor
      - Interface states the step.
      - not written
+   * - G1
+     - A quarantined port gets a start word at another offset, relocks at
+       another offset, or every port locks after a rad reset. QUARANTINE
+       is not set, because it came only from a rise of a QUARANTINED flag
+       between two port status snapshots.
+     - moderate
+     - Each cause toggles a level per port that hclk synchronizes, and a rad
+       reset sets the bit when hclk sees its reset level.
+     - quarantine (quarantine_causes, four steps), fails on release 1.1,
+       passes
+   * - G2
+     - Port p restarts twice in grid G - 1, or restarts and the swap at G
+       uses a table made for its old offset, or the swap at G releases it at
+       a new offset. The new table sends a word from before the restart, as
+       valid, and in two of the cases a second time.
+     - serious
+     - A swap blocks every port that the core sees quarantined when it
+       applies, until the release has cleared the port's bank.
+     - quarantine (blocked_sources, three cases), fails on release 1.1,
+       passes
+   * - G3
+     - rst_rad_n falls while hclk loads a port status snapshot. The snapshot
+       register clears asynchronously under the load, so PORT_STATUS can
+       take a mix of old and reset bits.
+     - minor
+     - The snapshot has no reset, and hclk keeps its request up while it
+       sees the rad reset, so the first answer after it is new.
+     - not shown in simulation, reasoning
+   * - G4
+     - A domain reset clears a Gray event count, or the timer's Gray grid
+       number, in one step while hclk samples it. A read can return a count
+       or grid number that never existed.
+     - minor
+     - Each domain sends an alive level that falls with its reset. The
+       counts and the grid number pass one hclk stage more than the level
+       and read 0 while it shows the reset.
+     - not shown in simulation, reasoning
+   * - G5
+     - A core reset during the hclk side's reload, or an AHB reset during
+       the core's reload, clears the answering side's copy while the other
+       side samples it, so the reloaded index and capacities can be a mix.
+     - minor
+     - Each side samples the answer into a stage and keeps it only if the
+       answer level, sampled a cycle after the data, is still up.
+     - not shown in simulation, reasoning

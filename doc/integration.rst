@@ -43,18 +43,27 @@ Clocks
      - 500 MHz
      - modem and drop cluster
      - west edge, middle, between the pins of ports 3 and 4, M4
-     - asynchronous to clk_core, at most half of it
+     - asynchronous to clk_core, within 5,000 ppm of half of it
    * - hclk
      - 250 MHz
      - fabric
      - north edge, middle of the AHB-Lite pins, M5
      - asynchronous to both
 
-Timing is closed at these frequencies, and the read-phase windows are derived
-for a ratio of two between clk_core and clk_rad, within a tolerance of parts
-per million. Every crossing inside the block goes through a synchronizer, a
-Gray pointer or a handshake, and the chip needs no relation between the
-three clocks.
+Timing is closed at these frequencies. The read-phase windows are derived for
+a ratio of two between clk_core and clk_rad and hold while clk_rad is within
+5,000 ppm of half of clk_core on either side. At 5,000 ppm the reads of a grid
+drift by at most 0.32 slot times against the writes by its end, inside the
+windows' allowance of one core cycle for each latency, and the testbench's
+drift runs take both ends of that range. A clk_rad further below half of
+clk_core is not supported. Every crossing inside the block goes through a
+synchronizer, a Gray pointer or a handshake, and the chip needs no phase
+relation between the three clocks.
+
+hclk may stop at any time. Traffic continues with the active table, a pending
+swap applies at its grid and is reported once hclk runs again, and a core
+reset completes its reload only once hclk runs, with every output idle until
+then.
 
 Slip-free operation needs clk_core at or above twice clk_rad, because a grid
 takes exactly 128 core cycles. When the cluster's clock runs faster than half
@@ -144,7 +153,9 @@ about 30 ns, and the core then waits up to one grid (128 ns) for the next grid
 start. No port accepts a transfer while the logic behind it is in reset.
 
 After rst_ahb_n rises, the first address phase that is served is the one on
-the third rising hclk edge. Earlier transfers end OKAY without effect. GRID,
+the third rising hclk edge. Earlier transfers end OKAY without effect and
+read 0, so a STATUS read there shows RELOAD_BUSY, CORE_BUSY and RAD_RESET
+clear and must not be taken for step 1 of the software sequence. GRID,
 the counters and PORT_STATUS end in ERROR for a few cycles more, and the first
 PORT_STATUS values can be older than the AHB reset (Halmstad-XC ports and
 registers, section Resets at the ports). Writes to the table, the standby
@@ -171,6 +182,12 @@ RELOAD_BUSY and CORE_BUSY clear.
        offsets are back at their reset values. Write them again before the
        next swap, or the swap will load capacities of 0 and release only the
        ports at offset 0. A pending swap was dropped without a report.
+   * - rst_core_n and rst_ahb_n overlapping
+     - Both sides reload the reset values, index 0 and capacities of 0, so
+       every output is idle until the next swap. CORE_BUSY stays set until
+       the AHB side has left its reset and answered. Write the standby
+       registers and the table again and run the software sequence from
+       step 5.
 
 In scan_mode the synchronizers are bypassed and each reset pin drives every
 flop of its domain directly. The reset pins must then be held high through
@@ -197,8 +214,13 @@ Software sequence
 #. Poll STATUS until SWAP_PENDING is 0, or wait for the SWAP_DONE or
    SWAP_REFUSED interrupt. After SWAP_REFUSED, go back to step 6 without
    delay, as soon as STATUS shows CORE_BUSY clear.
-#. Read PORT_STATUS. A port that is still QUARANTINED has changed its offset
-   since step 3, and the sequence is run again from step 2.
+#. Wait 9 hclk cycles after SWAP_PENDING has read 0, then read PORT_STATUS.
+   The release reaches a port at most 10 clk_rad cycles (20 ns) after the
+   timer edge that starts grid G, SWAP_PENDING clears no earlier than 19 ns
+   after that edge, and PORT_STATUS shows the ports as they were up to 32 ns
+   before the read, so an earlier read can still show QUARANTINED for a
+   released port. A port that is still QUARANTINED after the wait has changed
+   its offset since step 3, and the sequence is run again from step 2.
 
 A swap releases a quarantined port only if its offset is still the one written
 to STANDBY_OFFSET, so a table is not applied to a port at another offset.
@@ -208,18 +230,23 @@ A core reset up to about 11 ns after the timer edge that starts grid G
 undoes a swap that applied there. The block reports SWAP_REFUSED, the old
 table stays active, and a port that the swap had released is quarantined
 again, so software repeats the sequence from step 6. A core reset after hclk
-has taken SWAP_DONE and before the release is committed, about 29 to 38 ns
-after that edge, leaves the swap standing with the released ports
-quarantined again. Software then sees QUARANTINED 1 in step 8, writes the
-active table into the standby macro, which now holds the previous one, and
-requests the swap again (Halmstad-XC design review, D3).
+has taken SWAP_DONE and before the release is committed, which is the case
+for a reset up to 3 ns after hclk took SWAP_DONE and may be the case up to
+8 ns after it (22 to 32 ns after the timer edge, plus the core's lag), leaves
+the swap standing with the released ports quarantined again. Software then
+sees QUARANTINED 1 in step 8, writes the active table into the standby
+macro, which now holds the previous one, and requests the swap again
+(Halmstad-XC design review, D3).
 
 After a port restarts at another offset, its words from before the restart
 leave at most once, under the table that was active then, and never under the
-table of a later swap, with one narrow exception: a swap that applies in the
-first grid after the restart can send a word of source slots with t from 69
-to 74 once more, which a table made by the conservative rule avoids
-(Halmstad-XC design review, E2, E4, F1 and F2).
+table of a later swap. A swap blocks every port that is quarantined by the
+timer edge that starts its grid, whether or not it releases the port, until
+the release has cleared the port's bank (Halmstad-XC design review, E2, E4,
+F1 and F2). A swap applies its table to every port that is not quarantined
+at that edge, so the table must be made for such a port's offset at that
+edge. A restart that software plans for grid G must therefore reach the port
+in timer grid G - 1 or earlier.
 
 Interrupts
 ==========
@@ -251,8 +278,9 @@ revision in ID (1 or 2).
    * - SWAP_DONE, SWAP_REFUSED
      - outcome of a swap request
    * - QUARANTINE
-     - a port's offset changed or the rad domain was reset, and a new table
-       is needed
+     - a port's offset changed, also again on a port that is quarantined
+       already, a release was withdrawn, or the rad domain was reset, and a
+       new table is needed
 
 Pins
 ====

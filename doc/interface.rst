@@ -599,7 +599,12 @@ The core decides within 4 core cycles of the end of the SWAP write's data
 phase, on a grid number that trails the timer by up to 3 core cycles. The swap
 is therefore refused if the timer edge that starts grid G comes 1 ns or more
 before the end of the data phase, and accepted if it comes 2 ns or more after
-it. In between, either outcome may occur. After a swap that took effect,
+it. In between, either outcome may occur. A SWAP write accepted while the core
+flushes or reloads, before CORE_BUSY reaches hclk, or as a core or rad reset
+begins, is decided only once the core's flush has ended, and is then refused.
+The flush takes about 30 ns once both domains are out of reset, and the
+refusal reaches hclk within 3 hclk cycles more, so SWAP_PENDING clears at
+most about 45 ns after the reset pin rises. After a swap that took effect,
 the core takes the next request only once the release commit has ended, up
 to about 15 ns after hclk took SWAP_DONE, which cannot change an outcome
 because the next grid is 128 ns away.
@@ -614,28 +619,54 @@ after IRQ_STATUS does, as ahb_irq rises. SWAP_REFUSED takes the same path from
 the core's decision. Once SWAP_PENDING reads 0, the outcome can be read. The
 order between SWAP_DONE and eg_start of output grid G is free.
 
+The new table takes no word from a port that the core sees quarantined when
+the swap applies, which includes every port quarantined at or before the
+timer edge that starts grid G. Its entries for such a port send idle words
+and count no conflict until the release has cleared the port's bank, or, for
+a port that the swap does not release, until a later swap releases it. So no
+word from before a port's quarantine leaves under the table of a later swap,
+whether or not that swap releases the port. A port that is not quarantined
+when the swap applies is read by the new table as by any table, which must
+therefore be made for its offset at that edge.
+
 The release of a quarantined port takes effect at most 10 clk_rad cycles after
 the timer edge that starts grid G, and the port's words are valid words from
 then on. Every valid word of a released port is therefore carried from output
 grid G + 2. In output grid G + 1, words that it sent in the first 10 slot times
-of timer grid G can still leave as idle words. At the release the port's words
-from before its quarantine are dropped from its bank, so none of them leaves
-under the new table, except in the case given in section Where requests meet.
+of timer grid G can still leave as idle words.
 
-The release is provisional until hclk has taken SWAP_DONE and the core has
-committed it on the rad side, 29 to 38 ns after the timer edge plus the
-core's lag (derived from the synchronizer latencies, not measured). A core
-reset before then quarantines the released ports again.
+The release is provisional until the core has committed it on the rad side,
+which it does once hclk has taken SWAP_DONE. A core reset that falls 8 ns or
+more after hclk has taken SWAP_DONE finds the release committed, and one that
+falls earlier than 3 ns after it withdraws the release and quarantines the
+released ports again. In between, either outcome may occur. With SWAP_DONE
+taken 19 to 24 ns after the timer edge, the release is committed against a
+core reset from 32 ns after that edge, and withdrawn by one before 22 ns,
+plus the core's lag. These figures are derived from the synchronizer
+latencies and were not measured. A core reset before hclk has taken SWAP_DONE
+undoes the swap (section Where requests meet), so the commit always follows
+hclk's SWAP_DONE, and a swap that software sees done either keeps its release
+or shows the released ports quarantined again.
 
 Reload
 ------
 
 After its own reset each side reloads the active index and capacities from
-the other, through a handshake with the data held stable. The hclk side shows
-RELOAD_BUSY and the core side CORE_BUSY while this lasts. The hclk side answers
-a core request at once, even while it is reloading itself, and then answers with
-its reset values. After a power-on reset both sides hold index 0 and
-capacities of 0, so every output sends idle grids until the first swap.
+the other, through a handshake with the data held stable. Each side samples
+the answer and keeps it only if the answer is still up a cycle after the
+sample, since a reset of the answering side clears the data and the answer
+together. The hclk side shows RELOAD_BUSY and the core side CORE_BUSY while
+this lasts. The hclk side answers a core request as soon as it is out of its
+own reset, even while it is reloading itself, and then answers with its reset
+values. While rst_ahb_n is low it cannot answer, so after a core reset
+CORE_BUSY stays set until the AHB side has left its reset and answered. After
+a power-on reset both sides hold index 0 and capacities of 0, so every output
+sends idle grids until the first swap.
+
+hclk may stop while rst_ahb_n is high or low. Traffic continues with the
+active table, and a pending swap applies at its grid and is reported once
+hclk runs again. A core reset completes its reload only with hclk running,
+and the core sends idle grids until then.
 
 Resets at the ports
 ===================
@@ -653,11 +684,15 @@ the synchronizer's recovery time after the reset pin rises.
    * - rst_ahb_n
      - ahb_hreadyout is 1 and ahb_hresp OKAY. Transfers have no effect and
        reads return 0. ahb_irq is 0. Traffic continues.
-     - The first address phase on the third rising hclk edge is served,
-       except that GRID and the counters end in ERROR at edges 3 and 4 while
-       their synchronizers refill. PORT_STATUS ends in ERROR until the second
-       port snapshot has arrived, with the first OKAY at about edge 11. The
-       first snapshot is discarded because it can date from before the reset.
+     - Address phases on edges 1 and 2 end OKAY without effect and read 0,
+       so a STATUS read there shows RELOAD_BUSY, CORE_BUSY and RAD_RESET
+       clear and is not a sign that the reloads have ended. The first
+       address phase on the third rising hclk edge is served, except that
+       GRID and the counters end in ERROR at edges 3, 4 and 5 while their
+       synchronizers refill. PORT_STATUS ends in ERROR until the second port
+       snapshot has arrived, with the first OKAY on an edge from 8 to 11
+       (derived from the synchronizer latencies). The first snapshot is
+       discarded because it can date from before the reset.
        STATUS shows CORE_BUSY and RAD_RESET at edges 3 and 4 whatever the
        state of those domains, and RELOAD_BUSY until the reload ends. Writes
        to TABLE, STANDBY_CAP, STANDBY_OFFSET and SWAP end in ERROR until
@@ -665,12 +700,13 @@ the synchronizer's recovery time after the reset pin rises.
    * - rst_rad_n
      - Ingress words are dropped. The egress ports are idle with eg_cap and
        eg_crc at 0. PORT_STATUS reads end in ERROR once RAD_RESET is set, at
-       most 3 hclk cycles after rst_rad_n falls. A pending swap that has not
-       applied is cancelled.
+       most 3 hclk cycles after rst_rad_n falls, and from then GRID and the
+       CRC, alignment and underrun counters read 0. A pending swap that has
+       not applied is cancelled.
      - The timer holds slot 0 of grid 0 until the third rising clk_rad edge
        and counts from there, so grid M starts at edge 3 + 64M. ig\_ words
        are taken from edge 3, and a start word on that edge gets offset 0.
-       Every port is unlocked and quarantined. RAD_RESET clears at most 4.5
+       Every port is unlocked and quarantined. RAD_RESET clears at most 6
        hclk cycles after rst_rad_n rises. The egress ports stay idle until
        the flush has ended and a grid has been issued, and they carry idle
        words from a quarantined port until a swap releases it.
@@ -682,7 +718,14 @@ the synchronizer's recovery time after the reset pin rises.
        the flush and starts at the next tick with the same table. The ports
        keep their state, so traffic resumes without software action, except
        a port whose release the core had not yet committed, which is
-       quarantined again with its bank's valid bits cleared.
+       quarantined again with its bank's valid bits cleared. A port that is
+       quarantined when the core leaves its reset stays blocked from the
+       table until a swap releases it. The next eg_start follows the eg_start
+       of the grid that the flush cut by 61 to 65 clk_rad cycles, or by one
+       grid more when the flush ends after the next tick, because the cut
+       grid can have started up to two clk_rad edges late (Halmstad-XC plan,
+       section Grid anchoring)
+       and the next starts with no lag.
 
 Where requests meet
 ===================
@@ -736,9 +779,12 @@ Where requests meet
    * - core or rad reset while a swap is pending and has not applied
      - Cancelled on both sides, SWAP_REFUSED.
    * - AHB reset while a swap is pending
-     - Cancelled if it has not applied yet. The hclk copies reload from the
-       core either way, and IRQ_STATUS is cleared by the same reset, so
-       nothing is reported.
+     - Cancelled if rst_ahb_n falls one clk_core period or more before the
+       timer edge that starts grid G, found applied if it falls after the
+       core's first table read of grid G, at most 4 ns after that edge plus
+       the core's lag. In between, either outcome may occur. The hclk copies
+       reload from the core either way, and IRQ_STATUS is cleared by the same
+       reset, so nothing is reported.
    * - core reset after a swap has applied and before the core answers done,
        8 core cycles later
      - The swap is undone. SWAP_REFUSED is set, the old table and capacities
@@ -755,12 +801,14 @@ Where requests meet
      - SWAP_DONE is set and the swap stands. The reset quarantines every port
        and no release is taken, so every port stays quarantined until the
        next swap.
-   * - swap that applies in the first grid after a port restarted at a new
-       offset
-     - Words of that port from before the restart, with source slots of t
-       from 69 to 74 (Halmstad-XC plan, section Read phase and windows), can leave
-       once more as valid in the first output slots of grid G. A table made
-       by the conservative rule uses no such slot.
+   * - port quarantined as a swap applies at grid G
+     - A port quarantined at or before the timer edge that starts grid G is
+       blocked from the new table until its release has cleared its bank. One
+       quarantined after that edge and before the core applies the swap, at
+       most 4 ns after it plus the core's lag, is blocked or not. One
+       quarantined later is not blocked: the new table was active at its
+       quarantine and may send its older words, once, as any table may. The
+       release follows the port's offset at the release either way.
    * - port offset changes after software read it and before the swap
      - The change sets QUARANTINE, and the port stays quarantined after the
        swap because its offset differs from STANDBY_OFFSET.
@@ -776,6 +824,9 @@ Where requests meet
      - The old or the new value, never a mix of the two.
    * - PORT_STATUS read before RAD_RESET is set, after rst_rad_n falls
      - The value from before the reset, or the reset value (QUARANTINED 1,
-       LOCKED 0, OFFSET 0). Which of the two is free.
+       LOCKED 0, OFFSET 0), never a mix of the two. Which of the two is free.
+   * - counter or GRID read as its domain's reset falls
+     - The value from before the reset or 0, never a mix of the two.
    * - ACTIVE_CAP or STATUS.ACTIVE_IDX read during RELOAD_BUSY
-     - The reset value 0 until the reload ends.
+     - The reset value 0 until the reloaded value arrives, which can be up to
+       3 hclk cycles before RELOAD_BUSY clears.

@@ -547,10 +547,24 @@ works as follows:
   beyond the cut of the cut grid, which are two grids old, are cleared
   before any read of them. A further restart while the shadow count runs
   leaves it running, since the port has written no word in between.
+* A swap blocks every source port that the core sees quarantined when it
+  applies. The core receives each port's quarantine flag through a
+  synchronizer and, at the apply, marks the port blocked. A blocked port's
+  table entries make no bank request, so they send idle words and count no
+  conflict. The flag crosses from the timer edge in step with the grid
+  number, and the apply comes two core edges after the grid number has been
+  seen, so every port quarantined at or before the timer edge that starts
+  grid G is blocked from the new table's first read.
 * When a swap releases the port, every valid bit of its bank is cleared and
   the shadow count stops, at the edge that writes the first word after the
   release, which keeps its own bit. Any bit still set then belongs to a word
-  from before the quarantine, which the new table was not made for.
+  from before the quarantine, which the new table was not made for. The
+  port's flag towards the core falls at the edge of that clear and not
+  before, and the core lifts the block once it sees the flag low, so the new
+  table reads only words written after the release.
+* A port that the swap does not release stays blocked until a later swap
+  releases it. A core reset blocks every port that is still quarantined when
+  the core leaves its reset.
 * A withdrawn release (section Quarantine) clears every bit while the core
   flushes and reads nothing.
 
@@ -558,15 +572,19 @@ The shadow count's clears fall exactly where the old writes would have, so
 the read-phase windows keep every read of the old table at least 2 slot times
 from them. At a release, the old table's last reads of grid G - 1 end by
 64G + 5.5 slot times plus the core's lag, and the release reaches the ports
-at least one slot time later, since both follow the same table read. The new
-table reads words from before the quarantine only for a port that restarted
-in grid G - 1 and only for source slots with t of 64 or more, whose first
-permitted output slots are read up to 10 slot times into grid G (section
-Read phase and windows). For t from 69 to 74, outside the forbidden pairs,
-such a read can come just before or at the release, so that word can leave
-once more as valid when the swap applies in the first grid after the
-restart, and the valid bit read there may be changing. The bench's
-conservative rule uses no such source slot.
+at least one slot time later, since both follow the same table read. The
+block changes at the same core edge as the active index, so every request of
+the old table is made without it and every request of the new table with it.
+A word from before a port's quarantine therefore leaves at most once, under
+the table that was active at the quarantine, whether or not a later swap
+releases the port.
+
+A port that is not quarantined when the swap applies is read by the new
+table as by any table, so the table must be made for its offset at that
+moment. A port quarantined in the few slot times between the timer edge and
+the apply may or may not be blocked. If it is not, the new table was already
+active at its quarantine and reads its older words as the old table would
+have, and its release follows its offset at the release.
 
 Swap and table writes
 ---------------------
@@ -645,7 +663,11 @@ its grids. A port is therefore quarantined by a rad reset, when a start word
 arrives while it is locked at an offset that differs from the previous grid's,
 and when it locks again at an offset other than its last locked one. The first
 lock after a rad reset always counts as a change. Each case sets the
-QUARANTINE interrupt bit. A quarantined port writes valid bits of 0 and no
+QUARANTINE interrupt bit, also on a port that is quarantined already. Each
+port toggles a level of its own at every cause, including a withdrawn
+release, and hclk sets the bit on any change of a synchronized level, so two
+causes close together still set it. A rad reset sets it when hclk sees the
+rad reset level rise. A quarantined port writes valid bits of 0 and no
 data, and its old words are cleared as section Source validity describes.
 
 A completed swap releases port p only if the port's offset at that moment
@@ -705,6 +727,20 @@ on clk_core. Each is an xc_event_counter in the domain of its events, is
 cleared only by that domain's reset and publishes its count in Gray code, which
 hclk synchronizes for the registers and the interrupt bits.
 
+A domain's reset clears a Gray count in one step, so several bits can change
+at once, and a synchronizer sampling that clear can hold a mix of the old
+count and 0, a value the counter never had. Each domain therefore also sends
+hclk an alive level, which its reset clears at the same moment as the counts
+and which rises again only 3 clk_rad edges (rad domain) or 8 clk_core edges
+(core domain) after the reset has ended, so hclk sees every reset for longer
+than one of its cycles. The counts pass three hclk stages and the levels two,
+so a count sampled at an edge is used one edge later than the level sampled
+at it. If the count sample caught any part of a clear, the level sampled a
+cycle later shows the reset, provided the reset reaches the counter and the
+level flops within one hclk cycle of each other, and hclk then reads the count
+as 0. The timer's Gray grid number, which a rad reset clears one clk_rad edge
+later, reaches GRID the same way.
+
 The counters saturate at 0xFFFF. A count that wraps cannot tell N events from
 N + 65,536. At one event per grid a count would wrap after 65,536 grids of
 128 ns, which is 8.4 ms, and a conflict count, at one event per slot time of
@@ -714,9 +750,7 @@ hclk stops, and the interrupt bit, which is set by a change of that value, is
 not set again until a reset clears the count.
 
 Release 1.1 wrapped its counters and its ID reads 0x48580001. Release 1.2
-saturates them and reads 0x48580002. It is made as an ECO on the routed
-database of release 1.1, with the RTL change applied to a copy of the frozen
-sources. The errors run of the testbench drives two conflict counters past
+saturates them and reads 0x48580002. The errors run of the testbench drives two conflict counters past
 0xFFFF and checks the held count, the interrupt bit and the clear by a core
 reset. A testbench of xc_event_counter alone takes four counters through
 0xFFFF with different event spacings and checks the Gray output in every
@@ -808,6 +842,15 @@ protocol:
 * the data of each handshake (swap grid, standby capacities and offsets, the
   reload copies, the release offsets and the port status snapshot), held while
   its request or acknowledge is up.
+
+A domain's reset must not break a held value that another domain is taking.
+The release offsets and the snapshot have no reset, and hclk keeps its
+snapshot request up while it sees the rad reset, so the first snapshot after
+that reset is a new one. The reload copies and the swap data are cleared by
+their own domain's reset together with the level that qualifies them, so the
+receiver samples the data and uses them only while the level, sampled a cycle
+after the data, still shows the request or the answer. The Gray counts and
+the grid number to hclk follow section Event counters.
 
 Paths into a first synchronizer flop and held-data paths are bounded with
 set_max_delay -ignore_clock_latency at one clk_core period (1.0 ns), whatever

@@ -58,9 +58,14 @@ estimates.
      - bench
      - fixed in release 1.1, the quarantine run passes
    * - valid bits kept through a quarantine (E2, E4, F1, F2)
-     - source slots with t from 69 to 74 in the first grid after a restart
+     - a restart between the timer edge and the apply may or may not be
+       blocked
      - bench
-     - fixed in release 1.1, the quarantine run passes, narrow case listed
+     - fixed in release 1.2, the quarantine run passes
+   * - domain resets against crossing data
+     - reset spread at the count and alive flops under one hclk cycle
+     - derived
+     - fixed in release 1.2, not measured
    * - typical-only macro view
      - every figure through a macro is an estimate
      - all runs
@@ -348,9 +353,10 @@ always undoes the swap, and SWAP_DONE can be read 19 to 24 ns after that edge
 (measured over 10 swaps in the reset_rad run).
 
 One window remains, which is safe: a core reset after hclk has taken
-SWAP_DONE and before the commit reaches clk_rad, about 29 to 38 ns after the
-timer edge, leaves the swap standing with its released ports quarantined
-again. Software sees QUARANTINED 1 after SWAP_DONE, writes the active table
+SWAP_DONE and before the commit reaches clk_rad leaves the swap standing with
+its released ports quarantined again. A reset less than 3 ns after hclk took
+SWAP_DONE always does, and one 8 ns or more after it never does, which is 22
+to 32 ns after the timer edge plus the core's lag (derived, not measured). Software sees QUARANTINED 1 after SWAP_DONE, writes the active table
 into the standby macro again and requests the swap again. The bench case
 (undone_release in the quarantine run, core reset 4.5, 6.5 and 8.5 ns after
 the grid begins) passes. No case resets the core inside the remaining window.
@@ -367,15 +373,46 @@ grids after the restart, and a release clears every valid bit of the port's
 bank (Halmstad-XC plan, section Source validity). The quarantine run's cases
 for E2 and E4 pass unchanged.
 
-A narrow case remains. When a swap applies in the first grid after a port
-restarted, the new table can read a word from before the restart for source
-slots with t from 69 to 74 in the first output slots of that grid, before the
-release clears it, so that word can leave once more as valid, and the valid
-bit read there may be changing. A table made by the conservative rule of the
-plan uses no such source slot, and no bench case produces it. The macro's
-simulation model does not mark a read that meets a write, so the F1 collision
-was shown by reasoning and a short simulation of the ingress port and bank,
-not by a failing bench run.
+Release 1.1 still let a later table read words from before a quarantine in
+three cases: a swap that did not release the port, a table made for the old
+offset, and a release in the first grid after the restart, where the release
+reached the bank after the new table's first reads. Release 1.2 blocks every
+port that the core sees quarantined when a swap applies, until the release
+has cleared its bank, and the blocked_sources case of the quarantine run
+covers all three. It fails on release 1.1's RTL with words sent twice and an
+old word sent under the new table, and passes on release 1.2.
+
+The block covers every quarantine up to the timer edge that starts the
+swap's grid. A port quarantined in the few slot times between that edge and
+the apply may or may not be blocked, and one that is not blocked is read by
+the new table as it would read any released port, so the table must be made
+for the offset that the port has at that edge. A restart that software plans
+for a swap must therefore reach the port in the grid before the swap's grid.
+The bench models the window as valid or idle and does not aim a restart into
+it. The macro's simulation model does not mark a read that meets a write, so
+the F1 collision was shown by reasoning and a short simulation of the ingress
+port and bank, not by a failing bench run.
+
+Domain resets against crossing data
+===================================
+
+A domain's reset clears its registers at once, while the other domains keep
+sampling them. In release 1.1 the port status snapshot, the Gray event counts
+and the Gray grid number, and the reload copies of the active index and
+capacities could each be caught by the other clock in the middle of that
+clear, so a read could return a value that never existed. Release 1.2 keeps
+the snapshot without a reset, passes the counts and the grid number behind a
+reset level that hclk sees one stage earlier, and samples the reload copies
+into a stage that is used only if the answer is still up a cycle later
+(Halmstad-XC plan, sections Event counters and Clocks and modes).
+
+The counts rely on the domain's reset reaching every count flop and the
+alive flop within one hclk cycle (4 ns) of each other. The reset nets are
+buffered trees from the reset synchronizers, whose spread is far below that,
+but no check of the project measures it. None of these cases can be shown in
+a zero-delay simulation, so they rest on reasoning, and the bench checks only
+that the counts, GRID and PORT_STATUS read their reset values after each
+reset.
 
 Typical-only macro view
 =======================

@@ -27,7 +27,7 @@ package halmstad_xc_model;
   localparam logic [11:0] REG_CONFLICT_COUNT = 12'h4C0;
   localparam logic [11:0] REG_UNDERRUN_COUNT = 12'h4E0;
   localparam logic [11:0] REG_SLIP_COUNT = 12'h500;
-  localparam logic [31:0] ID_VALUE = 32'h4858_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4858_0002;
 
   localparam int STATUS_ACTIVE_IDX = 0;
   localparam int STATUS_SWAP_PENDING = 1;
@@ -79,6 +79,17 @@ package halmstad_xc_model;
 
   function automatic logic [31:0] crc_final(logic [31:0] crc);
     return crc ^ 32'hFFFF_FFFF;
+  endfunction
+
+  // saturating event counters
+  localparam int COUNT_MAX = 65535;
+
+  function automatic int counter_value(int events);
+    return events > COUNT_MAX ? COUNT_MAX : events;
+  endfunction
+
+  function automatic bit counter_moves(int events_before, int events_after);
+    return counter_value(events_before) != counter_value(events_after);
   endfunction
 
   function automatic int clamp_capacity(int capacity);
@@ -191,14 +202,15 @@ package halmstad_xc_model;
       return clamp_capacity(capacity[out]);
     endfunction
 
-    function bit requests(int out, int slot);
+    // an entry that reads a blocked port makes no request
+    function bit requests(int out, int slot, logic [PORTS-1:0] blocked = '0);
       entry_t e;
       e = entry(out, slot);
-      return e.enable && slot < active_capacity(out);
+      return e.enable && slot < active_capacity(out) && !blocked[e.port];
     endfunction
 
     // a bank serves its two lowest-numbered requesting outputs, the rest lose
-    function void serve(int slot, output bit lost [PORTS], output int conflicts [PORTS]);
+    function void serve(int slot, output bit lost [PORTS], output int conflicts [PORTS], input logic [PORTS-1:0] blocked = '0);
       int served [PORTS];
       entry_t e;
       foreach (served[b]) begin
@@ -207,7 +219,7 @@ package halmstad_xc_model;
       end
       for (int out = 0; out < PORTS; out++) begin
         lost[out] = 0;
-        if (requests(out, slot)) begin
+        if (requests(out, slot, blocked)) begin
           e = entry(out, slot);
           if (served[e.port] == 2) begin
             lost[out] = 1;
@@ -219,12 +231,12 @@ package halmstad_xc_model;
       end
     endfunction
 
-    function void conflicts_per_grid(output int count [PORTS]);
+    function void conflicts_per_grid(output int count [PORTS], input logic [PORTS-1:0] blocked = '0);
       bit lost [PORTS];
       int conflicts [PORTS];
       foreach (count[b]) count[b] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        serve(slot, lost, conflicts);
+        serve(slot, lost, conflicts, blocked);
         foreach (count[b]) count[b] += conflicts[b];
       end
     endfunction
@@ -349,14 +361,21 @@ package halmstad_xc_model;
     longint release_low [PORTS][$];
     longint release_high [PORTS][$];
     longint release_grid [PORTS][$];
+    longint block_grid [PORTS][$];
+    longint block_early [PORTS][$];
 
     function new(logic [15:0] salt);
       this.salt = salt;
       new_epoch();
     endfunction
 
-    // a rad reset restarts the timer and quarantines every port
+    // A rad reset restarts the timer and quarantines every port. A port that a
+    // swap has blocked stays blocked, since only a release ends the block.
     function void new_epoch();
+      logic [PORTS-1:0] blocked;
+      blocked = '0;
+      for (int p = 0; p < PORTS; p++)
+        if (block_grid[p].size() > 0 && quarantined(p) && block_grid[p][block_grid[p].size() - 1] != FOREVER) blocked[p] = 1'b1;
       timed = 0;
       timer_base = 0;
       for (int p = 0; p < PORTS; p++) begin
@@ -366,10 +385,14 @@ package halmstad_xc_model;
         release_low[p].delete();
         release_high[p].delete();
         release_grid[p].delete();
+        block_grid[p].delete();
+        block_early[p].delete();
         quarantine_from[p].push_back(-FOREVER);
         release_low[p].push_back(FOREVER);
         release_high[p].push_back(FOREVER);
         release_grid[p].push_back(FOREVER);
+        block_grid[p].push_back(blocked[p] ? -FOREVER : FOREVER);
+        block_early[p].push_back(blocked[p] ? -FOREVER : FOREVER);
       end
     endfunction
 
@@ -399,6 +422,8 @@ package halmstad_xc_model;
         release_low[port].push_back(FOREVER);
         release_high[port].push_back(FOREVER);
         release_grid[port].push_back(FOREVER);
+        block_grid[port].push_back(FOREVER);
+        block_early[port].push_back(FOREVER);
       end
     endfunction
 
@@ -415,14 +440,26 @@ package halmstad_xc_model;
       return release_low[port][release_low[port].size() - 1] == FOREVER;
     endfunction
 
-    // A completed swap releases a port only if the port's offset equals the
-    // standby offset carried by the swap. The release reaches the ports within
-    // a few slot times of the grid boundary, so a source word written there
-    // may go either way.
+    // A completed swap blocks every port that is quarantined when it applies,
+    // and then releases a port only if the port's offset equals the standby
+    // offset carried by the swap. A quarantine caused by a start word before
+    // grid G always blocks the port, and one caused in the first three slot
+    // times of G may. The release reaches the ports within a few slot times
+    // of the grid boundary, so a source word written there may go either way.
     function void release_quarantine(longint grid, int offset [PORTS], bit settled = 1'b1);
       longint begin_cycle;
       int last;
       begin_cycle = timer_base + 64 * grid;
+      for (int p = 0; p < PORTS; p++) begin
+        last = quarantine_from[p].size() - 1;
+        if (release_low[p][last] != FOREVER) continue;
+        if (quarantine_from[p][last] < begin_cycle) begin
+          if (block_grid[p][last] == FOREVER) block_grid[p][last] = grid;
+          if (block_early[p][last] == FOREVER) block_early[p][last] = grid;
+        end else if (quarantine_from[p][last] < begin_cycle + 3) begin
+          if (block_early[p][last] == FOREVER) block_early[p][last] = grid;
+        end
+      end
       for (int p = 0; p < PORTS; p++) begin
         last = quarantine_from[p].size() - 1;
         if (release_low[p][last] != FOREVER || quarantine_from[p][last] >= begin_cycle) continue;
@@ -447,14 +484,31 @@ package halmstad_xc_model;
       end
     endfunction
 
-    // A swap that releases a port brings a table made for its new offset. The
-    // port's grids from before the quarantine were made at the old offset and
-    // may already have been sent under the old table, so from the releasing
-    // grid on they must never leave again.
-    function bit before_release(int port, longint cycle, longint grid);
-      foreach (quarantine_from[port][i])
-        if (cycle < quarantine_from[port][i] && release_grid[port][i] <= grid) return 1'b1;
-      return 1'b0;
+    // Words from before a quarantine may have left under the table that was
+    // active then, so from the first swap that blocks the port they never
+    // leave again, whether or not that swap releases it.
+    function word_kind_t block_state(int port, longint cycle, longint grid);
+      word_kind_t state;
+      state = WORD_VALID;
+      foreach (quarantine_from[port][i]) begin
+        if (cycle >= quarantine_from[port][i]) continue;
+        if (block_grid[port][i] <= grid) return WORD_IDLE;
+        if (block_early[port][i] <= grid) state = WORD_EITHER;
+      end
+      return state;
+    endfunction
+
+    // Ports blocked for the whole of a grid. The block ends at the release,
+    // a few slot times into the swap's grid, which is taken here as the start
+    // of that grid, so a table that reads a released port three times in its
+    // first slots gives an inexact conflict count.
+    function logic [PORTS-1:0] blocked_ports(longint grid);
+      logic [PORTS-1:0] blocked;
+      blocked = '0;
+      for (int p = 0; p < PORTS; p++)
+        foreach (block_grid[p][i])
+          if (block_grid[p][i] <= grid && release_grid[p][i] > grid) blocked[p] = 1'b1;
+      return blocked;
     endfunction
 
     function word_kind_t quarantine_state(int port, longint cycle);
@@ -474,6 +528,8 @@ package halmstad_xc_model;
       int conflicts [PORTS];
       xc_port_grid source;
       longint source_grid;
+      logic [PORTS-1:0] blocked;
+      word_kind_t block;
       word_kind_t state;
       result.kind = WORD_IDLE;
       result.data = '0;
@@ -481,8 +537,9 @@ package halmstad_xc_model;
       result.slot = -1;
       result.seq = -1;
       result.cycle = 0;
-      if (!map.requests(out, slot)) return result;
-      map.serve(slot, lost, conflicts);
+      blocked = blocked_ports(grid);
+      if (!map.requests(out, slot, blocked)) return result;
+      map.serve(slot, lost, conflicts, blocked);
       if (lost[out]) return result;
       e = map.entry(out, slot);
       source_grid = grid - (e.phase ? 1 : 2);
@@ -494,11 +551,13 @@ package halmstad_xc_model;
       result.cycle = source.start_cycle + e.slot;
       result.data = make_word(salt, e.port, e.slot, source.seq);
       if (!source.locked || !source.sent_valid[e.slot] || e.slot >= clamp_capacity(source.capacity)) return result;
-      if (before_release(e.port, result.cycle, grid)) return result;
+      block = block_state(e.port, result.cycle, grid);
+      if (block == WORD_IDLE) return result;
       state = quarantine_state(e.port, result.cycle);
       if (state == WORD_IDLE) return result;
       result.kind = state;
       if (state == WORD_VALID && source.relock && e.slot == 0) result.kind = WORD_EITHER;
+      if (block == WORD_EITHER) result.kind = WORD_EITHER;
       return result;
     endfunction
   endclass

@@ -327,7 +327,6 @@ module halmstad_xc_tb;
 
   function automatic void make_active(xc_map map);
     active_map = map;
-    active_map.conflicts_per_grid(conflicts_now);
   endfunction
 
   // a rad reset starts a new timer epoch
@@ -477,6 +476,7 @@ module halmstad_xc_tb;
     out_slot = 0;
     out_start_cycle = rad_cycle;
     grids_seen++;
+    active_map.conflicts_per_grid(conflicts_now, model.blocked_ports(out_grid));
     foreach (conflicts_expected[b]) conflicts_expected[b] += conflicts_now[b];
 
     // throughput over whole grids
@@ -1009,28 +1009,28 @@ module halmstad_xc_tb;
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++) begin
       ahb_read(REG_CRC_ERR_COUNT + 12'(4 * p), value);
-      if (int'(value[15:0]) != crc_errors_expected[p])
-        fail($sformatf("CRC_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], crc_errors_expected[p]));
+      if (int'(value[15:0]) != counter_value(crc_errors_expected[p]))
+        fail($sformatf("CRC_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], counter_value(crc_errors_expected[p])));
       ahb_read(REG_ALIGN_ERR_COUNT + 12'(4 * p), value);
-      if (align_at_least[p] && int'(value[15:0]) < align_errors_expected[p])
-        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected at least %0d", p, value[15:0], align_errors_expected[p]));
-      if (!align_at_least[p] && int'(value[15:0]) != align_errors_expected[p])
-        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], align_errors_expected[p]));
+      if (align_at_least[p] && int'(value[15:0]) < counter_value(align_errors_expected[p]))
+        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected at least %0d", p, value[15:0], counter_value(align_errors_expected[p])));
+      if (!align_at_least[p] && int'(value[15:0]) != counter_value(align_errors_expected[p]))
+        fail($sformatf("ALIGN_ERR_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], counter_value(align_errors_expected[p])));
       if (!underrun_unknown) begin
         ahb_read(REG_UNDERRUN_COUNT + 12'(4 * p), value);
-        if (int'(value[15:0]) != underrun_grids[p])
-          fail($sformatf("UNDERRUN_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], underrun_grids[p]));
+        if (int'(value[15:0]) != counter_value(underrun_grids[p]))
+          fail($sformatf("UNDERRUN_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], counter_value(underrun_grids[p])));
       end
       if (check_conflicts) begin
         ahb_read(REG_CONFLICT_COUNT + 12'(4 * p), value);
-        if (int'(value[15:0]) != conflicts_expected[p])
-          fail($sformatf("CONFLICT_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], conflicts_expected[p]));
+        if (int'(value[15:0]) != counter_value(conflicts_expected[p]))
+          fail($sformatf("CONFLICT_COUNT[%0d] reads %0d, expected %0d", p, value[15:0], counter_value(conflicts_expected[p])));
       end
     end
     if (check_slips) begin
       ahb_read(REG_SLIP_COUNT, value);
-      if (int'(value[15:0]) != skipped_grids)
-        fail($sformatf("SLIP_COUNT reads %0d, expected %0d", value[15:0], skipped_grids));
+      if (int'(value[15:0]) != counter_value(skipped_grids))
+        fail($sformatf("SLIP_COUNT reads %0d, expected %0d", value[15:0], counter_value(skipped_grids)));
     end
   endtask
 
@@ -2264,6 +2264,17 @@ module halmstad_xc_tb;
     wait_rad(4);
     if (ahb_irq) fail("ahb_irq high after CRC_ERR was cleared");
 
+    // one crc error on each of the other ports
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 2) continue;
+      port_bad_crc[p] = 1'b1;
+      crc_errors_expected[p] = 1;
+    end
+    wait_grids(3);
+    check_counters(1'b0, 1'b0);
+    check_irq(8'h04, 8'hFF, "after a CRC error on every other port");
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0004);
+
     // missing grid start at an unchanged offset, on each port alone
     for (int p = 0; p < PORTS; p++) begin
       port_skip_start[p] = 1'b1;
@@ -2457,6 +2468,85 @@ module halmstad_xc_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // Outputs 0 to 2 read one bank and outputs 3 to 5 another in every slot, so
+  // each of the two conflict counters takes one event a slot time and passes
+  // 0xFFFF after about 1,024 grids.
+  task automatic counter_saturation();
+    int capacity [PORTS];
+    xc_map map;
+    xc_map clean;
+    logic [31:0] value;
+    int banks [2];
+    int bank;
+    int lead;
+    int trail;
+    int at_clear [PORTS];
+    bit moved;
+
+    banks[0] = rng.below(PORTS);
+    banks[1] = (banks[0] + 1 + rng.below(PORTS - 1)) % PORTS;
+    fill_capacity(capacity, FULL_CAPACITY);
+    map = new_table("saturating", capacity);
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (o < 6) begin
+          bank = banks[o / 3];
+        end else begin
+          do bank = rng.below(PORTS); while (bank == banks[0] || bank == banks[1]);
+        end
+        map.set_entry(o, j, source_entry(rng, port_offset, bank, pick_source_slot(rng, port_offset[bank])));
+      end
+    end
+    step_capacity(map);
+    if (map.rule_break(port_offset, 1'b1) != "") fail({"bench: saturating table ", map.rule_break(port_offset, 1'b1)});
+    note($sformatf("banks %0d and %0d read three times in every slot", banks[0], banks[1]));
+    ahb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CONFLICT);
+    swap_now(map, 2);
+    lead = conflicts_expected[banks[0]] >= conflicts_expected[banks[1]] ? banks[0] : banks[1];
+    trail = lead == banks[0] ? banks[1] : banks[0];
+
+    // counting, three grids short of 0xFFFF
+    wait_grids((COUNT_MAX - conflicts_expected[lead]) / SLOTS - 3);
+    ahb_read(REG_CONFLICT_COUNT + 12'(4 * lead), value);
+    if (int'(value[15:0]) > conflicts_expected[lead] || int'(value[15:0]) + 2 * SLOTS < conflicts_expected[lead])
+      fail($sformatf("CONFLICT_COUNT[%0d] reads %0d, expected %0d less up to two grids", lead, value[15:0], conflicts_expected[lead]));
+    ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_CONFLICT);
+    wait_grids(1);
+    check_irq(8'h01, 8'h01, "one grid before the conflict counters reach 0xFFFF");
+
+    // held at 0xFFFF, three grids past the 65,536th event
+    wait_grids((COUNT_MAX + 1 + 3 * SLOTS - conflicts_expected[trail] + SLOTS - 1) / SLOTS);
+    foreach (banks[i])
+      ahb_expect_value(REG_CONFLICT_COUNT + 12'(4 * banks[i]), 32'hFFFF_FFFF, 32'h0000_FFFF, $sformatf("CONFLICT_COUNT[%0d] past 65,535 conflicts", banks[i]));
+
+    // no interrupt from a held count
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    at_clear = conflicts_expected;
+    wait_grids(4);
+    moved = 1'b0;
+    foreach (at_clear[b]) moved |= counter_moves(at_clear[b], conflicts_expected[b]);
+    check_irq(8'(moved), 8'h01, "while the conflict counters hold at 0xFFFF");
+    if (ahb_irq != moved) fail($sformatf("ahb_irq %b with conflicts at a held count and only CONFLICT enabled", ahb_irq));
+    foreach (banks[i])
+      ahb_expect_value(REG_CONFLICT_COUNT + 12'(4 * banks[i]), 32'hFFFF_FFFF, 32'h0000_FFFF, $sformatf("CONFLICT_COUNT[%0d] after four more grids of conflicts", banks[i]));
+    ahb_write(REG_IRQ_ENABLE, 32'hFF);
+
+    clean = new_table("clean after saturation", capacity);
+    step_capacity(clean);
+    swap_now(clean, 2);
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
+
+    // only the core reset clears them, and the fall to zero sets CONFLICT
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    core_reset(10);
+    foreach (conflicts_expected[b]) conflicts_expected[b] = 0;
+    skipped_grids = 0;
+    wait_grids(2);
+    check_irq(8'h01, 8'h01, "after a core reset cleared the saturated conflict counters");
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // Start words and truncated grids around a change of offset, and a swap
   // that releases a port in the grid after it moved. The table entries that
   // read ports 1 to 3 are placed by hand so that each port's old words are read
@@ -2581,6 +2671,7 @@ module halmstad_xc_tb;
     start_cycle = model.timer_base + 64 * swap_grid + 12;
     port_next_start[6] = start_cycle;
     port_sending[6] = 1'b1;
+    port_offset[6] = 12;
     wait_output_grid(swap_grid);
     model.quarantine(6, start_cycle);
     finish_swap();
@@ -2588,6 +2679,299 @@ module halmstad_xc_tb;
     check_irq(8'h80, 8'h80, "after port 6 locked for the first time just after its release");
     ahb_expect_value(REG_PORT_STATUS + 12'h18, 32'h33F, 32'h300 | 32'd12, "PORT_STATUS[6] after its first start");
     wait_grids(2);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Every cause sets QUARANTINE, also on a port that is quarantined already:
+  // a start at another offset, a second restart, a lock at a third offset
+  // after missed starts, and the first start word after a rad reset.
+  task automatic quarantine_causes();
+    xc_map quiet;
+    xc_map fresh;
+    int port;
+    int first;
+    int offset;
+    int tries;
+    longint start_cycle;
+    longint latest;
+    logic [31:0] value;
+
+    port = rng.below(PORTS);
+    quiet = active_map.copy("without the restarting port");
+    drop_source(quiet, port);
+    quiet.offset = port_offset;
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    wait_grids(1);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    check_irq(8'h00, 8'hFF, "with every port released");
+    offset = port_offset[port];
+    note($sformatf("port %0d at offset %0d restarts at offsets %0d, %0d and %0d", port, offset,
+                   (offset + 17) % SLOTS, (offset + 40) % SLOTS, (offset + 3) % SLOTS));
+
+    // a start 17 slots late
+    move_port(port, (offset + 17) % SLOTS, 1'b1, start_cycle);
+    wait_cycle(start_cycle + 2 * SLOTS);
+    check_irq(8'h88, 8'hFF, $sformatf("after port %0d started 17 slots late", port));
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // another offset while quarantined
+    move_port(port, (offset + 40) % SLOTS, 1'b0, start_cycle);
+    wait_cycle(start_cycle + 2 * SLOTS);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h33F, 32'h300 | 32'((offset + 40) % SLOTS),
+                     $sformatf("PORT_STATUS[%0d] after a restart while quarantined", port));
+    check_irq(8'h88, 8'hFF, $sformatf("after quarantined port %0d restarted", port));
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+    // two grids without a start, then a lock 27 slots after the second missed one
+    do @(negedge clk_rad); while (port_next_start[port] - rad_cycle < 8);
+    start_cycle = port_next_start[port] + 2 * SLOTS + 27;
+    note($sformatf("port %0d misses two starts and locks again at timer grid %0d", port, model.timer_grid(start_cycle)));
+    port_sending[port] = 1'b0;
+    wait_cycle(port_next_start[port] + SLOTS + 1);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h100, 32'h0, $sformatf("PORT_STATUS[%0d].LOCKED after a missed start", port));
+    port_next_start[port] = start_cycle;
+    port_sending[port] = 1'b1;
+    model.quarantine(port, start_cycle);
+    align_errors_expected[port]++;
+    port_offset[port] = (offset + 3) % SLOTS;
+    wait_cycle(start_cycle + 2 * SLOTS);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h33F, 32'h300 | 32'(port_offset[port]),
+                     $sformatf("PORT_STATUS[%0d] after it locked again", port));
+    check_irq(8'h88, 8'hFF, $sformatf("after quarantined port %0d locked again at another offset", port));
+    check_counters(1'b1, 1'b1);
+
+    // Every sender stops at the rad reset, so that IRQ_STATUS can be cleared
+    // before the first start word.
+    note("rst_rad_n with every sender stopped");
+    @(posedge clk_rad);
+    #0.5;
+    rst_rad_n = 1'b0;
+    rad_reset_seen();
+    foreach (port_sending[p]) port_sending[p] = 1'b0;
+    foreach (underrun_grids[o]) underrun_grids[o] = 0;
+    foreach (crc_errors_expected[p]) crc_errors_expected[p] = 0;
+    foreach (align_errors_expected[p]) align_errors_expected[p] = 0;
+    wait_rad(6);
+    @(posedge clk_rad);
+    #0.4;
+    rst_rad_n = 1'b1;
+    rad_release_cycle = rad_cycle;
+    tries = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      tries++;
+    end while (value[STATUS_RAD_RESET] && tries < 100);
+    if (value[STATUS_RAD_RESET]) fail("RAD_RESET never clears after a rad reset");
+    wait_rad(16);
+    check_irq(8'h80, 8'h80, "after a rad reset");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    wait_rad(SLOTS);
+    check_irq(8'h00, 8'hFF, "after a rad reset, before any start word");
+
+    // first start words, on one port and then on the other seven
+    first = rng.below(PORTS);
+    start_cycle = rad_cycle + 8 + rng.below(SLOTS);
+    port_next_start[first] = start_cycle;
+    port_sending[first] = 1'b1;
+    wait_cycle(start_cycle + 2 * SLOTS);
+    check_irq(8'h80, 8'hFF, $sformatf("after the first start word on port %0d since the rad reset", first));
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    latest = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == first) continue;
+      port_next_start[p] = rad_cycle + 8 + rng.below(SLOTS);
+      port_sending[p] = 1'b1;
+      if (port_next_start[p] > latest) latest = port_next_start[p];
+    end
+    wait_cycle(latest + 2 * SLOTS);
+    check_irq(8'h80, 8'hFF, "after the first start word on the other ports since the rad reset");
+
+    synchronize();
+    fresh = new_table("after the first start words", active_map.capacity);
+    step_capacity(fresh);
+    swap_now(fresh, 2);
+    wait_grids(2);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // a table made for the port's present offset releases it
+  task automatic release_port(int port, string name);
+    xc_map settled;
+    settled = active_map.copy(name);
+    drop_source(settled, port);
+    for (int j = 0; j < 8; j++)
+      place_source(settled, rng, port_offset, rng.below(PORTS), rng.below(SLOTS), port, pick_source_slot(rng, port_offset[port]));
+    settled.offset = port_offset;
+    step_capacity(settled);
+    swap_now(settled, 2);
+    wait_grids(2);
+  endtask
+
+  // Table A sends port slot 30 (t = 40, PHASE 1) on output slot 3. Table B,
+  // made for offset 45, reads it with PHASE 0 on output slot 4 and reads the
+  // port three times in one slot. The port restarts at 45 and at 60 in grid
+  // G - 1, so the swap at G blocks it without a release. The slot 30 word of
+  // its grid from G - 2 leaves once, in grid G - 1, and no conflict is counted.
+  task automatic blocked_without_release(int port);
+    xc_map first;
+    xc_map blocking;
+    int offsets [PORTS];
+    int out;
+    int slot;
+    int readers;
+    longint start_cycle;
+    longint grid;
+
+    out = rng.below(PORTS);
+    first = active_map.copy("slot 30 at offset 10");
+    place_source(first, rng, port_offset, out, 3, port, 30);
+    first.offset = port_offset;
+    step_capacity(first);
+    swap_now(first, 2);
+
+    offsets = port_offset;
+    offsets[port] = 45;
+    blocking = first.copy("slot 30 at offset 45");
+    drop_source(blocking, port);
+    place_source(blocking, rng, offsets, out, 4, port, 30);
+    slot = rng.range(8, SLOTS - 1);
+    readers = 0;
+    for (int o = 0; o < PORTS && readers < 3; o++) begin
+      if (o == out) continue;
+      blocking.set_entry(o, slot, source_entry(rng, offsets, port, pick_source_slot(rng, offsets[port])));
+      readers++;
+    end
+    blocking.offset = offsets;
+    step_capacity(blocking);
+    if (blocking.rule_break(offsets, 1'b1) != "") fail({"bench: ", blocking.rule_break(offsets, 1'b1)});
+    load_config(blocking);
+    wait_timer_slot(8);
+    request_swap(blocking, timer_now() + 3, 1'b1);
+    grid = swap_grid;
+    note($sformatf("output %0d reads port %0d slot 30 in slot 3 of table A and slot 4 of table B, swap at grid %0d, three readers in slot %0d",
+                   out, port, grid, slot));
+
+    wait_cycle(model.timer_base + 64 * (grid - 1) + 12);
+    move_port(port, 45, 1'b0, start_cycle);
+    wait_cycle(start_cycle + 2);
+    move_port(port, 60, 1'b0, start_cycle);
+    if (model.timer_grid(start_cycle) != grid - 1) fail("bench: the second restart is not in the grid before the swap");
+    finish_swap();
+    wait_grids(2);
+    release_port(port, "port at 60");
+  endtask
+
+  // Output p slots 0 to 11 read port p slots 63 down to 52 with PHASE 0 in a
+  // table for offset k. The sender restarts at k + 32 in grid G - 1, and the
+  // swap at G blocks the port without a release, so none of its words from
+  // the grid that began in G - 2 leaves.
+  task automatic blocked_cut_grid(int port);
+    xc_map cutting;
+    int offset;
+    longint start_cycle;
+    longint grid;
+
+    offset = port_offset[port];
+    cutting = active_map.copy("slots 63 to 52 first");
+    for (int j = 0; j < 12; j++) place_source(cutting, rng, port_offset, port, j, port, SLOTS - 1 - j);
+    cutting.offset = port_offset;
+    step_capacity(cutting);
+    if (cutting.rule_break(port_offset, 1'b0) != "") fail({"bench: ", cutting.rule_break(port_offset, 1'b0)});
+    load_config(cutting);
+    wait_timer_slot(8);
+    request_swap(cutting, timer_now() + 2, 1'b1);
+    grid = swap_grid;
+    note($sformatf("output %0d reads port %0d slots 63 to 52 at offset %0d from grid %0d, and the port restarts at %0d in grid %0d",
+                   port, port, offset, grid, offset + 32, grid - 1));
+
+    wait_cycle(model.timer_base + 64 * (grid - 1) + offset + 1);
+    move_port(port, offset + 32, 1'b0, start_cycle);
+    if (model.timer_grid(start_cycle) != grid - 1) fail("bench: the restart is not in the grid before the swap");
+    finish_swap();
+    wait_grids(2);
+    release_port(port, "port at k + 32");
+  endtask
+
+  // Table A sends port slot 30 (PHASE 1) on output slot 3 and table B, made
+  // for offset 40 to 60, reads it with PHASE 0 on output slots 0 to 3. The
+  // sender restarts at the new offset in grid G - 1, so the swap at G releases
+  // the port. The slot 30 word of its grid from G - 2 leaves once, in G - 1.
+  task automatic blocked_until_release(int port);
+    xc_map first;
+    xc_map releasing;
+    int offsets [PORTS];
+    int out;
+    int moved;
+    longint start_cycle;
+    longint grid;
+
+    out = rng.below(PORTS);
+    moved = rng.range(40, 60);
+    first = active_map.copy("slot 30 at offset 10 again");
+    place_source(first, rng, port_offset, out, 3, port, 30);
+    first.offset = port_offset;
+    step_capacity(first);
+    swap_now(first, 2);
+
+    offsets = port_offset;
+    offsets[port] = moved;
+    releasing = first.copy("slot 30 at the new offset");
+    drop_source(releasing, port);
+    for (int j = 0; j < 4; j++) place_source(releasing, rng, offsets, out, j, port, 30);
+    releasing.offset = offsets;
+    step_capacity(releasing);
+    if (releasing.rule_break(offsets, 1'b0) != "") fail({"bench: ", releasing.rule_break(offsets, 1'b0)});
+    load_config(releasing);
+    wait_timer_slot(8);
+    request_swap(releasing, timer_now() + 2, 1'b1);
+    grid = swap_grid;
+    note($sformatf("output %0d reads port %0d slot 30 in slot 3 of table A and slots 0 to 3 of table B, and the port restarts at %0d in grid %0d",
+                   out, port, moved, grid - 1));
+
+    wait_cycle(model.timer_base + 64 * (grid - 1) + 12);
+    move_port(port, moved, 1'b0, start_cycle);
+    if (model.timer_grid(start_cycle) != grid - 1) fail("bench: the restart is not in the grid before the swap");
+    finish_swap();
+    wait_grids(2);
+  endtask
+
+  // Two ports go to offset 10 and one to an offset from 18 to 31, where slots
+  // 52 to 63 have t of 70 or more, while no table reads them.
+  task automatic blocked_sources();
+    int ports [3];
+    int targets [3];
+    xc_map quiet;
+    xc_map settled;
+    longint start_cycle;
+    longint latest;
+
+    ports[0] = rng.below(PORTS);
+    do ports[1] = rng.below(PORTS); while (ports[1] == ports[0]);
+    do ports[2] = rng.below(PORTS); while (ports[2] == ports[0] || ports[2] == ports[1]);
+    targets[0] = 10;
+    targets[1] = rng.range(18, 31);
+    targets[2] = 10;
+    quiet = active_map.copy("without the moving ports");
+    foreach (ports[i]) drop_source(quiet, ports[i]);
+    quiet.offset = port_offset;
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    latest = 0;
+    foreach (ports[i]) begin
+      if (port_offset[ports[i]] == targets[i]) continue;
+      move_port(ports[i], targets[i], (port_offset[ports[i]] - targets[i] + SLOTS) % SLOTS > 60, start_cycle);
+      if (start_cycle > latest) latest = start_cycle;
+    end
+    wait_cycle(latest + 8);
+    settled = new_table("ports at their case offsets", active_map.capacity);
+    step_capacity(settled);
+    swap_now(settled, 2);
+    wait_grids(2);
+
+    blocked_without_release(ports[0]);
+    blocked_cut_grid(ports[1]);
+    blocked_until_release(ports[2]);
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -2685,8 +3069,10 @@ module halmstad_xc_tb;
   initial begin
     wait (run_ready);
     if (test_name == "errors") begin
+      watchdog_us = 200.0;
       run_errors();
       restart_every_port();
+      counter_saturation();
       run_finished = 1'b1;
     end
   end
@@ -2694,8 +3080,11 @@ module halmstad_xc_tb;
   initial begin
     wait (run_ready);
     if (test_name == "quarantine") begin
+      watchdog_us = 60.0;
       run_quarantine();
       undone_release();
+      blocked_sources();
+      quarantine_causes();
       run_finished = 1'b1;
     end
   end
