@@ -30,6 +30,19 @@ proc estimate_global {congestion} {
     }
 }
 
+# The same error can come when an incremental route ends, after the
+# schedule steps have removed buffers.
+proc end_incremental {congestion} {
+    if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+        if {![string match *EST-0104* $message]} {
+            error $message
+        }
+        puts "groute: $message at the end of an incremental route, routing globally again in full"
+        global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion
+    }
+    estimate_global $congestion
+}
+
 # later passes take the routes from the database
 estimate_global $congestion
 slack_summary $summary "$mode mode, global route parasitics, before repair"
@@ -51,11 +64,13 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
         set errors [schedule_errors $entries]
         global_route -start_incremental
         set edits [schedule_round $entries $errors $::env(GROUTE_SCHEDULE_TOLERANCE) gdelay $log]
-        if {$edits} {
-            detailed_placement
+        if {$edits && [catch {detailed_placement} message]} {
+            if {![string match *EST-0104* $message]} {
+                error $message
+            }
+            puts "groute: $message after the legalization of the schedule steps"
         }
-        global_route -end_incremental -congestion_report_file $congestion
-        estimate_global $congestion
+        end_incremental $congestion
         if {!$edits} {
             break
         }
@@ -72,9 +87,7 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-
-estimate_global $congestion
+end_incremental $congestion
 slack_summary $summary "$mode mode, global route parasitics, after repair"
 if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_checks.txt

@@ -164,7 +164,7 @@ module halmstad_xc (
     wire [7:0]   port_locked;
     wire [7:0]   port_quarantined;
     wire [7:0]   port_stale;
-    wire [7:0]   port_quarantine_toggle;
+    wire [15:0]  port_quarantine_count;
     wire [127:0] crc_err_gray;
     wire [127:0] align_err_gray;
 
@@ -197,7 +197,7 @@ module halmstad_xc (
                 .locked           (port_locked[port]),
                 .quarantined      (port_quarantined[port]),
                 .stale            (port_stale[port]),
-                .quarantine_toggle (port_quarantine_toggle[port]),
+                .quarantine_count (port_quarantine_count[2*port +: 2]),
                 .crc_err_gray     (crc_err_gray[16*port +: 16]),
                 .align_err_gray   (align_err_gray[16*port +: 16])
             );
@@ -333,7 +333,7 @@ module halmstad_xc (
         .port_locked            (port_locked),
         .port_quarantined       (port_quarantined),
         .port_stale             (port_stale),
-        .port_quarantine_toggle (port_quarantine_toggle),
+        .port_quarantine_count  (port_quarantine_count),
         .source_blocked         (source_blocked),
         .crc_err_gray           (crc_err_gray),
         .align_err_gray         (align_err_gray),

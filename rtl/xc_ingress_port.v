@@ -23,7 +23,7 @@ module xc_ingress_port (
     output wire        locked,
     output wire        quarantined,
     output wire        stale,
-    output wire        quarantine_toggle,
+    output wire [1:0]  quarantine_count,
     output wire [15:0] crc_err_gray,
     output wire [15:0] align_err_gray
 );
@@ -123,14 +123,16 @@ module xc_ingress_port (
         end
     end
 
-    // quarantine causes for the QUARANTINE bit, one toggle each
-    reg quarantine_toggle_q;
+    // quarantine causes for the QUARANTINE bit, counted modulo 4 in Gray code
+    // Causes can come in consecutive clk_rad cycles, and at most three fit
+    // between two hclk samples, so each sample that follows a cause differs.
+    reg [1:0] quarantine_count_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            quarantine_toggle_q <= 1'b0;
+            quarantine_count_q <= 2'b00;
         end else if (quarantine_set | withdrawn) begin
-            quarantine_toggle_q <= !quarantine_toggle_q;
+            quarantine_count_q <= {quarantine_count_q[0], !quarantine_count_q[1]};
         end
     end
 
@@ -261,6 +263,6 @@ module xc_ingress_port (
     assign locked = locked_q;
     assign quarantined = quarantined_q;
     assign stale = stale_q;
-    assign quarantine_toggle = quarantine_toggle_q;
+    assign quarantine_count = quarantine_count_q;
 
 endmodule

@@ -52,19 +52,19 @@ module xc_status_rad (
         end
     end
 
-    // Alive stays low for three edges after the reset ends, so hclk sees every
-    // rad reset, however short, for longer than one of its cycles.
-    reg [1:0] alive_count_q;
+    // Alive stays low for seven edges after the reset ends, so hclk sees every
+    // rad reset, however short, for more than two of its cycles.
+    reg [2:0] alive_count_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            alive_count_q <= 2'd0;
+            alive_count_q <= 3'd0;
             alive_q <= 1'b0;
         end else begin
-            if (alive_count_q != 2'd3) begin
-                alive_count_q <= alive_count_q + 2'd1;
+            if (alive_count_q != 3'd7) begin
+                alive_count_q <= alive_count_q + 3'd1;
             end
-            alive_q <= alive_count_q == 2'd3;
+            alive_q <= alive_count_q == 3'd7;
         end
     end
 

@@ -4,7 +4,7 @@ module xc_status_sync (
     input  wire [15:0]  grid_gray,
     input  wire         rad_alive,
     input  wire         core_alive,
-    input  wire [7:0]   quarantine_toggle,
+    input  wire [15:0]  quarantine_count,
     input  wire         snapshot_ack,
     input  wire [63:0]  snapshot,
     input  wire [127:0] crc_err_gray,
@@ -170,9 +170,31 @@ module xc_status_sync (
         .q     (ack_seen)
     );
 
+    // A rad reset moves the answer level as if it answered, and a snapshot
+    // load on the rad side that meets the reset can hold a mix. Each take is
+    // therefore kept only if the rad reset level, sampled a cycle after the
+    // answer, still shows no reset.
+    reg        snapshot_staged_q;
+    reg [63:0] snapshot_stage_q;
+
     wire snapshot_take = refilled & (ack_seen == snapshot_req_q);
-    wire status_load = !rad_alive_seen | snapshot_take;
-    wire [63:0] status_next = rad_alive_seen ? snapshot : RESET_SNAPSHOT;
+    wire snapshot_commit = snapshot_staged_q & rad_alive_seen;
+    wire status_load = !rad_alive_seen | snapshot_commit;
+    wire [63:0] status_next = rad_alive_seen ? snapshot_stage_q : RESET_SNAPSHOT;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot_staged_q <= 1'b0;
+        end else begin
+            snapshot_staged_q <= snapshot_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (snapshot_take) begin
+            snapshot_stage_q <= snapshot;
+        end
+    end
 
     // The request stays up while the rad domain is in reset, whose answer
     // level restarts at 0, so the first snapshot taken after the reset is new.
@@ -202,23 +224,23 @@ module xc_status_sync (
         if (!rst_n) begin
             first_snapshot_q <= 1'b0;
             port_status_valid_q <= 1'b0;
-        end else if (snapshot_take) begin
+        end else if (snapshot_commit) begin
             first_snapshot_q <= 1'b1;
             port_status_valid_q <= first_snapshot_q;
         end
     end
 
-    // each quarantine cause on a port toggles its own level
-    wire [7:0] toggle_seen;
-    reg  [7:0] toggle_last_q;
+    // each port counts its quarantine causes in a 2-bit Gray code
+    wire [15:0] cause_seen;
+    reg  [15:0] cause_last_q;
 
     xc_sync #(
-        .WIDTH (8)
-    ) u_quarantine_toggle_sync (
+        .WIDTH (16)
+    ) u_quarantine_count_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (quarantine_toggle),
-        .q     (toggle_seen)
+        .d     (quarantine_count),
+        .q     (cause_seen)
     );
 
     // a rad reset quarantines every port
@@ -226,15 +248,15 @@ module xc_status_sync (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            toggle_last_q <= 8'd0;
+            cause_last_q <= 16'd0;
             rad_alive_last_q <= 1'b0;
         end else begin
-            toggle_last_q <= toggle_seen;
+            cause_last_q <= cause_seen;
             rad_alive_last_q <= rad_alive_seen;
         end
     end
 
-    wire quarantine_caused = compare_ready & (|(toggle_seen ^ toggle_last_q));
+    wire quarantine_caused = compare_ready & (|(cause_seen ^ cause_last_q));
     wire quarantine_reset = compare_ready & rad_alive_last_q & !rad_alive_seen;
 
     assign quarantine_event = quarantine_caused | quarantine_reset;

@@ -387,18 +387,18 @@ module xc_swap_core (
     end
 
     // reset state for hclk, held low long enough for hclk to see every core reset
-    reg [2:0] alive_count_q;
+    reg [3:0] alive_count_q;
     reg       alive_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            alive_count_q <= 3'd0;
+            alive_count_q <= 4'd0;
             alive_q <= 1'b0;
         end else begin
-            if (alive_count_q != 3'd7) begin
-                alive_count_q <= alive_count_q + 3'd1;
+            if (alive_count_q != 4'd15) begin
+                alive_count_q <= alive_count_q + 4'd1;
             end
-            alive_q <= alive_count_q == 3'd7;
+            alive_q <= alive_count_q == 4'd15;
         end
     end
 
