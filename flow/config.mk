@@ -156,7 +156,11 @@ export GROUTE_SETUP_MARGIN := 5
 # hold in both modes, with room for the step from estimates to extraction
 export GROUTE_HOLD_MARGIN := 12
 export GROUTE_SCHEDULE_TOLERANCE := 8
-export GROUTE_SCHEDULE_ROUNDS := 4
+# A second round, after the first had removed delay buffers, stopped the
+# estimator with EST-0104 (inconsistent parasitics state) in all three
+# attempts of run09, so the stage takes one round and the eco stage steps
+# the schedule further on extracted wires.
+export GROUTE_SCHEDULE_ROUNDS := 1
 
 # detailed route
 export ROUTE_END_ITERATION := 32

@@ -16,35 +16,8 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
     global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion -verbose
 }
 
-# After some incremental rounds this OpenROAD's estimator stops with EST-0104
-# (inconsistent parasitics state). The design is then routed globally again
-# in full, which gives the estimator a consistent state.
-proc estimate_global {congestion} {
-    if {[catch {estimate_parasitics -global_routing} message]} {
-        if {![string match *EST-0104* $message]} {
-            error $message
-        }
-        puts "groute: $message, routing globally again in full"
-        global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion
-        estimate_parasitics -global_routing
-    }
-}
-
-# The same error can come when an incremental route ends, after the
-# schedule steps have removed buffers.
-proc end_incremental {congestion} {
-    if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
-        if {![string match *EST-0104* $message]} {
-            error $message
-        }
-        puts "groute: $message at the end of an incremental route, routing globally again in full"
-        global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -congestion_report_file $congestion
-    }
-    estimate_global $congestion
-}
-
 # later passes take the routes from the database
-estimate_global $congestion
+estimate_parasitics -global_routing
 slack_summary $summary "$mode mode, global route parasitics, before repair"
 
 # The schedule is judged again on routed estimates, since placement
@@ -64,13 +37,11 @@ if {$::env(GROUTE_INPUT) eq "5_hold.odb"} {
         set errors [schedule_errors $entries]
         global_route -start_incremental
         set edits [schedule_round $entries $errors $::env(GROUTE_SCHEDULE_TOLERANCE) gdelay $log]
-        if {$edits && [catch {detailed_placement} message]} {
-            if {![string match *EST-0104* $message]} {
-                error $message
-            }
-            puts "groute: $message after the legalization of the schedule steps"
+        if {$edits} {
+            detailed_placement
         }
-        end_incremental $congestion
+        global_route -end_incremental -congestion_report_file $congestion
+        estimate_parasitics -global_routing
         if {!$edits} {
             break
         }
@@ -87,7 +58,9 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
-end_incremental $congestion
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
 slack_summary $summary "$mode mode, global route parasitics, after repair"
 if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_checks.txt

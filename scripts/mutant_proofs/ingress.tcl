@@ -25,7 +25,7 @@ proc elaborate {side} {
     yosys read_verilog $side/xc_slot_bank.v $side/xc_ram_128x64.v
     yosys read_verilog -lib $side/fakeregfile_128x64.v
     yosys select -assert-count 13 xc_ingress_port/i:*
-    yosys select -assert-count 12 xc_ingress_port/o:*
+    yosys select -assert-count 14 xc_ingress_port/o:*
     yosys select -assert-count 12 xc_slot_bank/i:*
     yosys select -assert-count 2 xc_slot_bank/o:*
     yosys proc

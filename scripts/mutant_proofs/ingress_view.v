@@ -18,6 +18,8 @@ module ingress_view (
     output wire [5:0]  offset,
     output wire        locked,
     output wire        quarantined,
+    output wire        stale,
+    output wire [1:0]  quarantine_count,
     output wire [15:0] crc_err_gray,
     output wire [15:0] align_err_gray,
     output wire [63:0] rdata,
@@ -61,6 +63,8 @@ module ingress_view (
         .offset              (offset),
         .locked              (locked),
         .quarantined         (quarantined),
+        .stale               (stale),
+        .quarantine_count    (quarantine_count),
         .crc_err_gray        (crc_err_gray),
         .align_err_gray      (align_err_gray),
         .shadow_left_q       (shadow_left_q)

@@ -3,7 +3,7 @@ set limit [expr {[info exists ::env(INDUCTION_LIMIT)] ? $::env(INDUCTION_LIMIT) 
 proc elaborate {side} {
     yosys read_verilog $side/xc_scheduler.v $side/xc_bank_arbiter.v $side/xc_event_counter.v $side/xc_sync.v
     yosys hierarchy -check -top xc_scheduler
-    yosys select -assert-count 8 xc_scheduler/i:*
+    yosys select -assert-count 9 xc_scheduler/i:*
     yosys select -assert-count 20 xc_scheduler/o:*
     yosys proc
     yosys cd xc_scheduler
