@@ -488,3 +488,37 @@ that review follow from G6.
      - Each side samples the answer into a stage and keeps it only if the
        answer level, sampled a cycle after the data, is still up.
      - not shown in simulation, reasoning
+   * - G6
+     - A port gets start words in two consecutive clk_rad cycles. Each is a
+       quarantine cause, so the per-port toggle of the G1 fix flips twice
+       between two hclk samples, and at half of the hclk phases QUARANTINE
+       is never set.
+     - moderate
+     - Each port counts its causes modulo 4 in Gray code, and hclk sets the
+       bit on any change of the count.
+     - probe simulation of the ingress port and the hclk side, hclk phase
+       swept in 250 ps steps (8 of 16 phases missed the bit before the fix);
+       quarantine (two start words in consecutive cycles)
+   * - G7
+     - rst_rad_n falls in the setup window of the clk_rad edge that loads the
+       snapshot. The snapshot, now without reset, holds a mix, and the reset
+       moves the answer level to the value that hclk waits for, so hclk can
+       load the mix before it sees RAD_RESET.
+     - minor
+     - hclk keeps a snapshot only if the rad reset level, sampled a cycle
+       after the answer, shows no reset. The rad reset level stays low for
+       more than two hclk cycles after any reset.
+     - not shown in simulation, reasoning
+   * - G8
+     - The plan gave the rise of the alive levels in edges counted
+       differently for the two domains.
+     - minor
+     - Plan corrected.
+     - probe simulation of xc_status_rad
+
+The review of the G1 to G5 fixes found no fault in the blocking of source
+ports (the apply against the synchronized flags, the end of a block, a core
+reset that races a withdrawn release, a rad reset), in the reset levels that
+qualify the counts and the grid number, or in the reload stages, including
+overlapping core and AHB resets. It did not examine operation with hclk
+stopped, the waits that the integration notes give, or the netlist.

@@ -410,7 +410,7 @@ Register map
      - R
      -
      - [5:0] OFFSET, [8] LOCKED, [9] QUARANTINED of ingress port p, as
-       sampled on clk_rad at most 32 ns (8 hclk cycles) before the edge that
+       sampled on clk_rad at most 36 ns (9 hclk cycles) before the edge that
        ends the read's address phase
    * - 0x480 + 4p
      - CRC_ERR_COUNT[p]
@@ -474,7 +474,7 @@ STATUS
    * - 4
      - RAD_RESET
      - the rad domain is in reset, as seen in hclk through a synchronizer. It
-       clears at most 6 hclk cycles after rst_rad_n rises.
+       clears at most 8 hclk cycles after rst_rad_n rises.
 
 PORT_STATUS returns ERROR while RAD_RESET is set. Writes to TABLE,
 STANDBY_CAP, STANDBY_OFFSET and SWAP return ERROR while SWAP_PENDING,
@@ -548,7 +548,7 @@ address phase, and may or may not include newer ones. While hclk sees the
 counter's domain in reset, a read returns 0. For the CRC, alignment and
 underrun counters that is while RAD_RESET is set. For the conflict and slip
 counters it is from at most 3 hclk cycles after rst_core_n falls to at most
-6 hclk cycles after it rises.
+8 hclk cycles after it rises.
 
 A counter stops at 0xFFFF and holds that value, whatever further events
 arrive, until its domain's reset clears it. A read of 0xFFFF therefore means
@@ -690,7 +690,7 @@ the synchronizer's recovery time after the reset pin rises.
        address phase on the third rising hclk edge is served, except that
        GRID and the counters end in ERROR at edges 3, 4 and 5 while their
        synchronizers refill. PORT_STATUS ends in ERROR until the second port
-       snapshot has arrived, with the first OKAY on an edge from 8 to 11
+       snapshot has arrived, with the first OKAY on an edge from 9 to 12
        (derived from the synchronizer latencies). The first snapshot is
        discarded because it can date from before the reset.
        STATUS shows CORE_BUSY and RAD_RESET at edges 3 and 4 whatever the
@@ -706,7 +706,7 @@ the synchronizer's recovery time after the reset pin rises.
      - The timer holds slot 0 of grid 0 until the third rising clk_rad edge
        and counts from there, so grid M starts at edge 3 + 64M. ig\_ words
        are taken from edge 3, and a start word on that edge gets offset 0.
-       Every port is unlocked and quarantined. RAD_RESET clears at most 6
+       Every port is unlocked and quarantined. RAD_RESET clears at most 8
        hclk cycles after rst_rad_n rises. The egress ports stay idle until
        the flush has ended and a grid has been issued, and they carry idle
        words from a quarantined port until a swap releases it.

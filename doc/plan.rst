@@ -664,9 +664,10 @@ arrives while it is locked at an offset that differs from the previous grid's,
 and when it locks again at an offset other than its last locked one. The first
 lock after a rad reset always counts as a change. Each case sets the
 QUARANTINE interrupt bit, also on a port that is quarantined already. Each
-port toggles a level of its own at every cause, including a withdrawn
-release, and hclk sets the bit on any change of a synchronized level, so two
-causes close together still set it. A rad reset sets it when hclk sees the
+port counts its causes, including a withdrawn release, modulo 4 in a Gray
+code, and hclk sets the bit on any change of a synchronized count. At most
+three causes fit between two hclk samples, so causes in consecutive clk_rad
+cycles still set it. A rad reset sets it when hclk sees the
 rad reset level rise. A quarantined port writes valid bits of 0 and no
 data, and its old words are cleared as section Source validity describes.
 
@@ -731,9 +732,9 @@ A domain's reset clears a Gray count in one step, so several bits can change
 at once, and a synchronizer sampling that clear can hold a mix of the old
 count and 0, a value the counter never had. Each domain therefore also sends
 hclk an alive level, which its reset clears at the same moment as the counts
-and which rises again only 3 clk_rad edges (rad domain) or 8 clk_core edges
-(core domain) after the reset has ended, so hclk sees every reset for longer
-than one of its cycles. The counts pass three hclk stages and the levels two,
+and which rises again only at the eighth clk_rad edge (rad domain) or the
+sixteenth clk_core edge (core domain) after the reset has ended, so hclk sees
+every reset for more than two of its cycles. The counts pass three hclk stages and the levels two,
 so a count sampled at an edge is used one edge later than the level sampled
 at it. If the count sample caught any part of a clear, the level sampled a
 cycle later shows the reset, provided the reset reaches the counter and the
@@ -846,7 +847,10 @@ protocol:
 A domain's reset must not break a held value that another domain is taking.
 The release offsets and the snapshot have no reset, and hclk keeps its
 snapshot request up while it sees the rad reset, so the first snapshot after
-that reset is a new one. The reload copies and the swap data are cleared by
+that reset is a new one. A rad reset still moves the snapshot's answer level
+as if it answered, and a snapshot load that meets the reset can hold a mix,
+so hclk keeps each snapshot only if the rad reset level, sampled a cycle
+after the answer, shows no reset. The reload copies and the swap data are cleared by
 their own domain's reset together with the level that qualifies them, so the
 receiver samples the data and uses them only while the level, sampled a cycle
 after the data, still shows the request or the answer. The Gray counts and

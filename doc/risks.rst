@@ -6,11 +6,11 @@ Halmstad-XC is handed over as release 1.1 from run07. It is the RTL frozen
 at 66c4574 on the outline fixed at RTL freeze, built from a clean clone of
 2e63a84, moved to a3cb67f at its eco stage, and put through ``make signoff``
 at 474a55c, whose flow, constraints and RTL are those of a3cb67f. Release
-1.2, which saturates the event counters and reads 2 as the revision in ID,
-is made as an eco on run07's routed database and is not yet signed off. Its
-own open points are those of the run08 record, section Not run, and
-weaknesses, and its figures will replace run07's here once run08 is signed
-off. The routed block has 82,880
+1.2, which saturates the event counters, reads 2 as the revision in ID and
+mends findings G1 to G8 of the Halmstad-XC design review, is built by a new
+run (run09) and is not yet signed off, so the layout figures here are still
+run07's, and the risks of release 1.2's function are stated for its RTL. The
+routed block of run07 has 82,880
 standard cells of 12,218.5 um2 at a utilization of 53.0%, with SLVT on 1.4%
 of the cells (1,171). The router left no marker. ``make signoff`` ended with SIGNOFF PASS and
 every project check passing, and the risks that remain are listed below.
@@ -572,7 +572,17 @@ Other open points
        and the run07 sign-off gave the same figures. Its five survivors (16,
        21, 26, 93 and 97) are proved equivalent by
        ``scripts/prove_mutants.sh`` (6 of 6 checks in run07's project
-       checks).
+       checks). On release 1.2's RTL (da9927c) the check caught 26 of 30
+       and 18 of 20 in control, with coverage at 99.4% of lines and 98.6%
+       of branches. Survivors 17, 21, 26, 93 and 100 are proved equivalent
+       (6 of 6 checks). Survivor 0 makes the first port status snapshot
+       after an AHB reset count as valid, and has no test yet.
+   * - quarantine run at other seeds
+     - Seeds 23 and 34 of the quarantine run fail in its set-up, before any
+       case runs (a port's offset that disagrees with the others by 31
+       cycles), on release 1.1's testbench as on release 1.2's. The
+       sign-off runs seed 12. The cause is in the testbench and is not
+       found yet.
    * - statements asked for by the design review
      - E1, E3 and E5 to E7 and E10 are stated in the plan or the
        interface. E6 and E7 are covered by the reset_rad run. E10 has no

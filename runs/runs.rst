@@ -150,8 +150,8 @@ clock tree use ideal clocks, so their hold column is empty.
    * - run08
      - 66c4574 with eco/ of ee9d8d9, clean clone of ee9d8d9
      - release 1.1 repeated byte for byte through its eco stage, then the
-       eco of release 1.2 (equal to trial 2's), final database; sign-off
-       running when this table was last written
+       eco of release 1.2 (equal to trial 2's), final database,
+       ``make signoff`` (SIGNOFF PASS), not released
      - +53.3 (flow's final report)
      - 0
      - +3.7 (shift +3.7, flow's final report)
@@ -159,3 +159,14 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers
      - 12,370.7 (routed)
      - run08: release 1.2, section run08
+   * - run09
+     - da9927c (release 1.2), clean clone of 99716e8
+     - a new run of release 1.2; global route when this table was last
+       written
+     - +51.3 (global route estimates, before repair)
+     - 0
+     - -5.3 before repair (global route estimates)
+     - 0
+     - not routed
+     - 10,355.6 (synthesis)
+     - run09: release 1.2, a new run

@@ -2975,6 +2975,71 @@ module halmstad_xc_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // Two start words in consecutive clk_rad cycles are two quarantine causes
+  // within half an hclk period, which must still set QUARANTINE. The pair
+  // falls on even and odd cycles in turn, so both hclk phases are met. The
+  // first and fourth pairs meet a released port, the others a quarantined
+  // one. No table reads the port.
+  task automatic double_start(int port, int repeat_index);
+    longint start_cycle;
+    longint limit;
+    int first_slot;
+
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    check_irq(8'h00, 8'hFF, $sformatf("before double start %0d", repeat_index));
+    do @(negedge clk_rad); while (port_next_start[port] - rad_cycle < 12);
+    limit = port_next_start[port] - 2;
+    start_cycle = rad_cycle + 4 + rng.below(int'(limit - rad_cycle - 3));
+    if ((start_cycle & 1) != (repeat_index & 1)) start_cycle++;
+    if (start_cycle > limit) start_cycle -= 2;
+    first_slot = int'((start_cycle - model.timer_base) & 63);
+    note($sformatf("double start %0d on %s port %0d at timer grid %0d slots %0d and %0d, offset %0d", repeat_index,
+                   model.quarantined(port) ? string'("quarantined") : string'("released"), port,
+                   model.timer_grid(start_cycle), first_slot, (first_slot + 1) % SLOTS, port_offset[port]));
+
+    // the sender restarts at the first cycle and again at the next
+    port_next_start[port] = start_cycle;
+    model.quarantine(port, start_cycle);
+    release_idle_max[port] = -FOREVER;
+    release_valid_min[port] = FOREVER;
+    align_errors_expected[port] += 2;
+    do @(negedge clk_rad); while (rad_cycle < start_cycle);
+    if (port_next_start[port] != start_cycle + SLOTS) fail($sformatf("bench: port %0d sent no start word at cycle %0d", port, start_cycle));
+    port_next_start[port] = start_cycle + 1;
+    port_offset[port] = (first_slot + 1) % SLOTS;
+
+    wait_cycle(start_cycle + 2 * SLOTS);
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h33F, 32'h300 | 32'(port_offset[port]),
+                     $sformatf("PORT_STATUS[%0d] after double start %0d", port, repeat_index));
+    check_irq(8'h88, 8'hFF, $sformatf("after double start %0d on port %0d at cycle %0d", repeat_index, port, start_cycle));
+  endtask
+
+  task automatic double_starts();
+    xc_map quiet;
+    int port;
+
+    port = rng.below(PORTS);
+    quiet = active_map.copy("without the double-start port");
+    drop_source(quiet, port);
+    quiet.offset = port_offset;
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    wait_grids(1);
+    for (int i = 0; i < 6; i++) begin
+
+      // a swap for the present offset releases the port again halfway
+      if (i == 3) begin
+        quiet = active_map.copy($sformatf("port %0d at %0d", port, port_offset[port]));
+        quiet.offset = port_offset;
+        step_capacity(quiet);
+        swap_now(quiet, 2);
+        wait_grids(1);
+      end
+      double_start(port, i);
+    end
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // watchdog
   initial begin
     wait (setup_done);
@@ -3085,6 +3150,7 @@ module halmstad_xc_tb;
       undone_release();
       blocked_sources();
       quarantine_causes();
+      double_starts();
       run_finished = 1'b1;
     end
   end

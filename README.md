@@ -17,76 +17,84 @@ convert for this page).
 
 ## Release 1.2, in progress
 
-Release 1.2 changes the function of release 1.1 on its signed-off layout.
-Every event counter saturates at 0xFFFF instead of wrapping, and ID reads
-0x48580002, whose low half is the revision (Halmstad-XC ports and
-registers, sections Register map and Counters). It is not yet declared and
-not yet signed off. **Release 1.1 below is the signed-off release.**
+Release 1.2 is built by a new run from rtl/. It is not yet laid out to the
+end and not yet signed off, so **release 1.1 below is the signed-off
+release**. Release 1.2 replaces it: this checkout builds release 1.2 alone,
+and release 1.1 is built from its tag v1.1 (9f0db3e) with `make final` and
+`make signoff` there.
 
-The change is an eco, so the frozen design stays as it is: rtl/, tb/,
-model/, constraints/ and flow/ build release 1.1 unchanged
-(`make RELEASE=1.1 final`, `make RELEASE=1.1 signoff`). eco/ holds the
-rest:
+Against release 1.1, release 1.2 changes the function as follows
+(Halmstad-XC ports and registers, and the Halmstad-XC design review, rows
+G1 to G8):
 
-| File | Contents |
-|---|---|
-| eco/release_1.2.patch | the RTL, model and bench changes, which make applies to a copy of the sources in build/eco/source (`make eco-source`) |
-| eco/change.tcl | the netlist edit on release 1.1's routed database, by hand from the change: 1,723 gates beside their registers, no cell moved or removed, no register added |
-| eco/repair.tcl | hold repair at FF with the flow's eco margin in both modes, and setup repair where the change misses |
-| eco/route.tcl | global and detailed routing of every net on a new cell |
-| eco/design.json, signoff/halmstad_xc_eco.toml | the design and sign-off configuration of release 1.2, with a `[frozen]` table against release 1.1's routed database |
-| eco/release_1.1.md5 | checksums of release 1.1's sources at its release commit 9f0db3e, written by `make frozen-sums`; `make check-frozen` (run by CI) fails if rtl/, tb/, model/, constraints/, flow/ or design.json differ from them |
+- Every event counter saturates at 0xFFFF instead of wrapping, and ID reads
+  0x48580002, whose low half is the revision.
+- Every quarantine cause sets QUARANTINE, also on a port that is quarantined
+  already, also for causes in consecutive clk_rad cycles, and a rad reset
+  sets it (G1, G6).
+- A swap blocks every port that the core sees quarantined when it applies,
+  which includes every port quarantined by the timer edge that starts its
+  grid, until the release has cleared the port's bank, so no word from before
+  a quarantine leaves under a later table or twice (G2). The narrow exception
+  that release 1.1 listed is gone.
+- A domain's reset can no longer hand another domain a mix of old and reset
+  values: the port status snapshot has no reset and is kept only behind the
+  rad reset level, the Gray counts and GRID pass one stage more than their
+  domain's reset level and read 0 in reset, and each reload samples the
+  other side's answer into a stage (G3, G4, G5, G7). Some register timings
+  move with this, as the interface states (RAD_RESET clears at most 8 hclk
+  cycles after rst_rad_n rises, GRID and the counters end in ERROR at edges
+  3 to 5 after an AHB reset, PORT_STATUS is at most 36 ns old).
 
-`make final`, `make views` and `make signoff` build release 1.2, the
-default, and make release 1.1's stages up to its eco stage as they are
-needed.
-
-The eco's scripts and the patch are those of ee9d8d9. Figures below come
-from the second trial of the eco on a copy of run07's build folder, made
-with them (the run08 record, section Second trial), unless the table names
-another run.
+The counter change was first made as an eco on run07's routed database and
+signed off there (run08, below). The later mends add logic to the core's
+request path, new crossings and new registers, which an eco cannot place
+beside their logic, so release 1.2 is laid out anew.
 
 | Target | Limit | Measured | Run, source | State |
 |---|---|---|---|---|
-| Bench runs on the changed RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items) | `signoff` bench in trial 2, and in the CI dry runs at ee9d8d9 and 81ee143 | met |
-| Gate-level runs, synthesized and final netlist | all pass | 24 of 24 items | `signoff` gatesim, trial 2 | met |
-| Coverage | 90% of lines and of branches | 99.3% of lines, 98.4% of branches | `signoff` coverage, trial 2 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff` mutants, trial 2 | met |
-| Surviving mutants | a test or a proof each | survivors 16, 21, 26, 93 and 99 (99 is release 1.1's 97) each proved, 6 of 6 with the wiring check | `build/eco/source/scripts/prove_mutants.sh` | met |
-| Equivalence with the resynthesized changed RTL, and with the RTL | pass | pass (6 of 6 each) | `signoff` equiv and rtl, trial 2 | met |
-| Layout frozen against release 1.1's routed database | no start cell moved or removed; ports, pins, pin order, outline and clock tree kept | 1,723 cells added, 0 removed, 0 resized, 0 moved, 3,878 nets rerouted | `signoff` frozen, trial 2 | met |
-| Setup at SS | 0 | +53.3 ps (func), +377.2 ps (shift) | `signoff` slack, trial 2 | met |
-| Hold at FF | 0 | +3.7 ps (func), +3.7 ps (shift) | `signoff` slack, trial 2 | met |
-| Eco routing after inserting cells | 0 markers, every net routed | 0 markers after five iterations, every net routed, no clock net changed while its spacing rule was lifted | trial 2 (trial 1: four iterations) | met |
-| All other checks of the command | pass | SIGNOFF PASS, 29 checks passed ("make signoff: signed off") | `make signoff SIGNOFF_ARGS=--record`, trial 2 | met |
-| Project checks | pass | 6 passed, 0 open: clk_core insertion 311.8 ps and balanced 290.3 ps, skew 32.2 / 40.9 / 21.6 ps, all 20 SRAM clock pins and loop flops within 15 ps of the schedule, utilization 53.6%, SLVT 1.4%, hold buffers 3.07%, 16 chains flush, no unknown control output, 6 of 6 proofs, IR 0.88% / 1.27% | `make signoff`, trial 2 | met |
-| CI time | about 20 minutes | 24.4 minutes with 5 of 5 steps passing, on 4 flow and 3 bench threads beside run08's detailed routing on 14 | dry run of `.ci/run` from a clean clone at 81ee143 with an empty HOME | not measured alone |
-| Rebuild of both releases from one commit | run08 | from a clean clone of ee9d8d9 with build/ empty: release 1.1 equal to run07 byte for byte through its eco stage (6_eco.odb), and the eco's routed and final databases equal to trial 2's; `make final` 4 h 2 min. Its `make signoff` gave SIGNOFF PASS with 30 checks (frozen, equiv and record among them) and 6 of 6 project checks, "make signoff: signed off". The `--release` run is still to run | run08 | met but for the `--release` run |
+| Bench runs on the RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items); the quarantine run includes the new cases for G1, G2 and G6, which fail on release 1.1's RTL | `signoff` bench at da9927c with the bench of this commit | met |
+| Coverage | 90% of lines and of branches | 99.4% of lines, 98.6% of branches | `signoff` coverage at da9927c | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 caught (86.7%), 18 of 20 in control (90%) | `signoff` mutants at da9927c | met |
+| Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state (6 of 6 with the wiring check); survivor 0 (the discard of the first port status snapshot after an AHB reset) has no test yet | `scripts/prove_mutants.sh` at 99716e8 | open for survivor 0 |
+| Layout, sign-off and project checks | SIGNOFF PASS, every project check | not yet: run09 is running, see below | run09 | open |
 
-The cause of the earlier eco routing failure (17 unrouted nets in a trial
-with inserted cells) is found and fixed: the incremental global router
-ignored nets whose pins were only taken off and put back, and the eco's
-route now replaces such nets so that each gets a new guide. It is shown on
-that trial's database by `tests/eco_guides.tcl` (the run08 record, section
-Eco routing). The first trial's hand edit had two faults, an ID decode on
-the wrong address bit and Gray bits that held only while the Gray copy
-matched the count. The sign-off's equiv, rtl and gatesim checks found
-both, and the second trial has neither.
+run09 builds release 1.2 from a clean clone with build/ empty, at 99716e8
+(RTL of da9927c). Synthesis gives 71,354 cells of 10,355.6 um2 (release
+1.1: 68,204 and 9,882.7 um2). After the clock trees setup stands at +103.9 ps
+at SS, and on global route estimates before repair at +51.3 ps. Three
+earlier attempts of run09 were stopped for RTL changes from the review or
+failed in the global route stage with EST-0104 in its second schedule round,
+which the stage no longer runs (the run09 record).
 
-Open for release 1.2: run08 to its end and `make signoff` on it, the
-`--release` run of `signoff/halmstad_xc_eco.toml`, the views read back by
-`make open-views` on run08's views, and the figures that the documents take
-from run07 (the plan's schedule as built, the skew schedule and its table,
-the risk margins here, the remaining risks, the integration notes and
-design review R7 and R9), to be brought to run08. The full route of
-the 15 ps trial with the new step was stopped in its first iteration to
-free memory and has not been rerun. The utilization projection, design
-review D2 and E10 and the typical-only macro view stay as listed under
-release 1.1.
+Open for release 1.2: run09 to its end, `make signoff` and the `--release`
+run on it, `make open-views` on its views, a test for mutant survivor 0, the
+figures that the documents take from run07 (the plan's schedule as built,
+the skew schedule and its table, the risk margins, the remaining risks, the
+integration notes' clock latency, power and IR figures), and CI time
+measured alone. The utilization projection, design review D2 and E10 and the
+typical-only macro view stay as listed under release 1.1.
+
+### Release 1.2 as an eco on release 1.1 (run08)
+
+The counter change alone was made as a scripted eco on run07's routed
+database: eco/ holds the patch of the RTL, model and bench, the netlist edit
+(1,723 gates beside their registers, no cell moved or removed), the repair,
+the eco route and the eco's design and sign-off configuration with its
+`[frozen]` table. They are no longer part of the build or of CI, because
+rtl/ now holds the changed RTL, and they run at fd6ab0b, where `make final`
+builds release 1.1 and the eco on it and `make signoff` signs it off. run08
+did that from a clean clone of ee9d8d9: SIGNOFF PASS with 30 checks (frozen:
+1,723 cells added, 0 removed, resized or moved, 3,878 nets rerouted; equiv 6
+of 6), setup +53.3 ps at SS and hold +3.7 ps at FF in both modes, and 6 of 6
+project checks (the run08 record). That database was not released, since
+G1 to G5 were found in its RTL. The eco route's fix (each changed net
+renewed, so that the incremental global router gives it guides) is now part
+of the flow's own eco stage.
 
 ## Release 1.1
 
-Release 1.1 is tag v1.1, on the commit that declares it here. Its database is run07: the RTL
+Release 1.1 is tag v1.1 (9f0db3e), on the commit that declared it. Its database is run07: the RTL
 frozen at 66c4574 on the outline fixed at RTL freeze, built from a clean clone
 of 2e63a84 with build/ empty and moved to a3cb67f at its eco stage, whose
 flow changes it ran, and `make signoff` in the project's own checkout at
@@ -212,11 +220,11 @@ record.
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/, model/ | self-checking testbench and its reference model; tb/models has the macro model |
+| tb/, model/ | self-checking testbench, the counter's own testbench and the reference model; tb/models has the macro model |
 | constraints/ | func.sdc and shift.sdc |
-| flow/, Makefile | Yosys and OpenROAD scripts, one per stage, with checkpoints in build/flow/halmstad_xc (release 1.1) and build/flow/halmstad_xc_eco (release 1.2) |
-| eco/ | release 1.2: the patch of the RTL, model and bench, the eco scripts and the eco's design description |
-| signoff/ | the sign-off configurations of release 1.1 and of the eco, the part they share, the specification's locked limits and the pending list |
+| flow/, Makefile | Yosys and OpenROAD scripts, one per stage, with checkpoints in build/flow/halmstad_xc |
+| eco/ | the eco that made release 1.2's counter change on release 1.1's layout, outside the build; it runs at fd6ab0b |
+| signoff/ | the sign-off configuration, the part it shares with the eco's, the specification's locked limits and the pending list |
 | scripts/, tests/ | the project's own checks, the mutant proofs and their failure demonstrations |
 | doc/ | plan (the specification), interface, integration notes, design review table, skew schedule, remaining risks |
 | runs/ | the table of runs and a record of each run that decided something |
@@ -229,27 +237,24 @@ The test command, run by CI:
 bash .ci/run
 ```
 
-It runs the lock, design, bench, coverage and mutant checks of `signoff` on
-the current release's sources (release 1.2's patched copy), the flow of
-release 1.1 through placement, `signoff run --early` on the placed database and the
-floorplan checks, and ends with a line `N passed, N failed`. A check whose
+It runs the lock, design, bench, coverage and mutant checks of `signoff`,
+the flow through placement, `signoff run --early` on the placed database and
+the floorplan checks, and ends with a line `N passed, N failed`. A check whose
 failures all stand in `signoff/pending` ends OPEN and counts as passed.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make place` | release 1.1's synthesis, floorplan, power grid, scan insertion, placement and a timing report |
-| `make final` | release 1.2: release 1.1's clock trees, hold repair, global and detailed routing and eco stage, then the change, fill, the final database and the GDS |
-| `make RELEASE=1.1 final` | the same for release 1.1 alone |
-| `make eco` | release 1.2's change on release 1.1's routed database, with hold and setup repair and the routing of every net on a new cell |
-| `make RELEASE=1.1 eco` | release 1.1's schedule steps and hold repair in both modes on the routed and extracted database, with routing of the changed nets |
-| `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in build/flow/halmstad_xc_eco/views |
+| `make place` | synthesis, floorplan, power grid, scan insertion, placement and a timing report |
+| `make final` | clock trees, hold repair, global and detailed routing, the eco stage, fill, the final database and the GDS |
+| `make eco` | the schedule steps and hold repair in both modes on the routed and extracted database, with routing of the changed nets |
+| `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in build/flow/halmstad_xc/views |
 | `make open-views` | reads the views as an integrator would (abstract and Liberty in OpenROAD with a boundary report, netlist in Yosys) |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and the project's checks; fails unless SIGNOFF PASS |
 | `make picture` | a PNG of the placed design |
-| `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on release 1.1's latest database. `make signoff` runs them on its release's final database, for release 1.2 with the patched sources and release 1.1's scan chain map |
-| `scripts/prove_mutants.sh` | the formal proofs of the surviving mutants (build/eco/source/scripts/prove_mutants.sh for release 1.2) |
+| `scripts/run_checks.sh build/flow/halmstad_xc` | the project's own checks on the latest database; `make signoff` runs them on the final one |
+| `scripts/prove_mutants.sh` | the formal proofs of the surviving mutants |
 
 `build/` holds every result and is not part of the repository. In run07,
 `make final` took 3 h 27 min on 8 threads with 14 for detailed routing (1 h
