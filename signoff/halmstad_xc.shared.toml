@@ -60,8 +60,13 @@ reason = "Gray event counts, kept in their own domains and read on hclk. A domai
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_control.u_status_sync.u_core_alive_sync.d", "u_control.u_status_sync.u_quarantine_toggle_sync.d", "u_release_sync.d", "u_commit_sync.d", "u_commit_sync.q"]
-reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, the rad and core reset states, and per port the quarantine flag for the core and a toggle per quarantine cause for hclk. The commit acknowledge returns to clk_core straight from the rad side's commit synchroniser"
+from = ["u_switch.u_egress_read.u_flush_core_sync.d", "u_switch.u_scheduler.u_flush_req_sync.d", "u_switch.u_scheduler.u_flush_ack_sync.d", "u_control.u_swap_core.u_*_sync.d", "u_control.u_swap_host.u_*_sync.d", "u_control.u_status_rad.u_req_sync.d", "u_control.u_status_sync.u_snapshot_ack_sync.d", "u_control.u_status_sync.u_rad_alive_sync.d", "u_control.u_status_sync.u_core_alive_sync.d", "u_release_sync.d", "u_commit_sync.d", "u_commit_sync.q"]
+reason = "single-bit levels of the flush, quarantine release and commit, swap, reload and snapshot handshakes, and the rad and core reset states. The commit acknowledge returns to clk_core straight from the rad side's commit synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_ingress[*].u_ingress.quarantine_count", "g_ingress[*].u_ingress.stale"]
+reason = "per ingress port, a 2-bit Gray count of quarantine causes, read on hclk for the QUARANTINE bit, and the stale flag, a single-bit level read on clk_core to block the port from a new table; each through its own xc_sync"
 
 [[crossing]]
 scheme = "reset"
