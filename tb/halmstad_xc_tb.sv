@@ -1822,6 +1822,98 @@ module halmstad_xc_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // The snapshot request restarts at level 1 with rst_ahb_n, and the rad side
+  // answers it at once with the port as it was before the move. That answer
+  // is still waiting when the reset ends, so the first snapshot taken after
+  // the reset is stale and must never show.
+  task automatic ahb_reset_port_move(int port, int trial);
+    longint start_cycle;
+    logic [31:0] expected;
+    int previous;
+    int edge_count;
+    int first_okay;
+    int okay_reads;
+    logic [31:0] value;
+    int tries;
+
+    previous = port_offset[port];
+    ahb_expect_value(REG_PORT_STATUS + 12'(4 * port), 32'h13F, 32'h100 | 32'(port_offset[port]),
+                     $sformatf("PORT_STATUS[%0d] before AHB reset %0d", port, trial));
+
+    // move inside the reset, which falls at a random point of the snapshot handshake
+    repeat (rng.below(6)) @(posedge hclk);
+    @(posedge hclk);
+    #1;
+    rst_ahb_n = 1'b0;
+    wait_rad(rng.below(SLOTS));
+    move_port(port, (port_offset[port] + rng.range(1, SLOTS - 1)) % SLOTS, 1'b1, start_cycle);
+    wait_cycle(start_cycle + 8);
+    @(posedge hclk);
+    #1;
+    rst_ahb_n = 1'b1;
+    expected = 32'h300 | 32'(port_offset[port]);
+
+    // address phase on every edge from the third, each ERROR delaying the next by a cycle
+    @(posedge hclk);
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = REG_PORT_STATUS + 12'(4 * port);
+    edge_count = 3;
+    first_okay = 0;
+    okay_reads = 0;
+    while (okay_reads < 8 && edge_count < 40) begin
+      @(posedge hclk);
+      @(negedge hclk);
+      if (!ahb_hreadyout) begin
+        @(posedge hclk);
+        @(negedge hclk);
+        edge_count += 2;
+      end else begin
+        if (first_okay == 0) first_okay = edge_count;
+        okay_reads++;
+        if ((ahb_hrdata & 32'h33F) != expected)
+          fail($sformatf("PORT_STATUS[%0d] read on hclk edge %0d after AHB reset %0d reads %h, expected %h (offset %0d before the reset)",
+                         port, edge_count, trial, ahb_hrdata & 32'h33F, expected, previous));
+        edge_count++;
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (first_okay == 0) fail($sformatf("PORT_STATUS[%0d] still ERROR %0d hclk edges after AHB reset %0d", port, edge_count, trial));
+    else if (first_okay < 9 || first_okay > 12)
+      fail($sformatf("first OKAY read of PORT_STATUS[%0d] on hclk edge %0d after AHB reset %0d, expected 9 to 12", port, first_okay, trial));
+    note($sformatf("AHB reset %0d: port %0d moved to offset %0d, first OKAY read of PORT_STATUS on hclk edge %0d", trial, port,
+                   port_offset[port], first_okay));
+
+    // the next reset and swap need the reloads done
+    tries = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      tries++;
+    end while ((value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) && tries < 500);
+    if (value[STATUS_RELOAD_BUSY] || value[STATUS_CORE_BUSY]) fail("RELOAD_BUSY or CORE_BUSY never clears after an AHB reset");
+  endtask
+
+  // a port that no table reads, moved while rst_ahb_n is low at a few hclk phases
+  task automatic ahb_reset_port_moves();
+    xc_map quiet;
+    int port;
+    port = rng.below(PORTS);
+    quiet = active_map.copy("without the port moved in AHB reset");
+    drop_source(quiet, port);
+    quiet.offset = port_offset;
+    step_capacity(quiet);
+    swap_now(quiet, 2);
+    wait_grids(1);
+    for (int trial = 0; trial < 4; trial++) ahb_reset_port_move(port, trial);
+    release_port(port, $sformatf("port %0d back at %0d", port, port_offset[port]));
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // rst_ahb_n swept across the grid boundary at which a pending swap applies
   task automatic ahb_reset_sweep();
     int capacity [PORTS];
@@ -3111,6 +3203,7 @@ module halmstad_xc_tb;
       rad_reset_across_tick();
       rad_reset_after_apply();
       swap_done_window();
+      ahb_reset_port_moves();
       run_finished = 1'b1;
     end
   end
