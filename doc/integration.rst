@@ -1190,10 +1190,10 @@ power table of that same sign-off run (build/signoff/full).
        threads, beside run07
      - 18.9 min
      - CI dry run at 2e63a84
-   * - whole CI run of release 1.2 (its bench on the patched sources), 5 of
-       5 steps, 4 flow and 3 bench threads, beside run08's detailed routing
-     - 24.4 min
-     - CI dry run at 81ee143
+   * - whole CI run of release 1.2, 5 of 5 steps, 8 flow and 6 bench
+       threads at lower priority, beside run09's detailed routing
+     - 16.0 min
+     - CI dry run at cacad12
    * - global routing, schedule steps and repair
      - 29 min
      - run07

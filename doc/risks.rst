@@ -575,8 +575,11 @@ Other open points
        checks). On release 1.2's RTL (da9927c) the check caught 26 of 30
        and 18 of 20 in control, with coverage at 99.4% of lines and 98.6%
        of branches. Survivors 17, 21, 26, 93 and 100 are proved equivalent
-       (6 of 6 checks). Survivor 0 makes the first port status snapshot
-       after an AHB reset count as valid, and has no test yet.
+       (6 of 6 checks). Survivor 0 made the first port status snapshot after
+       an AHB reset count as valid. The reset_rad run's case of a port that
+       moves during an AHB reset (cacad12) now fails it on a stale
+       PORT_STATUS value, and the CI dry run at cacad12 caught 27 of 30 and
+       18 of 20 in control.
    * - quarantine run at other seeds
      - Seeds 23 and 34 of the quarantine run fail in its set-up, before any
        case runs (a port's offset that disagrees with the others by 31

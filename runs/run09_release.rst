@@ -64,3 +64,28 @@ the valid-bit read from the bank address register to the FIFO row's valid
 bit as its worst path. The synthesis of da9927c meets +103.9 ps at the same
 stage. Both come from the same flow, so the difference lies in the netlists
 that synthesis mapped, which were not compared further.
+
+Checks before routing
+=====================
+
+The sign-off command was run on the placed database of 99716e8 with a
+configuration that names 4_place.odb as the final database, which is not a
+sign-off. equiv passed 6 of 6 items and gatesim 24 of 24 (746 s), rtl 6 of
+6 and structure 7 of 7. crossings found 24 crossings without an entry, from
+g_ingress[*].u_ingress.quarantine_count and .stale, which the check names by
+their source flops; with an entry of their own (14c4957) it passed 15 of
+15. ``signoff run --early`` on the same database
+passed lock, placement, exceptions, constrained and sdc.
+
+Global route, after repair:
+
+::
+
+   func mode, global route parasitics, after repair
+   corner    setup wns    setup tns   hold wns     hold tns
+   SS             51.3          0.0       29.8          0.0
+   FF            343.7          0.0       12.0          0.0
+
+Every SRAM clock pin stood within 10 ps of its schedule after the one
+schedule round, and the room flags of egress 2, 4 and 5 at +16.5 ps, which
+the eco stage steps further.

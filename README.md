@@ -53,26 +53,31 @@ beside their logic, so release 1.2 is laid out anew.
 
 | Target | Limit | Measured | Run, source | State |
 |---|---|---|---|---|
-| Bench runs on the RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items); the quarantine run includes the new cases for G1, G2 and G6, which fail on release 1.1's RTL | `signoff` bench at da9927c with the bench of this commit | met |
-| Coverage | 90% of lines and of branches | 99.4% of lines, 98.6% of branches | `signoff` coverage at da9927c | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 caught (86.7%), 18 of 20 in control (90%) | `signoff` mutants at da9927c | met |
-| Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state (6 of 6 with the wiring check); survivor 0 (the discard of the first port status snapshot after an AHB reset) has no test yet | `scripts/prove_mutants.sh` at 99716e8 | open for survivor 0 |
+| Bench runs on the RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items); the quarantine run includes the new cases for G1, G2 and G6, which fail on release 1.1's RTL | `signoff` bench in the CI dry run at cacad12 | met |
+| Coverage | 90% of lines and of branches | 99.4% of lines, 98.6% of branches | `signoff` coverage, CI dry run at cacad12 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 caught (90%), 18 of 20 in control (90%) | `signoff` mutants, CI dry run at cacad12 | met |
+| CI time | about 20 minutes | 16.0 minutes, 5 of 5 steps pass, 8 flow and 6 bench threads at lower priority beside run09's detailed routing on 14 | dry run of `.ci/run` from a clean clone at cacad12 with an empty HOME | met, not measured alone |
+| Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state (6 of 6 with the wiring check); survivor 0 (the first port status snapshot after an AHB reset taken as valid) is killed by the reset_rad run's new case at cacad12 | `scripts/prove_mutants.sh` at 99716e8, the bench at cacad12 | met |
 | Layout, sign-off and project checks | SIGNOFF PASS, every project check | not yet: run09 is running, see below | run09 | open |
 
 run09 builds release 1.2 from a clean clone with build/ empty, at 99716e8
 (RTL of da9927c). Synthesis gives 71,354 cells of 10,355.6 um2 (release
 1.1: 68,204 and 9,882.7 um2). After the clock trees setup stands at +103.9 ps
-at SS, and on global route estimates before repair at +51.3 ps. Three
-earlier attempts of run09 were stopped for RTL changes from the review or
-failed in the global route stage with EST-0104 in its second schedule round,
-which the stage no longer runs (the run09 record).
+at SS, and on global route estimates at +51.3 ps with hold at +12.0 ps at FF
+after repair. Four earlier attempts of run09 were stopped for RTL changes
+from the review or failed in the global route stage with EST-0104 in its
+second schedule round, which the stage no longer runs (the run09 record).
+On run09's placed database, with a configuration of the command that names
+4_place.odb in place of the final database, the command's equiv (6 of 6),
+gatesim (24 of 24), crossings (15 of 15, after the entry for the new
+per-port crossings was added), rtl (6 of 6) and structure (7 of 7) checks
+pass; they are not a sign-off of the final database.
 
 Open for release 1.2: run09 to its end, `make signoff` and the `--release`
-run on it, `make open-views` on its views, a test for mutant survivor 0, the
+run on it, `make open-views` on its views, and the
 figures that the documents take from run07 (the plan's schedule as built,
 the skew schedule and its table, the risk margins, the remaining risks, the
-integration notes' clock latency, power and IR figures), and CI time
-measured alone. The utilization projection, design review D2 and E10 and the
+integration notes' clock latency, power and IR figures). The utilization projection, design review D2 and E10 and the
 typical-only macro view stay as listed under release 1.1.
 
 ### Release 1.2 as an eco on release 1.1 (run08)
