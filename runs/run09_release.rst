@@ -89,3 +89,20 @@ Global route, after repair:
 Every SRAM clock pin stood within 10 ps of its schedule after the one
 schedule round, and the room flags of egress 2, 4 and 5 at +16.5 ps, which
 the eco stage steps further.
+
+Detailed route and eco stage
+============================
+
+The detailed router on 14 threads took 47 min (run07: 1 h 40 min), at most
+32.1 GB, and left no marker:
+
+::
+
+   iteration    0       1       2      3     4    5
+   markers      30,962  4,496   3,686  161   16   0
+
+The eco stage extracted the routed wires and found setup +45.5 ps at SS and
+hold +6.2 ps at FF in func mode, and hold +6.2 ps at FF in shift mode, so its
+hold repair added no cell. Its schedule steps removed one delay buffer
+(table 0's rclk tap, 18.4 ps late), and its route renewed the 2 nets of that
+change, both of which had guides.

@@ -9,11 +9,11 @@ words to clk_rad with idle fill and a regenerated CRC-32. Software loads a
 standby table over AHB-Lite and swaps it in at a named grid. The block is one
 flat level, `halmstad_xc`, in ASAP7 with ten fakeregfile_128x64 macros.
 
-![Routed layout of run07, all layers](doc/images/halmstad_xc_routed.png)
+![Routed layout of run09, all layers](doc/images/halmstad_xc_routed.png)
 
-The picture is the routed design of run07 (`make final` writes it as
-halmstad_xc_route.png; scaled to 480 pixels and 32 colours with ImageMagick's
-convert for this page).
+The picture is the routed design of run09, release 1.2 (`make final` writes
+it as halmstad_xc_route.png; scaled to 480 pixels and 32 colours with
+ImageMagick's convert for this page).
 
 ## Release 1.2, in progress
 
@@ -58,10 +58,15 @@ beside their logic, so release 1.2 is laid out anew.
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 caught (90%), 18 of 20 in control (90%) | `signoff` mutants, CI dry run at cacad12 | met |
 | CI time | about 20 minutes | 16.0 minutes, 5 of 5 steps pass, 8 flow and 6 bench threads at lower priority beside run09's detailed routing on 14 | dry run of `.ci/run` from a clean clone at cacad12 with an empty HOME | met, not measured alone |
 | Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state (6 of 6 with the wiring check); survivor 0 (the first port status snapshot after an AHB reset taken as valid) is killed by the reset_rad run's new case at cacad12 | `scripts/prove_mutants.sh` at 99716e8, the bench at cacad12 | met |
-| Layout, sign-off and project checks | SIGNOFF PASS, every project check | not yet: run09 is running, see below | run09 | open |
+| Setup at SS (flow's final report, extracted) | 0 | +45.5 ps (func), +328.8 ps (shift) | run09, 6_final reports | met |
+| Hold at FF (flow's final report, extracted) | 0 | +6.2 ps (func), +6.2 ps (shift) | run09, 6_final reports | met |
+| Router markers | none | 0 after five iterations (30,962 / 4,496 / 3,686 / 161 / 16 / 0), and 0 after the eco stage | run09, flow logs | met |
+| Sign-off and project checks | SIGNOFF PASS, every project check | `make signoff` on run09 was running at this commit | run09 | open |
 
 run09 builds release 1.2 from a clean clone with build/ empty, at 99716e8
-(RTL of da9927c). Synthesis gives 71,354 cells of 10,355.6 um2 (release
+(RTL of da9927c). On 8 threads and 14 for detailed routing, `make final`
+took 88.6 min from the global route stage on (detailed routing 47 min of
+it), after about 20 min for synthesis to hold repair. Synthesis gives 71,354 cells of 10,355.6 um2 (release
 1.1: 68,204 and 9,882.7 um2). After the clock trees setup stands at +103.9 ps
 at SS, and on global route estimates at +51.3 ps with hold at +12.0 ps at FF
 after repair. Four earlier attempts of run09 were stopped for RTL changes
