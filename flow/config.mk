@@ -169,6 +169,8 @@ export ROUTE_END_ITERATION := 32
 # extraction finds off. A routing eco reworks the whole die, so the schedule
 # is stepped only where it misses its own tolerance.
 export ECO_HOLD_MARGIN := 2
+# slew and capacitance margin of the repair on extracted wires, in percent
+export ECO_REPAIR_MARGIN := 10
 export ECO_SCHEDULE_TOLERANCE := 15
 export ECO_SCHEDULE_ROUNDS := 3
 

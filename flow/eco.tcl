@@ -125,22 +125,33 @@ if {$step eq "shift" || $step eq "func"} {
 
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # The extracted wires slow some edges past the slew limit that global
+    # route estimates kept (run09: 12 pins at up to 0.341 ns against 0.32 ns
+    # at SS), so the functional pass repairs slew and capacitance first.
+    if {$step eq "func"} {
+        repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
-    # only the new cells move while they are legalized
+    # only the new and the resized cells move while they are legalized
     set locked {}
     set added {}
+    set resized {}
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend added [$inst getName]
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend added $name
+        } elseif {[[$inst getMaster] getName] ne [dict get $before $name]} {
+            lappend resized $name
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    if {[llength $added]} {
+    if {[llength $added] || [llength $resized]} {
         detailed_placement
         check_placement -verbose
     }
@@ -152,7 +163,12 @@ if {$step eq "shift" || $step eq "func"} {
         puts $file $name
     }
     close $file
-    slack_summary $summary "$step mode, after the eco repair of [llength $added] cells, routed nets of the old cells"
+    set file [open $changed_list a]
+    foreach name $resized {
+        puts $file $name
+    }
+    close $file
+    slack_summary $summary "$step mode, after the eco repair of [llength $added] cells and [llength $resized] resized, routed nets of the old cells"
     write_db $results/$::env(ECO_OUTPUT)
     exit
 }
