@@ -106,3 +106,49 @@ hold +6.2 ps at FF in func mode, and hold +6.2 ps at FF in shift mode, so its
 hold repair added no cell. Its schedule steps removed one delay buffer
 (table 0's rclk tap, 18.4 ps late), and its route renewed the 2 nets of that
 change, both of which had guides.
+
+Sign-off of the first final database
+====================================
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` ran in the project's
+checkout on run09's final database. It started at 8e3f5f4, whose flow,
+constraints and RTL are those of 99716e8, so its make final rebuilt nothing;
+commits up to 3462276 landed while it ran. It ended "make signoff: not signed
+off": SIGNOFF FAIL with 25 checks passed and clocks, electrical and goals
+failed, and project checks 4 passed and 2 failed. The rows that the run
+wrote to runs/signoff.csv were not kept, since the database is not signed
+off.
+
+::
+
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst scan_out_0_buffer/A 0.3409 ns (at most 0.32)
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 142.47 ps (at most 60),
+              u_switch.u_scheduler.g_arbiter[6].u_arbiter.second_raddr_q[6]$_DFF_PN0_/CLK; 40 of 13470 pins over
+   FAIL  goals        7 of 8 items passed
+         fail utilisation_pct/max: 55.282 (at most 55)
+
+Everything else passed: slack (setup +45.5 ps at SS, hold +6.2 ps at FF),
+equiv, rtl, gatesim 24 of 24, bench, coverage, mutants, crossings 15 of 15,
+drc, lvs, routing, ir, power (63.6 mW at TT), placement, macros and grid.
+The project's checks passed scan (16 chains), reset_x, the mutant proofs
+(6 of 6) and IR (0.91% on VDD, 0.94% on VSS), and failed clock (the
+schedule of the room flags, up to 308.3 ps, and of the arbiters'
+second_raddr_q, up to 346.2 ps, against 292.5 ps within 15 ps; insertion
+346.2 ps against 350 ps) and cells (utilization 55.3% against 52% within 3
+points; SLVT 1.4%, hold buffers 3.25%).
+
+Causes, as far as found:
+
+* Slew on the extracted wires: the global route stage repairs slew on
+  estimates, and the eco stage only repaired hold. The eco stage now runs
+  repair_design on the extracted wires in its functional pass (3462276),
+  which added 5 buffers on a copy of run09's build folder.
+* Clock slew and the arbiters' latency: 40 pins on clk_core leaf
+  clkbuf_leaf_29, a BUFx24 that drives 79 sinks over about 10 by 6 um,
+  although the tree's clustering size is 30. Why the tree built this leaf is
+  not found yet.
+* Utilization: release 1.2 adds about 3,100 cells (synthesis 71,354 against
+  68,204), and the final database holds 12,860.5 um2 of cells against
+  run07's 12,218.5 um2, so the fixed outline ends at 55.3%.

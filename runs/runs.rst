@@ -161,12 +161,12 @@ clock tree use ideal clocks, so their hold column is empty.
      - run08: release 1.2, section run08
    * - run09
      - da9927c (release 1.2), clean clone of 99716e8
-     - a new run of release 1.2; global route when this table was last
-       written
-     - +51.3 (global route estimates, before repair)
+     - a new run of release 1.2, final database, ``make signoff``
+       (SIGNOFF FAIL: electrical, clocks, goals)
+     - +45.5 (extracted)
      - 0
-     - -5.3 before repair (global route estimates)
+     - +6.2 (shift +6.2, extracted)
      - 0
-     - not routed
-     - 10,355.6 (synthesis)
+     - 0 router markers, drc pass
+     - 12,860.5 (routed)
      - run09: release 1.2, a new run

@@ -61,7 +61,10 @@ beside their logic, so release 1.2 is laid out anew.
 | Setup at SS (flow's final report, extracted) | 0 | +45.5 ps (func), +328.8 ps (shift) | run09, 6_final reports | met |
 | Hold at FF (flow's final report, extracted) | 0 | +6.2 ps (func), +6.2 ps (shift) | run09, 6_final reports | met |
 | Router markers | none | 0 after five iterations (30,962 / 4,496 / 3,686 / 161 / 16 / 0), and 0 after the eco stage | run09, flow logs | met |
-| Sign-off and project checks | SIGNOFF PASS, every project check | `make signoff` on run09 was running at this commit | run09 | open |
+| All other checks of the command | pass | SIGNOFF FAIL: 25 checks passed; electrical failed (12 pins over the 0.32 ns slew limit, worst 0.341 ns at SS), clocks failed (clock slew up to 142.5 ps at TT against 60 ps on 40 pins of one oversized clk_core leaf), goals failed (utilization 55.28% against at most 55%) | `make signoff` on run09's first final database | open, listed in signoff/pending |
+| Power on the workload run | none set | 63.6 mW at TT | `signoff` power, run09 | met |
+| Static IR drop, command and own check | 2% per rail | passes; own check 0.91% on VDD, 0.94% on VSS | `signoff` ir, `scripts/check_ir.tcl`, run09 | met |
+| Project checks | pass | 4 passed, 2 failed: scan (16 chains), reset_x, mutant proofs (6 of 6) and IR pass; clock fails on the schedule (room flags up to 308.3 ps, the arbiters' second_raddr_q up to 346.2 ps, against 292.5 ps within 15 ps; insertion 346.2 ps against 350 ps), cells fails on utilization (55.3% against 52% within 3 points; SLVT 1.4%, hold buffers 3.25%) | `make signoff`, run09 | open, listed in signoff/pending |
 
 run09 builds release 1.2 from a clean clone with build/ empty, at 99716e8
 (RTL of da9927c). On 8 threads and 14 for detailed routing, `make final`
@@ -78,8 +81,10 @@ gatesim (24 of 24), crossings (15 of 15, after the entry for the new
 per-port crossings was added), rtl (6 of 6) and structure (7 of 7) checks
 pass; they are not a sign-off of the final database.
 
-Open for release 1.2: run09 to its end, `make signoff` and the `--release`
-run on it, `make open-views` on its views, and the
+Open for release 1.2: the three failed checks of the command and the two of
+the project's own (signoff/pending gives each with its figure and what is
+known of its cause), then `make signoff` and the `--release` run on a
+database that passes them, `make open-views` on its views, and the
 figures that the documents take from run07 (the plan's schedule as built,
 the skew schedule and its table, the risk margins, the remaining risks, the
 integration notes' clock latency, power and IR figures). The utilization projection, design review D2 and E10 and the
