@@ -448,6 +448,10 @@ estimate_parasitics -placement
 
 # sinks without an offset that the tree left beyond the tolerance move to the
 # neighbouring leaf net whose registers sit nearest the balanced latency
+# A leaf takes sinks only up to the clustering size. Without that limit run09
+# moved 56 arbiter flops onto one leaf, which then drove 79 sinks with a
+# clock slew of 142 ps at TT.
+set leaf_limit $::env(CTS_CLUSTER_SIZE)
 foreach clock [dict keys $balanced] {
     dict set balanced $clock [balanced_latency $clock]
 }
@@ -476,7 +480,7 @@ foreach entry $entries {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     dict for {net mean} [dict get $leaf_means $clock] {
-        if {[separation $net $x $y] > $leaf_radius} {
+        if {[separation $net $x $y] > $leaf_radius || [llength [$net getITerms]] > $leaf_limit} {
             continue
         }
         if {$best eq "" || abs($mean - $target) < $best_miss} {

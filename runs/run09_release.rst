@@ -152,3 +152,27 @@ Causes, as far as found:
 * Utilization: release 1.2 adds about 3,100 cells (synthesis 71,354 against
   68,204), and the final database holds 12,860.5 um2 of cells against
   run07's 12,218.5 um2, so the fixed outline ends at 55.3%.
+
+Repairs after the sign-off
+==========================
+
+Slew on the extracted wires. The eco stage of 3462276 ran on a copy of
+run09's build folder (from the routed database on): its functional pass
+added 5 buffers by repair_design, the route renewed 11 nets and ended with
+0 markers, and timing stayed at setup +45.5 ps at SS and hold +6.2 ps at FF
+in both modes. The command's electrical check then passed 13 of 13 items
+and slack 45 of 45 on that final database (a run with ``--only``, not a
+sign-off).
+
+The oversized clock leaf. After the tree is built, the clock stage moves
+each late sink without a schedule offset to the neighbouring leaf net whose
+registers sit nearest the balanced latency, and it had no limit on a leaf's
+sinks, so the 56 second_raddr_q flops of the bank arbiters went to one leaf
+of 23 sinks. cts.tcl now skips a leaf that already holds the clustering size
+(30). A trial of the clock and hold stages on run09's placed database with
+that change gave at most 31 sinks on a leaf (run09: 79), every schedule
+entry within 15 ps after the tree (the arbiter flops at 4.6 to 12.3 ps,
+run09: 10.9 to 23.3 ps), setup +104.7 ps at SS and hold +8.0 ps at FF after
+hold repair. It was not routed.
+
+Utilization stays at 55.3% and is not addressed yet.

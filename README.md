@@ -81,9 +81,15 @@ gatesim (24 of 24), crossings (15 of 15, after the entry for the new
 per-port crossings was added), rtl (6 of 6) and structure (7 of 7) checks
 pass; they are not a sign-off of the final database.
 
-Open for release 1.2: the three failed checks of the command and the two of
-the project's own (signoff/pending gives each with its figure and what is
-known of its cause), then `make signoff` and the `--release` run on a
+Open for release 1.2: the failed checks of the command and of the project's
+own (signoff/pending gives each with its figure and what is known of its
+cause). Since that sign-off, the eco stage repairs slew on the extracted
+wires (3462276), and on a copy of run09's build its final database passed
+electrical (13 of 13) and slack; and the clock stage caps the leaf that
+takes moved sinks (the oversized leaf's cause), which a trial of the clock
+stage on run09's placed database confirmed (31 sinks at most against 79,
+every schedule entry within 15 ps), not yet routed. Utilization at 55.3% is
+not addressed. Then `make signoff` and the `--release` run on a
 database that passes them, `make open-views` on its views, and the
 figures that the documents take from run07 (the plan's schedule as built,
 the skew schedule and its table, the risk margins, the remaining risks, the
