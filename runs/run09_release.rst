@@ -160,8 +160,9 @@ Slew on the extracted wires. The eco stage of 3462276 ran on a copy of
 run09's build folder (from the routed database on): its functional pass
 added 5 buffers by repair_design, the route renewed 11 nets and ended with
 0 markers, and timing stayed at setup +45.5 ps at SS and hold +6.2 ps at FF
-in both modes. The command's electrical check then passed 13 of 13 items
-and slack 45 of 45 on that final database (a run with ``--only``, not a
+in both modes. The command's electrical check then passed 13 of 13 items,
+slack 45 of 45, routing 6 of 6 and drc 3 of 3 on that final database, and
+clocks failed as before on the oversized leaf (a run with ``--only``, not a
 sign-off).
 
 The oversized clock leaf. After the tree is built, the clock stage moves

@@ -56,7 +56,7 @@ beside their logic, so release 1.2 is laid out anew.
 | Bench runs on the RTL | all pass | 12 of 12 runs and the counter's own bench (17 of 17 items); the quarantine run includes the new cases for G1, G2 and G6, which fail on release 1.1's RTL | `signoff` bench in the CI dry run at cacad12 | met |
 | Coverage | 90% of lines and of branches | 99.4% of lines, 98.6% of branches | `signoff` coverage, CI dry run at cacad12 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 caught (90%), 18 of 20 in control (90%) | `signoff` mutants, CI dry run at cacad12 | met |
-| CI time | about 20 minutes | 16.0 minutes, 5 of 5 steps pass, 8 flow and 6 bench threads at lower priority beside run09's detailed routing on 14 | dry run of `.ci/run` from a clean clone at cacad12 with an empty HOME | met, not measured alone |
+| CI time | about 20 minutes | 9.3 minutes, 5 of 5 steps pass, with only a sign-off run of 8 jobs beside it; 16.0 minutes at cacad12 at lower priority beside run09's detailed routing on 14 threads | dry runs of `.ci/run` from clean clones at 7055273 and cacad12 with an empty HOME | met |
 | Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state (6 of 6 with the wiring check); survivor 0 (the first port status snapshot after an AHB reset taken as valid) is killed by the reset_rad run's new case at cacad12 | `scripts/prove_mutants.sh` at 99716e8, the bench at cacad12 | met |
 | Setup at SS (flow's final report, extracted) | 0 | +45.5 ps (func), +328.8 ps (shift) | run09, 6_final reports | met |
 | Hold at FF (flow's final report, extracted) | 0 | +6.2 ps (func), +6.2 ps (shift) | run09, 6_final reports | met |
@@ -85,7 +85,8 @@ Open for release 1.2: the failed checks of the command and of the project's
 own (signoff/pending gives each with its figure and what is known of its
 cause). Since that sign-off, the eco stage repairs slew on the extracted
 wires (3462276), and on a copy of run09's build its final database passed
-electrical (13 of 13) and slack; and the clock stage caps the leaf that
+electrical (13 of 13), slack, routing and drc, while clocks still failed on
+the same leaf; and the clock stage caps the leaf that
 takes moved sinks (the oversized leaf's cause), which a trial of the clock
 stage on run09's placed database confirmed (31 sinks at most against 79,
 every schedule entry within 15 ps), not yet routed. Utilization at 55.3% is
