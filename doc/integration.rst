@@ -694,457 +694,6 @@ A stage reruns only when its inputs or settings change.
    :header-rows: 1
    :widths: 22 78
 
-   * - Cause
-     - Meaning for the system
-   * - CONFLICT
-     - the active table reads a bank more than twice in a slot, which means
-       the table is wrong
-   * - SLIP
-     - clk_core ran below twice clk_rad and one output grid was dropped
-   * - CRC_ERR, ALIGN_ERR
-     - an ingress port received a damaged or misframed grid
-   * - UNDERRUN
-     - an egress FIFO ran empty inside a grid, which normal operation never
-       causes
-   * - SWAP_DONE, SWAP_REFUSED
-     - outcome of a swap request
-   * - QUARANTINE
-     - a port's offset changed, also again on a port that is quarantined
-       already, a release was withdrawn, or the rad domain was reset, and a
-       new table is needed
-
-Pins
-====
-
-Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
-the core. clk_core and rst_core_n sit at the north end of the west edge, and
-the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
-end. The abstract measures 196.128 x 153.36 um and has 1,816 pins, VDD and
-VSS included (run07).
-The LEF view gives every pin's exact place.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 62 20
-
-   * - Edge
-     - Layer
-     - Pins, from north to south or from west to east
-     - Count
-   * - west
-     - M4
-     - clk_core and rst_core_n, ig\_ buses of ports 0 to 3, clk_rad and
-       rst_rad_n, ig\_ buses of ports 4 to 7
-     - 844
-   * - east
-     - M4
-     - eg\_ buses of ports 0 to 7
-     - 840
-   * - north
-     - M5
-     - first half of the AHB-Lite pins, hclk and rst_ahb_n, second half, all
-       at the middle of the edge
-     - 96
-   * - south
-     - M5
-     - scan_en, scan_mode, then scan_in[i] and scan_out[i] by chain, at the
-       middle of the edge
-     - 34
-
-Every ig\_ and ahb\_ input is registered next to its pin and every eg\_ and
-ahb\_ output comes from a register. No path runs through the block from input
-to output. The LEF closes every layer that the block uses, M1 to M9, apart
-from its pins, and no chip wire can cross the block.
-
-Port timing
-===========
-
-The budgets below are those of the constraints (constraints/func.sdc and
-constraints/shift.sdc) and of the port entries of the sign-off configuration.
-Each counts from the mean clock arrival at the block's port registers. The
-column left inside the block is the plan's derivation (section Port timing),
-after the setup uncertainty of the clock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 12 22 22 18
-
-   * - Pins
-     - Clock
-     - Modes
-     - Input delay, max and min
-     - Output delay, max and min
-     - Left inside the block
-   * - ig\_
-     - clk_rad
-     - func, shift
-     - 0.8 ns, 0.1 ns
-     - none
-     - 1.14 ns to the port register
-   * - eg\_
-     - clk_rad
-     - func, shift
-     - none
-     - 0.9 ns, 0 ns
-     - 1.04 ns from the output register
-   * - ahb\_
-     - hclk
-     - func, shift
-     - 2.0 ns, 0 ns
-     - 2.0 ns, 0 ns
-     - 1.88 ns
-   * - scan_in, scan_out
-     - clock of the flop at the pin's end of the chain
-     - func
-     - 0.2 ns, 0 ns
-     - 0.2 ns, 0 ns
-     - pins held steady
-   * - scan_in, scan_out
-     - clock of the flop at the pin's end of the chain
-     - shift
-     - 2.0 ns, 0 ns
-     - 2.0 ns, 0 ns
-     - about 7.9 ns
-   * - rst_core_n, rst_rad_n, rst_ahb_n
-     - own clock, at 0 ns
-     - func
-     - max delay 1.0 ns, no hold check
-     - none
-     - 1.0 ns to the two synchronizer flops
-   * - rst_core_n, rst_rad_n, rst_ahb_n
-     - own clock, at 0 ns
-     - shift
-     - max delay 5.0 ns, no hold check
-     - none
-     - 5.0 ns to every flop of the domain
-
-Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_L and every
-output carries 10 fF, in both modes. scan_en and scan_mode are held by case
-analysis (0 in func, 1 in shift) and are not timed. In func the scan pins only
-have to be steady. The clock periods are 1.0, 2.0 and 4.0 ns in func and
-10 ns for all three clocks in shift. Setup uncertainty is 30, 60 and 120 ps
-(clk_core, clk_rad, hclk) and hold uncertainty 8 ps, in both modes. Timing
-uses 5% OCV on cells and nets, 10% on the macros, SS (0.63 V, 100 C) for
-setup and FF for hold.
-
-The constraints source ``/opt/signoff/sdc.tcl`` for at_mean_arrival, which
-names the port register nearest the mean clock arrival as the reference pin of
-each budget. A chip-level flow must provide that procedure or replace each call
-by the latency it returns on the routed block.
-
-The final timing reports of the flow time every port path with the block's
-own paths. The figures below are from run07, routed and with extracted
-parasitics.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure, whole block
-     - func
-     - shift
-     - Run
-   * - setup WNS at SS
-     - +53.1 ps
-     - +377.2 ps
-     - run07
-   * - hold WNS at SS
-     - +18.5 ps
-     - +18.5 ps
-     - run07
-   * - hold WNS at FF
-     - +3.5 ps
-     - +3.5 ps
-     - run07
-
-The worst setup path in func runs from the read data of table 1 to the
-crossbar's second_pending_q[7] and passes a macro, so it is an estimate. The
-worst hold path at FF, in both modes, ends at the read address of bank 4.
-Neither touches a port. The slack of each interface alone was not recorded
-in run07. The boundary report of the hand-off views gives the worst slack at
-the ports of a chip top through the Liberty models (section Hand-off views).
-
-Power
-=====
-
-The block has one supply, VDD and VSS, with no power gating or retention.
-Its supply pins are the straps on M8 (horizontal) and M9 (vertical) that
-run across the core, VDD and VSS side by side in pairs. The chip's grid must
-connect to the M9 straps. Routing inside the block uses M1 to M7. In run05
-the abstract has 14 M8 and 18 M9 pin shapes for each of VDD and VSS.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 16 16 18
-
-   * - Flow
-     - Strap width
-     - VDD to VSS spacing
-     - Pitch of a pair
-     - Offset
-   * - run04 (flow 3688dec)
-     - 1.6 um
-     - 2.0 um
-     - 21.6 um
-     - 4.0 um
-   * - run05 (flow a308de8)
-     - 1.6 um
-     - 2.0 um
-     - 10.8 um
-     - 2.0 um
-
-Static IR drop
---------------
-
-The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This is
-the block's own share, from its M9 pins to the cells, and the drop of the
-chip's grid up to those pins comes on top of it. The two must fit the chip's
-total together. The limits give no macro power, so the power and ir checks
-of the sign-off command take the power of each macro from the kit's view
-alone. The project's own script ``scripts/check_ir.tcl`` checks the drop in
-the same way, and is part of ``scripts/run_checks.sh`` and of ``make
-signoff``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 48 20
-
-   * - Assumption
-     - Value
-     - Run
-   * - supply
-     - 0.7 V nominal on VDD, 0 V on VSS
-     - all
-   * - activity
-     - the testbench's workload run (test=workload, seed=1)
-     - all
-   * - power of each instance
-     - the sign-off power check's table of instances on the final database
-       (power/instances.tsv in the sign-off run's folder), 62.8 mW in all, 40.7 mW of
-       it in the macros
-     - run07
-   * - macro power
-     - the kit view's own power on the workload, about 4.2 mW per slot bank
-       and 3.5 mW per table macro, with nothing added. The specification
-       takes 1.5 mW per macro, which makes the figure conservative.
-     - run04
-   * - sources
-     - every point of the M9 straps of each net, as if the chip's grid held
-       them at the supply
-     - all
-   * - resistance
-     - the platform's wire and via values. The platform gives none for M8
-       and M9, which take M7's sheet resistance.
-     - all
-
-The results below were taken on run04, with the straps at a 21.6 um pitch,
-and on run05 and run07, with the straps at a 10.8 um pitch.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 14 28
-
-   * - Result
-     - VDD
-     - VSS
-     - Run
-   * - ``scripts/check_ir.tcl``, kit macro power
-     - 1.84%
-     - 1.75%
-     - run04 final database
-   * - ``scripts/check_ir.tcl``, kit macro power
-     - 0.97% (6.8 mV)
-     - 1.10% (7.7 mV)
-     - run05 final database
-   * - ``scripts/check_ir.tcl``, kit macro power
-     - 0.88% (6.1 mV)
-     - 1.27% (8.9 mV)
-     - run07 final database
-   * - sign-off ir check, kit macro power
-     - 0.93% (6.5 mV)
-     - 1.27% (8.9 mV)
-     - run07 sign-off
-   * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
-       added by the former limits)
-     - 2.53% (17.7 mV)
-     - 2.41% (16.9 mV)
-     - run04 sign-off
-
-In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
-between the north macros, which drew their current along M7 from the last M8
-pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
-of the row. In run05 the worst points were the clock tap of bank 1 rclk on VDD
-and that of bank 4 wclk on VSS, and in run07 the clock taps of bank 5 on both
-rails. A chip grid that touches the M9 straps at
-fewer points than the whole strap adds drop inside the block that these
-figures do not contain.
-
-Scan
-====
-
-The block has 16 scan chains from scan_in[i] to scan_out[i], each within one
-clock domain. Chains are numbered by domain in the order clk_core, clk_rad,
-hclk, and their number per domain follows the domain's share of the flops.
-The lengths within a domain differ by one flop at most.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 16 32 20
-
-   * - Chains
-     - Domain
-     - Shift clock pin
-     - Length (flops)
-     - Run
-   * - 0 to 7
-     - clk_core
-     - clk_core
-     - 729 or 730
-     - run01
-   * - 8 to 13
-     - clk_rad
-     - clk_rad
-     - 835 or 836
-     - run01
-   * - 14 and 15
-     - hclk
-     - hclk
-     - 815
-     - run01
-
-The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
-build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
-length, first and last flop of each chain. ``scripts/check_scan.sh`` reads
-that list and flushes every chain in a simulation of the routed netlist. The
-list is not among the hand-off views and must be taken from the build of the
-same run. At 100 MHz the longest chain loads in about 8.4 us.
-
-In shift mode scan_mode and scan_en are 1, and each chain shifts on its
-domain's clock pin. In capture scan_en is 0 and scan_mode stays 1. The clock
-gates are transparent while scan_en is high, the reset synchronizers pass
-their pins straight through in scan_mode, and no chain ends on the first flop
-of a synchronizer. Only the func and shift modes are timed, and capture has no
-timing of its own.
-
-The ten macros are not on any chain and have no built-in test. The table
-macros cannot be read back over AHB, so they and the banks are covered by
-functional traffic.
-
-Hand-off views
-==============
-
-``make views`` writes every view into build/flow/halmstad_xc/views from the
-routed database, and builds the database first if it is missing. Each file
-also has its own make target under that folder.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 28 24 36
-
-   * - View
-     - File
-     - Written by
-     - Contents
-   * - GDS
-     - halmstad_xc.gds
-     - ``make final`` (flow/stream.py in KLayout), copied by ``make views``
-     - layout of the routed block with fill. The ten macro cells are empty,
-       because the kit has no layout for fakeregfile_128x64.
-   * - LEF
-     - halmstad_xc.lef
-     - flow/views.tcl
-     - abstract with the signal pins, the M8 and M9 supply pins and every
-       used layer closed
-   * - Liberty
-     - halmstad_xc_SS.lib, halmstad_xc_FF.lib
-     - flow/views.tcl, one OpenROAD session per corner
-     - timing model of the block in func mode at SS and at FF
-   * - netlist
-     - halmstad_xc.v
-     - flow/views.tcl
-     - Verilog of the routed block with scan, without fill, decap and taps
-   * - SPEF
-     - halmstad_xc_SS.spef, halmstad_xc_FF.spef
-     - flow/views.tcl
-     - parasitics of the routed block
-   * - SDC
-     - halmstad_xc_func.sdc, halmstad_xc_shift.sdc
-     - copied from constraints/
-     - constraints of the func and shift modes
-
-The Liberty models are written from the func constraints without the driving
-cell on the inputs, because the timing model would otherwise count that
-driver into every arc from an input, the clock pins included. Each corner is
-written in a session of its own with only that corner's libraries loaded, so
-the FF model does not take SS clock-to-output delays. There is no model of
-the shift mode. ASAP7 has one set of extraction rules, so the SS and FF SPEF
-files hold the same parasitics.
-
-The macros have only a typical Liberty view, which stands in at SS and at FF
-with a 10% derate. Every arc of the block's Liberty that passes a macro, and
-every figure above that includes a macro, is therefore an estimate.
-
-``tests/open_views.sh`` reads the views as an integrator would. It fails when
-a view is missing or empty. It builds a chip top that only instantiates the
-block from the netlist's port list and gives it the clocks and port budgets
-of the func mode. In OpenROAD, one session per corner, it reads the abstract
-with the platform's LEF, counts the pin shapes by layer and the obstructions,
-requires a VDD and a VSS pin, and times the chip top through the block's
-Liberty model with slew and capacitance violations listed. In Yosys it reads
-the netlist against the cell and macro Liberty files and checks its
-hierarchy. The script needs the platform's TECH_LEF, STD_LEFS, STD_LIBS,
-CTS_LIBS_SS and MACRO_LIB in its environment, and ``make signoff`` does not
-run it. On the views of run05 it read every view and reported these figures:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 48
-
-   * - Check on the run05 views
-     - Result
-   * - abstract in OpenROAD
-     - 196.128 x 153.36 um, 1,816 pins, 14 M8 and 18 M9 pin shapes for each
-       of VDD and VSS
-   * - worst slack at the chip top's ports, SS model
-     - setup +783.9 ps, hold +101.8 ps
-   * - worst slack at the chip top's ports, FF model
-     - setup +925.2 ps, hold +67.3 ps
-   * - netlist in Yosys
-     - 78,831 cells
-
-Rebuilding the routed database
-==============================
-
-The routed database is built from a clean checkout by make, with the installed
-tools (Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog and
-``signoff``) and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
-A stage reruns only when its inputs or settings change.
-
-Release 1.2 is made as an eco on the routed database of release 1.1, so make
-builds both. ``RELEASE`` selects the one that a command works on, and the
-default is 1.2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 44
-
-   * - Release
-     - Sources
-     - Checkpoints and sign-off
-   * - 1.1 (``make RELEASE=1.1 ...``)
-     - rtl/, tb/, model/, constraints/ and the stages in flow/, unchanged
-       since release 1.1 (``make check-frozen`` compares them with
-       eco/release_1.1.md5)
-     - build/flow/halmstad_xc, signoff/halmstad_xc.toml
-   * - 1.2 (the default)
-     - release 1.1's sources with eco/release_1.2.patch applied to a copy in
-       build/eco/source (``make eco-source``), and the eco scripts in eco/
-     - build/flow/halmstad_xc_eco, signoff/halmstad_xc_eco.toml
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
    * - Command
      - Result
    * - ``make place``
