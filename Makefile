@@ -87,7 +87,7 @@ $(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< >$@
 
 $(BUILD_DIR)/5_cts.md5: $(BUILD_DIR)/4_place.odb $(TIMING_VIEWS) FORCE
-	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(CTS_SCHEDULE) flow/common.tcl flow/cts.tcl,$(call settings,TIMING_% CTS_%),openroad -version)
+	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(CTS_SCHEDULE) flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl,$(call settings,TIMING_% CTS_% SCAN_CHAINS),openroad -version)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
 	$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl

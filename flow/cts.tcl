@@ -504,6 +504,11 @@ set summary $reports/5_cts_slack.txt
 file delete $summary
 slack_summary $summary "func mode, after offsets"
 
+# scan chains in leaf order, before the repairs see their nets; the
+# estimate is made again since the links changed under it
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 # setup repair at the slow corner, hold comes in its own stage
 repair_design -slew_margin $::env(CTS_REPAIR_MARGIN) -cap_margin $::env(CTS_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
