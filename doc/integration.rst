@@ -584,7 +584,9 @@ The lengths within a domain differ by one flop at most.
 
 The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
 build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
-length, first and last flop of each chain. ``scripts/check_scan.sh`` reads
+length, first and last flop of each chain, and the clock stage
+(``flow/scan_reorder.tcl``), which orders each chain leaf by leaf, writes it
+again with the new first and last flops. ``scripts/check_scan.sh`` reads
 that list and flushes every chain in a simulation of the routed netlist. The
 list is not among the hand-off views and must be taken from the build of the
 same run. At 100 MHz the longest chain loads in about 8.4 us.
