@@ -566,21 +566,21 @@ The lengths within a domain differ by one flop at most.
      - Shift clock pin
      - Length (flops)
      - Run
-   * - 0 to 7
+   * - 0 to 6
      - clk_core
      - clk_core
-     - 729 or 730
-     - run01
-   * - 8 to 13
+     - 847 or 848
+     - run10
+   * - 7 to 12
      - clk_rad
      - clk_rad
-     - 835 or 836
-     - run01
-   * - 14 and 15
+     - 864 or 865
+     - run10
+   * - 13 to 15
      - hclk
      - hclk
-     - 815
-     - run01
+     - 784
+     - run10
 
 The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
 build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
@@ -589,7 +589,7 @@ length, first and last flop of each chain, and the clock stage
 again with the new first and last flops. ``scripts/check_scan.sh`` reads
 that list and flushes every chain in a simulation of the routed netlist. The
 list is not among the hand-off views and must be taken from the build of the
-same run. At 100 MHz the longest chain loads in about 8.4 us.
+same run. At 100 MHz the longest chain loads in about 8.7 us.
 
 In shift mode scan_mode and scan_en are 1, and each chain shifts on its
 domain's clock pin. In capture scan_en is 0 and scan_mode stays 1. The clock

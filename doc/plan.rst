@@ -1243,26 +1243,29 @@ Scan flops replace plain ones by script after synthesis. ASAP7 has no scan flop
 with reset, so a flop with reset gets an AO22 multiplexer in front of it.
 Sixteen chains are stitched by placement after global placement, as a
 serpentine through bands of rows. Each chain stays within one clock domain,
-chains are balanced in length within a domain, and no chain ends on the first
-flop of a synchronizer. Once the clock trees are built, the clock stage orders
-each chain again leaf by leaf (``flow/scan_reorder.tcl``): the chain keeps its
-flops, goes from its input to the leaf with the nearest flop, takes that
-leaf's flops nearest first, and so on. A shift link between two leaves pays
-the timing derate on both uncommon branches of the tree at FF, which no
-pessimism removal gives back. On run09's clock-stage database the 7,544 links
-between leaves had a median hold slack of 8.9 ps at FF and 3,093 of them
-were under the hold stage's margin of 8 ps, while the 5,907 links inside one
-leaf had a median of 26.8 ps and none under it; hold repair put 3,906 buffers
-on the shift paths there.
-Leaf order takes the links inside one leaf to 12,355 of 13,454 and shortens
-the flop-to-flop wiring from 36,547 to 34,642 um on the same database. The chains are split
-among the domains in proportion to their flops. In run01, 6,654 plain flops
-became scan flops and 5,822 flops with reset got a multiplexer, and the chains
-were 8 of 729 or 730 flops on clk_core, 6 of 835 or 836 on clk_rad and 2 of 815
-on hclk. A load therefore takes about 8.4 us at 100 MHz. The reset
-synchronizers pass their pin straight through in scan_mode, and the clock gates
-are transparent while scan_en is high. Every chain is flushed in a simulation
-of the routed netlist.
+the chains are split among the domains in proportion to their flops and
+balanced in length within a domain, and no chain ends on the first flop of a
+synchronizer. In release 1.2, 6,952 plain flops became scan flops and 6,518
+flops with reset got a multiplexer, and the chains are 7 of 847 or 848 flops
+on clk_core, 6 of 864 or 865 on clk_rad and 3 of 784 on hclk, so a load takes
+about 8.7 us at 100 MHz (run10).
+
+Once the clock trees are built, the clock stage orders each chain again leaf
+by leaf (``flow/scan_reorder.tcl``). The chain keeps its flops, goes from its
+input to the leaf with the nearest flop, takes that leaf's flops nearest
+first, and so on. A shift link between two leaves pays the timing derate on
+both uncommon branches of the tree at FF, which no pessimism removal gives
+back. Of the 13,454 links on run09's clock-stage database, 7,544 joined two
+leaves, with a median hold slack of 8.9 ps at FF and 3,093 of them under the
+hold stage's margin of 8 ps. The 5,907 links inside one leaf had a median of
+26.8 ps and none under it, and 3 ran through a repair buffer. Hold repair put
+3,906 buffers on the shift paths there. In run10, leaf order took the links
+inside one leaf from 5,924 to 12,356, the flop-to-flop wiring from 36,547 to
+34,521 um, and the shift-mode hold buffers of the hold stage to 1,191.
+
+The reset synchronizers pass their pin straight through in scan_mode, and the
+clock gates are transparent while scan_en is high. Every chain is flushed in
+a simulation of the routed netlist.
 
 The macros are not on any chain.
 
