@@ -72,8 +72,10 @@ if {$step eq "schedule"} {
 
     # A loop flop that routing left late on its leaf has no tap to step,
     # and every leaf near it is full (run10: the room flags of egress 3, 6
-    # and 7 at +17.5 to +20.5 ps). It gets a tap beside it, fed from the net
-    # above its leaf, which the rounds below then step like any other tap.
+    # and 7 at +17.5 to +20.5 ps). It gets a tap fed from the net above its
+    # leaf, which the rounds below then step like any other tap. The tap
+    # stands beside the leaf buffer, since a tap beside the flop drew that
+    # net's wire out to it and made the other leaves on it about 5 ps later.
     set tapped 0
     foreach entry $entries {
         lassign $entry pin clock offset
@@ -96,7 +98,7 @@ if {$step eq "schedule"} {
         [$buffer findITerm Y] connect $tap_net
         $iterm disconnect
         $iterm connect $tap_net
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setLocation {*}[[$leaf getInst] getLocation]
         $buffer setPlacementStatus PLACED
         dict lappend ::schedule_edits names $name
         dict lappend ::schedule_edits added $name
