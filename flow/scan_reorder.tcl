@@ -59,6 +59,39 @@ proc next_on_chain {net depth} {
     return [lindex $found 0]
 }
 
+# the sinks from a net to the chain's output buffer, through buffers
+proc output_path {net depth} {
+    if {$depth > 8} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match scan_out_*_buffer [$inst getName]]} {
+            return [list $iterm]
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            set rest [output_path [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            if {[llength $rest]} {
+                return [linsert $rest 0 $iterm]
+            }
+        }
+    }
+    return {}
+}
+
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -140,7 +173,19 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         }
         lassign $step kind sink input
         if {$kind eq "out"} {
-            set tail $sink
+            # A repair buffer on the way out may also drive the last flop's
+            # functional loads, so the output path moves only from the first
+            # net on from which it serves the chain alone.
+            set path [output_path $net 0]
+            set index [expr {[llength $path] - 1}]
+            while {$index > 0} {
+                set feeder [[lindex $path [expr {$index - 1}]] getInst]
+                if {[loads [[$feeder findITerm Y] getNet]] != 1} {
+                    break
+                }
+                incr index -1
+            }
+            set tail [lindex $path $index]
             break
         }
         if {$head eq ""} {
