@@ -39,7 +39,12 @@ difference. A flop with an early offset gets a tap buffer in the same way.
 
 A flop with an offset of 0 that the tree leaves more than 8 ps from the
 balanced latency is moved to the neighbouring leaf net whose flops sit nearest
-the balanced latency. A late offset would be built by a delay buffer on the
+the balanced latency. A leaf takes such a flop only while it drives at most
+36 sinks, the clustering size of 30 and 6 more. Without a limit run09 moved
+56 arbiter flops onto one leaf, whose clock slew then reached 142.5 ps at TT.
+At the clustering size alone no leaf could take a flop, because the tree fills
+every leaf to it, and run10 left the room flags of egress 3, 6 and 7 up to
+20.5 ps late. A late offset would be built by a delay buffer on the
 sink's own leaf net (insert_buffer with the sink as its only load), but the
 schedule has none. The tree stage ends with a step for taps that no tree net
 brings within the tolerance: a late tap moves to the latest tree net still

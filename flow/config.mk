@@ -124,6 +124,9 @@ export CTS_TRUNK_LAYERS := M6 M7
 export CTS_BUFFERS := BUFx16f_ASAP7_75t_$(CTS_VT) BUFx24_ASAP7_75t_$(CTS_VT)
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(CTS_VT)
 export CTS_CLUSTER_SIZE := 30
+# sinks a full leaf may take on top of the clustering size when the
+# schedule moves a late sink to it
+export CTS_LEAF_ALLOWANCE := 6
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_GATE_CLUSTER_SIZE := 8
 export CTS_GATE_CLUSTER_DIAMETER := 40

@@ -448,10 +448,12 @@ estimate_parasitics -placement
 
 # sinks without an offset that the tree left beyond the tolerance move to the
 # neighbouring leaf net whose registers sit nearest the balanced latency
-# A leaf takes sinks only up to the clustering size. Without that limit run09
-# moved 56 arbiter flops onto one leaf, which then drove 79 sinks with a
-# clock slew of 142 ps at TT.
-set leaf_limit $::env(CTS_CLUSTER_SIZE)
+# A leaf takes sinks only up to the clustering size and a few more. Without
+# a limit run09 moved 56 arbiter flops onto one leaf, which then drove 79
+# sinks with a clock slew of 142 ps at TT. At the clustering size alone no
+# leaf could take a sink, since the tree fills every leaf to it, and run10
+# left the room flags of egress 3, 6 and 7 up to 20.5 ps late.
+set leaf_limit [expr {$::env(CTS_CLUSTER_SIZE) + $::env(CTS_LEAF_ALLOWANCE)}]
 foreach clock [dict keys $balanced] {
     dict set balanced $clock [balanced_latency $clock]
 }

@@ -69,52 +69,6 @@ if {$step eq "schedule"} {
     set estimated [schedule_errors $entries]
     set tolerance $::env(ECO_SCHEDULE_TOLERANCE)
     set predicted $extracted
-
-    # A loop flop that routing left late on its leaf has no tap to step,
-    # and every leaf near it is full (run10: the room flags of egress 3, 6
-    # and 7 at +17.5 to +20.5 ps). It gets a tap fed from the net above its
-    # leaf, which the rounds below then step like any other tap. The tap
-    # stands beside the leaf buffer, since a tap beside the flop drew that
-    # net's wire out to it and made the other leaves on it about 5 ps later.
-    set tapped 0
-    foreach entry $entries {
-        lassign $entry pin clock offset
-        set pin_name [get_full_name $pin]
-        if {[dict get $extracted $pin_name] <= $tolerance || [tap_of $pin] ne ""} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        set leaf [driver_of [$iterm getNet]]
-        if {$leaf eq "" || [[$leaf getInst] findITerm A] eq "NULL"} {
-            puts $log [format "%-60s %7.1f ps, late with no leaf buffer above it" $pin_name [dict get $extracted $pin_name]]
-            continue
-        }
-        set upper [[[$leaf getInst] findITerm A] getNet]
-        set name "[[$iterm getInst] getName]_tap"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SINK_TAP_CELL)] $name]
-        set tap_net [odb::dbNet_create $block net_$name]
-        $tap_net setSigType CLOCK
-        [$buffer findITerm A] connect $upper
-        [$buffer findITerm Y] connect $tap_net
-        $iterm disconnect
-        $iterm connect $tap_net
-        $buffer setLocation {*}[[$leaf getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        dict lappend ::schedule_edits names $name
-        dict lappend ::schedule_edits added $name
-        dict lappend ::schedule_edits changed [[$leaf getInst] getName]
-        puts $log [format "%-60s %7.1f ps, tap %s from %s" $pin_name [dict get $extracted $pin_name] $name [$upper getName]]
-        incr tapped
-    }
-    if {$tapped} {
-        lock_and_legalize $block $before
-        estimate_parasitics -placement
-        set now [schedule_errors $entries]
-        foreach name [dict keys $extracted] {
-            dict set predicted $name [expr {[dict get $extracted $name] + [dict get $now $name] - [dict get $estimated $name]}]
-        }
-    }
-
     for {set round 0} {$round < $::env(ECO_SCHEDULE_ROUNDS)} {incr round} {
         puts $log "round $round, errors predicted from the extracted ones"
         set edits [schedule_round $entries $predicted $tolerance edelay $log]
