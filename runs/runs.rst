@@ -170,3 +170,16 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers, drc pass
      - 12,860.5 (routed)
      - run09: release 1.2, a new run
+   * - run10
+     - da9927c (release 1.2), clean clone of 943e3a4 to placement, 85bd391
+       from the clock stage
+     - final database with leaf-ordered scan chains, ``make signoff``
+       (equiv, gatesim and the bench on the final netlist failed from a
+       reorder fault), not released
+     - +50.2 (extracted)
+     - 0
+     - +7.8 (shift +6.1, extracted)
+     - 0
+     - 0 router markers, drc pass
+     - 12,551.3 (routed)
+     - run10: release 1.2 with leaf-ordered scan
