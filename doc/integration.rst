@@ -10,18 +10,17 @@ one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
 The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
-The routed database of release 1.1 is that of run07, the RTL frozen at
-66c4574 built from a clean clone of 2e63a84 and moved to a3cb67f at its eco
-stage. Release 1.0 (run05) let a core
-reset undo a swap while a release that the rad side had taken stood
-(Halmstad-XC design review, section D3). Figures that depend on the layout are taken from run07
-wherever it measured them, and from an earlier run, which is named, where it
-did not. Every table that holds them has a Run column. Release 1.1 is
-signed off, and the open points are listed in Halmstad-XC remaining risks at
-hand-off. Release 1.2, which saturates the event counters, reads 2 as the
-revision in ID and mends findings G1 to G8 of the Halmstad-XC design review,
-is built by a new run (run09) and is not yet signed off. The behaviour that
-these notes describe is release 1.2's.
+The routed database of release 1.2 is that of run11, the RTL of da9927c
+placed in run10 from a clean clone of 943e3a4 and built from the clock stage
+on at 3ec977a. Release 1.2 replaces release 1.1 (run07, tag v1.1). It
+saturates the event counters, reads 2 as the revision in ID and mends
+findings G1 to G8 of the Halmstad-XC design review. Figures that depend on
+the layout are taken from run11 wherever it measured them, and from an
+earlier run, which is named, where it did not. Every table that holds them
+has a Run column. On run11 the sign-off command passes (SIGNOFF PASS), but
+20 loop flops miss the skew schedule's 15 ps tolerance by up to 4.5 ps, so
+the project's clock check stays open and release 1.2 is not signed off. The
+open points are listed in Halmstad-XC remaining risks at hand-off.
 
 Clocks
 ======
@@ -89,7 +88,7 @@ end of each interface against it. The Liberty views carry these latencies in
 their arcs.
 
 The figures below are from the project's clock check
-(``scripts/check_clock.tcl``) on the final run07 database, at SS with the 5%
+(``scripts/check_clock.tcl``) on the final run11 database, at SS with the 5%
 late derate and extracted parasitics, measured from the clock's own pin. The
 balanced latency is the mean over the flops without a skew offset, and the skew
 is the spread among them.
@@ -102,39 +101,40 @@ is the spread among them.
      - Flops
      - Balanced latency
      - Earliest flop
-     - Latest sink
+     - Latest flop
      - Skew
      - Run
    * - clk_core
-     - 5771
-     - 289.6 ps
-     - 279.0 ps
-     - 311.0 ps
-     - 32.0 ps
-     - run07
+     - 5860
+     - 295.6 ps
+     - 287.1 ps
+     - 318.1 ps
+     - 31.0 ps
+     - run11
    * - clk_rad
-     - 5159
-     - 231.7 ps
-     - 216.2 ps
-     - 256.5 ps
-     - 40.3 ps
-     - run07
+     - 5186
+     - 235.8 ps
+     - 218.2 ps
+     - 262.3 ps
+     - 44.1 ps
+     - run11
    * - hclk
-     - 1631
-     - 158.3 ps
-     - 148.2 ps
-     - 170.0 ps
-     - 21.8 ps
-     - run07
+     - 2352
+     - 173.2 ps
+     - 164.5 ps
+     - 186.4 ps
+     - 21.9 ps
+     - run11
 
 The specification limits the clk_core insertion delay to 350 ps from its pin
 and the skew among flops without an offset to 80 ps. The plan holds the
 clk_core balanced latency to 310 ps (Halmstad-XC plan, section Latency
-budget), which run07 meets by 20.4 ps. The earliest of the 5,853 clk_core
-sinks, macro clock pins included, is table 1 rclk at 246.4 ps. The macro
-clock pins and the loop flops carry the offsets of the skew schedule
-(Halmstad-XC skew schedule), and in run07 every one of them lies within 15 ps
-of its intended latency. The port registers carry no offset. Latencies at FF
+budget), which run11 meets by 14.4 ps. The insertion delay of clk_core, over
+all of its 5,942 sinks, runs from 245.7 ps at table 0 rclk to 318.1 ps. The
+macro clock pins and the loop flops carry the offsets of the skew schedule
+(Halmstad-XC skew schedule). In run11 every macro clock pin lies within 15 ps
+of its intended latency, but 20 second_raddr_q flops of the bank arbiters
+lie up to 19.5 ps late. The port registers carry no offset. Latencies at FF
 are shorter and are not recorded.
 
 Resets
@@ -290,7 +290,7 @@ Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
 the core. clk_core and rst_core_n sit at the north end of the west edge, and
 the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
 end. The abstract measures 196.128 x 153.36 um and has 1,816 pins, VDD and
-VSS included (run07).
+VSS included (run11).
 The LEF view gives every pin's exact place.
 
 .. list-table::
@@ -403,7 +403,7 @@ each budget. A chip-level flow must provide that procedure or replace each call
 by the latency it returns on the routed block.
 
 The final timing reports of the flow time every port path with the block's
-own paths. The figures below are from run07, routed and with extracted
+own paths. The figures below are from run11, routed and with extracted
 parasitics.
 
 .. list-table::
@@ -415,24 +415,25 @@ parasitics.
      - shift
      - Run
    * - setup WNS at SS
-     - +53.1 ps
-     - +377.2 ps
-     - run07
+     - +62.5 ps
+     - +324.3 ps
+     - run11
    * - hold WNS at SS
-     - +18.5 ps
-     - +18.5 ps
-     - run07
+     - +29.7 ps
+     - +29.7 ps
+     - run11
    * - hold WNS at FF
-     - +3.5 ps
-     - +3.5 ps
-     - run07
+     - +8.3 ps
+     - +7.2 ps
+     - run11
 
-The worst setup path in func runs from the read data of table 1 to the
-crossbar's second_pending_q[7] and passes a macro, so it is an estimate. The
-worst hold path at FF, in both modes, ends at the read address of bank 4.
-Neither touches a port. The slack of each interface alone was not recorded
-in run07. The boundary report of the hand-off views gives the worst slack at
-the ports of a chip top through the Liberty models (section Hand-off views).
+The worst setup path in func runs from the scheduler's request register
+g_request[0].entry[15] to the crossbar's second_pending_q[7] and passes no
+macro. The worst hold paths at FF are scan links, inside ingress 5's pin_crc_q
+in func and inside align_err_gray in shift. None of them touches a port. The
+slack of each interface alone was not recorded in run11. The boundary report
+of the hand-off views gives the worst slack at the ports of a chip top through
+the Liberty models (section Hand-off views).
 
 Power
 =====
@@ -440,7 +441,7 @@ Power
 The block has one supply, VDD and VSS, with no power gating or retention.
 Its supply pins are the straps on M8 (horizontal) and M9 (vertical) that
 run across the core, VDD and VSS side by side in pairs. The chip's grid must
-connect to the M9 straps. Routing inside the block uses M1 to M7. In run05
+connect to the M9 straps. Routing inside the block uses M1 to M7. In run11
 the abstract has 14 M8 and 18 M9 pin shapes for each of VDD and VSS.
 
 .. list-table::
@@ -457,7 +458,7 @@ the abstract has 14 M8 and 18 M9 pin shapes for each of VDD and VSS.
      - 2.0 um
      - 21.6 um
      - 4.0 um
-   * - run05 (flow a308de8)
+   * - run05 on (flow a308de8 on)
      - 1.6 um
      - 2.0 um
      - 10.8 um
@@ -490,14 +491,14 @@ signoff``.
      - all
    * - power of each instance
      - the sign-off power check's table of instances on the final database
-       (power/instances.tsv in the sign-off run's folder), 62.8 mW in all, 40.7 mW of
-       it in the macros
-     - run07
+       (power/instances.tsv in the sign-off run's folder), 63.5 mW in all,
+       40.7 mW of it in the macros
+     - run11
    * - macro power
      - the kit view's own power on the workload, about 4.2 mW per slot bank
        and 3.5 mW per table macro, with nothing added. The specification
        takes 1.5 mW per macro, which makes the figure conservative.
-     - run04
+     - run11
    * - sources
      - every point of the M9 straps of each net, as if the chip's grid held
        them at the supply
@@ -508,7 +509,7 @@ signoff``.
      - all
 
 The results below were taken on run04, with the straps at a 21.6 um pitch,
-and on run05 and run07, with the straps at a 10.8 um pitch.
+and on run11, with the straps at a 10.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -523,17 +524,13 @@ and on run05 and run07, with the straps at a 10.8 um pitch.
      - 1.75%
      - run04 final database
    * - ``scripts/check_ir.tcl``, kit macro power
-     - 0.97% (6.8 mV)
-     - 1.10% (7.7 mV)
-     - run05 final database
-   * - ``scripts/check_ir.tcl``, kit macro power
-     - 0.88% (6.1 mV)
-     - 1.27% (8.9 mV)
-     - run07 final database
-   * - sign-off ir check, kit macro power
+     - 0.91% (6.4 mV)
      - 0.93% (6.5 mV)
-     - 1.27% (8.9 mV)
-     - run07 sign-off
+     - run11 final database
+   * - sign-off ir check, kit macro power
+     - 0.97% (6.8 mV)
+     - 0.93% (6.5 mV)
+     - run11 sign-off
    * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
        added by the former limits)
      - 2.53% (17.7 mV)
@@ -543,11 +540,10 @@ and on run05 and run07, with the straps at a 10.8 um pitch.
 In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
 between the north macros, which drew their current along M7 from the last M8
 pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
-of the row. In run05 the worst points were the clock tap of bank 1 rclk on VDD
-and that of bank 4 wclk on VSS, and in run07 the clock taps of bank 5 on both
-rails. A chip grid that touches the M9 straps at
-fewer points than the whole strap adds drop inside the block that these
-figures do not contain.
+of the row. In run11 the drop peaks at the wclk tap of bank 4 on VDD and at
+a clk_core leaf buffer (clkbuf_leaf_18) on VSS. A chip grid that touches the
+M9 straps at fewer points than the whole strap adds drop inside the block
+that these figures do not contain.
 
 Scan
 ====
@@ -570,17 +566,17 @@ The lengths within a domain differ by one flop at most.
      - clk_core
      - clk_core
      - 847 or 848
-     - run10
+     - run11
    * - 7 to 12
      - clk_rad
      - clk_rad
      - 864 or 865
-     - run10
+     - run11
    * - 13 to 15
      - hclk
      - hclk
      - 784
-     - run10
+     - run11
 
 The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
 build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
@@ -666,23 +662,23 @@ Liberty model with slew and capacitance violations listed. In Yosys it reads
 the netlist against the cell and macro Liberty files and checks its
 hierarchy. The script needs the platform's TECH_LEF, STD_LEFS, STD_LIBS,
 CTS_LIBS_SS and MACRO_LIB in its environment, and ``make signoff`` does not
-run it. On the views of run05 it read every view and reported these figures:
+run it. On the views of run11 it read every view and reported these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 48
 
-   * - Check on the run05 views
+   * - Check on the run11 views
      - Result
    * - abstract in OpenROAD
      - 196.128 x 153.36 um, 1,816 pins, 14 M8 and 18 M9 pin shapes for each
        of VDD and VSS
    * - worst slack at the chip top's ports, SS model
-     - setup +783.9 ps, hold +101.8 ps
+     - setup +826.0 ps, hold +80.1 ps
    * - worst slack at the chip top's ports, FF model
-     - setup +925.2 ps, hold +67.3 ps
+     - setup +967.7 ps, hold +48.9 ps
    * - netlist in Yosys
-     - 78,831 cells
+     - 83,154 cells
 
 Rebuilding the routed database
 ==============================
@@ -722,12 +718,15 @@ same name that takes its pins, because the incremental global router does
 not count a pin taken off a net and put back as a change and would leave
 such a net without guides. It stops if a renewed net has no guide.
 
-``make signoff THREADS=8`` is the command for a full rebuild. Its
-parts all run even after one fails, apart from the views, and it prints the
-state of each. It ends with "make signoff: signed off" only if the verdict
-is SIGNOFF PASS and the project's checks pass, and otherwise with "make
-signoff: not signed off" and a non-zero exit, and it still leaves the
-database, the views and every report. The project's IR check reads the
+``make signoff THREADS=8`` is the command for a full rebuild. Its parts all
+run even after one fails, apart from the views, and it prints the state of
+each. It ends with "make signoff: signed off" only if the verdict is SIGNOFF
+PASS and every project check passes, and with "make signoff: not signed off"
+and a non-zero exit if any part fails. A project check whose miss is listed in
+signoff/pending counts as open. The command then ends with "signed off, with
+project items open as listed in signoff/pending" and exits with 0, but the
+target is still missed and the block is not signed off, as in run11. It leaves
+the database, the views and every report. The project's IR check reads the
 power table of that same sign-off run (build/signoff/full).
 
 .. list-table::
@@ -737,37 +736,41 @@ power table of that same sign-off run (build/signoff/full).
    * - Step
      - Time
      - Run
-   * - whole CI run from a clean clone, 5 of 5 steps, 4 flow and 3 bench
-       threads, beside run07
-     - 18.9 min
-     - CI dry run at 2e63a84
+   * - whole CI run of release 1.2 from a clean clone, 5 of 5 steps,
+       beside a sign-off run of 8 jobs
+     - 9.3 min
+     - CI dry run at 7055273
    * - whole CI run of release 1.2, 5 of 5 steps, 8 flow and 6 bench
        threads at lower priority, beside run09's detailed routing
      - 16.0 min
      - CI dry run at cacad12
-   * - global routing, schedule steps and repair
-     - 29 min
-     - run07
-   * - detailed routing, 14 threads
-     - 1 h 40 min, peak memory 31.3 GB
-     - run07
-   * - eco stage, two schedule steps and the routing of four clock nets
-     - 33 min, of which 16.1 min for one router iteration, peak memory
-       30.0 GB
-     - run07
    * - ``make final`` from a clean checkout, 8 threads and 14 for detailed
        routing
-     - 3 h 27 min
-     - run07
-   * - ``make signoff`` after ``make final``: ``signoff run`` (views already
-       built) and the project's checks, 8 threads, a ``--release`` run beside it
-     - 68 min and 16 min
-     - run07
+     - 1 h 26 min, of which 6 min up to placement
+     - run10
+   * - ``make final`` from the clock stage on, 8 threads and 14 for
+       detailed routing
+     - 1 h 16 min
+     - run11
+   * - global routing, schedule steps and repair
+     - 8 min
+     - run11
+   * - detailed routing, 14 threads
+     - 38 min, peak memory 31.2 GB
+     - run11
+   * - eco stage, slew repair and the routing of the changed nets
+     - 17 min, of which 9.6 min for the router iterations, peak memory
+       30.9 GB
+     - run11
+   * - ``make signoff`` after ``make final``: the views, ``signoff run``
+       and the project's checks, 14 threads
+     - 31 min (3, 21 and 7 min)
+     - run11
 
 An eco stage that adds cells or steps the schedule also routes, and its
-router works over the whole die again. In run07 its pin access alone took
-5.6 min, and the single iteration found no marker. In the trial on run05's
+router works over the whole die again. In run11 its pin access took 1.7 min,
+and four iterations left 105, 1, 1 and 0 markers. In the trial on run05's
 database and in run06, before the tree's spacing rules were lifted during
-the eco route, an iteration took 22 to 38 minutes and 29 to 32 GB on 10 to 14
-threads. run05 took 3 h 30 min for ``make final`` on an earlier machine. The views
-take about 6 minutes when they are not yet built.
+the eco route, an iteration took 22 to 38 minutes and 29 to 32 GB on 10 to
+14 threads. The views take about 3 minutes on 14 threads when they are not
+yet built.

@@ -2,27 +2,28 @@
 Halmstad-XC remaining risks at hand-off
 =========================================
 
-Halmstad-XC is handed over as release 1.1 from run07. It is the RTL frozen
-at 66c4574 on the outline fixed at RTL freeze, built from a clean clone of
-2e63a84, moved to a3cb67f at its eco stage, and put through ``make signoff``
-at 474a55c, whose flow, constraints and RTL are those of a3cb67f. Release
-1.2, which saturates the event counters, reads 2 as the revision in ID and
-mends findings G1 to G8 of the Halmstad-XC design review, is built by a new
-run (run09) and is not yet signed off, so the layout figures here are still
-run07's, and the risks of release 1.2's function are stated for its RTL. The
-routed block of run07 has 82,880
-standard cells of 12,218.5 um2 at a utilization of 53.0%, with SLVT on 1.4%
-of the cells (1,171). The router left no marker. ``make signoff`` ended with SIGNOFF PASS and
-every project check passing, and the risks that remain are listed below.
+Halmstad-XC is handed over as release 1.2 from run11, which replaces release
+1.1 (run07, tag v1.1). Release 1.2 is the RTL of da9927c on the outline fixed
+at RTL freeze. It saturates the event counters, reads 2 as the revision in ID
+and mends findings G1 to G8 of the Halmstad-XC design review. run11 takes
+synthesis and placement from run10, which was placed from a clean clone of
+943e3a4, and rebuilt the clock trees, routing and eco stage at 3ec977a. The
+routed block has 83,144 standard cells of 12,551.6 um2 at a utilization of
+54.2%, with SLVT on 1.4% of the cells (1,198). The router left no marker.
+``make signoff`` ran at e514b6b, whose flow, constraints and RTL are those
+of 3ec977a. The sign-off command ended with SIGNOFF PASS (28 checks passed),
+and the project checks gave 5 passed and 1 open. The open one is the clock
+check, because 20 loop flops miss the skew schedule's 15 ps tolerance by up
+to 4.5 ps (section Skew schedule against the routed tree). Release 1.2 is
+therefore not signed off. The miss is listed in signoff/pending, and the
+risks that remain are listed below.
 
-Release 1.0 was run05, the RTL frozen at f9d228c routed with the flow of
-a308de8. Against it, release 1.1 changes the RTL for D3, E2, E4, F1 and F2 of
-the Halmstad-XC design review, steps the skew schedule again after global
-routing and on the extracted wires in the eco stage, and lifts the tree's
-spacing rules from routed nets while the eco stage routes. Every figure below
-names the run that measured it, and a figure of an earlier run stands only
-where run07 has none. Figures that rest on the typical-only macro view are
-estimates.
+Against release 1.1, release 1.2 orders the scan chains leaf by leaf in the
+clock stage, limits the sinks that a clock leaf may take from its
+neighbours, and repairs slew and capacitance on the extracted wires in the
+eco stage. Every figure below names the run that measured it, and a figure
+of an earlier run stands only where run11 has none. Figures that rest on the
+typical-only macro view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +34,23 @@ estimates.
      - Run
      - State
    * - clock entry at the northwest corner
-     - 39.0 ps of insertion delay, 20.4 ps of balanced latency budget
-     - run07
+     - 31.9 ps of insertion delay, 14.4 ps of balanced latency budget
+     - run11
      - met
    * - crossbar wire after the macro access
-     - +53.1 ps setup at SS for the whole block, estimate
-     - run07
+     - +62.5 ps setup at SS for the whole block, +76.6 ps on the paths
+       through a macro (estimate)
+     - run11
      - met
    * - schedule offsets against hold at FF
-     - +3.5 ps in func and in shift
-     - run07
+     - +8.3 ps in func, +7.2 ps in shift
+     - run11
      - met
    * - skew schedule against the routed tree
-     - every SRAM clock pin and loop flop within the 15 ps tolerance, the
-       closest 0.3 ps inside it (bank 4 rclk)
-     - run07
-     - met
+     - 20 second_raddr_q flops of the bank arbiters up to 4.5 ps beyond the
+       15 ps tolerance, every SRAM clock pin and room flag within it
+     - run11
+     - missed
    * - credit loop without a spare cycle (D2)
      - none at the worst clock phase
      - derived
@@ -71,8 +73,8 @@ estimates.
      - all runs
      - open
    * - static IR drop
-     - 1.07 points on VDD, 0.73 points on VSS, by the sign-off ir check
-     - run07
+     - 1.03 points on VDD, 1.07 points on VSS, by the sign-off ir check
+     - run11
      - met
 
 Clock entry at the northwest corner
@@ -102,28 +104,27 @@ Latency budget).
      - Limit
      - Run
    * - insertion delay, latest sink
-     - 311.0 ps
+     - 318.1 ps
      - 350 ps
-     - run07
+     - run11
    * - balanced latency
-     - 289.6 ps
+     - 295.6 ps
      - 310 ps
-     - run07
+     - run11
    * - skew among flops without an offset
-     - 32.0 ps
+     - 31.0 ps
      - 80 ps
-     - run07
+     - run11
    * - room flags above the balanced latency
-     - 5.3 to 13.5 ps
+     - 5.8 to 12.1 ps
      - 15 ps
-     - run07
+     - run11
 
-The project's clock check ran on the final run07 database with extracted
+The project's clock check ran on the final run11 database with extracted
 parasitics at SS and reports the balanced latency against the 310 ps budget.
-run05 measured 308.0 ps of insertion delay and 292.7 ps of balanced latency.
 Latencies at FF were not measured. Any late offset added on clk_core must
-keep B + L + 15 ps within 350 ps, which at the run07 balanced latency leaves
-at most 45.4 ps.
+keep B + L + 15 ps within 350 ps, which at the run11 balanced latency leaves
+at most 39.4 ps.
 
 Crossbar wire after the macro access
 ====================================
@@ -164,39 +165,39 @@ edge, back to the table macros at the east end of the macro rows.
      - +92.9 ps
      - run01, estimate
    * - worst setup slack of the block, global routing after repair
-     - +57.5 ps
-     - run07, estimate
-   * - worst setup slack of the block, routed and extracted, table 1 read
-       data to the crossbar's second_pending_q[7]
-     - +53.1 ps
-     - run07, estimate
+     - +53.4 ps
+     - run11
+   * - worst setup slack of the block, routed and extracted, scheduler
+       request g_request[0].entry[15] to the crossbar's second_pending_q[7]
+     - +62.5 ps
+     - run11
    * - setup slack at the table rclk pins, table 0 and table 1
-     - +101.8 and +53.1 ps
-     - run07, estimate
-   * - table read to bank read address (table 1 to bank 0 raddr_in[0])
-     - +91.7 ps
-     - run07, estimate
+     - +93.3 and +133.7 ps
+     - run11, estimate
+   * - table read to bank read address (table 0 to bank 0 raddr_in[6])
+     - +93.3 ps
+     - run11, estimate
    * - bank read through the crossbar to a FIFO row (bank 1 to egress 7
-       row 2)
-     - +354.7 ps
-     - run07, estimate
+       row 7)
+     - +343.5 ps
+     - run11, estimate
    * - stall loop from the room flags (egress 3 room to egress 7 issued_q[3])
-     - +322.5 ps
-     - run07
-   * - stall loop into the table read address (grid_sync_gray[5] to
-       table_raddr[4])
-     - +361.4 ps
-     - run07
+     - +314.7 ps
+     - run11
+   * - stall loop into the table read address (grid_sync_gray[12] to
+       table_raddr[1])
+     - +411.5 ps
+     - run11
 
 The slacks at the table rclk pins are those of the Halmstad-XC skew
 schedule, the worst of the paths launched or captured at each pin on the
-final run07 database. The last four rows are the worst setup paths of the
+final run11 database. The last four rows are the worst setup paths of the
 paths that the plan names as risks, as ``scripts/risk_margins.tcl`` reports
-them on the same database. run05 kept
-+151.0, +397.9, +378.9 and +338.9 ps on them, and +64.1 ps for the whole
-block at a path that ended at no scheduled pin. In run07 the worst path of
-the block starts at table 1 rclk, which landed 43.2 ps early (table 0 rclk
-40.4 ps), and runs from its read data through the crossbar's select logic.
+them on the same database. In release 1.1 (run07) the worst path of the
+block started at table 1 rclk. In run11 it runs from a request register of
+the scheduler through the crossbar's select logic and passes no macro, and
+the least setup slack of a path through a macro is +76.6 ps, from the active
+table index to the read address of bank 4.
 
 Schedule offsets against hold at FF
 ===================================
@@ -204,12 +205,12 @@ Schedule offsets against hold at FF
 The early offsets that help the macro paths move margin onto hold at FF. The
 bank and table wclk pins are clocked early so that the 50 ps macro hold is met
 without hold buffers, and the bank rclk pins 30 ps early for the read address
-hold. In run07 hold was repaired at FF in shift and func mode after the tree
-(8 ps margin, 3,553 and 25 buffers), again in func, shift and func mode on
-global-route parasitics (12 ps margin, 1,541, 97 and 0 buffers), and checked
-by the eco stage on the routed and extracted database (2 ps margin). The eco
-stage found every endpoint above its margin and added no hold buffer. The
-first flops of the synchronizers have no hold check, since they sample at any
+hold. In run11 hold was repaired at FF in shift and func mode after the tree
+(8 ps margin, 1,195 and 19 buffers), again in func, shift and func mode on
+global-route parasitics (12 ps margin, 192, 52 and 0 buffers), and checked
+by the eco stage on the routed and extracted database (2 ps margin), which
+found every endpoint above its margin and added no hold buffer. The first
+flops of the synchronizers have no hold check, since they sample at any
 phase of their source.
 
 .. list-table::
@@ -221,83 +222,96 @@ phase of their source.
      - Limit
      - Run
    * - hold WNS at FF, func
-     - +3.5 ps
+     - +8.3 ps
      - 0 ps
-     - run07
+     - run11
    * - hold WNS at FF, shift
-     - +3.5 ps
+     - +7.2 ps
      - 0 ps
-     - run07
+     - run11
    * - hold WNS at SS, func and shift
-     - +18.5 and +18.5 ps
+     - +29.7 and +29.7 ps
      - 0 ps
-     - run07
+     - run11
    * - hold buffer area
-     - 3.11% (5,216 buffers, 380.2 of 12,218.5 um2)
+     - 0.85% (1,458 buffers, 106.3 of 12,551.6 um2)
      - 8%
-     - run07
-   * - least hold slack at FF at a scheduled pin, bank 4 read address
-     - +3.5 ps
+     - run11
+   * - least hold slack at FF at a scheduled pin, bank 0 write data
+     - +11.2 ps
      - 0 ps
-     - run07
+     - run11, estimate
 
 Hold at FF in shift mode, which run04 missed by 2.2 ps on scan hops, has
-been met since run05 (+5.8 ps in both modes). The -45 ps offsets give up
-15 ps of early offset at the macro write pins against run04, and the hold
-buffers rose from 4,044 (2.52%) in run04 to 5,280 (3.26%) in run05 and stand
-at 5,216 in run07, well under the limit. Capture in scan mode is not a timed
+been met since run05. The hold buffers stood at 5,216 (3.11%) in run07 and
+5,729 (3.25%) in run09, most of them on shift links between two clock
+leaves. The clock stage now orders each chain leaf by leaf (Halmstad-XC
+plan, section Scan), which cut the buffers of the shift mode after the tree
+from 3,906 in run09 to 1,195 in run11. Capture in scan mode is not a timed
 mode and has no hold check of its own.
 
-The margin of +3.5 ps rests on the typical-only macro view at the bank read
-address. An eco trial with a 15 ps hold margin on a copy of run07's routed
-database added 1,264 cells and lifted hold at FF to +15.0 ps in both modes,
-on the parasitics of the old wires. Its routing left 17 nets without wires,
-because release 1.1's eco stage gives the nets of cells that it adds no new
-guides (run08 record, section Eco routing). The eco route of release 1.2
-renews those nets, and a larger hold margin can be bought by an eco that
-uses it.
+The worst hold paths at FF are scan links between registers (ingress 5's
+pin_crc_q in func, align_err_gray in shift) and pass no macro, so the
+block's hold margin no longer rests on the typical-only macro view. The
+least hold slack at a macro pin is the estimate in the table above. An eco
+with a larger hold margin can be added on the routed database. A trial with
+a 15 ps margin on a copy of run07's database added 1,264 cells and lifted
+hold at FF to +15.0 ps in both modes (run08 record, section Eco routing),
+and the eco stage of release 1.2 routes the nets of the cells that it adds.
 
 Skew schedule against the routed tree
 =====================================
 
-On run07's final database every SRAM clock pin and loop flop lies within
-15 ps of its intended latency and within the 60 ps window (Halmstad-XC skew
-schedule, section Results), so the schedule matches the routed clock tree.
-The pins closest to the tolerance are these.
+On run11's final database every SRAM clock pin and room flag lies within
+15 ps of its intended latency and within the 60 ps window, but 20 of the 56
+second_raddr_q flops of the bank arbiters lie 15.2 to 19.5 ps late (arbiter
+4 up to 17.7 ps, arbiters 5 and 6 up to 19.5 ps, and bit 0 of arbiter 7), so
+the schedule does not match the routed clock tree (Halmstad-XC skew
+schedule, section Results). The largest error of each group of pins is
+this.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 26 18
+   :widths: 46 14 22 18
 
-   * - Pin
+   * - Pins, the worst named
      - Clock
-     - Error against intended
+     - Largest error
      - Run
-   * - bank 4 rclk
+   * - 56 arbiter flops, arbiter 5 second_raddr_q[1]
      - clk_core
-     - +14.7 ps
-     - run07
-   * - bank 1 rclk
+     - +19.5 ps
+     - run11
+   * - 8 bank rclk pins, bank 2
      - clk_core
-     - +13.6 ps
-     - run07
-   * - room flags of egress 6 and 7
+     - +14.8 ps
+     - run11
+   * - 2 table rclk pins, table 1
      - clk_core
-     - +13.5 ps
-     - run07
+     - +13.9 ps
+     - run11
+   * - 8 room flags, egress 5
+     - clk_core
+     - +12.1 ps
+     - run11
+   * - 2 table wclk pins, table 1
+     - hclk
+     - +10.1 ps
+     - run11
 
-The eco stage of run07 removed the delay buffers that the global-route step
-had put ahead of bank 0 rclk (+15.5 ps on the extracted wires before it) and
-table 1 wclk (+25.5 ps), which then landed at -0.2 and +4.9 ps. run05 had
-missed the tolerance on three SRAM clock pins and run06 on two. Bank 4 and
-bank 1 rclk are late taps without a delay buffer, and the room flags sit on
-leaf nets without a tap, so no schedule step can make them earlier. A later
-change that reroutes their clock nets (a hold ECO, for example) can take them
-past 15 ps, and the schedule must be checked again after it.
+After the tree, on placement parasitics, the arbiter flops lay at most
+14.7 ps late, and they grew later on the routed wires. They sit on leaf nets
+without a tap, so the eco stage, which steps only taps, could not make them
+earlier, and it moved no delay buffer in run11. Earlier runs missed the
+tolerance as well: run05 on three SRAM clock pins, run06 on two, run09 on 51
+loop flops of an oversized leaf and run10 on three room flags. Bank 2 rclk
+lies 0.2 ps inside the tolerance, so a later change that reroutes the clock
+nets near it (a hold ECO, for example) can take it past 15 ps, and the
+schedule must be checked again after any such change.
 
-The paths that set the offsets keep at least 53.1 ps of setup slack at SS and
-3.5 ps of hold slack at FF in run07. Table 1 rclk landed 43.2 ps early, 16.8
-ps inside the 60 ps window (59.8 ps early in run05).
+The paths that set the offsets keep at least 76.6 ps of setup slack at SS
+and 11.2 ps of hold slack at FF in run11. Table 0 rclk landed 49.9 ps early,
+10.1 ps inside the 60 ps window.
 
 Credit loop without a spare cycle (D2)
 ======================================
@@ -323,20 +337,20 @@ up at exactly twice clk_rad.
      - derived
    * - sustained throughput on the workload run
      - 100%
-     - run07 sign-off
+     - run11 sign-off
    * - bench runs on the RTL, phase sweep included
-     - 12 of 12 pass (11 of 12 in the run05 sign-off)
-     - run07 sign-off
+     - 12 of 12 pass (17 of 17 items)
+     - run11 sign-off
    * - gate-level runs, synthesized and final netlist
-     - 24 of 24 items pass (22 of 24 in the run05 sign-off)
-     - run07 sign-off
+     - 24 of 24 items pass
+     - run11 sign-off
 
 The phase run sweeps the clk_core to clk_rad phase over at least eight steps
 of a clk_rad period and expects a throughput of 100% at each. The gate-level
 runs use cells without delay. No simulation with back-annotated delays was
 run, and the loop is shown only by derivation and zero-delay simulation.
-The quarantine run fails on the RTL of release 1.0 and passes on the RTL of
-release 1.1 (section Valid bits kept through a quarantine).
+The quarantine run fails on the RTL of releases 1.0 and 1.1 and passes on
+the RTL of release 1.2 (section Valid bits kept through a quarantine).
 
 Core reset between a swap and SWAP_DONE (D3)
 ============================================
@@ -442,22 +456,22 @@ kit has none. The figures in this table are estimates for that reason.
        table to FIFO write enable
      - +119, +390 and +92.9 ps
      - run01
-   * - setup slack at SS of every path through a macro (worst of the block)
-     - +53.1 ps
-     - run07
-   * - hold WNS at FF in func, macro pins included, and the wclk offsets set
+   * - least setup slack at SS of a path through a macro
+     - +76.6 ps (bank 4 read address)
+     - run11
+   * - least hold slack at FF at a macro pin, with the wclk offsets set
        for it
-     - +3.5 ps
-     - run07
+     - +11.2 ps (bank 0 write data)
+     - run11
    * - power on the workload run
-     - 62.8 mW at TT, 40.7 mW of it in the macros
-     - run07 sign-off
+     - 63.5 mW at TT, 40.7 mW of it in the macros
+     - run11 sign-off
    * - macro power from the kit view, without an addition
-     - about 4.2 mW per bank, 3.5 mW per table
-     - run04
+     - 4.20 to 4.22 mW per bank, 3.49 to 3.53 mW per table
+     - run11 sign-off
    * - static IR drop by the sign-off ir check
-     - 0.93% VDD, 1.27% VSS
-     - run07 sign-off
+     - 0.97% VDD, 0.93% VSS
+     - run11 sign-off
    * - arcs of the block's Liberty views that pass a macro
      - SS and FF models
      - every run
@@ -470,10 +484,9 @@ block's share from its M9 pins to the cells. The chip's grid adds its own drop
 on top. The limits give no macro power, so the power and ir checks of the
 sign-off command take the power of each macro from the kit's view alone,
 about 4.2 mW per bank and 3.5 mW per table on the workload run, which is
-already above the 1.5 mW per macro that the specification takes. The sign-off
-ir check judges the drop from run07 on. In the run05 sign-off it stopped on
-the former setting of 0.0 mW per macro. The project's own script ``scripts/check_ir.tcl`` checks the drop in the same way.
-It takes the power of every instance from the table that the sign-off power
+already above the 1.5 mW per macro that the specification takes. The
+project's own script ``scripts/check_ir.tcl`` checks the drop in the same
+way. It takes the power of every instance from the table that the sign-off power
 check writes, feeds each net over its M9 straps and takes the platform's
 resistances. The platform gives none for M8 and M9, which take M7's sheet
 resistance as an estimate.
@@ -494,27 +507,22 @@ resistance as an estimate.
      - 2.53%
      - 2.41%
      - run04 sign-off
-   * - own script, kit macro power, 10.8 um straps
-     - 0.97% (6.8 mV)
-     - 1.10% (7.7 mV)
-     - run05 final database
    * - sign-off ir check, kit macro power, 10.8 um straps
+     - 0.97% (6.8 mV)
      - 0.93% (6.5 mV)
-     - 1.27% (8.9 mV)
-     - run07 sign-off
+     - run11 sign-off
    * - own script, kit macro power, 10.8 um straps
-     - 0.88% (6.1 mV)
-     - 1.27% (8.9 mV)
-     - run07 final database
+     - 0.91% (6.4 mV)
+     - 0.93% (6.5 mV)
+     - run11 final database
    * - margin to 2%, sign-off ir check
+     - 1.03 points (7.2 mV)
      - 1.07 points (7.5 mV)
-     - 0.73 points (5.1 mV)
-     - run07
+     - run11
 
-In run05 the worst points were the clock tap of bank 1 rclk on VDD and that
-of bank 4 wclk on VSS. In run07 both rails peak at the clock taps of bank 5,
-and the project's script reads 0.05 points less than the ir check on VDD and
-the same on VSS. The drop with 1.5 mW per macro, as the specification
+In run11 VDD peaks at the wclk tap of bank 4 and VSS at a clk_core leaf
+buffer (clkbuf_leaf_18) in both checks, and the project's script reads 0.06
+points less than the ir check on VDD and the same on VSS. The drop with 1.5 mW per macro, as the specification
 takes it, has not been computed. Current density is not judged by either
 check. The figures assume that the chip holds every point of the M9 straps at
 the supply. A chip grid that reaches the straps at fewer points adds drop
@@ -525,33 +533,33 @@ Items of signoff/pending
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 32 14
+   :widths: 18 42 26 14
 
    * - Key
      - Figure
      - Action
      - State
+   * - ``skew_schedule``
+     - 20 of the 56 second_raddr_q flops of the bank arbiters (arbiters 4,
+       5, 6 and one of 7) up to 19.5 ps late against 15 ps, every SRAM
+       clock pin and room flag within it (run11)
+     - none yet. Three layouts have missed the tolerance on loop flops
+       (run09, run10 and run11), and setup and hold are met on every path
+       through these flops.
+     - open
    * - ``utilization``
-     - placed projection of 56.6% with the flow's 16% allowance (run07,
-       11,522 um2 placed), against the band of 49 to 55%. The routed run07
-       block is at 53.0%, after cell area grew 6.0% from placement.
+     - placed projection of 58.9% with the flow's 16% allowance (12,101 um2
+       placed in run10, whose placement run11 reuses), against the band of
+       49 to 55%. The routed run11 block is at 54.2%, which the project's
+       cell check judges.
      - the outline stays as fixed at RTL freeze
      - open
 
-Hold at FF in shift mode (key halmstad_xc:slack:hold/shift/FF) and the
-clk_core balanced latency (key clock_budget) were taken off the list after
-run05, which met them with +5.8 ps and 292.7 ps against 310 ps. The skew
-schedule (key skew_schedule) was taken off after run07, in which every SRAM
-clock pin and loop flop met it. The bench, gate-level, coverage and mutant
-rows of the run05 sign-off were taken off once every bench run passed on the
-RTL for release 1.1, and the power and ir rows once the limits no longer gave
-a macro power. CI time is not listed. The CI run after the landing of
-f8a8d60 took 19.8 minutes on its own, and the dry runs of release 1.2's CI
-took 25.9 minutes (ee9d8d9) and 24.4 minutes (81ee143) beside run08's
-routing. The eco routing row (key eco_route) was taken off once the
-eco of release 1.2 routed its inserted cells to 0 markers with every net
-routed, on a copy of run07's database (the run08 record, sections
-Eco routing and Second trial).
+The rows for the clock slew of one oversized clk_core leaf and for the
+sign-off command's utilization goal were taken off after run10, which met
+both. CI time is not listed. The dry runs of release 1.2's CI took 16.0
+minutes at cacad12, beside run09's detailed routing, and 9.3 minutes at
+7055273.
 
 Other open points
 =================
@@ -563,23 +571,14 @@ Other open points
    * - Point
      - State
    * - surviving mutants
-     - At 66c4574 the mutant check caught 27 of 30 and 16 of 20 in control.
-       The bench cases of f413337 kill survivors 90 and 92, and
-       ``scripts/prove_mutants.sh`` proves survivor 93 equivalent from the
-       zero state (5f46745), beside the four survivors of release 1.0 (15,
-       21, 26 and 94). The CI dry run at 2e63a84 caught 27 of 30 and 18 of
-       20 in control, with coverage at 99.3% of lines and 98.4% of branches,
-       and the run07 sign-off gave the same figures. Its five survivors (16,
-       21, 26, 93 and 97) are proved equivalent by
-       ``scripts/prove_mutants.sh`` (6 of 6 checks in run07's project
-       checks). On release 1.2's RTL (da9927c) the check caught 26 of 30
-       and 18 of 20 in control, with coverage at 99.4% of lines and 98.6%
-       of branches. Survivors 17, 21, 26, 93 and 100 are proved equivalent
-       (6 of 6 checks). Survivor 0 made the first port status snapshot after
-       an AHB reset count as valid. The reset_rad run's case of a port that
-       moves during an AHB reset (cacad12) now fails it on a stale
-       PORT_STATUS value, and the CI dry run at cacad12 caught 27 of 30 and
-       18 of 20 in control.
+     - On release 1.2's RTL the mutant check catches 27 of 30 and 18 of 20
+       in control, with coverage at 99.4% of lines and 98.6% of branches
+       (run11 sign-off). Survivors 17, 21, 26, 93 and 100 are proved
+       equivalent from the zero state by ``scripts/prove_mutants.sh`` (6 of
+       6 checks in run11's project checks). Survivor 0, which made the
+       first port status snapshot after an AHB reset count as valid, is
+       killed by the reset_rad run's case of a port that moves during an
+       AHB reset (cacad12).
    * - quarantine run at other seeds
      - Seeds 23 and 34 of the quarantine run fail in its set-up, before any
        case runs (a port's offset that disagrees with the others by 31

@@ -69,7 +69,7 @@ Entries
 =======
 
 Every SRAM clock pin and every loop flop has an entry. The table below is
-generated from the final database of run07 by ``scripts/schedule_paths.tcl``
+generated from the final database of run11 by ``scripts/schedule_paths.tcl``
 (the worst setup slack at SS and hold slack at FF of the paths launched or
 captured at each pin) and ``scripts/check_clock.tcl`` (the achieved latency),
 joined by ``scripts/schedule_table.py``. The offsets and reasons come from
@@ -82,57 +82,68 @@ latency, which ``scripts/check_clock.tcl`` checks on the same database.
 Results
 =======
 
-On run07's final database, with the parasitics extracted from the routed
-wires, the balanced latencies are 289.6 ps on clk_core, 231.7 ps on clk_rad
-and 158.3 ps on hclk. Every one of the 20 SRAM clock pins and 72 loop flops
-lies within 15 ps of its intended latency and within 60 ps of the balanced
-latency, so the schedule matches the routed tree.
+On run11's final database, with the parasitics extracted from the routed
+wires, the balanced latencies are 295.6 ps on clk_core, 235.8 ps on clk_rad
+and 173.2 ps on hclk. Every one of the 20 SRAM clock pins and 52 of the 72
+loop flops lie within 15 ps of their intended latency, and every entry lies
+within 60 ps of the balanced latency. The other 20 loop flops, the
+second_raddr_q flops of arbiters 4, 5 and 6 and one of arbiter 7, lie 15.2
+to 19.5 ps late, so the schedule misses its tolerance there. That miss is
+listed in the project's pending items.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 10 20 22 20
 
-   * - Group (run07)
+   * - Group (run11)
      - Pins
      - Intended (ps)
      - Achieved (ps)
      - Error (ps)
    * - table rclk
      - 2
-     - 244.6
-     - 246.4 and 249.2
-     - +1.8 and +4.6
+     - 250.6
+     - 245.7 and 264.5
+     - -4.9 and +13.9
    * - bank rclk
      - 8
-     - 259.6
-     - 255.4 to 274.3
-     - -4.3 to +14.7
+     - 265.6
+     - 262.8 to 280.4
+     - -2.8 to +14.8
    * - bank wclk
      - 8
-     - 186.7
-     - 186.9 to 194.6
-     - +0.3 to +8.0
+     - 190.8
+     - 193.0 to 195.4
+     - +2.2 to +4.6
    * - table wclk
      - 2
-     - 113.3
-     - 118.2 to 123.7
-     - +4.9 and +10.4
-   * - loop flops
-     - 72
-     - 289.6
-     - 293.7 to 303.1
-     - +4.1 to +13.5
+     - 128.2
+     - 135.1 to 138.3
+     - +6.9 and +10.1
+   * - room flags, table address and scheduler flags
+     - 16
+     - 295.6
+     - 301.1 to 307.7
+     - +5.5 to +12.1
+   * - arbiter second_raddr_q
+     - 56
+     - 295.6
+     - 300.1 to 315.1
+     - +4.5 to +19.5
 
-The largest errors are those of bank 4 rclk (+14.7 ps) and bank 1 rclk
-(+13.6 ps), which no schedule step moved, and of the room flags of
-egress 6 and 7 (+13.5 ps). On the extracted parasitics of the routed
-database, before the eco stage, bank 0 rclk lay 15.5 ps late and table 1 wclk
-25.5 ps late, each behind a delay buffer that the global-route step had
-added. The eco stage removed both buffers, for which it predicted -0.3 and
-+7.1 ps, and routed the four cleared clock nets without a marker. On the
-final database the two pins lie at -0.2 and +4.9 ps. The latency of every
-SRAM clock pin after each stage is tabled in the run07 record, section Skew
-schedule by stage.
+The arbiter flops have no tap. The clock stage left them at most 14.7 ps
+late on placement estimates, after it had moved some of them onto
+neighbouring leaves, which then drove up to 36 sinks and became later on
+the routed wires. The eco stage steps only sinks behind a tap, and found
+none to step in run11. Three layouts have missed the tolerance on loop
+flops, each for its own cause: run09 with no limit on the sinks of a leaf
+(one leaf of 79 sinks, the arbiter flops up to 53.7 ps late), run10 with the
+limit at the clustering size (no leaf could take a flop, the room flags up
+to 20.5 ps late) and run11 with six sinks more. Taps for late loop flops,
+fed from the net above their leaf, were tried in the eco stage on run10's
+routed database and moved them too little or made the other leaves on that
+net later (the run10 record). Setup and hold are met on every path through
+these flops.
 
 run05 missed the tolerance on three SRAM clock pins (bank 1 rclk and both
 table wclk pins) and run06 on two (bank 0 rclk and table 1 wclk, the two that
@@ -143,8 +154,8 @@ tap to the latest tree net still early for it and gives an early tap delay
 buffers, put them at +6.5 and +7.5 ps after the tree of run07, on placement
 parasitics.
 
-In run07 the paths that set the offsets keep at least 53.1 ps of setup slack
-at SS (table 1 read data to the crossbar's second_pending_q[7], also the worst
-setup path of the block) and 3.5 ps of hold slack at FF (arbiter 4
-second_raddr_q[6] to the bank 4 read address). Both pass a macro and are
-estimates.
+In run11 the paths launched or captured at a scheduled pin keep at least
+76.6 ps of setup slack at SS (active_idx to the read address of bank 4) and
+11.2 ps of hold slack at FF (bank_wdata[3] to the write data of bank 0).
+Both end at a macro and are estimates. The worst setup path of the block
+(+62.5 ps) runs between registers and touches no scheduled pin.

@@ -67,8 +67,8 @@ length. In run10 the reorder took the links inside one leaf from 5,924 to
      - 54.2%
 
 The global route stage of run09 had added about 1,660 hold buffers in func
-mode, since the flow's func constraints leave scan_en free and so also time
-the shift links. Most of those went with the reorder too.
+mode, where hold is still timed at the scan flops' SI pins although scan_en
+is held at 0. Most of those went with the reorder too.
 
 Flow figures
 ============

@@ -183,3 +183,16 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers, drc pass
      - 12,551.3 (routed)
      - run10: release 1.2 with leaf-ordered scan
+   * - run11
+     - da9927c (release 1.2), run10's placed database, 3ec977a from the
+       clock stage
+     - final database, ``make signoff`` (SIGNOFF PASS, project checks 5
+       passed and 1 open: the skew schedule of 20 arbiter flops), release
+       1.2
+     - +62.5 (extracted)
+     - 0
+     - +8.3 (shift +7.2, extracted)
+     - 0
+     - 0 router markers, drc pass
+     - 12,551.6 (routed)
+     - run11: release 1.2, released
