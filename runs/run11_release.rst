@@ -49,7 +49,11 @@ Sign-off
 The command ended SIGNOFF PASS with 28 checks passed in 21 min, and frozen,
 antenna, rebuilt, levels, faults and record had nothing to judge. The
 project's checks gave 5 passed and 1 open, and make signoff printed "signed
-off, with project items open as listed in signoff/pending".
+off, with project items open as listed in signoff/pending". ``signoff run
+signoff/halmstad_xc.toml --release``, run once on the same database (24 min
+on 8 jobs), ended SIGNOFF PASS with 29 checks passed, record 16 of 16 among
+them. ``make open-views`` read the views with 0 failures. A CI dry run from a
+clean clone of 80b5449 with an empty HOME passed 5 of 5 steps in 11.6 min.
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ The flow changed with it:
 | Hold-buffer area | under 8% of cell area | 0.85% (1,458 buffers, 106.3 of 12,551.6 um2) | `scripts/check_cells.tcl` | met |
 | Scan flush | 16 chains | all 16 chains flush on the routed netlist (784 to 865 flops) | `scripts/check_scan.sh` | met |
 | No unknown control output after reset | none | none over 5.1 us after reset | `scripts/check_reset_x.sh` | met |
-| CI time | about 20 minutes | CI_TIME | CI_SOURCE | met |
+| CI time | about 20 minutes | 11.6 minutes, 5 of 5 steps pass, with a `--release` run of 8 jobs beside it | dry run of `.ci/run` from a clean clone at 80b5449 with an empty HOME | met |
 
 Margins left at sign-off on the paths that the plan names as risks are in
 the Halmstad-XC remaining risks. The worst setup path at SS (+62.5 ps) runs
@@ -109,7 +109,10 @@ from the scheduler's request entries to the crossbar's second_pending_q and
 passes no macro. `make open-views` read run11's views as an integrator would
 (abstract of 196.128 x 153.36 um with 1,816 pins, chip-top slack at the
 ports setup +826.0 / hold +80.1 ps on the SS model and +967.7 / +48.9 ps on
-the FF model, netlist of 83,154 cells in Yosys). RELEASE_RUN
+the FF model, netlist of 83,154 cells in Yosys). `signoff run signoff/halmstad_xc.toml
+--release`, run once on run11's final database at e514b6b beside the CI dry
+run, ended SIGNOFF PASS with 29 checks passed, record among them (16 of 16
+figures against the rows that make signoff wrote to `runs/signoff.csv`).
 
 Earlier layouts of release 1.2, each in its run record: run08 made the
 counter change alone as an eco on run07's routed database and signed it off
