@@ -17,8 +17,8 @@ ImageMagick's convert for this page).
 
 ## Release 1.2
 
-Release 1.2 replaces release 1.1. This checkout builds release 1.2 alone from
-rtl/, and release 1.1 is built from its tag v1.1 (9f0db3e) with `make final`
+Release 1.2 is tag v1.2, on the commit that declared it, and replaces release
+1.1. This checkout builds release 1.2 alone from rtl/, and release 1.1 is built from its tag v1.1 (9f0db3e) with `make final`
 and `make signoff` there. Release 1.2's database is run11: the RTL of
 da9927c on the outline fixed at RTL freeze, with run10's synthesis,
 floorplan and placement (a clean clone of 943e3a4 with build/ empty) and
