@@ -63,7 +63,11 @@ relation between the three clocks.
 hclk may stop at any time. Traffic continues with the active table, a pending
 swap applies at its grid and is reported once hclk runs again, and a core
 reset completes its reload only once hclk runs, with every output idle until
-then.
+then. While hclk is stopped, a counter or a port's count of quarantine causes
+that moves by a multiple of four sets no IRQ_STATUS bit, and a rad reset that
+ends within the stop shows neither in RAD_RESET nor in QUARANTINE, nor need
+the first start words after it. After a stop, software reads PORT_STATUS and
+the counters once hclk has run 10 cycles.
 
 Slip-free operation needs clk_core at or above twice clk_rad, because a grid
 takes exactly 128 core cycles. When the cluster's clock runs faster than half
@@ -241,10 +245,10 @@ macro, which now holds the previous one, and requests the swap again
 
 After a port restarts at another offset, its words from before the restart
 leave at most once, under the table that was active then, and never under the
-table of a later swap. A swap blocks every port that is quarantined by the
-timer edge that starts its grid, whether or not it releases the port, until
-the release has cleared the port's bank (Halmstad-XC design review, E2, E4,
-F1 and F2). A swap applies its table to every port that is not quarantined
+table of a swap whose grid starts at or after the quarantine. A swap blocks
+every port that is quarantined by the timer edge that starts its grid,
+whether or not it releases the port, until the release has cleared the
+port's bank (Halmstad-XC design review, E2, E4, F1 and F2). A swap applies its table to every port that is not quarantined
 at that edge, so the table must be made for such a port's offset at that
 edge. A restart that software plans for grid G must therefore reach the port
 in timer grid G - 1 or earlier.

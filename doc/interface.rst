@@ -410,8 +410,8 @@ Register map
      - R
      -
      - [5:0] OFFSET, [8] LOCKED, [9] QUARANTINED of ingress port p, as
-       sampled on clk_rad at most 36 ns (9 hclk cycles) before the edge that
-       ends the read's address phase
+       sampled on clk_rad at most 9 hclk cycles (36 ns at 250 MHz) before
+       the edge that ends the read's address phase
    * - 0x480 + 4p
      - CRC_ERR_COUNT[p]
      - R
@@ -624,10 +624,11 @@ the swap applies, which includes every port quarantined at or before the
 timer edge that starts grid G. Its entries for such a port send idle words
 and count no conflict until the release has cleared the port's bank, or, for
 a port that the swap does not release, until a later swap releases it. So no
-word from before a port's quarantine leaves under the table of a later swap,
-whether or not that swap releases the port. A port that is not quarantined
-when the swap applies is read by the new table as by any table, which must
-therefore be made for its offset at that edge.
+word from before a port's quarantine leaves under the table of a swap whose
+grid starts at or after the quarantine, whether or not that swap releases the
+port. A port that is not quarantined when the swap applies is read by the new
+table as by any table, which must therefore be made for its offset at that
+edge.
 
 The release of a quarantined port takes effect at most 10 clk_rad cycles after
 the timer edge that starts grid G, and the port's words are valid words from
@@ -664,9 +665,13 @@ a power-on reset both sides hold index 0 and capacities of 0, so every output
 sends idle grids until the first swap.
 
 hclk may stop while rst_ahb_n is high or low. Traffic continues with the
-active table, and a pending swap applies at its grid and is reported once
-hclk runs again. A core reset completes its reload only with hclk running,
-and the core sends idle grids until then.
+active table, and a pending swap applies at its grid and is reported once hclk
+runs again. A core reset completes its reload only with hclk running, and the
+core sends idle grids until then. While hclk is stopped, a counter or a port's
+count of quarantine causes that moves by a multiple of four sets no IRQ_STATUS
+bit, and a rad reset that ends within the stop shows neither in RAD_RESET nor
+in QUARANTINE, nor need the first start words after it. After a stop, software
+reads PORT_STATUS and the counters once hclk has run 10 cycles.
 
 Resets at the ports
 ===================

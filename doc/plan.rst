@@ -531,9 +531,9 @@ turn idle once its last real words have been read, and no stale word is sent
 again.
 
 Words that came in before a port's quarantine may still leave under the table
-that was active then, but never under a table from a later swap, and never
-twice (Halmstad-XC design review, E2, E4, F1 and F2). The port therefore
-works as follows:
+that was active then, but never under the table of a swap whose grid starts
+at or after the quarantine, and never twice (Halmstad-XC design review, E2,
+E4, F1 and F2). The port therefore works as follows:
 
 * Only valid words are written into the macro. A quarantined port writes
   the valid bits of its grids at the new offset (all 0) but no data, since
@@ -576,15 +576,15 @@ at least one slot time later, since both follow the same table read. The
 block changes at the same core edge as the active index, so every request of
 the old table is made without it and every request of the new table with it.
 A word from before a port's quarantine therefore leaves at most once, under
-the table that was active at the quarantine, whether or not a later swap
-releases the port.
+the table whose grid started last before the quarantine, whether or not a
+later swap releases the port.
 
 A port that is not quarantined when the swap applies is read by the new
 table as by any table, so the table must be made for its offset at that
 moment. A port quarantined in the few slot times between the timer edge and
-the apply may or may not be blocked. If it is not, the new table was already
-active at its quarantine and reads its older words as the old table would
-have, and its release follows its offset at the release.
+the apply may or may not be blocked. If it is not, the new table reads its
+older words as the old table would have, and its release follows its offset
+at the release.
 
 Swap and table writes
 ---------------------

@@ -50,8 +50,9 @@ G1 to G8):
 - A swap blocks every port that the core sees quarantined when it applies,
   which includes every port quarantined by the timer edge that starts its
   grid, until the release has cleared the port's bank, so no word from before
-  a quarantine leaves under a later table or twice (G2). The narrow exception
-  that release 1.1 listed is gone.
+  a quarantine leaves under the table of a swap whose grid starts at or after
+  the quarantine, or twice (G2). The narrow exception that release 1.1 listed
+  is gone.
 - A domain's reset can no longer hand another domain a mix of old and reset
   values. The port status snapshot has no reset and is kept only behind the
   rad reset level, the Gray counts and GRID pass one stage more than their
