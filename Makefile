@@ -129,6 +129,16 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
 $(BUILD_DIR)/6_eco.md5: $(BUILD_DIR)/6_route.odb $(TIMING_VIEWS) FORCE
 	$(call content_stamp,$< $(TIMING_VIEWS) $(TIMING_SDC_FUNC) $(TIMING_SDC_SHIFT) $(CTS_SCHEDULE) flow/common.tcl flow/eco.tcl,$(call settings,TIMING_% ECO_% HOLD_MAX_BUFFER_PERCENT ROUTE_% FINAL_RC_RULES CTS_%),openroad -version)
 
+# routing of one pass's changes: log name, then the pass's settings
+define eco_route
+	ECO_STEP=route $(2) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/$(1).log flow/eco.tcl || \
+		{ grep -q 'DRT-1231' $(LOG_DIR)/$(1).log && ECO_STEP=reroute ECO_ROUTE_LOG=$(LOG_DIR)/$(1).log $(2) \
+		$(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/$(1)_reroute.log flow/eco.tcl; }
+endef
+
+# The schedule steps route the nets above the changed leaves again, which
+# moves their arrivals, so a second pass repairs hold on the extraction of
+# that routing.
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	ECO_STEP=extract $(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco.tcl
 	ECO_STEP=schedule ECO_INPUT=6_route.odb ECO_OUTPUT=6_eco_schedule.odb \
@@ -137,9 +147,14 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_shift.log flow/eco.tcl
 	ECO_STEP=func ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco_placed.odb \
 		$(OPENROAD) -log $(LOG_DIR)/6_eco_func.log flow/eco.tcl
-	ECO_STEP=route $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco.log flow/eco.tcl || \
-		{ grep -q 'DRT-1231' $(LOG_DIR)/6_eco.log && ECO_STEP=reroute ECO_ROUTE_LOG=$(LOG_DIR)/6_eco.log \
-		$(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(LOG_DIR)/6_eco_reroute.log flow/eco.tcl; }
+	$(call eco_route,6_eco_first,ECO_INPUT=6_eco_placed.odb ECO_OUTPUT=6_eco_first.odb)
+	ECO_STEP=extract ECO_ROUTED=6_eco_first ECO_LISTS=6_eco_hold \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_hold_extract.log flow/eco.tcl
+	ECO_STEP=shift ECO_ROUTED=6_eco_first ECO_LISTS=6_eco_hold ECO_INPUT=6_eco_first.odb ECO_OUTPUT=6_eco_hold_shift.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_hold_shift.log flow/eco.tcl
+	ECO_STEP=func ECO_ROUTED=6_eco_first ECO_LISTS=6_eco_hold ECO_INPUT=6_eco_hold_shift.odb ECO_OUTPUT=6_eco_hold_placed.odb \
+		$(OPENROAD) -log $(LOG_DIR)/6_eco_hold_func.log flow/eco.tcl
+	$(call eco_route,6_eco,ECO_ROUTED=6_eco_first ECO_LISTS=6_eco_hold ECO_INPUT=6_eco_hold_placed.odb ECO_OUTPUT=6_eco.odb)
 
 
 $(BUILD_DIR)/6_final.md5: $(BUILD_DIR)/6_eco.odb FORCE

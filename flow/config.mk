@@ -176,6 +176,10 @@ export ECO_HOLD_MARGIN := 2
 export ECO_REPAIR_MARGIN := 10
 export ECO_SCHEDULE_TOLERANCE := 15
 export ECO_SCHEDULE_ROUNDS := 3
+# a scheduled sink on a plain leaf further off than this, in ps, joins a tap
+# shared by its leaf's sinks within the span, in um
+export ECO_LEAF_TOLERANCE := 8
+export ECO_LEAF_SPAN := 40
 
 # final
 # the filler takes each flavour's own cells beside that flavour's implant

@@ -2,22 +2,30 @@ source $::env(FLOW_DIR)/common.tcl
 
 set step $::env(ECO_STEP)
 set summary $reports/6_eco_slack.txt
-set added_list $results/6_eco_added.txt
-set changed_list $results/6_eco_changed.txt
+
+# A pass repairs one routed database (ECO_ROUTED) and keeps its own lists of
+# added and changed cells (ECO_LISTS).
+set routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "6_route"}]
+set lists [expr {[info exists ::env(ECO_LISTS)] ? $::env(ECO_LISTS) : "6_eco"}]
+set added_list $results/${lists}_added.txt
+set changed_list $results/${lists}_changed.txt
 
 # parasitics of the routed wires, in a session of their own
 # The extractor replaces the router's patches, so its database is never
 # written back.
 if {$step eq "extract"} {
     read_views
-    read_db $results/6_route.odb
+    read_db $results/$routed.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FINAL_RC_RULES)
-    write_spef $results/6_route.spef
-    if {![file exists $results/6_route.spef]} {
-        error "no parasitics were extracted from 6_route.odb"
+    write_spef $results/$routed.spef
+    if {![file exists $results/$routed.spef]} {
+        error "no parasitics were extracted from $routed.odb"
     }
-    file delete $summary $added_list $changed_list
+    if {$routed eq "6_route"} {
+        file delete $summary
+    }
+    file delete $added_list $changed_list
     exit
 }
 
@@ -40,11 +48,92 @@ proc lock_and_legalize {block before} {
     }
 }
 
+# a leaf net of the tree itself, driven by a buffer that is neither a tap
+# nor a delay buffer
+proc is_plain_leaf {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set inst [$driver getInst]
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match *_tap [$inst getName]]
+        && ![string match *delay* [$inst getName]]}]
+}
+
+# the leaf buffers on the net above each plain leaf that drives a scheduled
+# sink, by input pin
+proc leaf_sources {entries} {
+    set sources [dict create]
+    foreach entry $entries {
+        set leaf [[sta::sta_to_db_pin [lindex $entry 0]] getNet]
+        if {![is_plain_leaf $leaf]} {
+            continue
+        }
+        foreach iterm [[[[[driver_of $leaf] getInst] findITerm A] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [is_plain_leaf $output]} {
+                dict set sources "[$inst getName]/A" 1
+            }
+        }
+    }
+    return [dict keys $sources]
+}
+
+proc source_arrivals {sources} {
+    set arrivals [dict create]
+    foreach pin $sources {
+        dict set arrivals $pin [latency [get_pins $pin]]
+    }
+    return $arrivals
+}
+
+# halves along the longer side until a group spans at most the given length
+proc split_by_span {members span} {
+    set xs {}
+    set ys {}
+    foreach entry $members {
+        lassign [[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] < 2 || $width + $height <= $span} {
+        return [list $members]
+    }
+    set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+    set half [expr {[llength $members] / 2}]
+    set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $members $index}]
+    set second [lmap index [lrange $order $half end] {lindex $members $index}]
+    return [concat [split_by_span $first $span] [split_by_span $second $span]]
+}
+
+# predicted mean error of a new tap's sinks, the estimate corrected by what
+# extraction found at the input of the leaf buffer beside it
+proc split_error {tap} {
+    lassign $tap buffer anchor group
+    set upstream [expr {[dict get $::source_extracted $anchor] - [dict get $::source_estimated $anchor]}]
+    set sum 0.0
+    foreach entry $group {
+        lassign $entry pin clock offset
+        if {![dict exists $::balanced_now $clock]} {
+            dict set ::balanced_now $clock [expr {[dict get $::balanced_extracted $clock] \
+                + [balanced_latency $clock] - [dict get $::balanced_estimated $clock]}]
+        }
+        set sum [expr {$sum + [latency $pin] + $upstream - [dict get $::balanced_now $clock] - $offset}]
+    }
+    return [expr {$sum / [llength $group]}]
+}
+
 if {$step eq "schedule"} {
     read_corners
     read_db $results/$::env(ECO_INPUT)
     foreach corner $::env(TIMING_CORNERS) {
-        read_spef -corner $corner $results/6_route.spef
+        read_spef -corner $corner $results/$routed.spef
     }
     set ::clock_tree_built 1
     read_sdc $::env(TIMING_SDC_FUNC)
@@ -56,6 +145,9 @@ if {$step eq "schedule"} {
     set ::schedule_edits [dict create names {} added {} changed {} removed {}]
     set extracted [schedule_errors $entries]
     schedule_report $reports/6_eco_schedule_before.txt $entries
+    set leaf_sources [leaf_sources $entries]
+    set source_extracted [source_arrivals $leaf_sources]
+    set balanced_extracted $::balanced
 
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -67,6 +159,8 @@ if {$step eq "schedule"} {
     detailed_placement
     estimate_parasitics -placement
     set estimated [schedule_errors $entries]
+    set source_estimated [source_arrivals $leaf_sources]
+    set balanced_estimated $::balanced
     set tolerance $::env(ECO_SCHEDULE_TOLERANCE)
     set predicted $extracted
     for {set round 0} {$round < $::env(ECO_SCHEDULE_ROUNDS)} {incr round} {
@@ -82,6 +176,117 @@ if {$step eq "schedule"} {
             dict set predicted $name [expr {[dict get $extracted $name] + [dict get $now $name] - [dict get $estimated $name]}]
         }
     }
+
+    # scheduled sinks on a plain leaf outside the leaf tolerance
+    # They leave their leaf for a tap of their own, fed from the net above the
+    # leaf and placed beside one of that net's leaf buffers, so that its wires
+    # keep their shape when it is routed again. Taps placed among their sinks
+    # changed that net's route, and the flops of its other leaves came up to
+    # 24 ps later. A leaf's sinks within the span share one tap.
+    set groups [dict create]
+    foreach entry $entries {
+        set pin [lindex $entry 0]
+        set leaf [[sta::sta_to_db_pin $pin] getNet]
+        if {[tap_of $pin] eq "" && [is_plain_leaf $leaf]
+            && abs([dict get $predicted [get_full_name $pin]]) > $::env(ECO_LEAF_TOLERANCE)} {
+            dict lappend groups [$leaf getName] $entry
+        }
+    }
+    set taps {}
+    dict for {leaf_name members} $groups {
+        set leaf [$block findNet $leaf_name]
+        set parent [[[[driver_of $leaf] getInst] findITerm A] getNet]
+        set part 0
+        foreach group [split_by_span $members [dbu $::env(ECO_LEAF_SPAN)]] {
+            set name "${leaf_name}_split${part}_tap"
+            incr part
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_TAP_SIZES) 0]] $name]
+            set tap_net [odb::dbNet_create $block net_$name]
+            $tap_net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $tap_net
+            set x 0
+            set y 0
+            foreach entry $group {
+                set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+
+            # beside the leaf buffer on that net whose extracted input
+            # arrival, with the wire to the sinks, is earliest
+            set anchor ""
+            foreach iterm [$parent getITerms] {
+                set pin "[[$iterm getInst] getName]/A"
+                if {![dict exists $source_extracted $pin]} {
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] anchor_x anchor_y
+                set reach [expr {[dict get $source_extracted $pin]
+                    + $::env(CTS_TAP_WIRE_DELAY) * [microns [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]]}]
+                if {$anchor eq "" || $reach < $earliest} {
+                    set anchor $pin
+                    set earliest $reach
+                    set place [list $anchor_x $anchor_y]
+                }
+            }
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            lappend taps [list $buffer $anchor $group]
+            dict lappend ::schedule_edits names $name
+            dict lappend ::schedule_edits added $name
+            dict lappend ::schedule_edits changed [[[driver_of $leaf] getInst] getName]
+            puts $log [format "%-60s %2d sinks from %s, beside %s" $name [llength $group] $leaf_name $anchor]
+        }
+    }
+
+    # the largest size is placed first, so that the smaller ones fit where it
+    # stands, and each tap keeps the size whose predicted mean error is least
+    if {[llength $taps]} {
+        lock_and_legalize $block $before
+        set best [dict create]
+        foreach size $::env(CTS_TAP_SIZES) {
+            foreach tap $taps {
+                [lindex $tap 0] swapMaster [[ord::get_db] findMaster $size]
+            }
+            estimate_parasitics -placement
+            set ::balanced_now [dict create]
+            foreach tap $taps {
+                set error [split_error $tap]
+                set name [[lindex $tap 0] getName]
+                puts $log [format "%-60s %7.1f ps as %s" $name $error $size]
+                if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 1])} {
+                    dict set best $name [list $size $error]
+                }
+            }
+        }
+        foreach tap $taps {
+            set buffer [lindex $tap 0]
+            $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $best [$buffer getName]] 0]]
+        }
+        estimate_parasitics -placement
+        set now [schedule_errors $entries]
+        foreach name [dict keys $extracted] {
+            dict set predicted $name [expr {[dict get $extracted $name] + [dict get $now $name] - [dict get $estimated $name]}]
+        }
+        set ::balanced_now [dict create]
+        foreach tap $taps {
+            lassign $tap buffer anchor group
+            puts $log [format "%-60s %7.1f ps mean as %s" [$buffer getName] [split_error $tap] [[$buffer getMaster] getName]]
+            set upstream [expr {[dict get $source_extracted $anchor] - [dict get $source_estimated $anchor]}]
+            foreach entry $group {
+                lassign $entry pin clock
+                dict set predicted [get_full_name $pin] [expr {[dict get $now [get_full_name $pin]] + $upstream \
+                    - [dict get $balanced_extracted $clock] + [dict get $balanced_estimated $clock]}]
+            }
+        }
+    }
+
     puts $log "predicted after the steps"
     dict for {name error} $predicted {
         puts $log [format "%-60s %7.1f ps" $name $error]
@@ -113,7 +318,7 @@ if {$step eq "shift" || $step eq "func"} {
     read_corners
     read_db $results/$::env(ECO_INPUT)
     foreach corner $::env(TIMING_CORNERS) {
-        read_spef -corner $corner $results/6_route.spef
+        read_spef -corner $corner $results/$routed.spef
     }
     set ::clock_tree_built 1
     read_sdc $::env(TIMING_SDC_[string toupper $step])
@@ -121,7 +326,7 @@ if {$step eq "shift" || $step eq "func"} {
     set_dont_use $::env(DONT_USE)
     set_dont_use $::env(CTS_LOGIC_DONT_USE)
     set block [ord::get_db_block]
-    slack_summary $summary "$step mode, routed and extracted, before the eco"
+    slack_summary $summary "$step mode, $routed routed and extracted, before the eco"
 
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -241,7 +446,7 @@ proc lift_tree_rules {block} {
 
 proc route_changed_nets {block summary} {
     set lifted [lift_tree_rules $block]
-    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::reports/6_eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::drc_report -verbose 1
     foreach {net rule} $lifted {
         $net setNonDefaultRule $rule
     }
@@ -250,11 +455,15 @@ proc route_changed_nets {block summary} {
     close $report
 }
 
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco.odb"}]
+set drc_report $reports/[file rootname $output]_drc.rpt
+set guided [file rootname $output]_guided.odb
+
 # The router can stop with DRT-1231 on pins beside the new cells, on nets
 # that were not changed. Those nets are cleared too and the router runs
 # again from the guided database.
 if {$step eq "reroute"} {
-    load_checkpoint 6_eco_guided.odb
+    load_checkpoint $guided
     set_layers
     set block [ord::get_db_block]
     set file [open $::env(ECO_ROUTE_LOG)]
@@ -287,12 +496,12 @@ if {$step eq "reroute"} {
     if {![design_is_routed -verbose]} {
         error "the eco left nets unrouted"
     }
-    write_db $results/6_eco.odb
+    write_db $results/$output
     exit
 }
 
 # routing of the changed nets
-load_checkpoint 6_eco_placed.odb
+load_checkpoint [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_eco_placed.odb"}]
 set_layers
 set block [ord::get_db_block]
 proc read_names {path} {
@@ -311,8 +520,8 @@ if {![llength $added] && ![llength $changed]} {
     # nothing to repair, the routed database stands as it is
     puts $report "eco: no cell added or changed, routing unchanged"
     close $report
-    file copy -force $reports/6_route_drc.rpt $reports/6_eco_drc.rpt
-    write_db $results/6_eco.odb
+    file copy -force $reports/${routed}_drc.rpt $drc_report
+    write_db $results/$output
     exit
 }
 
@@ -330,9 +539,9 @@ foreach name [lsort -unique [concat $added $changed]] {
 lassign [renew_nets $block $nets] renewed cleared
 puts $report "eco: [llength $added] cells added, [llength $changed] changed, $renewed nets renewed ($cleared had wires)"
 close $report
-write_db $results/6_eco_guided.odb
+write_db $results/$guided
 route_changed_nets $block $summary
 if {![design_is_routed -verbose]} {
     error "the eco left nets unrouted"
 }
-write_db $results/6_eco.odb
+write_db $results/$output
