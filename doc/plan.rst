@@ -1189,16 +1189,14 @@ Schedule as built
 
 The offsets as built are listed in the Halmstad-XC skew schedule, with the
 reason for each and its intended and achieved latency at SS. That document is
-the reference for them. On the final run11 database, with parasitics
-extracted from the wires, the balanced latencies are 295.6 ps on clk_core,
+the reference for them. On the final run12 database, with parasitics
+extracted from the wires, the balanced latencies are 295.9 ps on clk_core,
 235.8 ps on clk_rad and 173.2 ps on hclk, and the clk_core insertion delay is
-318.1 ps. Every SRAM clock pin lies within 15 ps of intended (14.8 ps at most,
-bank 2 rclk) and every entry inside the 60 ps window. Of the loop flops, 20
-second_raddr_q flops of the bank arbiters lie 15.2 to 19.5 ps late, which the
-project lists as a miss (Halmstad-XC skew schedule, section Results). In run04
-the early offsets were -60 ps, on the edge of that window, and seven SRAM pins
-ended outside it. From run05 on they are -45 ps, which leaves the 15 ps
-tolerance inside the window.
+321.4 ps. Every SRAM clock pin and every loop flop lies within 15 ps of
+intended (14.6 ps at most, bank 2 rclk) and every entry inside the 60 ps
+window. The early offsets are -45 ps, which leaves the 15 ps tolerance inside
+that window. At -60 ps, on its edge, seven SRAM pins ended outside it
+(run04).
 
 Clock gates
 -----------

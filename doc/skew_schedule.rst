@@ -38,38 +38,48 @@ tap buffer is then sized between BUFx24 and BUFx8 to close the remaining
 difference. A flop with an early offset gets a tap buffer in the same way.
 
 A flop with an offset of 0 that the tree leaves more than 8 ps from the
-balanced latency is moved to the neighbouring leaf net whose flops sit nearest
-the balanced latency. A leaf takes such a flop only while it drives at most
-36 sinks, the clustering size of 30 and 6 more. Without a limit run09 moved
-56 arbiter flops onto one leaf, whose clock slew then reached 142.5 ps at TT.
-At the clustering size alone no leaf could take a flop, because the tree fills
-every leaf to it, and run10 left the room flags of egress 3, 6 and 7 up to
-20.5 ps late. A late offset would be built by a delay buffer on the
-sink's own leaf net (insert_buffer with the sink as its only load), but the
-schedule has none. The tree stage ends with a step for taps that no tree net
-brings within the tolerance: a late tap moves to the latest tree net still
-early for it, and an early tap takes BUFx2 delay buffers at its input, one a
-round.
+balanced latency is moved to the neighbouring leaf net, within 30 um, whose
+flops sit nearest the balanced latency. A leaf takes such a flop only while it
+drives at most 36 sinks, the clustering size of 30 and 6 more, because the
+tree fills every leaf to the clustering size and a leaf without a limit grew
+to 79 sinks and 142.5 ps of clock slew at TT. A late offset would be built by
+a delay buffer on the sink's own leaf net (insert_buffer with the sink as its
+only load), but the schedule has none. The tree stage ends with a step for
+taps that no tree net brings within the tolerance: a late tap moves to the
+latest tree net still early for it, and an early tap takes BUFx2 delay
+buffers at its input, one a round.
 
 Placement parasitics misprice long wires, so the schedule is judged again
 after global routing, on its parasitics: a tap more than 8 ps early takes a
-delay buffer and a tap more than 8 ps late loses one, in up to four rounds,
-each followed by incremental global routing. A late tap with no delay buffer
-at its input is only reported. Sizing the tap or its feed and a repeater
-halfway along a long feed were tried and judged by placement estimates, and
-on a copy of run05's database after hold repair they made late taps later on
-routed estimates as often as earlier (bank 2 wclk went from 13.0 to 18.7 ps
-late in two rounds), so they are not used. The eco stage repeats the step on
-the extracted parasitics for taps more than 15 ps off, in up to three rounds,
-and routes the changed nets with the tree's spacing rules (CTS_NDR_*) lifted
-while its router runs. With those rules on, the router flagged every clock pin
-of a routed net (755 markers in run06).
+delay buffer and a tap more than 8 ps late loses one, in one round followed
+by incremental global routing. A late tap with no delay buffer at its input
+is only reported. Sizing the tap or its feed and a repeater halfway along a
+long feed made late taps later on routed estimates as often as earlier, so
+they are not used.
+
+The eco stage judges the schedule a last time on the parasitics extracted
+from the routed wires. A tap more than 15 ps off is stepped as after global
+routing, in up to three rounds. A scheduled flop on a plain leaf, one driven
+by a buffer of the tree itself, that lies more than 8 ps from its intended
+latency leaves that leaf for a tap of its own. The flops of one leaf within
+40 um share the tap, which is fed from the net above the leaf and placed
+beside the leaf buffer on that net whose extracted input arrival, plus
+0.25 ps for each um to the flops, is earliest. Standing beside a pin that
+the net already has, the tap leaves the net's route nearly as it was when
+the net is routed again. The tap is sized between BUFx24 and BUFx8 by the
+mean error that placement estimates predict for its flops, corrected by the
+difference between the extracted and the estimated arrival at that leaf
+buffer's input. The eco stage routes the changed nets with the tree's
+spacing rules (CTS_NDR_*) lifted while its router runs, since with those
+rules on the router flags every clock pin of a routed net. A second pass
+then repairs hold on the extraction of that routing, because the nets above
+the changed leaves are routed again and their arrivals move by a few ps.
 
 Entries
 =======
 
 Every SRAM clock pin and every loop flop has an entry. The table below is
-generated from the final database of run11 by ``scripts/schedule_paths.tcl``
+generated from the final database of run12 by ``scripts/schedule_paths.tcl``
 (the worst setup slack at SS and hold slack at FF of the paths launched or
 captured at each pin) and ``scripts/check_clock.tcl`` (the achieved latency),
 joined by ``scripts/schedule_table.py``. The offsets and reasons come from
@@ -82,39 +92,37 @@ latency, which ``scripts/check_clock.tcl`` checks on the same database.
 Results
 =======
 
-On run11's final database, with the parasitics extracted from the routed
-wires, the balanced latencies are 295.6 ps on clk_core, 235.8 ps on clk_rad
-and 173.2 ps on hclk. Every one of the 20 SRAM clock pins and 52 of the 72
-loop flops lie within 15 ps of their intended latency, and every entry lies
-within 60 ps of the balanced latency. The other 20 loop flops, the
-second_raddr_q flops of arbiters 4, 5 and 6 and one of arbiter 7, lie 15.2
-to 19.5 ps late, so the schedule misses its tolerance there. That miss is
-listed in the project's pending items.
+On run12's final database, with the parasitics extracted from the routed
+wires, the balanced latencies are 295.9 ps on clk_core, 235.8 ps on clk_rad
+and 173.2 ps on hclk. Every one of the 20 SRAM clock pins and the 72 loop
+flops lies within 15 ps of its intended latency and within 60 ps of the
+balanced latency, which ``scripts/check_clock.tcl`` checks on the same
+database.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 10 20 22 20
 
-   * - Group (run11)
+   * - Group (run12)
      - Pins
      - Intended (ps)
      - Achieved (ps)
      - Error (ps)
    * - table rclk
      - 2
-     - 250.6
+     - 250.9
      - 245.7 and 264.5
-     - -4.9 and +13.9
+     - -5.2 and +13.6
    * - bank rclk
      - 8
-     - 265.6
-     - 262.8 to 280.4
-     - -2.8 to +14.8
+     - 265.9
+     - 262.8 to 280.5
+     - -3.1 to +14.6
    * - bank wclk
      - 8
      - 190.8
-     - 193.0 to 195.4
-     - +2.2 to +4.6
+     - 193.1 to 195.4
+     - +2.3 to +4.6
    * - table wclk
      - 2
      - 128.2
@@ -122,40 +130,25 @@ listed in the project's pending items.
      - +6.9 and +10.1
    * - room flags, table address and scheduler flags
      - 16
-     - 295.6
-     - 301.1 to 307.7
-     - +5.5 to +12.1
+     - 295.9
+     - 297.3 to 303.8
+     - +1.4 to +7.9
    * - arbiter second_raddr_q
      - 56
-     - 295.6
-     - 300.1 to 315.1
-     - +4.5 to +19.5
+     - 295.9
+     - 293.3 to 309.3
+     - -2.6 to +13.4
 
-The arbiter flops have no tap. The clock stage left them at most 14.7 ps
-late on placement estimates, after it had moved some of them onto
-neighbouring leaves, which then drove up to 36 sinks and became later on
-the routed wires. The eco stage steps only sinks behind a tap, and found
-none to step in run11. Three layouts have missed the tolerance on loop
-flops, each for its own cause: run09 with no limit on the sinks of a leaf
-(one leaf of 79 sinks, the arbiter flops up to 53.7 ps late), run10 with the
-limit at the clustering size (no leaf could take a flop, the room flags up
-to 20.5 ps late) and run11 with six sinks more. Taps for late loop flops,
-fed from the net above their leaf, were tried in the eco stage on run10's
-routed database and moved them too little or made the other leaves on that
-net later (the run10 record). Setup and hold are met on every path through
-these flops.
+The eco stage of run12 gave 60 of the loop flops nine taps of their own,
+beside leaf buffers of the nets above their old leaves (the run12 record).
+The others, and every SRAM clock pin, keep the tree and taps of the clock
+stage. Bank 2 rclk lies 0.4 ps inside the tolerance and both arbiter flops
+left on leaf 36 (arbiter 6 bit 5 and arbiter 7 bit 4) 1.6 ps inside it. A
+later change that routes the clock nets near them again can take them past
+15 ps, so the schedule must be checked again after any such change.
 
-run05 missed the tolerance on three SRAM clock pins (bank 1 rclk and both
-table wclk pins) and run06 on two (bank 0 rclk and table 1 wclk, the two that
-the eco stage of run07 corrected). The table wclk pins sit at the east ends of the
-north and south macro rows, where the hclk tree has no net between its port
-and its root whose arrival suits them. The last tree step, which moves a late
-tap to the latest tree net still early for it and gives an early tap delay
-buffers, put them at +6.5 and +7.5 ps after the tree of run07, on placement
-parasitics.
-
-In run11 the paths launched or captured at a scheduled pin keep at least
-76.6 ps of setup slack at SS (active_idx to the read address of bank 4) and
-11.2 ps of hold slack at FF (bank_wdata[3] to the write data of bank 0).
-Both end at a macro and are estimates. The worst setup path of the block
-(+62.5 ps) runs between registers and touches no scheduled pin.
+In run12 the paths launched or captured at a scheduled pin keep at least
+78.2 ps of setup slack at SS (a scheduler request entry to the read address
+of bank 0) and 11.2 ps of hold slack at FF (bank_wdata[3] to the write data
+of bank 0). Both end at a macro and are estimates. The worst setup path of
+the block (+64.3 ps) runs between registers and touches no scheduled pin.
