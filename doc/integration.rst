@@ -10,17 +10,17 @@ one flat level, ``halmstad_xc``, in ASAP7 with ten fakeregfile_128x64 macros.
 The ports and registers are specified in Halmstad-XC ports and registers, and
 the design in the Halmstad-XC plan.
 
-The routed database of release 1.2 is that of run11, the RTL of da9927c
-placed in run10 from a clean clone of 943e3a4 and built from the clock stage
-on at 3ec977a. Release 1.2 replaces release 1.1 (run07, tag v1.1). It
+The routed database of release 1.2 is that of run12, an eco at e91ff66 on
+the routed database of run11, which is the RTL of da9927c placed in run10
+from a clean clone of 943e3a4 and built from the clock stage to detailed
+routing at 3ec977a. Release 1.2 replaces release 1.1 (run07, tag v1.1). It
 saturates the event counters, reads 2 as the revision in ID and mends
 findings G1 to G8 of the Halmstad-XC design review. Figures that depend on
-the layout are taken from run11 wherever it measured them, and from an
+the layout are taken from run12 wherever it measured them, and from an
 earlier run, which is named, where it did not. Every table that holds them
-has a Run column. On run11 the sign-off command passes (SIGNOFF PASS), but
-20 loop flops miss the skew schedule's 15 ps tolerance by up to 4.5 ps, so
-the project's clock check stays open and release 1.2 is not signed off. The
-open points are listed in Halmstad-XC remaining risks at hand-off.
+has a Run column. On run12 the sign-off command passes (SIGNOFF PASS) and
+the project's checks pass 6 of 6, so release 1.2 is signed off. The open
+points are listed in Halmstad-XC remaining risks at hand-off.
 
 Clocks
 ======
@@ -92,7 +92,7 @@ end of each interface against it. The Liberty views carry these latencies in
 their arcs.
 
 The figures below are from the project's clock check
-(``scripts/check_clock.tcl``) on the final run11 database, at SS with the 5%
+(``scripts/check_clock.tcl``) on the final run12 database, at SS with the 5%
 late derate and extracted parasitics, measured from the clock's own pin. The
 balanced latency is the mean over the flops without a skew offset, and the skew
 is the spread among them.
@@ -110,36 +110,35 @@ is the spread among them.
      - Run
    * - clk_core
      - 5860
-     - 295.6 ps
+     - 295.9 ps
      - 287.1 ps
-     - 318.1 ps
-     - 31.0 ps
-     - run11
+     - 321.4 ps
+     - 34.3 ps
+     - run12
    * - clk_rad
      - 5186
      - 235.8 ps
      - 218.2 ps
      - 262.3 ps
      - 44.1 ps
-     - run11
+     - run12
    * - hclk
      - 2352
      - 173.2 ps
      - 164.5 ps
      - 186.4 ps
      - 21.9 ps
-     - run11
+     - run12
 
 The specification limits the clk_core insertion delay to 350 ps from its pin
 and the skew among flops without an offset to 80 ps. The plan holds the
 clk_core balanced latency to 310 ps (Halmstad-XC plan, section Latency
-budget), which run11 meets by 14.4 ps. The insertion delay of clk_core, over
-all of its 5,942 sinks, runs from 245.7 ps at table 0 rclk to 318.1 ps. The
+budget), which run12 meets by 14.1 ps. The insertion delay of clk_core, over
+all of its 5,942 sinks, runs from 245.7 ps at table 0 rclk to 321.4 ps. The
 macro clock pins and the loop flops carry the offsets of the skew schedule
-(Halmstad-XC skew schedule). In run11 every macro clock pin lies within 15 ps
-of its intended latency, but 20 second_raddr_q flops of the bank arbiters
-lie up to 19.5 ps late. The port registers carry no offset. Latencies at FF
-are shorter and are not recorded.
+(Halmstad-XC skew schedule). In run12 every macro clock pin and loop flop
+lies within 15 ps of its intended latency. The port registers carry no
+offset. Latencies at FF are shorter and are not recorded.
 
 Resets
 ======
@@ -294,7 +293,7 @@ Pins are placed by ``flow/floorplan.tcl`` in port order along the height of
 the core. clk_core and rst_core_n sit at the north end of the west edge, and
 the ig\_ buses of port 0 follow them. On the east edge port 0 is at the north
 end. The abstract measures 196.128 x 153.36 um and has 1,816 pins, VDD and
-VSS included (run11).
+VSS included (run12).
 The LEF view gives every pin's exact place.
 
 .. list-table::
@@ -407,7 +406,7 @@ each budget. A chip-level flow must provide that procedure or replace each call
 by the latency it returns on the routed block.
 
 The final timing reports of the flow time every port path with the block's
-own paths. The figures below are from run11, routed and with extracted
+own paths. The figures below are from run12, routed and with extracted
 parasitics.
 
 .. list-table::
@@ -419,23 +418,23 @@ parasitics.
      - shift
      - Run
    * - setup WNS at SS
-     - +62.5 ps
+     - +64.3 ps
      - +324.3 ps
-     - run11
+     - run12
    * - hold WNS at SS
      - +29.7 ps
      - +29.7 ps
-     - run11
+     - run12
    * - hold WNS at FF
      - +8.3 ps
      - +7.2 ps
-     - run11
+     - run12
 
 The worst setup path in func runs from the scheduler's request register
 g_request[0].entry[15] to the crossbar's second_pending_q[7] and passes no
 macro. The worst hold paths at FF are scan links, inside ingress 5's pin_crc_q
 in func and inside align_err_gray in shift. None of them touches a port. The
-slack of each interface alone was not recorded in run11. The boundary report
+slack of each interface alone was not recorded in run12. The boundary report
 of the hand-off views gives the worst slack at the ports of a chip top through
 the Liberty models (section Hand-off views).
 
@@ -445,7 +444,7 @@ Power
 The block has one supply, VDD and VSS, with no power gating or retention.
 Its supply pins are the straps on M8 (horizontal) and M9 (vertical) that
 run across the core, VDD and VSS side by side in pairs. The chip's grid must
-connect to the M9 straps. Routing inside the block uses M1 to M7. In run11
+connect to the M9 straps. Routing inside the block uses M1 to M7. In run12
 the abstract has 14 M8 and 18 M9 pin shapes for each of VDD and VSS.
 
 .. list-table::
@@ -495,14 +494,14 @@ signoff``.
      - all
    * - power of each instance
      - the sign-off power check's table of instances on the final database
-       (power/instances.tsv in the sign-off run's folder), 63.5 mW in all,
+       (power/instances.tsv in the sign-off run's folder), 63.6 mW in all,
        40.7 mW of it in the macros
-     - run11
+     - run12
    * - macro power
      - the kit view's own power on the workload, about 4.2 mW per slot bank
        and 3.5 mW per table macro, with nothing added. The specification
        takes 1.5 mW per macro, which makes the figure conservative.
-     - run11
+     - run12
    * - sources
      - every point of the M9 straps of each net, as if the chip's grid held
        them at the supply
@@ -513,7 +512,7 @@ signoff``.
      - all
 
 The results below were taken on run04, with the straps at a 21.6 um pitch,
-and on run11, with the straps at a 10.8 um pitch.
+and on run12, with the straps at a 10.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -529,12 +528,12 @@ and on run11, with the straps at a 10.8 um pitch.
      - run04 final database
    * - ``scripts/check_ir.tcl``, kit macro power
      - 0.91% (6.4 mV)
-     - 0.93% (6.5 mV)
-     - run11 final database
+     - 0.94% (6.6 mV)
+     - run12 final database
    * - sign-off ir check, kit macro power
      - 0.97% (6.8 mV)
-     - 0.93% (6.5 mV)
-     - run11 sign-off
+     - 0.94% (6.6 mV)
+     - run12 sign-off
    * - sign-off ir check with 5.57 mW per macro (the kit's 4.07 mW and 1.5 mW
        added by the former limits)
      - 2.53% (17.7 mV)
@@ -544,7 +543,7 @@ and on run11, with the straps at a 10.8 um pitch.
 In the run04 sign-off the drop peaked at the clock tap buffers of bank 1,
 between the north macros, which drew their current along M7 from the last M8
 pair 14 um below the north row. The 10.8 um pitch brings that pair within 5 um
-of the row. In run11 the drop peaks at the wclk tap of bank 4 on VDD and at
+of the row. In run12 the drop peaks at the wclk tap of bank 4 on VDD and at
 a clk_core leaf buffer (clkbuf_leaf_18) on VSS. A chip grid that touches the
 M9 straps at fewer points than the whole strap adds drop inside the block
 that these figures do not contain.
@@ -570,17 +569,17 @@ The lengths within a domain differ by one flop at most.
      - clk_core
      - clk_core
      - 847 or 848
-     - run11
+     - run12
    * - 7 to 12
      - clk_rad
      - clk_rad
      - 864 or 865
-     - run11
+     - run12
    * - 13 to 15
      - hclk
      - hclk
      - 784
-     - run11
+     - run12
 
 The placement stage (``flow/scan_stitch.tcl``) writes the chain list of each
 build to build/flow/halmstad_xc/reports/scan_chains.txt, with the domain,
@@ -666,13 +665,13 @@ Liberty model with slew and capacitance violations listed. In Yosys it reads
 the netlist against the cell and macro Liberty files and checks its
 hierarchy. The script needs the platform's TECH_LEF, STD_LEFS, STD_LIBS,
 CTS_LIBS_SS and MACRO_LIB in its environment, and ``make signoff`` does not
-run it. On the views of run11 it read every view and reported these figures:
+run it. On the views of run12 it read every view and reported these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 48
 
-   * - Check on the run11 views
+   * - Check on the run12 views
      - Result
    * - abstract in OpenROAD
      - 196.128 x 153.36 um, 1,816 pins, 14 M8 and 18 M9 pin shapes for each
@@ -682,7 +681,7 @@ run it. On the views of run11 it read every view and reported these figures:
    * - worst slack at the chip top's ports, FF model
      - setup +967.7 ps, hold +48.9 ps
    * - netlist in Yosys
-     - 83,154 cells
+     - 83,189 cells
 
 Rebuilding the routed database
 ==============================
@@ -706,8 +705,10 @@ A stage reruns only when its inputs or settings change.
      - global routing with skew schedule steps, setup repair in func mode
        and hold repair in both modes, then detailed routing
    * - ``make eco``
-     - skew schedule steps and hold repair in both modes on the routed and
-       extracted database, and routing of the changed nets
+     - skew schedule steps, taps for scheduled flops on plain leaves and
+       hold repair in both modes on the routed and extracted database,
+       routing of the changed nets, and hold repair again on the extraction
+       of that routing
    * - ``make final``
      - fill, the final database, SPEF, GDS, the timing reports of both modes
        and a picture
@@ -729,7 +730,7 @@ PASS and every project check passes, and with "make signoff: not signed off"
 and a non-zero exit if any part fails. A project check whose miss is listed in
 signoff/pending counts as open. The command then ends with "signed off, with
 project items open as listed in signoff/pending" and exits with 0, but the
-target is still missed and the block is not signed off, as in run11. It leaves
+target is still missed and the block is not signed off. It leaves
 the database, the views and every report. The project's IR check reads the
 power table of that same sign-off run (build/signoff/full).
 
@@ -762,19 +763,18 @@ power table of that same sign-off run (build/signoff/full).
    * - detailed routing, 14 threads
      - 38 min, peak memory 31.2 GB
      - run11
-   * - eco stage, slew repair and the routing of the changed nets
-     - 17 min, of which 9.6 min for the router iterations, peak memory
-       30.9 GB
-     - run11
+   * - eco stage, router on the changed nets, 14 threads
+     - 2.4 min for pin access and 12 min for four iterations, peak memory
+       31.3 GB
+     - run12
    * - ``make signoff`` after ``make final``: the views, ``signoff run``
        and the project's checks, 14 threads
      - 31 min (3, 21 and 7 min)
      - run11
 
 An eco stage that adds cells or steps the schedule also routes, and its
-router works over the whole die again. In run11 its pin access took 1.7 min,
-and four iterations left 105, 1, 1 and 0 markers. In the trial on run05's
-database and in run06, before the tree's spacing rules were lifted during
-the eco route, an iteration took 22 to 38 minutes and 29 to 32 GB on 10 to
-14 threads. The views take about 3 minutes on 14 threads when they are not
-yet built.
+router works over the whole die again. In run12 its four iterations left
+270, 6, 1 and 0 markers. In the trial on run05's database and in run06,
+before the tree's spacing rules were lifted during the eco route, an
+iteration took 22 to 38 minutes and 29 to 32 GB on 10 to 14 threads. The
+views take about 3 minutes on 14 threads when they are not yet built.

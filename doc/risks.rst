@@ -2,28 +2,38 @@
 Halmstad-XC remaining risks at hand-off
 =========================================
 
-Halmstad-XC is handed over as release 1.2 from run11, which replaces release
+Halmstad-XC is handed over as release 1.2 from run12, which replaces release
 1.1 (run07, tag v1.1). Release 1.2 is the RTL of da9927c on the outline fixed
 at RTL freeze. It saturates the event counters, reads 2 as the revision in ID
-and mends findings G1 to G8 of the Halmstad-XC design review. run11 takes
-synthesis and placement from run10, which was placed from a clean clone of
-943e3a4, and rebuilt the clock trees, routing and eco stage at 3ec977a. The
-routed block has 83,144 standard cells of 12,551.6 um2 at a utilization of
-54.2%, with SLVT on 1.4% of the cells (1,198). The router left no marker.
-``make signoff`` ran at e514b6b, whose flow, constraints and RTL are those
-of 3ec977a. The sign-off command ended with SIGNOFF PASS (28 checks passed),
-and the project checks gave 5 passed and 1 open. The open one is the clock
-check, because 20 loop flops miss the skew schedule's 15 ps tolerance by up
-to 4.5 ps (section Skew schedule against the routed tree). Release 1.2 is
-therefore not signed off. The miss is listed in signoff/pending, and the
-risks that remain are listed below.
+and mends findings G1 to G8 of the Halmstad-XC design review. run12 is an eco
+at e91ff66 on the routed database of run11, which took synthesis and
+placement from run10 (placed from a clean clone of 943e3a4) and built the
+clock trees and routing at 3ec977a. The eco stage gave 60 scheduled loop
+flops nine clock taps of their own, added 26 hold buffers and 2 slew
+buffers, and routed the 74 changed nets without a marker. The routed block
+has 83,179 standard cells of 12,555.9 um2 at a utilization of 54.2%, with
+SLVT on 1.5% of the cells (1,207). ``make signoff`` ran at e91ff66. The
+sign-off command ended with SIGNOFF PASS (28 checks passed) and the project
+checks passed 6 of 6, so release 1.2 is signed off. Every entry of the skew
+schedule lies within its 15 ps tolerance (section Skew schedule against the
+routed tree).
+
+The items that still stand are listed below: the floorplan check's
+projection of 58.9% utilization, which stays in signoff/pending, the credit
+loop without a spare cycle (design review D2), which rests on derivation and
+zero-delay simulation, statement E10 of the review, which has no bench case,
+the typical-only macro view, the figures that are derived and not measured,
+and the quarantine run's seeds 23 and 34, which fail in its set-up.
 
 Against release 1.1, release 1.2 orders the scan chains leaf by leaf in the
 clock stage, limits the sinks that a clock leaf may take from its
 neighbours, and repairs slew and capacitance on the extracted wires in the
-eco stage. Every figure below names the run that measured it, and a figure
-of an earlier run stands only where run11 has none. Figures that rest on the
-typical-only macro view are estimates.
+eco stage, where a scheduled flop on a plain leaf that lies more than 8 ps
+off its intended latency also gets a tap of its own. Every figure below
+names the run that measured it, and a figure of an earlier run stands only
+where run12 has none. run12 keeps every stage of run11 up to detailed
+routing, so figures of those stages carry run11's name. Figures that rest on
+the typical-only macro view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -34,23 +44,22 @@ typical-only macro view are estimates.
      - Run
      - State
    * - clock entry at the northwest corner
-     - 31.9 ps of insertion delay, 14.4 ps of balanced latency budget
-     - run11
+     - 28.6 ps of insertion delay, 14.1 ps of balanced latency budget
+     - run12
      - met
    * - crossbar wire after the macro access
-     - +62.5 ps setup at SS for the whole block, +76.6 ps on the paths
+     - +64.3 ps setup at SS for the whole block, +78.2 ps on the paths
        through a macro (estimate)
-     - run11
+     - run12
      - met
    * - schedule offsets against hold at FF
      - +8.3 ps in func, +7.2 ps in shift
-     - run11
+     - run12
      - met
    * - skew schedule against the routed tree
-     - 20 second_raddr_q flops of the bank arbiters up to 4.5 ps beyond the
-       15 ps tolerance, every SRAM clock pin and room flag within it
-     - run11
-     - missed
+     - every entry within the 15 ps tolerance, bank 2 rclk by 0.4 ps
+     - run12
+     - met
    * - credit loop without a spare cycle (D2)
      - none at the worst clock phase
      - derived
@@ -73,8 +82,8 @@ typical-only macro view are estimates.
      - all runs
      - open
    * - static IR drop
-     - 1.03 points on VDD, 1.07 points on VSS, by the sign-off ir check
-     - run11
+     - 1.03 points on VDD, 1.06 points on VSS, by the sign-off ir check
+     - run12
      - met
 
 Clock entry at the northwest corner
@@ -87,13 +96,9 @@ to the middle of the macro area, where the balanced tree starts. The 64 gated
 FIFO row branches are balanced against the ungated registers. No late offset is
 scheduled on clk_core, and the far sinks alone set the insertion delay.
 
-The plan first held the balanced latency to 250 ps, to leave room for late
-offsets of up to 60 ps. That budget was missed by an LVT tree (run02,
-325.6 ps), an SLVT tree (run03, 315.8 ps) and a three-stage trunk (run04,
-328.4 ps), all with placement parasitics. The plan now derives a budget of
-310 ps from the 350 ps limit and half the 80 ps skew limit, because the
-schedule as built has no late offset on clk_core (Halmstad-XC plan, section
-Latency budget).
+The plan derives a balanced latency budget of 310 ps from the 350 ps limit
+and half the 80 ps skew limit, because the schedule as built has no late
+offset on clk_core (Halmstad-XC plan, section Latency budget).
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +109,27 @@ Latency budget).
      - Limit
      - Run
    * - insertion delay, latest sink
-     - 318.1 ps
+     - 321.4 ps
      - 350 ps
-     - run11
+     - run12
    * - balanced latency
-     - 295.6 ps
+     - 295.9 ps
      - 310 ps
-     - run11
+     - run12
    * - skew among flops without an offset
-     - 31.0 ps
+     - 34.3 ps
      - 80 ps
-     - run11
+     - run12
    * - room flags above the balanced latency
-     - 5.8 to 12.1 ps
+     - 1.4 to 7.9 ps
      - 15 ps
-     - run11
+     - run12
 
-The project's clock check ran on the final run11 database with extracted
+The project's clock check ran on the final run12 database with extracted
 parasitics at SS and reports the balanced latency against the 310 ps budget.
 Latencies at FF were not measured. Any late offset added on clk_core must
-keep B + L + 15 ps within 350 ps, which at the run11 balanced latency leaves
-at most 39.4 ps.
+keep B + L + 15 ps within 350 ps, which at the run12 balanced latency leaves
+at most 39.1 ps.
 
 Crossbar wire after the macro access
 ====================================
@@ -169,35 +174,35 @@ edge, back to the table macros at the east end of the macro rows.
      - run11
    * - worst setup slack of the block, routed and extracted, scheduler
        request g_request[0].entry[15] to the crossbar's second_pending_q[7]
-     - +62.5 ps
-     - run11
+     - +64.3 ps
+     - run12
    * - setup slack at the table rclk pins, table 0 and table 1
-     - +93.3 and +133.7 ps
-     - run11, estimate
+     - +92.7 and +133.4 ps
+     - run12, estimate
    * - table read to bank read address (table 0 to bank 0 raddr_in[6])
-     - +93.3 ps
-     - run11, estimate
+     - +92.7 ps
+     - run12, estimate
    * - bank read through the crossbar to a FIFO row (bank 1 to egress 7
        row 7)
      - +343.5 ps
-     - run11, estimate
-   * - stall loop from the room flags (egress 3 room to egress 7 issued_q[3])
-     - +314.7 ps
-     - run11
+     - run12, estimate
+   * - stall loop from the room flags (egress 3 room to egress 4 issued_q[3])
+     - +309.9 ps
+     - run12
    * - stall loop into the table read address (grid_sync_gray[12] to
        table_raddr[1])
-     - +411.5 ps
-     - run11
+     - +412.4 ps
+     - run12
 
 The slacks at the table rclk pins are those of the Halmstad-XC skew
 schedule, the worst of the paths launched or captured at each pin on the
-final run11 database. The last four rows are the worst setup paths of the
+final run12 database. The last four rows are the worst setup paths of the
 paths that the plan names as risks, as ``scripts/risk_margins.tcl`` reports
-them on the same database. In release 1.1 (run07) the worst path of the
-block started at table 1 rclk. In run11 it runs from a request register of
-the scheduler through the crossbar's select logic and passes no macro, and
-the least setup slack of a path through a macro is +76.6 ps, from the active
-table index to the read address of bank 4.
+them on the same database. The worst path of the block runs from a request
+register of the scheduler through the crossbar's select logic and passes no
+macro. The least setup slack of a path through a macro is +78.2 ps, from the
+same request register (g_request[0].entry[15]) to the read address of
+bank 0.
 
 Schedule offsets against hold at FF
 ===================================
@@ -205,13 +210,15 @@ Schedule offsets against hold at FF
 The early offsets that help the macro paths move margin onto hold at FF. The
 bank and table wclk pins are clocked early so that the 50 ps macro hold is met
 without hold buffers, and the bank rclk pins 30 ps early for the read address
-hold. In run11 hold was repaired at FF in shift and func mode after the tree
-(8 ps margin, 1,195 and 19 buffers), again in func, shift and func mode on
-global-route parasitics (12 ps margin, 192, 52 and 0 buffers), and checked
-by the eco stage on the routed and extracted database (2 ps margin), which
-found every endpoint above its margin and added no hold buffer. The first
-flops of the synchronizers have no hold check, since they sample at any
-phase of their source.
+hold. Hold is repaired at FF in shift and func mode after the tree (8 ps
+margin, 1,195 and 19 buffers) and again in func, shift and func mode on
+global-route parasitics (12 ps margin, 192, 52 and 0 buffers), in the stages
+of run11 that run12 keeps. The eco stage of run12 repaired hold on the
+routed and extracted database with a 2 ps margin and added 26 buffers in
+shift mode and none in func mode. Its second pass, on the extraction of the
+eco's routing, found every endpoint above that margin and added nothing. The
+first flops of the synchronizers have no hold check, since they sample at
+any phase of their source.
 
 .. list-table::
    :header-rows: 1
@@ -224,35 +231,32 @@ phase of their source.
    * - hold WNS at FF, func
      - +8.3 ps
      - 0 ps
-     - run11
+     - run12
    * - hold WNS at FF, shift
      - +7.2 ps
      - 0 ps
-     - run11
+     - run12
    * - hold WNS at SS, func and shift
      - +29.7 and +29.7 ps
      - 0 ps
-     - run11
+     - run12
    * - hold buffer area
-     - 0.85% (1,458 buffers, 106.3 of 12,551.6 um2)
+     - 0.86% (1,484 buffers, 108.2 of 12,555.9 um2)
      - 8%
-     - run11
+     - run12
    * - least hold slack at FF at a scheduled pin, bank 0 write data
      - +11.2 ps
      - 0 ps
-     - run11, estimate
+     - run12, estimate
 
-Hold at FF in shift mode, which run04 missed by 2.2 ps on scan hops, has
-been met since run05. The hold buffers stood at 5,216 (3.11%) in run07 and
-5,729 (3.25%) in run09, most of them on shift links between two clock
-leaves. The clock stage now orders each chain leaf by leaf (Halmstad-XC
-plan, section Scan), which cut the buffers of the shift mode after the tree
-from 3,906 in run09 to 1,195 in run11. Capture in scan mode is not a timed
-mode and has no hold check of its own.
+A shift link between two clock leaves loses hold slack at FF to the derate
+on the uncommon branches of the tree. The clock stage therefore orders each
+chain leaf by leaf (Halmstad-XC plan, section Scan). Capture in scan mode is
+not a timed mode and has no hold check of its own.
 
 The worst hold paths at FF are scan links between registers (ingress 5's
 pin_crc_q in func, align_err_gray in shift) and pass no macro, so the
-block's hold margin no longer rests on the typical-only macro view. The
+block's hold margin does not rest on the typical-only macro view. The
 least hold slack at a macro pin is the estimate in the table above. An eco
 with a larger hold margin can be added on the routed database. A trial with
 a 15 ps margin on a copy of run07's database added 1,264 cells and lifted
@@ -262,13 +266,13 @@ and the eco stage of release 1.2 routes the nets of the cells that it adds.
 Skew schedule against the routed tree
 =====================================
 
-On run11's final database every SRAM clock pin and room flag lies within
-15 ps of its intended latency and within the 60 ps window, but 20 of the 56
-second_raddr_q flops of the bank arbiters lie 15.2 to 19.5 ps late (arbiter
-4 up to 17.7 ps, arbiters 5 and 6 up to 19.5 ps, and bit 0 of arbiter 7), so
-the schedule does not match the routed clock tree (Halmstad-XC skew
-schedule, section Results). The largest error of each group of pins is
-this.
+On run12's final database every one of the 20 SRAM clock pins and 72 loop
+flops lies within 15 ps of its intended latency and within the 60 ps window,
+so the schedule matches the routed clock tree (Halmstad-XC skew schedule,
+section Results). The eco stage gave 60 of the loop flops (second_raddr_q
+flops of the bank arbiters and room flags) nine taps of their own, beside
+leaf buffers of the nets above their old leaves. The largest error of each
+group of pins is this.
 
 .. list-table::
    :header-rows: 1
@@ -278,40 +282,37 @@ this.
      - Clock
      - Largest error
      - Run
-   * - 56 arbiter flops, arbiter 5 second_raddr_q[1]
-     - clk_core
-     - +19.5 ps
-     - run11
    * - 8 bank rclk pins, bank 2
      - clk_core
-     - +14.8 ps
-     - run11
+     - +14.6 ps
+     - run12
    * - 2 table rclk pins, table 1
      - clk_core
-     - +13.9 ps
-     - run11
-   * - 8 room flags, egress 5
+     - +13.6 ps
+     - run12
+   * - 56 arbiter flops, arbiter 6 second_raddr_q[5] and arbiter 7
+       second_raddr_q[4]
      - clk_core
-     - +12.1 ps
-     - run11
+     - +13.4 ps
+     - run12
    * - 2 table wclk pins, table 1
      - hclk
      - +10.1 ps
-     - run11
+     - run12
+   * - 8 room flags, egress 6 and 7
+     - clk_core
+     - +7.9 ps
+     - run12
 
-After the tree, on placement parasitics, the arbiter flops lay at most
-14.7 ps late, and they grew later on the routed wires. They sit on leaf nets
-without a tap, so the eco stage, which steps only taps, could not make them
-earlier, and it moved no delay buffer in run11. Earlier runs missed the
-tolerance as well: run05 on three SRAM clock pins, run06 on two, run09 on 51
-loop flops of an oversized leaf and run10 on three room flags. Bank 2 rclk
-lies 0.2 ps inside the tolerance, so a later change that reroutes the clock
-nets near it (a hold ECO, for example) can take it past 15 ps, and the
-schedule must be checked again after any such change.
+Bank 2 rclk lies 0.4 ps inside the tolerance, table 1 rclk 1.4 ps, and the
+two arbiter flops left on leaf 36 (arbiter 6 bit 5 and arbiter 7 bit 4)
+1.6 ps. A later change that reroutes the clock nets near them (a hold eco,
+for example) can take them past 15 ps, so the schedule must be checked again
+after any such change.
 
-The paths that set the offsets keep at least 76.6 ps of setup slack at SS
-and 11.2 ps of hold slack at FF in run11. Table 0 rclk landed 49.9 ps early,
-10.1 ps inside the 60 ps window.
+The paths that set the offsets keep at least 78.2 ps of setup slack at SS
+and 11.2 ps of hold slack at FF in run12. Table 0 rclk landed 50.2 ps early,
+9.8 ps inside the 60 ps window.
 
 Credit loop without a spare cycle (D2)
 ======================================
@@ -337,13 +338,13 @@ up at exactly twice clk_rad.
      - derived
    * - sustained throughput on the workload run
      - 100%
-     - run11 sign-off
+     - run12 sign-off
    * - bench runs on the RTL, phase sweep included
      - 12 of 12 pass (17 of 17 items)
-     - run11 sign-off
+     - run12 sign-off
    * - gate-level runs, synthesized and final netlist
      - 24 of 24 items pass
-     - run11 sign-off
+     - run12 sign-off
 
 The phase run sweeps the clk_core to clk_rad phase over at least eight steps
 of a clk_rad period and expects a throughput of 100% at each. The gate-level
@@ -457,21 +458,21 @@ kit has none. The figures in this table are estimates for that reason.
      - +119, +390 and +92.9 ps
      - run01
    * - least setup slack at SS of a path through a macro
-     - +76.6 ps (bank 4 read address)
-     - run11
+     - +78.2 ps (bank 0 read address)
+     - run12
    * - least hold slack at FF at a macro pin, with the wclk offsets set
        for it
      - +11.2 ps (bank 0 write data)
-     - run11
+     - run12
    * - power on the workload run
-     - 63.5 mW at TT, 40.7 mW of it in the macros
-     - run11 sign-off
+     - 63.6 mW at TT, 40.7 mW of it in the macros
+     - run12 sign-off
    * - macro power from the kit view, without an addition
      - 4.20 to 4.22 mW per bank, 3.49 to 3.53 mW per table
-     - run11 sign-off
+     - run12 sign-off
    * - static IR drop by the sign-off ir check
-     - 0.97% VDD, 0.93% VSS
-     - run11 sign-off
+     - 0.97% VDD, 0.94% VSS
+     - run12 sign-off
    * - arcs of the block's Liberty views that pass a macro
      - SS and FF models
      - every run
@@ -509,18 +510,18 @@ resistance as an estimate.
      - run04 sign-off
    * - sign-off ir check, kit macro power, 10.8 um straps
      - 0.97% (6.8 mV)
-     - 0.93% (6.5 mV)
-     - run11 sign-off
+     - 0.94% (6.6 mV)
+     - run12 sign-off
    * - own script, kit macro power, 10.8 um straps
      - 0.91% (6.4 mV)
-     - 0.93% (6.5 mV)
-     - run11 final database
+     - 0.94% (6.6 mV)
+     - run12 final database
    * - margin to 2%, sign-off ir check
      - 1.03 points (7.2 mV)
-     - 1.07 points (7.5 mV)
-     - run11
+     - 1.06 points (7.4 mV)
+     - run12
 
-In run11 VDD peaks at the wclk tap of bank 4 and VSS at a clk_core leaf
+In run12 VDD peaks at the wclk tap of bank 4 and VSS at a clk_core leaf
 buffer (clkbuf_leaf_18) in both checks, and the project's script reads 0.06
 points less than the ir check on VDD and the same on VSS. The drop with 1.5 mW per macro, as the specification
 takes it, has not been computed. Current density is not judged by either
@@ -539,25 +540,15 @@ Items of signoff/pending
      - Figure
      - Action
      - State
-   * - ``skew_schedule``
-     - 20 of the 56 second_raddr_q flops of the bank arbiters (arbiters 4,
-       5, 6 and one of 7) up to 19.5 ps late against 15 ps, every SRAM
-       clock pin and room flag within it (run11)
-     - none yet. Three layouts have missed the tolerance on loop flops
-       (run09, run10 and run11), and setup and hold are met on every path
-       through these flops.
-     - open
    * - ``utilization``
      - placed projection of 58.9% with the flow's 16% allowance (12,101 um2
-       placed in run10, whose placement run11 reuses), against the band of
-       49 to 55%. The routed run11 block is at 54.2%, which the project's
-       cell check judges.
+       placed in run10, whose placement run11 and run12 reuse), against the
+       band of 49 to 55%. The routed run12 block is at 54.2%, which the
+       project's cell check judges.
      - the outline stays as fixed at RTL freeze
      - open
 
-The rows for the clock slew of one oversized clk_core leaf and for the
-sign-off command's utilization goal were taken off after run10, which met
-both. CI time is not listed. The dry runs of release 1.2's CI took 16.0
+CI time is not listed. The dry runs of release 1.2's CI took 16.0
 minutes at cacad12, beside run09's detailed routing, and 9.3 minutes at
 7055273.
 
@@ -573,9 +564,9 @@ Other open points
    * - surviving mutants
      - On release 1.2's RTL the mutant check catches 27 of 30 and 18 of 20
        in control, with coverage at 99.4% of lines and 98.6% of branches
-       (run11 sign-off). Survivors 17, 21, 26, 93 and 100 are proved
+       (run12 sign-off). Survivors 17, 21, 26, 93 and 100 are proved
        equivalent from the zero state by ``scripts/prove_mutants.sh`` (6 of
-       6 checks in run11's project checks). Survivor 0, which made the
+       6 checks in run12's project checks). Survivor 0, which made the
        first port status snapshot after an AHB reset count as valid, is
        killed by the reset_rad run's case of a port that moves during an
        AHB reset (cacad12).

@@ -187,8 +187,8 @@ clock tree use ideal clocks, so their hold column is empty.
      - da9927c (release 1.2), run10's placed database, 3ec977a from the
        clock stage
      - final database, ``make signoff`` (SIGNOFF PASS, project checks 5
-       passed and 1 open: the skew schedule of 20 arbiter flops), release
-       1.2
+       passed and 1 open: the skew schedule of 20 arbiter flops), declared
+       as release 1.2 at tag v1.2, replaced by run12
      - +62.5 (extracted)
      - 0
      - +8.3 (shift +7.2, extracted)
@@ -196,3 +196,15 @@ clock tree use ideal clocks, so their hold column is empty.
      - 0 router markers, drc pass
      - 12,551.6 (routed)
      - run11: release 1.2, released
+   * - run12
+     - da9927c (release 1.2), run11's routed database, e91ff66 from the
+       eco stage
+     - final database, ``make signoff`` (SIGNOFF PASS, project checks 6 of
+       6), release 1.2 at tag v1.2.1
+     - +64.3 (extracted)
+     - 0
+     - +8.3 (shift +7.2, extracted)
+     - 0
+     - 0 router markers, drc pass
+     - 12,555.9 (routed)
+     - run12: release 1.2, signed off

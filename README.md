@@ -9,34 +9,38 @@ words to clk_rad with idle fill and a regenerated CRC-32. Software loads a
 standby table over AHB-Lite and swaps it in at a named grid. The block is one
 flat level, `halmstad_xc`, in ASAP7 with ten fakeregfile_128x64 macros.
 
-![Routed layout of run11, all layers](doc/images/halmstad_xc_routed.png)
+![Routed layout of run12, all layers](doc/images/halmstad_xc_routed.png)
 
-The picture is the routed design of run11, release 1.2 (`make final` writes
+The picture is the routed design of run12, release 1.2 (`make final` writes
 it as halmstad_xc_route.png; scaled to 480 pixels and 32 colours with
 ImageMagick's convert for this page).
 
 ## Release 1.2
 
-Release 1.2 is tag v1.2, on the commit that declared it, and replaces release
-1.1. This checkout builds release 1.2 alone from rtl/, and release 1.1 is built from its tag v1.1 (9f0db3e) with `make final`
-and `make signoff` there. Release 1.2's database is run11: the RTL of
-da9927c on the outline fixed at RTL freeze, with run10's synthesis,
-floorplan and placement (a clean clone of 943e3a4 with build/ empty) and
-everything from the clock trees on built at 3ec977a. `make signoff` ran in
-the project's own checkout at e514b6b, whose flow is that of 3ec977a, so it
-rebuilt nothing. Every figure below comes from that run unless the table
-names another.
+Release 1.2 is tag v1.2.1, on the commit that declared it, and replaces
+release 1.1. This checkout builds release 1.2 alone from rtl/, and release
+1.1 is built from its tag v1.1 (9f0db3e) with `make final` and `make
+signoff` there. Release 1.2's database is run12: the RTL of da9927c on the
+outline fixed at RTL freeze, with run10's synthesis, floorplan and placement
+(a clean clone of 943e3a4 with build/ empty), run11's clock trees and
+routing (built at 3ec977a), and the eco and final stages of e91ff66. Every
+stage stamp up to the routed database matched, so `make final` ran only the
+eco stage and the final stage. `make signoff` ran in the project's own
+checkout at e91ff66, with the skew schedule's row already taken out of
+`signoff/pending` as ae33398 commits it, and rebuilt nothing but the views.
+Every figure below
+comes from that run unless the table names another. Tag v1.2 marks the
+first layout declared for release 1.2 (run11), which missed the skew
+schedule on 20 arbiter flops and is replaced by run12.
 
-**Release 1.2 is not signed off: the sign-off command passes, and one project item is open.** `make signoff`
-ended with SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge) and the project's checks
-gave 5 passed and 1 open. The open item is the skew schedule of 20 of the 56
-arbiter flops second_raddr_q, which lie up to 19.5 ps late against a
-tolerance of 15 ps. Setup and hold are met on every path through them. Three
-layouts (run09, run10, run11) missed that tolerance on loop flops for
-different causes, so the item stays listed in `signoff/pending` with its
-figure and cause, and the release goes on from run11. The command took 21
-minutes on 14 threads and the project's checks about 10 more.
+**Release 1.2 is signed off.** `make signoff` ended with SIGNOFF PASS (28
+checks passed; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge), the project's checks passed 6 of 6, and make printed
+"make signoff: signed off". The command took 20 minutes on 14 threads and
+the project's checks 6.5 more. One project item stays listed in
+`signoff/pending`: the floorplan check, which runs in CI on the placed
+database, projects 58.9% utilization with its 16% allowance for the tree and
+repair, while the routed block is at 54.2%.
 
 Against release 1.1, release 1.2 changes the function as follows
 (Halmstad-XC ports and registers, and the Halmstad-XC design review, rows
@@ -75,6 +79,12 @@ The flow changed with it:
   had 12 pins over the slew limit) and renews each changed net, so that the
   incremental global router gives it guides. The global route stage runs one
   schedule round.
+- The eco stage takes every scheduled flop on a plain leaf that lies more
+  than 8 ps off on the extracted wires off its leaf, onto a tap shared by
+  the leaf's flops within 40 um, fed from the net above and placed beside a
+  leaf buffer of that net (Halmstad-XC skew schedule, section Construction).
+  A second pass extracts the eco's routing and repairs hold once more. In
+  run12 nine taps took 60 loop flops, and the second pass changed nothing.
 
 | Target | Limit | Measured | Run, source | State |
 |---|---|---|---|---|
@@ -84,34 +94,34 @@ The flow changed with it:
 | Coverage | 90% of lines and of branches | 99.4% of lines, 98.6% of branches | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 caught (90%), 18 of 20 in control (90%) | `signoff` mutants | met |
 | Surviving mutants | a test or a proof each | survivors 17, 21, 26, 93 and 100 proved equivalent from the zero state, 6 of 6 checks with the wiring check | `scripts/prove_mutants.sh` in the project's checks | met |
-| Setup at SS | 0 | +62.5 ps (func), +324.3 ps (shift) | `signoff` slack and the flow's final report | met |
+| Setup at SS | 0 | +64.3 ps (func), +324.3 ps (shift) | `signoff` slack and the flow's final report | met |
 | Hold at FF | 0 | +8.3 ps (func), +7.2 ps (shift) | `signoff` slack and the flow's final report | met |
 | Equivalence, RTL, structure, crossings, electrical, clocks, SDC, constraints, exceptions | pass | pass; crossings 15 of 15, clock slew 58.2 ps at TT against 60 ps | `signoff` | met |
 | LVS, DRC, routing, grid, placement, macros | pass | pass (DRC: 258 rules, no judged marker) | `signoff` | met |
-| Router markers | none | 0 after twelve iterations (30,814 / 4,529 / 3,440 / 106 / 5, then 1 for seven iterations, then 0), and 0 after the eco stage's four (105 / 1 / 1 / 0) | flow logs | met |
+| Router markers | none | 0 after twelve iterations of the detailed router (run11: 30,814 / 4,529 / 3,440 / 106 / 5, then 1 for seven iterations, then 0), and 0 after the eco stage's four (270 / 6 / 1 / 0) | flow logs | met |
 | Die area (outline fixed at RTL freeze) | at most 30,078.2 um2 | 30,078 um2 (196.128 x 153.360 um) | `signoff` goals | met |
-| Utilization | at most 55%; 52% within 3 points | 54.2% (12,551.6 um2 of cells); the floorplan check's projection from placement is 58.9% | `signoff` goals, `scripts/check_cells.tcl`, `scripts/check_floorplan.tcl` | met routed, projection listed |
-| Power on the workload run | none set | 63.5 mW at TT, 40.7 mW of it in the macros | `signoff` power | met |
-| Static IR drop | 2% per rail | 0.97% on VDD (6.8 mV, bank 4 wclk tap), 0.93% on VSS (6.5 mV, a clk_core leaf buffer) | `signoff` ir | met |
-| Static IR drop, own cross-check | 2% per rail | 0.91% on VDD, 0.93% on VSS, at the same places | `scripts/check_ir.tcl` | met |
-| clk_core insertion delay | at most 350 ps | 318.1 ps (extracted) | `scripts/check_clock.tcl` | met |
-| clk_core balanced latency (plan budget) | at most 310 ps | 295.6 ps (extracted) | `scripts/check_clock.tcl` | met |
-| Skew among unscheduled flops | at most 80 ps | 31.0 / 44.1 / 21.9 ps (core, rad, hclk) | `scripts/check_clock.tcl` | met |
-| Skew schedule | within 15 ps of intended and 60 ps of balanced | all 20 SRAM clock pins, the 16 other loop flops and 36 of the 56 arbiter flops second_raddr_q within 15 ps; the other 20 arbiter flops at +15.2 to +19.5 ps | `scripts/check_clock.tcl` | open, listed in signoff/pending |
-| SLVT share | at most 25% of cells | 1.4% (the clock tree buffers) | `scripts/check_cells.tcl` | met |
-| Hold-buffer area | under 8% of cell area | 0.85% (1,458 buffers, 106.3 of 12,551.6 um2) | `scripts/check_cells.tcl` | met |
+| Utilization | at most 55%; 52% within 3 points | 54.2% (12,555.9 um2 of cells); the floorplan check's projection from placement is 58.9% | `signoff` goals, `scripts/check_cells.tcl`, `scripts/check_floorplan.tcl` | met routed, projection listed |
+| Power on the workload run | none set | 63.6 mW at TT, 40.7 mW of it in the macros | `signoff` power | met |
+| Static IR drop | 2% per rail | 0.97% on VDD (6.8 mV, bank 4 wclk tap), 0.94% on VSS (6.6 mV, a clk_core leaf buffer) | `signoff` ir | met |
+| Static IR drop, own cross-check | 2% per rail | 0.91% on VDD, 0.94% on VSS, at the same places | `scripts/check_ir.tcl` | met |
+| clk_core insertion delay | at most 350 ps | 321.4 ps (extracted) | `scripts/check_clock.tcl` | met |
+| clk_core balanced latency (plan budget) | at most 310 ps | 295.9 ps (extracted) | `scripts/check_clock.tcl` | met |
+| Skew among unscheduled flops | at most 80 ps | 34.3 / 44.1 / 21.9 ps (core, rad, hclk) | `scripts/check_clock.tcl` | met |
+| Skew schedule | within 15 ps of intended and 60 ps of balanced | all 20 SRAM clock pins and 72 loop flops within 15 ps, at -5.2 to +14.6 ps (bank 2 rclk the latest); the arbiter flops second_raddr_q at -2.6 to +13.4 ps | `scripts/check_clock.tcl` | met |
+| SLVT share | at most 25% of cells | 1.5% (the clock tree buffers and taps) | `scripts/check_cells.tcl` | met |
+| Hold-buffer area | under 8% of cell area | 0.86% (1,484 buffers, 108.2 of 12,555.9 um2) | `scripts/check_cells.tcl` | met |
 | Scan flush | 16 chains | all 16 chains flush on the routed netlist (784 to 865 flops) | `scripts/check_scan.sh` | met |
 | No unknown control output after reset | none | none over 5.1 us after reset | `scripts/check_reset_x.sh` | met |
-| CI time | about 20 minutes | 11.6 minutes, 5 of 5 steps pass, with a `--release` run of 8 jobs beside it | dry run of `.ci/run` from a clean clone at 80b5449 with an empty HOME | met |
+| CI time | about 20 minutes | 9.7 minutes, 5 of 5 steps pass, with a `--release` run of 8 jobs beside it | dry run of `.ci/run` from a clean clone at ae33398 with an empty HOME | met |
 
 Margins left at sign-off on the paths that the plan names as risks are in
-the Halmstad-XC remaining risks. The worst setup path at SS (+62.5 ps) runs
+the Halmstad-XC remaining risks. The worst setup path at SS (+64.3 ps) runs
 from the scheduler's request entries to the crossbar's second_pending_q and
-passes no macro. `make open-views` read run11's views as an integrator would
+passes no macro. `make open-views` read run12's views as an integrator would
 (abstract of 196.128 x 153.36 um with 1,816 pins, chip-top slack at the
 ports setup +826.0 / hold +80.1 ps on the SS model and +967.7 / +48.9 ps on
-the FF model, netlist of 83,154 cells in Yosys). `signoff run signoff/halmstad_xc.toml
---release`, run once on run11's final database at e514b6b beside the CI dry
+the FF model, netlist of 83,189 cells in Yosys). `signoff run signoff/halmstad_xc.toml
+--release`, run once on run12's final database at ae33398 beside the CI dry
 run, ended SIGNOFF PASS with 29 checks passed, record among them (16 of 16
 figures against the rows that make signoff wrote to `runs/signoff.csv`).
 
@@ -121,7 +131,11 @@ counter change alone as an eco on run07's routed database and signed it off
 and runs at fd6ab0b. run09 laid out the mended RTL and failed electrical,
 clocks and utilization. run10 added the leaf-ordered chains and met
 utilization, but its reorder moved a repair buffer that also fed a flop's
-functional loads, which equiv, rtl and gatesim found.
+functional loads, which equiv, rtl and gatesim found. run11 passed the
+sign-off command, but 20 arbiter flops lay up to 19.5 ps late against the
+skew schedule's 15 ps tolerance; it was declared as tag v1.2 without being
+signed off in full, and run12 is the eco on its routed database that
+mended them.
 
 ## Release 1.1
 
@@ -176,7 +190,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and a timing report |
 | `make final` | clock trees, hold repair, global and detailed routing, the eco stage, fill, the final database and the GDS |
-| `make eco` | the schedule steps and hold repair in both modes on the routed and extracted database, with routing of the changed nets |
+| `make eco` | the schedule steps, taps for scheduled flops on plain leaves, and hold repair in both modes on the routed and extracted database, with routing of the changed nets, then hold repair again on the extraction of that routing |
 | `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in build/flow/halmstad_xc/views |
 | `make open-views` | reads the views as an integrator would (abstract and Liberty in OpenROAD with a boundary report, netlist in Yosys) |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and the project's checks; fails unless SIGNOFF PASS |
@@ -189,8 +203,9 @@ Other targets:
 to placement took 6.5 min in run10 and `make final` 80 min from the clock
 stage on (detailed routing 44 min); in run11 `make final` took 76 min from
 the clock stage on beside other work (detailed routing 36 min, 31.2 GB at
-most), and `make signoff` 21 minutes more for the sign-off command and about
-10 for the project's checks, the views already built.
+most). In run12 the eco stage took 25 min with both of its passes, and
+`make signoff` took 20 minutes for the sign-off command and 6.5 for the
+project's checks, after rebuilding the views.
 
 ## Tools
 
