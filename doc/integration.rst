@@ -243,7 +243,7 @@ macro, which now holds the previous one, and requests the swap again
 (Halmstad-XC design review, D3).
 
 After a port restarts at another offset, its words from before the restart
-leave at most once, under the table that was active then, and never under the
+leave at most once, and never under the
 table of a swap whose grid starts at or after the quarantine. A swap blocks
 every port that is quarantined by the timer edge that starts its grid,
 whether or not it releases the port, until the release has cleared the

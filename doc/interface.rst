@@ -726,11 +726,11 @@ the synchronizer's recovery time after the reset pin rises.
        quarantined again with its bank's valid bits cleared. A port that is
        quarantined when the core leaves its reset stays blocked from the
        table until a swap releases it. The next eg_start follows the eg_start
-       of the grid that the flush cut by 61 to 65 clk_rad cycles, or by one
-       grid more when the flush ends after the next tick, because the cut
-       grid can have started up to two clk_rad edges late (Halmstad-XC plan,
-       section Grid anchoring)
-       and the next starts with no lag.
+       of the grid that the flush cut by 61 to 65 clk_rad cycles, or by 62
+       to 66 when clk_rad runs below half of clk_core, and by one grid more
+       when the flush ends after the next tick. Both grids take the latency
+       of row L14, the next one with no lag (Halmstad-XC plan,
+       section Pipeline latencies).
 
 Where requests meet
 ===================

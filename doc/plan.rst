@@ -224,7 +224,11 @@ first shows grid N.
      - timer edge that starts grid N to the edge that loads eg_start of
        output grid N
      - 8 clk_rad edges, or 9 when a first synchronizer flop resolves late,
-       and up to 2 more for the lag
+       and up to 2 more for the lag; 7 when clk_rad runs below half of
+       clk_core and the first core edge follows the timer edge by less than
+       4 × (clk_rad period − 2 clk_core periods), at most 40 ps at 5,000 ppm,
+       on a grid after an idle egress whose slot 1 has no output served
+       second
      - derived
    * - L15
      - swap applied to the QUARANTINED flag of a released port clearing
@@ -404,8 +408,15 @@ edge that follows the timer edge (L3, L4). The rows of slot 1 are written 5 or
 register take the wait for a clk_rad edge and 6 core cycles more (L9, L10).
 eg_start of output grid N is therefore loaded at the eighth clk_rad edge after
 the timer edge that starts grid N, or at the ninth when a first synchronizer
-flop resolves late (L14). A lag of up to 4 core cycles delays it by up to two
-clk_rad edges.
+flop resolves late, or at the seventh when clk_rad runs below half of clk_core
+and the first core edge follows the timer edge by less than four times the
+amount by which a clk_rad period exceeds two clk_core periods, which is at most
+40 ps at 5,000 ppm (L14). The rows of slot 1, written 8 core cycles after that
+core edge when no output of slot 1 is served second, then come before the
+fourth clk_rad edge instead of after it. A grid read back to back keeps the
+start of the one before it, so the seventh edge is seen only on a grid that
+follows an idle egress, such as the first after a reset. A lag of up to 4 core
+cycles delays eg_start by up to two clk_rad edges.
 
 When clk_core is slower, the lag grows. At 100 ppm below twice clk_rad a grid
 takes 12.8 ps longer than a timer grid. If grid N-1 has not ended when the lag
@@ -530,8 +541,8 @@ Both halves are overwritten within two grids, so the outputs fed by the port
 turn idle once its last real words have been read, and no stale word is sent
 again.
 
-Words that came in before a port's quarantine may still leave under the table
-that was active then, but never under the table of a swap whose grid starts
+Words that came in before a port's quarantine may still leave under a table
+whose grid started before the quarantine, but never under the table of a swap whose grid starts
 at or after the quarantine, and never twice (Halmstad-XC design review, E2,
 E4, F1 and F2). The port therefore works as follows:
 
@@ -576,7 +587,7 @@ at least one slot time later, since both follow the same table read. The
 block changes at the same core edge as the active index, so every request of
 the old table is made without it and every request of the new table with it.
 A word from before a port's quarantine therefore leaves at most once, under
-the table whose grid started last before the quarantine, whether or not a
+a table whose grid started before the quarantine, whether or not a
 later swap releases the port.
 
 A port that is not quarantined when the swap applies is read by the new

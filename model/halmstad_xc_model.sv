@@ -484,8 +484,8 @@ package halmstad_xc_model;
       end
     endfunction
 
-    // Words from before a quarantine may have left under the table that was
-    // active then, so from the first swap that blocks the port they never
+    // Words from before a quarantine may have left under a table whose grid
+    // started before the quarantine, so from the first swap that blocks the port they never
     // leave again, whether or not that swap releases it.
     function word_kind_t block_state(int port, longint cycle, longint grid);
       word_kind_t state;
